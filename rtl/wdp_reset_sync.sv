@@ -1,0 +1,28 @@
+// ============================================================================
+// wdp_reset_sync.sv          Reset synchronizer, asynchronous assertion
+// ============================================================================
+
+module wdp_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= 1'b1;
+      stage_2 <= stage_1;
+    end
+  end
+
+  // Bypassed in test mode so that the reset port is controllable from scan
+  assign rst_out_n = test_mode ? rst_in_n : stage_2;
+
+endmodule
