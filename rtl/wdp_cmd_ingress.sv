@@ -1,0 +1,389 @@
+// ============================================================================
+// wdp_cmd_ingress.sv         Command queues, mode change and status
+// ============================================================================
+
+module wdp_cmd_ingress (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        cmd_valid,
+  input  logic [31:0] cmd_data,
+  output logic        cmd_ready_q,
+
+  output logic        head_valid_0,
+  output logic [32:0] head_0,
+  input  logic        head_pop_0,
+  output logic        head_valid_1,
+  output logic [32:0] head_1,
+  input  logic        head_pop_1,
+
+  output logic        discard_all,
+  input  logic        packer_idle_0,
+  input  logic        packer_idle_1,
+  input  logic [3:0]  packer_event_0,
+  input  logic [3:0]  packer_event_1,
+
+  input  logic        fifo_empty_0,
+  input  logic        fifo_empty_1,
+  input  logic [2:0]  fifo_used_0,
+  input  logic [2:0]  fifo_used_1,
+  output logic        fifo_flush,
+  output logic        fifo_clear,
+  output logic        fifo_write_enable,
+
+  output logic        core_up,
+  output logic        apply_req,
+  output logic [8:0]  apply_config,
+  input  logic        dfi_up,
+  input  logic        apply_ack,
+
+  input  logic        cfg_req,
+  input  logic [8:0]  cfg_config,
+  output logic        cfg_ack,
+  output logic        core_loaded,
+
+  input  logic        snap_req,
+  output logic        snap_ack,
+  output logic [65:0] snapshot,
+
+  output logic        efficiency,
+  output logic        ingress_enable
+);
+
+  localparam logic [8:0] DEFAULT_CONFIG = {1'b0, 5'd3, 3'd2};
+
+  // --------------------------------------------------------------------------
+  // Synchronizers
+  // --------------------------------------------------------------------------
+
+  logic dfi_up_synced;
+  logic apply_ack_synced;
+  logic cfg_req_synced;
+  logic snap_req_synced;
+
+  wdp_sync u_dfi_up_sync (
+    .clk (clk),
+    .d   (dfi_up),
+    .q   (dfi_up_synced)
+  );
+
+  wdp_sync u_apply_ack_sync (
+    .clk (clk),
+    .d   (apply_ack),
+    .q   (apply_ack_synced)
+  );
+
+  wdp_sync u_cfg_req_sync (
+    .clk (clk),
+    .d   (cfg_req),
+    .q   (cfg_req_synced)
+  );
+
+  wdp_sync u_snap_req_sync (
+    .clk (clk),
+    .d   (snap_req),
+    .q   (snap_req_synced)
+  );
+
+  // --------------------------------------------------------------------------
+  // Crossing restart
+  // --------------------------------------------------------------------------
+
+  logic dfi_up_seen;
+  logic running;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dfi_up_seen <= 1'b0;
+    end else begin
+      dfi_up_seen <= dfi_up_synced;
+    end
+  end
+
+  // The write pointer returns to 0 only while the dfi side is down as well.
+  // A core reset alone holds it, so the dfi side never sees a false count.
+  assign fifo_clear        = reset & ~dfi_up_synced;
+  assign fifo_flush        = ~reset & ~dfi_up_synced;
+  assign fifo_write_enable = core_up & dfi_up_synced;
+  assign discard_all       = dfi_up_seen & ~dfi_up_synced;
+  assign running           = core_up & dfi_up_synced;
+  assign ingress_enable    = running;
+
+  // --------------------------------------------------------------------------
+  // Configuration copy from the register port
+  // --------------------------------------------------------------------------
+
+  logic       cfg_copy;
+  logic [8:0] target_config;
+  logic [8:0] applied_config;
+
+  assign cfg_copy = cfg_req_synced & ~cfg_ack;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_ack       <= 1'b0;
+      core_loaded   <= 1'b0;
+      target_config <= DEFAULT_CONFIG;
+    end else begin
+      cfg_ack <= cfg_req_synced;
+      if (cfg_copy) begin
+        core_loaded   <= 1'b1;
+        target_config <= cfg_config;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Mode change and apply handshake
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    APPLY_IDLE,
+    APPLY_DRAIN,
+    APPLY_REQUEST,
+    APPLY_RELEASE
+  } apply_state_t;
+
+  apply_state_t apply_state;
+  logic         change_needed;
+  logic         drained;
+  logic         drained_last;
+  logic         command_valid;
+
+  assign change_needed = core_loaded & (target_config != applied_config);
+
+  assign drained = ~command_valid
+                 & ~head_valid_0
+                 & ~head_valid_1
+                 & packer_idle_0
+                 & packer_idle_1
+                 & fifo_empty_0
+                 & fifo_empty_1;
+
+  // The drained state must hold for two cycles, so that a half moving from
+  // the last packer stage into the FIFO is never missed between the flags.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      apply_state    <= APPLY_IDLE;
+      apply_req      <= 1'b0;
+      apply_config   <= DEFAULT_CONFIG;
+      applied_config <= DEFAULT_CONFIG;
+      core_up        <= 1'b0;
+      drained_last   <= 1'b0;
+    end else begin
+      drained_last <= drained;
+      case (apply_state)
+        APPLY_IDLE: begin
+          if (!apply_ack_synced) begin
+            if (!core_up && core_loaded) begin
+              apply_state  <= APPLY_REQUEST;
+              apply_req    <= 1'b1;
+              apply_config <= target_config;
+            end else if (core_up && !dfi_up_synced) begin
+              apply_state  <= APPLY_REQUEST;
+              apply_req    <= 1'b1;
+              apply_config <= applied_config;
+            end else if (core_up && change_needed) begin
+              apply_state <= APPLY_DRAIN;
+            end
+          end
+        end
+        APPLY_DRAIN: begin
+          if (!dfi_up_synced) begin
+            apply_state <= APPLY_IDLE;
+          end else if (drained && drained_last) begin
+            apply_state  <= APPLY_REQUEST;
+            apply_req    <= 1'b1;
+            apply_config <= target_config;
+          end
+        end
+        APPLY_REQUEST: begin
+          if (apply_ack_synced) begin
+            apply_state    <= APPLY_RELEASE;
+            apply_req      <= 1'b0;
+            applied_config <= apply_config;
+            core_up        <= 1'b1;
+          end
+        end
+        default: begin
+          if (!apply_ack_synced) begin
+            apply_state <= APPLY_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign efficiency = applied_config[8];
+
+  // --------------------------------------------------------------------------
+  // Command input register (C0)
+  // --------------------------------------------------------------------------
+
+  logic        command_accept;
+  logic [31:0] command;
+
+  assign command_accept = cmd_valid & cmd_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= command_accept;
+    end
+  end
+
+  // The command word is loaded in every cycle and qualified by command_valid,
+  // which keeps cmd_valid off the enables of 32 flops.
+  always_ff @(posedge clk) begin
+    command <= cmd_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Sub-channel split and refusal (C1)
+  // --------------------------------------------------------------------------
+
+  // Every half written or waiting while the dfi side is seen down is marked
+  // lost, so both halves of a pair are discarded alike.
+  logic        lost_mark;
+  logic [1:0]  push;
+  logic [1:0]  head_pop;
+  logic [32:0] push_entry;
+
+  assign lost_mark  = ~dfi_up_synced;
+  assign push[0]    = command_valid & (command[31] | ~command[30]);
+  assign push[1]    = command_valid & (command[31] | command[30]);
+  assign head_pop   = {head_pop_1, head_pop_0};
+  assign push_entry = {lost_mark, efficiency & ~command[31], command[31], command[29:0]};
+
+  // --------------------------------------------------------------------------
+  // Command queues
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  queue_valid [2];
+  logic [32:0] queue_entry [2][4];
+
+  for (genvar s = 0; s < 2; s++) begin : gen_queue
+    logic [3:0]  shifted_valid;
+    logic [3:0]  first_free;
+    logic [32:0] shifted_entry [4];
+
+    assign shifted_valid = head_pop[s] ? {1'b0, queue_valid[s][3:1]} : queue_valid[s];
+    assign first_free    = ~shifted_valid & {shifted_valid[2:0], 1'b1};
+
+    for (genvar i = 0; i < 4; i++) begin : gen_entry
+      assign shifted_entry[i] = head_pop[s] ? queue_entry[s][(i + 1) % 4] : queue_entry[s][i];
+
+      always_ff @(posedge clk) begin
+        if (shifted_valid[i]) begin
+          queue_entry[s][i] <= {shifted_entry[i][32] | lost_mark, shifted_entry[i][31:0]};
+        end else if (push[s] && first_free[i]) begin
+          queue_entry[s][i] <= push_entry;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        queue_valid[s] <= '0;
+      end else begin
+        queue_valid[s] <= shifted_valid | (push[s] ? first_free : 4'b0000);
+      end
+    end
+  end
+
+  assign head_valid_0  = queue_valid[0][0];
+  assign head_valid_1  = queue_valid[1][0];
+  assign head_0        = {queue_entry[0][0][32] | lost_mark, queue_entry[0][0][31:0]};
+  assign head_1        = {queue_entry[1][0][32] | lost_mark, queue_entry[1][0][31:0]};
+
+  // --------------------------------------------------------------------------
+  // Command ready
+  // --------------------------------------------------------------------------
+
+  // Two entries are kept free counting the one in C0, because a command
+  // accepted in the cycle that this register is computed lands two cycles on.
+  logic space_0;
+  logic space_1;
+
+  assign space_0 = ~queue_valid[0][2] & ~(queue_valid[0][1] & push[0]);
+  assign space_1 = ~queue_valid[1][2] & ~(queue_valid[1][1] & push[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cmd_ready_q <= 1'b0;
+    end else begin
+      cmd_ready_q <= running
+                   & (apply_state == APPLY_IDLE)
+                   & ~change_needed
+                   & space_0
+                   & space_1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status counters
+  // --------------------------------------------------------------------------
+
+  logic [15:0] mismatch_count;
+  logic [15:0] poison_count;
+  logic [15:0] refused_count;
+  logic [15:0] lost_count;
+  logic [1:0]  mismatch_step;
+  logic [1:0]  poison_step;
+  logic [1:0]  refused_step;
+  logic [3:0]  flushed_entries;
+  logic [4:0]  lost_step;
+
+  assign mismatch_step   = 2'(packer_event_0[0]) + 2'(packer_event_1[0]);
+  assign poison_step     = 2'(packer_event_0[1]) + 2'(packer_event_1[1]);
+  assign refused_step    = 2'(packer_event_0[2]) + 2'(packer_event_1[2]);
+  assign flushed_entries = discard_all ? ({1'b0, fifo_used_0} + {1'b0, fifo_used_1}) : 4'd0;
+  assign lost_step       = 5'(flushed_entries) + 5'(packer_event_0[3]) + 5'(packer_event_1[3]);
+
+  // Each count lags its events by one cycle, so that the increments are
+  // summed in a cycle of their own ahead of the 16-bit adders.
+  logic [1:0] mismatch_step_q;
+  logic [1:0] poison_step_q;
+  logic [1:0] refused_step_q;
+  logic [4:0] lost_step_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mismatch_step_q <= '0;
+      poison_step_q   <= '0;
+      refused_step_q  <= '0;
+      lost_step_q     <= '0;
+      mismatch_count  <= '0;
+      poison_count    <= '0;
+      refused_count   <= '0;
+      lost_count      <= '0;
+    end else begin
+      mismatch_step_q <= mismatch_step;
+      poison_step_q   <= poison_step;
+      refused_step_q  <= refused_step;
+      lost_step_q     <= lost_step;
+      mismatch_count  <= mismatch_count + 16'(mismatch_step_q);
+      poison_count    <= poison_count   + 16'(poison_step_q);
+      refused_count   <= refused_count  + 16'(refused_step_q);
+      lost_count      <= lost_count     + 16'(lost_step_q);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status snapshot to the register port
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snap_ack <= 1'b0;
+      snapshot <= '0;
+    end else begin
+      snap_ack <= snap_req_synced;
+      if (snap_req_synced && !snap_ack) begin
+        snapshot <= {running, efficiency, mismatch_count, poison_count, refused_count, lost_count};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,293 @@
+// ============================================================================
+// wdp_ingress.sv             Sector ingress and staging buffers
+// ============================================================================
+
+module wdp_ingress (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         enable,
+
+  input  logic         sec_valid,
+  input  logic [7:0]   sec_index,
+  input  logic [255:0] sec_data,
+  output logic         sec_ready_q,
+
+  output logic [127:0] slot_valid_0,
+  input  logic         read_valid_0,
+  input  logic [6:0]   read_slot_0,
+  output logic         read_grant_0,
+  output logic [255:0] read_data_0,
+
+  output logic [127:0] slot_valid_1,
+  input  logic         read_valid_1,
+  input  logic [6:0]   read_slot_1,
+  output logic         read_grant_1,
+  output logic [255:0] read_data_1
+);
+
+  // --------------------------------------------------------------------------
+  // Input and skid registers
+  // --------------------------------------------------------------------------
+
+  logic         sector_accept;
+  logic         input_valid;
+  logic [7:0]   input_index;
+  logic [255:0] input_data;
+  logic         input_load;
+  logic         input_drain;
+  logic         skid_valid;
+  logic [7:0]   skid_index;
+  logic [255:0] skid_data;
+  logic         skid_valid_next;
+  logic         slot_busy;
+  logic [7:0]   next_index;
+
+  assign sector_accept   = sec_valid & sec_ready_q;
+  assign input_drain     = input_valid & ~slot_busy;
+  assign input_load      = ~input_valid | input_drain;
+  assign skid_valid_next = input_valid & ~input_drain & (skid_valid | sector_accept);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+      skid_valid  <= 1'b0;
+      sec_ready_q <= 1'b0;
+    end else begin
+      if (input_load) begin
+        input_valid <= skid_valid | sector_accept;
+      end
+      skid_valid  <= skid_valid_next;
+      sec_ready_q <= enable & ~skid_valid_next;
+    end
+  end
+
+  assign next_index = ~input_load ? input_index
+                    : skid_valid  ? skid_index
+                    :               sec_index;
+
+  always_ff @(posedge clk) begin
+    input_index <= next_index;
+    if (input_load) begin
+      input_data <= skid_valid ? skid_data : sec_data;
+    end
+    if (!skid_valid) begin
+      skid_index <= sec_index;
+      skid_data  <= sec_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot valid table
+  // --------------------------------------------------------------------------
+
+  logic [127:0] slot_valid [2];
+  logic [6:0]   read_slot [2];
+  logic [1:0]   read_valid;
+  logic [1:0]   read_grant;
+
+  assign read_slot  = '{read_slot_0, read_slot_1};
+  assign read_valid = {read_valid_1, read_valid_0};
+
+  // A slot is set when its sector enters the macro or the write buffer, and
+  // cleared at the edge that reads it.
+  for (genvar s = 0; s < 2; s++) begin : gen_slot_table
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid[s] <= '0;
+      end else begin
+        if (input_drain && input_index[7] == s) begin
+          slot_valid[s][input_index[6:0]] <= 1'b1;
+        end
+        if (read_grant[s]) begin
+          slot_valid[s][read_slot[s]] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The lookup is split over two cycles. The cycle before the sector reaches
+  // the head selects the 16 slots that share index bits 7:4, and the head
+  // cycle picks one of them. The table changes at the edge between, so a slot
+  // set by the sector draining then, or freed by a read granted then, is
+  // taken from those events instead.
+  logic [255:0] slot_table;
+  logic [7:0]   held_index;
+  logic         port_selected;
+  logic [15:0]  group_port;
+  logic [15:0]  group_held;
+  logic [15:0]  busy_group;
+  logic [1:0]   freed_port;
+  logic [1:0]   freed_held;
+  logic         set_port;
+  logic         set_held;
+  logic         cleared_port;
+  logic         cleared_held;
+  logic         busy_set;
+  logic         busy_cleared;
+
+  // The port index gets a lookup of its own, to keep the input mux out of the
+  // paths from the sec_index pins.
+  assign slot_table    = {slot_valid[1], slot_valid[0]};
+  assign held_index    = input_load ? skid_index : input_index;
+  assign port_selected = input_load & ~skid_valid;
+  assign group_port    = slot_table[{sec_index[7:4], 4'b0000} +: 16];
+  assign group_held    = slot_table[{held_index[7:4], 4'b0000} +: 16];
+
+  for (genvar s = 0; s < 2; s++) begin : gen_freed
+    assign freed_port[s] = read_grant[s] & (read_slot[s] == sec_index[6:0]);
+    assign freed_held[s] = read_grant[s] & (read_slot[s] == held_index[6:0]);
+  end
+
+  assign set_port     = input_drain & (input_index == sec_index);
+  assign set_held     = input_drain & (input_index == held_index);
+  assign cleared_port = freed_port[sec_index[7]];
+  assign cleared_held = freed_held[held_index[7]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_group   <= '0;
+      busy_set     <= 1'b0;
+      busy_cleared <= 1'b0;
+    end else begin
+      busy_group   <= port_selected ? group_port : group_held;
+      busy_set     <= port_selected ? set_port : set_held;
+      busy_cleared <= port_selected ? cleared_port : cleared_held;
+    end
+  end
+
+  assign slot_busy = (busy_group[input_index[3:0]] & ~busy_cleared) | busy_set;
+
+  assign slot_valid_0 = slot_valid[0];
+  assign slot_valid_1 = slot_valid[1];
+
+  // --------------------------------------------------------------------------
+  // Macro arbitration and write buffers
+  // --------------------------------------------------------------------------
+
+  logic         macro_ce    [2][2];
+  logic         macro_we    [2][2];
+  logic [5:0]   macro_addr  [2][2];
+  logic [255:0] macro_wdata [2][2];
+  logic [255:0] macro_rdata [2][2];
+  logic         macro_grant [2][2];
+
+  for (genvar s = 0; s < 2; s++) begin : gen_subchannel
+    for (genvar m = 0; m < 2; m++) begin : gen_macro
+      logic         read_request;
+      logic         new_write;
+      logic         row_hit;
+      logic         buffer_valid;
+      logic [5:0]   buffer_row;
+      logic [255:0] buffer_data;
+      logic         buffer_drain;
+      logic         buffer_load;
+      logic         direct_write;
+
+      assign read_request = read_valid[s] & (read_slot[s][0] == m);
+      assign new_write    = input_drain & (input_index[7] == s) & (input_index[0] == m);
+      assign row_hit      = buffer_valid & (buffer_row == read_slot[s][6:1]);
+
+      // A full buffer with a new sector, or a buffer that holds the row being
+      // read, takes the macro and the read waits a cycle. Ingress therefore
+      // never waits on the macro, and a read always finds its row written.
+      assign macro_grant[s][m] = read_request & ~(buffer_valid & new_write) & ~row_hit;
+      assign buffer_drain      = buffer_valid & ~macro_grant[s][m];
+      assign direct_write      = new_write & ~buffer_valid & ~read_request;
+      assign buffer_load       = new_write & (buffer_valid | read_request);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          buffer_valid <= 1'b0;
+        end else begin
+          buffer_valid <= buffer_load | (buffer_valid & ~buffer_drain);
+        end
+      end
+
+      // The data register follows the input register whenever the buffer is
+      // empty, so its enable does not wait for the read request.
+      always_ff @(posedge clk) begin
+        if (!buffer_valid || new_write) begin
+          buffer_row  <= input_index[6:1];
+          buffer_data <= input_data;
+        end
+      end
+
+      assign macro_ce[s][m]    = macro_grant[s][m] | buffer_drain | direct_write;
+      assign macro_we[s][m]    = ~macro_grant[s][m];
+      assign macro_addr[s][m]  = macro_grant[s][m] ? read_slot[s][6:1]
+                               : buffer_valid      ? buffer_row
+                               :                     input_index[6:1];
+      assign macro_wdata[s][m] = buffer_valid ? buffer_data : input_data;
+    end
+
+    assign read_grant[s] = macro_grant[s][0] | macro_grant[s][1];
+  end
+
+  assign read_grant_0 = read_grant[0];
+  assign read_grant_1 = read_grant[1];
+
+  // --------------------------------------------------------------------------
+  // Staging macros
+  // --------------------------------------------------------------------------
+
+  wdp_sram_64x256 u_sram_0_0 (
+    .clk   (clk),
+    .ce    (macro_ce[0][0]),
+    .we    (macro_we[0][0]),
+    .addr  (macro_addr[0][0]),
+    .wdata (macro_wdata[0][0]),
+    .rdata (macro_rdata[0][0])
+  );
+
+  wdp_sram_64x256 u_sram_0_1 (
+    .clk   (clk),
+    .ce    (macro_ce[0][1]),
+    .we    (macro_we[0][1]),
+    .addr  (macro_addr[0][1]),
+    .wdata (macro_wdata[0][1]),
+    .rdata (macro_rdata[0][1])
+  );
+
+  wdp_sram_64x256 u_sram_1_0 (
+    .clk   (clk),
+    .ce    (macro_ce[1][0]),
+    .we    (macro_we[1][0]),
+    .addr  (macro_addr[1][0]),
+    .wdata (macro_wdata[1][0]),
+    .rdata (macro_rdata[1][0])
+  );
+
+  wdp_sram_64x256 u_sram_1_1 (
+    .clk   (clk),
+    .ce    (macro_ce[1][1]),
+    .we    (macro_we[1][1]),
+    .addr  (macro_addr[1][1]),
+    .wdata (macro_wdata[1][1]),
+    .rdata (macro_rdata[1][1])
+  );
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  // The macro holds its read data until its next read, so only the macro
+  // select is registered.
+  logic [1:0] read_macro;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_macro <= '0;
+    end else begin
+      if (read_grant[0]) begin
+        read_macro[0] <= read_slot_0[0];
+      end
+      if (read_grant[1]) begin
+        read_macro[1] <= read_slot_1[0];
+      end
+    end
+  end
+
+  assign read_data_0 = read_macro[0] ? macro_rdata[0][1] : macro_rdata[0][0];
+  assign read_data_1 = read_macro[1] ? macro_rdata[1][1] : macro_rdata[1][0];
+
+endmodule
