@@ -1,0 +1,13 @@
+// ============================================================================
+// OR2x4_ASAP7_75t_SL.sv      Behavioural model of the kit OR gate
+// ============================================================================
+
+module OR2x4_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule

@@ -1,0 +1,19 @@
+// ============================================================================
+// wdp_clock_gate.sv          Integrated clock gate wrapper
+// ============================================================================
+
+module wdp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_SL u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
