@@ -133,8 +133,8 @@ every DFI cycle without a command, ``dfiN_address`` and ``dfiN_cs`` are 0.
 3 Operation
 ===========
 
-3.1 Pipeline
-------------
+3.1 Pipeline and write latency
+------------------------------
 
 A command passes through the stages in the following table, one core cycle
 each. A stage takes its inputs from registers of the stage before.
@@ -156,7 +156,11 @@ free entry. FIFO space is checked at C5.
 
 The write latency from the registered command (C0) to its burst in the
 crossing FIFO (C5) is 5 core cycles when the sector and metadata are present,
-the FIFO has space and the macro is free. The controller's budget is 8.
+the FIFO has space and the macro is free. The controller's budget is 8. The
+figure also assumes that the command finds its queue empty and its packer
+free at C2. A command that arrives behind others of the same sub-channel
+waits two core cycles for each command ahead of it, which is a queueing delay
+of the controller's own traffic and not part of the bound.
 
 A read waits one cycle in each cycle in which its macro's write buffer holds
 the read's row, or is full while another sector for the same macro arrives.
@@ -168,6 +172,11 @@ back to back during the read. The stated worst case, with the sector and
 metadata present and FIFO space free, is 5 + 1 + 63 = 69 core cycles, reached
 only when the controller writes 63 sectors in a row to one macro.
 
+The first case can occur only once for a read. The read's slot was valid at
+C2, so no new sector for its row can enter the buffer while the read waits.
+The testbench must assert the bound of 8 on every command that meets these
+conditions, and report the largest latency seen under any conditions.
+
 3.2 Ingress and staging
 -----------------------
 
@@ -175,7 +184,8 @@ The sector input register is followed by a skid register, because
 ``sec_ready`` is registered. A sector waits in the input register while its
 slot still holds a sector that has not been read. ``sec_ready`` is low in
 a cycle only when the skid register is full, or the core domain is in reset
-or not yet restarted.
+or not yet restarted. Sectors are written in the order received, so a sector
+that waits for its slot also holds every sector behind it.
 
 Each 64x256 macro has a one-entry write buffer. In each cycle the macro is
 given to one access, as the following table shows.
@@ -210,7 +220,8 @@ The metadata input register is followed by a skid register. Queue entry
 bit in a flop array. A push and a pop that need the same macro in one cycle
 give the macro to the pop, and the push waits one cycle in the input register.
 Metadata is present for a half when the queue holds at least one written
-entry.
+entry. A push to a full queue waits in the input register until an entry is
+popped, and ``meta_ready`` falls when the skid register fills behind it.
 
 3.4 Command ingress and refusal
 -------------------------------
@@ -227,16 +238,17 @@ to the FIFO and adds one to the refused count. Its tag is not compared.
 
 A half whose tag differs from its metadata's tag adds one to the tag mismatch
 count, and a half whose metadata has the poison bit adds one to the poison
-count. Both are sent with the uncorrectable code.
+count. Both are sent with the uncorrectable code. A half with both adds one
+to each count.
 
 3.5 Crossing FIFO
 -----------------
 
 Each sub-channel has a crossing FIFO of ``FIFO_DEPTH`` entries (4 to 6) from
 ``core_clk`` to ``dfi_clk``. An entry holds the 288-bit burst and the command
-fields pair, bank, column, auto-precharge and gap. The storage is written in
-the core domain and read as held data qualified by the synchronized write
-pointer.
+fields pair, bank, column, auto-precharge and gap, 306 bits in all. The
+storage is written in the core domain and read as held data qualified by the
+synchronized write pointer.
 
 The pointers count through a cyclic Gray code of ``2 x FIFO_DEPTH`` codes,
 taken from the middle of the 4-bit reflected Gray code: codes ``g(i) = i XOR
@@ -245,6 +257,40 @@ step, the wrap included, changes one bit. Each pointer crosses through a
 two-stage synchronizer. The FIFO is empty when the pointers are equal, and
 full when they are ``FIFO_DEPTH`` steps apart.
 
+An entry is freed when the sequencer copies its burst into a burst register,
+one DFI cycle after the command is issued. The FIFO therefore covers only
+the round trip from one write of an entry to the next write that may reuse
+it, which the following table adds up. A synchronizer takes 2 to 3 cycles of
+its receiving clock, depending on the phase of the two clocks.
+
+=========================================================== ==================
+Step                                                        DFI cycles
+=========================================================== ==================
+Write pointer through the dfi synchronizer                  2 to 3
+Head register and head-valid flag loaded                    1
+Issue decision registered                                   1
+Burst copied, read pointer advanced                         1
+Read pointer through the core synchronizer (2 to 3 core)    2.1 to 3.2
+Space check and next write at C5 (1 core)                   1.1
+Round trip                                                  8.2 to 10.3
+=========================================================== ==================
+
+A sub-channel sends at most one burst every three DFI cycles, so a FIFO of
+depth ``D`` sustains full rate while ``3 D`` is at least the round trip. Four
+entries cover 12 DFI cycles, a margin of 1.7 cycles over the slow end of the
+trip, and 5 and 6 entries cover 15 and 18. The accepted range of 4 to 6
+therefore leaves the throughput unchanged. The larger depths are kept for
+the case where placement adds a repeater stage to the pointer or data paths.
+
+``FIFO_DEPTH`` is the sizing parameter of the design. Each entry costs 306
+scan flops per sub-channel, so depth 4 gives 2,448 storage flops and depth 6
+gives 3,672. At the area of the kit's ``SDFHx1`` cell (0.3645 um2) the step
+from 4 to 6 adds about 450 um2 of flops before the read multiplexers, half
+of it in the SC1 region of section 7. The RTL is written for depth 4. The
+depth is fixed from the cell count of the first synthesis and the SC1 region
+density of the first placement, and the value and the run that set it will
+be entered here.
+
 3.6 Write sequencer and issue
 -----------------------------
 
@@ -252,7 +298,9 @@ The sequencer keeps the command fields of its FIFO head in a head register,
 which reloads one cycle after each pop. Per sub-channel counters enforce the
 interval between commands of that sub-channel, which is the larger of the
 programmed burst spacing (3 DFI cycles or more) and the command's issue gap.
-Each counter's ready flag is registered.
+Each counter's ready flag is registered. The issue gap of a command is the
+least interval from that command to the next command of its sub-channel, so
+the interval after a command is the larger of the spacing and its own gap.
 
 In normal mode a sub-channel issues when its head is valid and its counter is
 ready. A pair command in normal mode is issued as two independent commands.
@@ -260,7 +308,11 @@ ready. A pair command in normal mode is issued as two independent commands.
 In efficiency mode the issue control issues only when both heads are valid,
 both are pair halves and both counters are ready. It then sends one shared
 command on ``dfi0`` (opcode ``2'b11``, fields of SC0's half), pops both FIFOs
-and starts both bursts on the same DFI edge.
+and starts both bursts on the same DFI edge. Both counters restart from that
+command. The decision reads only registered flags (the head-valid, pair and
+counter-ready flags of both sequencers and its own issue registers) and
+writes the issue and pop registers, so it closes in one DFI cycle. The burst copy and the pointer
+update follow in the next cycle, outside the decision path.
 
 A command issued in DFI cycle ``t`` is on the DFI pins in cycle ``t + 1``.
 Its burst is copied from the FIFO head into one of two burst registers in
@@ -269,6 +321,20 @@ the pins in cycles ``t + 1 + W`` to ``t + 3 + W``, where ``W`` is
 ``tphy_wrlat``. A burst register is busy from its copy to its third data
 cycle. With a minimum interval of 3 cycles, two burst registers cover ``W``
 from 1 to 4.
+
+The range follows from the register timing. The output register that drives
+data cycle ``t + 1 + W`` loads from the burst register during cycle ``t + W``,
+which must not be earlier than the copy in cycle ``t + 1``, so ``W`` is at
+least 1. The last load from the burst register is in cycle ``t + 2 + W``.
+With ``N`` burst registers used in turn and one command every 3 cycles, the
+same register is copied again in cycle ``t + 1 + 3N``, which must be later
+than ``t + 2 + W``. That gives ``3N >= W + 2``, so ``N = ceil((W + 2) / 3)``
+registers are needed in general, and ``N = 2`` covers ``W`` up to 4. With
+``W = 5`` two registers would allow one burst every 3.5 cycles, 19.5 GB/s.
+The range of 1 to 4 is an integration constraint of the block.
+
+The DFI outputs are registered next to the pins. In every cycle without a
+data beat, ``dfiN_wrdata_en`` and ``dfiN_wrdata`` are 0.
 
 3.7 Configuration and mode change
 ---------------------------------
@@ -285,6 +351,19 @@ drain, and waits until both FIFOs are empty. It then raises the apply request.
 The dfi side waits until both burst registers are empty, sets each read pointer
 to its synchronized write pointer, applies the new values and acknowledges.
 The core applies its own copy on that acknowledge and raises ``cmd_ready``.
+
+The core starts a change only when the copied values differ from its applied
+copy. The apply request carries the values that the core holds when it is
+raised, and they stay unchanged until the acknowledge falls. A copy that
+arrives during the drain therefore joins the change in progress, and one
+that arrives after the apply request starts another change when the first
+completes.
+
+The drain is needed in both directions. A single command still in a queue
+or in C1 to C5 when efficiency mode is set could never pair, and a pair half
+left in one FIFO would meet the other half of the next pair. The dfi side
+waits for its burst registers so that no burst starts under one
+``tphy_wrlat`` and ends under another.
 
 3.8 Resets
 ----------
@@ -316,6 +395,15 @@ Dfi down       While the core sees ``dfi_up`` low and is out of reset, it writes
 Apply          The dfi side sets its read pointer to the synchronized write pointer
 ============== ====================================================================
 
+While ``dfi_up`` is low the dfi side issues nothing, because its copy of the
+configuration is not loaded. The core raises the apply request as soon as it
+sees ``dfi_up`` low, while its write pointer is still following the read
+pointer. The dfi side takes that request only after its own reset has ended,
+at least 9 DFI cycles after the reset asserted, and by then the write pointer
+has settled (``dfi_up`` falls, crosses and the flush follows within 5 core
+cycles), so the dfi side never takes a write pointer that is still moving.
+This is one of the reasons for the minimum length of ``dfi_rst_n``.
+
 A core reset alone clears staging, queues, packers, counters and the core
 copies of the configuration. The dfi side goes on issuing the complete entries
 in its FIFOs until the restart. The core then loads its configuration from the
@@ -332,15 +420,56 @@ writing the FIFO. Each discarded FIFO entry and each marked half adds one to
 the lost count. The core then runs the apply handshake with its own copy of
 the configuration, and raises its ready outputs once ``dfi_up`` is seen high.
 Marking both sub-channels' halves keeps the pairs of efficiency mode aligned.
+A refused half that is also marked counts as lost and not as refused.
 
 A cfg reset alone returns the registers to their defaults and leaves the core
 and dfi copies unchanged. The register port sends the configuration to the
 core whenever the core reports that its copy is not loaded, which is the case
-after every core reset.
+after every core reset. After a cfg reset alone the registers read as their
+defaults while the block runs with the values applied before it, until
+software writes CONTROL and TIMING again. STATUS bit 1 shows the applied
+efficiency mode.
 
 At power-up all three resets must be asserted together. The minimum lengths
 are 8 cycles of ``core_clk`` for ``core_rst_n``, 8 cycles of ``dfi_clk`` for
 ``dfi_rst_n`` and 4 cycles of ``cfg_clk`` for ``cfg_rst_n``.
+
+The lengths follow from what each reset must clear. A reset held for ``L``
+cycles keeps the logic behind its synchronizer in reset for at least
+``L + 1`` edges, because the release takes one to two more cycles through the
+two flops. A synchronizer in the receiving domain takes up to 3 of its cycles,
+and the receiver acts on the edge after. The following table lists the
+requirements. Times count from a common assertion.
+
+=============== ==================================================== ============ ==========
+Reset           Requirement                                          Needed       Available
+=============== ==================================================== ============ ==========
+``core_rst_n``  Own logic cleared                                    1 edge       9 edges
+``core_rst_n``  Both in reset, ``dfi_up`` falls (1 dfi cycle),       5 edges      9 edges
+                crosses (3 core cycles), write pointer cleared on
+                the next edge
+``core_rst_n``  Pending apply, ``apply_ack`` falls and crosses back  about 8 ns   9 ns
+                before a new request (also held by the four-phase
+                rule)
+``dfi_rst_n``   Own logic cleared                                    1 edge       9 edges
+``dfi_rst_n``   Both in reset, ``core_up`` falls (1 core cycle),     6 edges      9 edges
+                crosses (3 dfi cycles), read pointer cleared on the
+                next edge
+``dfi_rst_n``   Alone, the core's write pointer follows the read     about 7.8 ns 9.4 ns
+                pointer and crosses back before the apply is taken
+                (``dfi_up`` falls, crosses, flush, 3 dfi cycles)
+``cfg_rst_n``   Own logic cleared                                    1 edge       5 edges
+``cfg_rst_n``   Pending copy or snapshot, the core's acknowledge     about 24 ns  25 ns
+                falls and crosses back (also held by the four-phase
+                rule)
+=============== ==================================================== ============ ==========
+
+The flags of the other domain need no length of their own. ``core_up`` and
+``dfi_up`` stay low from the reset until an apply handshake has completed,
+which takes longer than the 3 cycles that the other domain's synchronizer
+needs to see them low. The synchronizers themselves have no reset and hold
+valid values once their clock has run for two cycles, which every reset of
+the minimum length gives.
 
 4 Registers
 ===========
@@ -349,7 +478,7 @@ The register port has an 8-bit byte address and 32-bit data. A request is
 held until acknowledged. ``reg_ack`` is high for one cycle, one cycle after
 the request is first seen, and read data is valid in that cycle. Reads of
 unused addresses return 0, and writes to them or to read-only registers are
-acknowledged and ignored.
+acknowledged and ignored. The registers are listed in the following table.
 
 ======= =================== ==== ========== ==================================================
 Address Name                Type Reset      Fields
@@ -367,12 +496,15 @@ A burst spacing written below 3 is stored as 3. A ``tphy_wrlat`` written as
 0 is stored as 1, and one above 4 is stored as 4. Counters wrap at 2^16 and
 are cleared by a core reset. The status registers are a snapshot that the
 register port refreshes continuously from the core domain by a four-phase
-handshake, so a read returns values at most about 8 cfg cycles old.
+handshake, so a read returns values at most about 8 cfg cycles old. The
+interface document gives the bit-level behaviour of every register.
+
 
 5 Clocks and test modes
 =======================
 
-The block has four mutually asynchronous clocks.
+The block has four mutually asynchronous clocks, listed in the following
+table. The clock names in the constraints are the port names.
 
 =============== ============================ ========= =====================================
 Clock           Source and pin               Period    Domain
@@ -393,6 +525,18 @@ fall of ``scan_en`` synchronized to the PLL clock, when the controller's enable
 change only while ``shift_clk`` is low and the PLL leg is closed. The cfg
 domain has a clock mux that selects ``shift_clk`` while ``test_mode`` is high.
 
+The shift leg's latch holds its enable while ``shift_clk`` is high, so the leg
+needs no synchronizer and works whether ``shift_clk`` runs or is stopped
+outside shift. Because the two legs are never open together, the OR gate
+passes whole pulses of one clock at a time. Every pulse at a controller's
+output must be at least 45% of its source clock's period, and a capture gives
+exactly two full-rate pulses. The controllers' own flops are not scanned.
+
+The three timing modes are set by case analysis on ``test_mode`` and
+``scan_en`` and on the enable pins of the controllers' clock gates, as the
+following table shows. Each case setting in the constraints carries its
+reason.
+
 ============ ========== ========= ==================================================
 Mode         test_mode  scan_en   Clocks on the flops
 ============ ========== ========= ==================================================
@@ -400,3 +544,233 @@ Mode         test_mode  scan_en   Clocks on the flops
 ``shift``    1          1         shift_clk on every scan flop
 ``capture``  1          0         core_clk and dfi_clk pulses, shift_clk on the cfg domain
 ============ ========== ========= ==================================================
+
+In shift the core and dfi trees carry one clock from different roots, so
+cross-domain paths and chain hand-offs are timed as paths of one clock and
+hold binds at FF. Hold is repaired in all three modes at SS and FF.
+
+6 Ports and budgets
+===================
+
+The ports are grouped by interface and edge in the following table. The
+interface document lists each port with its width, direction and timing.
+Budgets count from the mean clock arrival at the port registers, except on
+the DFI, where the PHY samples on its own PLL clock and the budget counts
+from the ``dfi_clk`` pin.
+
+================== ====================== =========== ==============================================
+Group              Edge                   Clock       Budget (external delay)
+================== ====================== =========== ==============================================
+``sec_``           West                   core_clk    450 ps in and out
+``meta_``          West                   core_clk    450 ps in and out
+``cmd_``           West                   core_clk    450 ps in and out
+``dfi0_``          East, north half       dfi_clk     380 ps out, from the pin
+``dfi1_``          East, south half       dfi_clk     380 ps out, from the pin
+``reg_``           South                  cfg_clk     2.0 ns in and out
+``scan_``          South                  shift_clk   4.0 ns in and out, shift mode only
+clocks and resets  As below                           none
+================== ====================== =========== ==============================================
+
+``core_clk``, ``shift_clk`` and ``core_rst_n`` enter at the southwest corner,
+``dfi_clk`` and ``dfi_rst_n`` at the east edge and ``cfg_clk`` and
+``cfg_rst_n`` at the south edge with the test controls.
+
+Every output comes from a register next to its pin. The west inputs leave
+1000 - 450 - 30 = 520 ps inside the block before derate and setup. The
+binding input path is ``sec_index`` through the slot valid lookup to the
+``sec_ready`` register, which is allowed 461 ps after derate and setup.
+
+The DFI output path is ``dfi_clk`` insertion plus clock-to-output plus the
+output wire. It must fit in 937.5 - 380 - 30 = 527.5 ps less 5% derate, which
+is 501 ps. With the dfi tree at about 250 ps, clock-to-output and the wire
+have about 250 ps, so the DFI output registers stand in one column along
+their pins.
+
+The register and scan ports have wide margins (5.0 - 2.0 - 0.03 = 2.97 ns
+and 10.0 - 4.0 - 0.03 = 5.97 ns).
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.6 times as tall as wide at 54% starting
+utilization, counted as standard cells, taps and macros over the core area.
+With a standard-cell area ``S`` and a macro area ``M``, the core area and
+sides are as follows::
+
+    A      = (S + M) / 0.54
+    width  = sqrt(A / 1.6)
+    height = 1.6 x width
+
+The macros take 6,576 um2, four 64x256 macros of 33.25 x 46.8 um and four
+64x28 macros of 14.63 x 6.0 um. A first estimate of 6,000 um2 of standard
+cells gives a core of about 23,300 um2, or 121 x 194 um. This is an estimate.
+The outline is recomputed from the standard-cell area of the first synthesis
+of the scan netlist, and the figure and the run it comes from will be entered
+here.
+
+7.2 Macro columns
+-----------------
+
+A single column of the four 64x256 macros would need 4 x 46.8 = 187.2 um
+plus halos, about 191 um. At 1.6:1 and 54% a core that tall needs
+191^2 / 1.6 x 0.54 - 6,576 = 5,730 um2 of standard cells or more. The scan
+netlist is expected at 4,500 to 5,600 um2, a core height of 181 to 190 um, so
+the macros stand in two staggered columns of two, one pair per sub-channel.
+
+The following table lists the regions from east to west.
+
+==================== ===================================================================
+Region               Contents
+==================== ===================================================================
+dfi strip            Burst registers, sequencers, issue control at mid-height, DFI output
+                     registers along the pins, the whole dfi clock tree
+SC0 column (north)   SC0's 64x256 pair against the strip, pins facing west
+SC0 region (north)   SC0's write buffers, read registers, ECC encoder, packer register
+                     and FIFO storage, west of SC0's column
+SC1 region (south)   SC1's write buffers, read registers, ECC encoder, packer register
+                     and FIFO storage, below SC0's column
+SC1 column (south)   SC1's 64x256 pair one column further west, mirrored, pins facing east
+West strip           Input registers, command ingress, slot valid table, metadata queue
+                     write side
+South edge           Register port near the ``cfg_clk`` pin
+==================== ===================================================================
+
+The 64x28 pairs sit beside their packers. Every read register sits at its
+macro pins and both FIFOs lie within one macro width of the dfi strip. SC0's
+bursts cross its macros on M6 to the strip, and SC1's write data crosses its
+own macros on M6 to their pins.
+
+7.3 Strip and region widths
+---------------------------
+
+The dfi strip is at least 16 um wide. The dfi domain holds about 1,600 flops
+(two burst registers of 288 bits, a head register and the 168 output bits
+per sub-channel), about 600 um2 at the ``SDFHx1`` area, and about 900 um2 with
+the beat multiplexers and clock buffers. Over a core height of 185 um that is
+8 um at 60% density. The strip is kept at twice that, so the DFI output
+registers can stand in one column along the pins, the dfi tree stays inside
+the strip and the row segments between the macro halo and the edge are wide
+enough for tap cells.
+
+The SC1 region is as wide as SC0's column above it, 33.25 um plus halos,
+about 33 um, and about 93 um tall. It holds about 2,340 flops at depth 4
+(write buffers, read registers, packer register and 1,224 FIFO flops) and an
+encoder of about 1,140 two-input XOR gates, some 1,150 um2, or about 37% of
+the region. Depth 6 adds 612 flops and raises this to about 46%. The region's
+density is read at the first placement and the column spacing is set from
+it.
+
+8 Clock trees
+=============
+
+``core_clk`` enters at the southwest corner and its heaviest loads (read
+registers, packers, FIFO storage and the eight SRAM clock pins) lie in the
+middle of the die. The core clock controller is placed at the corner pin,
+beside the ``shift_clk`` pin, and drives a placed trunk of large buffers on
+M6 and M7 with a double-width rule to the centroid of the core loads, where
+the tree builder takes over. SRAM clock pins join the register tree.
+
+At RVT the controller, trunk and tree add up to about 430 ps at SS, over the
+350 ps target. The controller wrappers and the tree buffers are therefore
+SLVT cells, while flops stay LVT or RVT, which keeps the SLVT share to a few
+percent against the limit of 35%. The following table gives the budget.
+
+=============================== ============
+Part                            Budget (SS)
+=============================== ============
+Clock controller                70 ps
+Trunk to the load centroid      90 ps
+Tree (at most one gate level)   155 ps
+Sum                             315 ps
+With 5% derate                  331 ps
+Target                          350 ps
+=============================== ============
+
+The dfi clock controller sits beside the ``dfi_clk`` pin and its tree stays
+inside the east strip, where every dfi flop is placed, about 250 ps.
+``shift_clk`` runs from the southwest corner to both controllers and the cfg
+mux. Skew is held to 80 ps in each domain, and the port registers of each
+domain to 5% of the period around their mean arrival.
+
+9 Power grid
+============
+
+Rails on M1 and M2 follow the rows. Straps run on M5 and M6, and the block's
+supply pins are M7 straps over the whole core, macros included, where the
+top-level grid connects. Each macro's M4 supply pins are strapped from M5.
+M5 and M7 run vertically, so east-west signal crossings over the macros use
+M6, and M6 straps over the macros are kept sparse.
+
+The static IR drop limit is 2.5% per rail at the typical corner, 17.5 mV of
+the 0.7 V supply on each of VDD and VSS. The macros are taken at 6 mW per
+64x256 and 1.5 mW per 64x28 macro, 4 x 6 + 4 x 1.5 = 30 mW, or 43 mA. The
+standard-cell power comes from the activity of the workload run. No IR drop
+figure has been computed yet.
+
+10 Scan
+=======
+
+Every functional flop is a scan flop (the kit's ``SDFH``, whose only output
+is QN, so chains invert). There are 16 chains, each within one clock domain
+and balanced within its domain, so no chain crosses between trees. Clock
+gates take ``scan_en`` on their test enable. Reset synchronizers and clock
+controller flops are not scanned. A chain never ends on a synchronizer's
+first stage.
+
+11 Timing estimates
+===================
+
+The following table lists the paths expected to bind at SS with 5% derate,
+scan flops, clock gates and 30 ps uncertainty. These are estimates, not
+results of a run.
+
+============================================================================ ===== ==============
+Path                                                                         Clock Estimate
+============================================================================ ===== ==============
+SRAM clock to read register (218 ps access plus 10% for a typical-only view) core  0.35 ns
+Read register through the 278-bit ECC trees to the packer register           core  0.45 ns
+Issue decision from registered flags to issue and pop registers              dfi   0.30 ns
+Issue pointer to FIFO read mux and back to a burst register across a column  dfi   0.40 ns
+DFI output from the ``dfi_clk`` pin, insertion included, SLVT clock cells    dfi   0.42 of 0.50
+``sec_index`` through the slot valid lookup to the ``sec_ready`` register    core  0.35 of 0.46
+============================================================================ ===== ==============
+
+12 Verification
+===============
+
+The self-checking top-level testbench is written from this specification
+and must check every DFI cycle against it. Its runs are named by their
+plusargs and are listed in the following table.
+
+==================== ======================================================================
+Run                  Content
+==================== ======================================================================
+``test=workload``    Sustained traffic in both modes, at ``tphy_wrlat`` 1 and 4, with the
+                     throughput and ingress figures and the activity for power
+``test=resets``      Each reset alone in mid-traffic, and a request in the first cycle
+                     after each reset ends
+``test=reset_min``   Each reset at its minimum length, alone and together, from a random
+                     state and in every cycle of a transfer between clocks
+``test=mode``        Mode changes with commands held in every stage and waiting for
+                     sectors
+``test=errors``      Tag mismatch, poison and refused commands
+``test=conflicts``   Write buffer, metadata and slot conflicts, and the latency bound
+``test=wrlat``       Every ``tphy_wrlat`` and burst spacing, and burst register reuse
+``test=registers``   Every register, field limits, and writes during a mode change
+``test=reset_gate``  Reset asserted between edges with valid and ready high
+==================== ======================================================================
+
+Two more benches run the workload with ``FIFO_DEPTH`` 4 and 6. The workload
+run prints ``FIGURE write_gbps``, the bursts times 32 bytes over the measured
+DFI time at 0.9375 ns a cycle, which must be at least 22.7. It also prints
+``FIGURE ingress_sectors_per_cycle``, the sectors accepted over the cycles in
+which ``sec_valid`` is high, with sectors offered only to free slots, which
+must be 1.0. Over a whole sustained run the ingress rate cannot reach 1.0,
+because the 256 slots fill at the drain rate of 0.71 sectors a core cycle.
+
+The clock controllers have their own testbench, which checks two full-rate
+pulses per capture and no pulse under 45% of the period across every mode
+change, with ``shift_clk`` running and stopped.

@@ -1,0 +1,259 @@
+..
+   ===========================================================================
+   design_review.rst -- LUGGER-WDP plan review findings
+   ===========================================================================
+
+=====================================
+LUGGER-WDP Design Review
+=====================================
+
+1 Scope
+=======
+
+The plan of the block was reviewed against the requirements before design
+work started. Each finding below is a fault shown with a concrete failing
+case. Serious findings would have given wrong data, a hang, or a missed
+target. Minor findings were errors in a budget or a description that no
+design had yet relied on. Every fix is part of the LUGGER-WDP Write-Data
+Packer specification. A covering test marked planned does not exist yet.
+Testbench runs are named by their plusargs.
+
+2 Findings on the plan
+======================
+
+The following table lists the findings DR-01 to DR-18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - Efficiency mode is switched on while a single command is still in a
+       command queue or in C1 to C5. Both FIFOs are empty, so the switch goes
+       ahead. The late half then never finds a partner, or an old half pairs
+       with the wrong half of the next pair and SC1 data is written to the
+       wrong address.
+     - The core controls every change. It drops ``cmd_ready``, drains its
+       queues, packers and both FIFOs, and hands the change to the dfi side,
+       which empties its burst registers, applies and acknowledges. The core
+       then applies its own copy and raises ``cmd_ready``.
+     - ``test=mode`` (commands held in every stage and waiting for late
+       sectors)
+   * - DR-02
+     - serious
+     - A single command refused at ingress in efficiency mode frees its
+       slot but leaves its metadata in the queue. The next pair takes the
+       wrong metadata and every later burst of that sub-channel carries a
+       poisoned code, while a late sector for the freed slot blocks
+       ``sec_ready`` indefinitely.
+     - A refused command goes through its queue as a discard entry. It
+       waits for its sector and metadata, pops the metadata, frees the slot,
+       writes nothing to the FIFO and is counted in REFUSED_COUNT.
+     - ``test=errors`` (refused command before and after its sector and
+       metadata)
+   * - DR-03
+     - serious
+     - A core reset alone moves the Gray write pointer from 5 to 0 in one
+       edge, and the dfi side reads a false count and sends stale entries
+       again. A dfi reset alone makes the core count five lost entries in a
+       FIFO of four.
+     - A reset never moves a pointer while the other side is live. Each
+       side learns of the other's reset from its ``core_up`` or ``dfi_up``
+       flag, and a pointer is set to 0 only while both sides are down.
+       Ready outputs rise only after the apply handshake. The first fix, a
+       synchronizer of the other side's reset, was replaced after DR-21.
+     - ``test=reset_min`` (each reset in every DFI cycle of a FIFO round
+       trip), ``test=resets``
+   * - DR-04
+     - serious
+     - A synchronized glitch-free clock mux in the clock controller needs
+       ``shift_clk`` edges. With ``shift_clk`` stopped after shift no capture
+       pulse passes, with it running the two pulses are spent before the mux
+       has switched, and the core and dfi chains lose shift edges that the
+       cfg chain receives.
+     - Two legs joined by an OR gate. The shift leg is a clock gate on
+       ``shift_clk`` enabled by ``test_mode`` and ``scan_en`` directly, and
+       the PLL leg is a clock gate opened for exactly two pulses counted
+       from ``scan_en`` synchronized to the PLL clock. Each mode's
+       constraints set case analysis on the gate enables, with reasons.
+     - Clock controller testbench (two full-rate pulses per capture, no
+       pulse under 45% over every mode change, ``shift_clk`` running and
+       stopped)
+   * - DR-05
+     - serious
+     - With toggle handshakes a cfg reset alone toggles the request, so the
+       core and dfi copies load the default registers, against the rule
+       that a cfg reset leaves them unchanged. A core reset alone completes
+       a status read that is still pending.
+     - Four-phase level handshakes for the configuration copy and the status
+       snapshot. A receiver copies only on the rise of its synchronized
+       request, so a request that falls in a reset copies nothing.
+     - ``test=resets`` (cfg reset during a pending update, core reset during
+       a status refresh), ``test=registers``
+   * - DR-06
+     - serious
+     - A metadata entry needs poison, tag and metadata, 29 bits, and the
+       64x28 macro holds 28. The poison bit would be lost and a poisoned
+       sector sent with a good code.
+     - Poison bits are kept in a 128 x 1 flop array per sub-channel,
+       addressed by the queue's own pointers.
+     - ``test=errors`` (poisoned metadata gives an uncorrectable code)
+   * - DR-07
+     - serious
+     - Sectors go to slots 0, 2, 4 and 6, all in macro 0, while the packer
+       reads macro 0 every other cycle. The one-entry write buffer overflows,
+       and ``sec_ready`` would have to predict the next cycle's read, so
+       ingress falls below one sector per cycle for any order that does not
+       alternate between the macros.
+     - A full write buffer takes the macro from the read, which waits a
+       cycle. Ingress never waits on an SRAM conflict, and ``sec_ready``
+       depends only on the skid register. The specification states the
+       remaining worst case, 69 core cycles, and the condition for the bound
+       of 8.
+     - ``test=conflicts`` (latency assertion and worst-case report),
+       ``test=workload`` (random slot order, ingress figure)
+   * - DR-08
+     - serious
+     - One sector per core cycle measured over a whole sustained run cannot
+       be reached, because the 256 slots fill at the drain rate of 0.71
+       sectors per cycle.
+     - The figure is the sectors accepted over the cycles with ``sec_valid``
+       high, and the testbench offers sectors only to free slots.
+     - ``test=workload`` (``FIGURE ingress_sectors_per_cycle``)
+   * - DR-09
+     - serious
+     - Two burst registers limit ``tphy_wrlat``. At 5 a burst would
+       overwrite one still being sent, or the throughput would fall to
+       19.5 GB/s. The requirements do not give the PHY's value.
+     - The range 1 to 4 is an integration constraint, derived in the
+       interface document. A larger value needs ``ceil((W + 2) / 3)`` burst
+       registers.
+     - ``test=workload`` at ``tphy_wrlat`` 1 and 4, ``test=wrlat`` (a burst
+       register is never reloaded before its third data cycle)
+   * - DR-10
+     - serious
+     - One column of four 64x256 macros needs a core about 191 um tall, but
+       the expected scan netlist gives 181 to 190 um at 1.6:1 and 54%.
+     - Two staggered columns of two macros, one pair per sub-channel, with
+       SC1's pair mirrored to face east.
+     - First floorplan and placement run, floorplan check in CI (both
+       planned)
+   * - DR-11
+     - serious
+     - At RVT the core clock path through controller, trunk and tree is
+       about 430 ps at SS against 350 ps, and the DFI output path counted
+       from the pin misses its budget.
+     - Controller wrappers and tree buffers in SLVT, flops in LVT or RVT, a
+       budget of about 331 ps with derate, and every dfi flop in the east
+       strip.
+     - Insertion, skew and SLVT share scripts on the first clock tree
+       (planned)
+   * - DR-12
+     - serious
+     - The ready outputs and ``reg_ack`` are registers with synchronous
+       reset, so after an asynchronous reset assertion they stay high until
+       the next edge and a transfer is taken while the logic is in reset.
+     - Each ready output and ``reg_ack`` is gated by its domain's
+       asynchronously asserted reset.
+     - ``test=reset_gate`` (reset asserted between edges with valid and
+       ready high)
+   * - DR-13
+     - minor
+     - The FIFO round trip was undercounted and did not say where space is
+       checked. A check at C2 gives 11.4 to 13.5 DFI cycles, more than the
+       12 that four entries cover.
+     - Space is checked at C5, and the trip is 8.2 to 10.3 DFI cycles.
+     - ``test=workload`` throughput on the benches with ``FIFO_DEPTH`` 4
+       and 6
+   * - DR-14
+     - minor
+     - Gray pointers for depth 5 or 6 counted modulo 10 or 12 change three
+       bits at the wrap.
+     - A cyclic Gray code of ``2 x FIFO_DEPTH`` codes from the middle of
+       the 4-bit reflected code.
+     - Bench with ``FIFO_DEPTH`` 6 (many wraps). Depth 5 and an assertion
+       of one-bit pointer steps are planned.
+   * - DR-15
+     - minor
+     - ``tphy_wrlat`` of 0 cannot be met, because the burst register loads
+       one cycle after the issue.
+     - The range starts at 1, and TIMING stores a written 0 as 1.
+     - ``test=wrlat``, ``test=registers``
+   * - DR-16
+     - minor
+     - The command fields added up to 31 bits, which left one input bit
+       unread.
+     - The issue gap was widened to 6 bits.
+     - First synthesis run, no unread input (planned)
+   * - DR-17
+     - minor
+     - East-west crossings over the macros were planned on M5 to M7, but M5
+       and M7 run vertically and carry the straps.
+     - Crossings on M6, with sparse M6 straps over the macros.
+     - Global route congestion of the first routed run (planned)
+   * - DR-18
+     - minor
+     - The timing table named the west input register as the port path,
+       but the binding path is ``sec_index`` through the slot lookup to the
+       ``sec_ready`` register, with 461 ps allowed.
+     - The table was corrected.
+     - Timing report of that path at the first placement (planned)
+
+3 Findings on the second reading
+================================
+
+The following table lists the findings of a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - serious
+     - A dfi reset in efficiency mode discards the FIFO entries, but one
+       sub-channel can hold a pair half that the other has not yet written.
+       The next pair then meets that half, and the two sub-channels stay
+       one pair out of step.
+     - On a dfi reset the core marks every half in flight on both
+       sub-channels as a discard entry and discards the FIFO contents, as
+       the specification's section on resets states. Each discarded half is
+       counted in LOST_COUNT.
+     - ``test=resets``, ``test=reset_min`` (dfi reset in efficiency mode)
+   * - DR-20
+     - serious
+     - A read is granted the macro while its row still sits in the write
+       buffer, so it returns the old sector.
+     - A read never gets the macro while the buffer holds its row. The
+       buffered write goes to the macro first and the read waits one cycle.
+     - ``test=conflicts``
+   * - DR-21
+     - serious
+     - A synchronizer of the other domain's reset asserts asynchronously
+       into logic that is running, in any phase of its clock, and can leave
+       flops between two states.
+     - No domain uses another's reset. Each side learns of the other's
+       reset from a flag that the other domain's reset clears
+       synchronously, through a two-stage synchronizer, and pointers are
+       held rather than reset while the other side is live.
+     - ``test=reset_min`` (each reset in every cycle of a crossing), the
+       crossing check of the sign-off run
+   * - DR-22
+     - serious
+     - A core or dfi reset alone clears one copy of the mode and timing
+       while the other keeps its values, so the two sides run in different
+       modes.
+     - The core reloads its copy from the register port after every core
+       reset, and the apply handshake reloads the dfi copy after every dfi
+       reset. The ready outputs stay low until both copies are applied.
+     - ``test=resets``, ``test=mode``
