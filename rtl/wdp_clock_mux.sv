@@ -9,8 +9,21 @@ module wdp_clock_mux (
   output logic clk_out
 );
 
-  // The kit has no 2:1 mux cell. The select is held static in each mode, so
-  // a plain mux needs no glitch protection.
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  // Kit cells, because a synthesized mux keeps a consensus term that lets the
+  // unselected clock through the timing graph under case analysis
+  INVx2_ASAP7_75t_SL u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_SL u_mux (
+    .A1 (clk1),
+    .A2 (select),
+    .B1 (clk0),
+    .B2 (select_n),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -22,7 +22,22 @@ module wdp_reset_sync (
     end
   end
 
-  // Bypassed in test mode so that the reset port is controllable from scan
-  assign rst_out_n = test_mode ? rst_in_n : stage_2;
+  // Test mode bypass
+  // Built from kit cells, because a synthesized mux keeps a consensus term
+  // through which the raw reset would reach the logic in functional mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (stage_2),
+    .B2 (test_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
