@@ -94,7 +94,7 @@ module wdp_write_sequencer (
   assign command_out = issue & ~(shared & is_secondary);
 
   always_ff @(posedge clk) begin
-    if (command_out) begin
+    if (command_out && !reset) begin
       dfi_cs      <= 8'b0000_0011;
       dfi_address <= {42'd0,
                       1'b0, head_column,
@@ -179,8 +179,10 @@ module wdp_write_sequencer (
     endcase
   end
 
+  // Outputs stop at the first edge of a dfi reset, including a burst that
+  // was still being sent.
   always_ff @(posedge clk) begin
-    if (|burst_emit) begin
+    if (|burst_emit && !reset) begin
       dfi_wrdata_en <= 8'hFF;
       dfi_wrdata    <= emit_data;
     end else begin
