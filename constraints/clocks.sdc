@@ -1,0 +1,35 @@
+# ==============================================================================
+# clocks.sdc -- LUGGER-WDP clocks, uncertainty and derates
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name core_clk  -period 1000.0  [get_ports core_clk]
+create_clock -name dfi_clk   -period 937.5   [get_ports dfi_clk]
+create_clock -name cfg_clk   -period 5000.0  [get_ports cfg_clk]
+create_clock -name shift_clk -period 10000.0 [get_ports shift_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# The flow sets clock_tree_built after the tree is built and reads the
+# constraints again, so that port delays follow the built tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical timing view only, so they take 10%.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
