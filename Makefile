@@ -1,0 +1,288 @@
+# ==============================================================================
+# Makefile                   LUGGER-WDP build and layout flow
+# ==============================================================================
+
+TOP          := lugger_wdp
+THREADS      ?= 8
+THREADS_SIDE ?= 4
+
+BUILD        ?= build
+SYNTH_DIR    := $(BUILD)/synth
+LAYOUT       := $(BUILD)/layout
+REPORTS      := $(BUILD)/reports
+LOGS         := $(BUILD)/logs
+STAMPS       := $(BUILD)/stamps
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+SHELL        := /bin/bash
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VTS          := LVT RVT SLVT
+MACROS       := fakeram7_64x256 fakeram7_64x28
+
+# Slow corner, macros last
+LIBS_SS      := $(foreach vt,$(VTS), \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+LEFS         := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+RTL          ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC     ?= constraints/func.sdc
+REPORT_MODES ?= func capture
+SDC_HELPER   := /opt/signoff
+SIGNOFF_TOML := signoff/$(TOP).toml
+
+NETLIST      := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF   := $(LAYOUT)/$(TOP).placed.def
+STITCHED_DEF := $(LAYOUT)/5_scan_stitch.def
+FLOOR_DEF    := $(LAYOUT)/3_power_grid.def
+CHAIN_FILE   := $(LAYOUT)/scan_chains.txt
+
+# Mode files source the shared constraint files beside them.
+SDC_FILES    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+FLOW_COMMON  := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+
+export TOP THREADS PLATFORM_DIR FLOW_SDC
+export LIB_FILES     := $(strip $(LIBS_SS))
+export LEF_FILES     := $(strip $(LEFS))
+export LAYOUT_DIR    := $(LAYOUT)
+export REPORT_DIR    := $(REPORTS)
+export SYNTH_NETLIST := $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Stamps and stage runner
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage is redone on a change of content, never of date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(@F): inputs changed"; fi
+endef
+
+# Runs one step into its own log and keeps its wall time.
+define run
+	@mkdir -p $(LOGS) $(LAYOUT) $(REPORTS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
+	    tail -n 30 $(LOGS)/$(1).log; echo "== $(1) failed, see $(LOGS)/$(1).log"; exit 1; \
+	  fi; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl
+
+$(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+
+$(NETLIST): $(STAMPS)/synth
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	@mkdir -p $(SYNTH_DIR)
+	$(call run,synth,env SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
+	  SYNTH_SDC="$(FLOW_SDC)" SDC_HELPER_DIR="$(SDC_HELPER)" \
+	  SYNTH_STAGES="$(SYNTH_DIR)/stages" SYNTH_HINTS="$(SYNTH_DIR)/hints" \
+	  SYNTH_COUNTS="$(REPORTS)/synth_cells.txt" $(SYNTH))
+	@cat $(REPORTS)/synth_cells.txt
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# stage: name, script, input, output
+define stage
+$(STAMPS)/$(1): $(3) $(FLOW_COMMON) flow/$(2) FORCE
+	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(LIBS_SS) $(LEFS))
+
+$(4): $(STAMPS)/$(1)
+	$$(call run,$(1),$(PNR) flow/$(2))
+endef
+
+$(eval $(call stage,1_floorplan,floorplan.tcl,$(NETLIST),$(LAYOUT)/1_floorplan.odb))
+$(eval $(call stage,2_scan_swap,scan_swap.tcl,$(LAYOUT)/1_floorplan.odb,$(LAYOUT)/2_scan_swap.odb))
+$(eval $(call stage,3_power_grid,power_grid.tcl,$(LAYOUT)/2_scan_swap.odb,$(LAYOUT)/3_power_grid.odb))
+$(eval $(call stage,4_global_place,global_place.tcl,$(LAYOUT)/3_power_grid.odb,$(LAYOUT)/4_global_place.odb))
+$(eval $(call stage,5_scan_stitch,scan_stitch.tcl,$(LAYOUT)/4_global_place.odb,$(LAYOUT)/5_scan_stitch.odb))
+$(eval $(call stage,6_detail_place,detail_place.tcl,$(LAYOUT)/5_scan_stitch.odb,$(LAYOUT)/6_detail_place.odb))
+
+# Files that a stage writes beside its database
+$(FLOOR_DEF): $(LAYOUT)/3_power_grid.odb
+$(STITCHED_DEF) $(CHAIN_FILE): $(LAYOUT)/5_scan_stitch.odb
+$(PLACED_DEF): $(LAYOUT)/6_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Placed reports and picture
+# ------------------------------------------------------------------------------
+
+# Each mode is timed in a session of its own.
+define mode_report
+$(STAMPS)/report_$(1): $(LAYOUT)/6_detail_place.odb $(FLOW_COMMON) flow/report_place.tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+
+$(REPORTS)/place_$(1).rpt: $(STAMPS)/report_$(1)
+	$$(call run,report_$(1),env MODE=$(1) MODE_SDC=$(dir $(FLOW_SDC))$(1).sdc $(PNR_SIDE) flow/report_place.tcl)
+endef
+$(foreach mode,$(REPORT_MODES),$(eval $(call mode_report,$(mode))))
+
+$(LAYOUT)/$(TOP).placed.png: $(PLACED_DEF) flow/image.tcl
+	$(call run,image,env IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl)
+
+.PHONY: floorplan global-place place place-reports
+floorplan: $(LAYOUT)/3_power_grid.odb
+global-place: $(LAYOUT)/5_scan_stitch.odb
+place-reports: $(foreach mode,$(REPORT_MODES),$(REPORTS)/place_$(mode).rpt)
+place: $(LAYOUT)/6_detail_place.odb place-reports $(LAYOUT)/$(TOP).placed.png
+	@for mode in $(REPORT_MODES); do sed -n '1,25p' $(REPORTS)/place_$$mode.rpt; done
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+CHECK_DEF      ?= $(PLACED_DEF)
+CHECK_SETTINGS ?= flow/settings.tcl
+BAD_SETTINGS   := tests/cases/pins_dfi1_north.tcl
+
+check_floorplan = env CHECK_DEF=$(1) CHECK_SETTINGS=$(2) CHECK_FLOORPLAN_DEF=$(FLOOR_DEF) \
+                  CHECK_SDC=$(FLOW_SDC) $(PNR_SIDE) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(CHECK_DEF) $(FLOOR_DEF)
+	$(call run,check_floorplan,$(call check_floorplan,$(CHECK_DEF),$(CHECK_SETTINGS)))
+	@grep -E '^(ok|MISS|floorplan check)' $(LOGS)/check_floorplan.log
+
+# A settings file that moves the dfi1 pins to the north half must fail.
+check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF)
+	@echo "== check_floorplan_bad"
+	@if $(call check_floorplan,$(CHECK_DEF),$(BAD_SETTINGS)) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "== the check passed a bad pin plan"; exit 1; fi
+	@grep -q '^MISS  settings: dfi1_\* planned on right north' $(LOGS)/check_floorplan_bad.log
+	@grep '^MISS' $(LOGS)/check_floorplan_bad.log
+	@echo "== check_floorplan_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIV_DIR := $(call EQUIV_REAL_DIR,$(BUILD))/equiv
+
+define equiv_job
+$(STAMPS)/equiv_$(1): $(2) $(RTL) $(EQUIV_JOB) FORCE
+	$$(call stamp,$(2) $(RTL) $(EQUIV_JOB),$(EQUIV_VERSION) $(SYNTH_VERSION) $(3))
+
+$(EQUIV_DIR)/$(1)/passed: $(STAMPS)/equiv_$(1)
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
+	$$(call run,equiv_$(1)_reference,$(call SYNTH_REF,$(LIBS_SS),$(3),$(EQUIV_DIR)/$(1)/in/reference.v,$(RTL)))
+	@cp $(2) $(EQUIV_DIR)/$(1)/in/netlist.v
+	@rm -rf $(EQUIV_DIR)/$(1)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/$(1)/in/hints
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(LIBS_SS)))|' \
+	  -e 's|@CONSTANTS@|$(4)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(EQUIV_DIR)/$(1)/in/job.yaml
+	$$(call run,equiv_$(1),env -C $(EQUIV_DIR)/$(1) $(EQUIV) in/job.yaml)
+	@touch $$@
+endef
+
+space := $(subst ,, )
+comma := ,
+
+$(eval $(call equiv_job,synth,$(NETLIST),,{}))
+$(eval $(call equiv_job,stitched,$(LAYOUT)/5_scan_stitch.v,scan_out,{scan_en: 0}))
+
+$(LAYOUT)/5_scan_stitch.v: $(LAYOUT)/5_scan_stitch.odb
+
+.PHONY: equiv equiv-stitched
+equiv: $(EQUIV_DIR)/synth/passed
+equiv-stitched: $(EQUIV_DIR)/stitched/passed
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+EARLY_DEF ?= $(PLACED_DEF)
+
+.PHONY: early
+early: $(EARLY_DEF)
+	@test -f $(SIGNOFF_TOML) || { echo "== $(SIGNOFF_TOML) is missing, the early sign-off cannot run"; exit 1; }
+	$(call run,early,signoff run $(SIGNOFF_TOML) --early $(EARLY_DEF) --out $(BUILD)/signoff-early)
+	@tail -n 5 $(LOGS)/early.log
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The flow through global placement and stitching, with its own checks, the
+# floorplan check on the stitched layout and equivalence of that netlist.
+.PHONY: ci-flow
+ci-flow: global-place
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STITCHED_DEF)
+	@$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(STITCHED_DEF)
+	@$(MAKE) --no-print-directory equiv-stitched
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+
+# Function sign-off on the sources, the clock controller bench, the flow
+# through global placement with its checks, and the early sign-off of the
+# placed layout. Each step stops the target when it fails.
+CI_CHECKS := function clock-controller clock-controller-bad flow early
+
+.PHONY: ci ci-function ci-clock-controller
+ci: ci-function ci-clock-controller
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory early EARLY_DEF=$(STITCHED_DEF)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+
+ci-function:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+# The broken copy must fail, or the bench has lost its teeth.
+ci-clock-controller:
+	BUILD_DIR=$(BUILD) scripts/check_clock_controller.sh
+	@if BUILD_DIR=$(BUILD)/clock-controller-bad scripts/check_clock_controller.sh \
+	      --case tests/cases/clock_controller_three_pulses.sv > $(BUILD)/clock-controller-bad.log 2>&1; then \
+	   echo "== the broken clock controller passed its bench"; exit 1; \
+	 else \
+	   echo "== the broken clock controller failed its bench, as it must"; \
+	 fi
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff-early

@@ -1,0 +1,54 @@
+# ==============================================================================
+# detail_place.tcl           Repair at the slow corner and legal placement
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 5_scan_stitch
+read_constraints $env(FLOW_SDC)
+check_constraints
+set_timing_context
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+
+# Each constant input gets a tie cell of its own next to it.
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[string match TIEHI* $cell]} {
+    lappend ties $cell/H
+  } elseif {[string match TIELO* $cell]} {
+    lappend ties $cell/L
+  }
+}
+foreach tie [lsort -unique $ties] {
+  repair_tie_fanout $tie
+}
+
+# scan_en is held by case analysis in the functional constraints, so its
+# net is buffered only when case ports are included.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# ------------------------------------------------------------------------------
+# Timing repair and legal placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+check_macros
+connect_supplies
+
+report_worst_slack -max
+report_tns
+
+save_stage 6_detail_place
+write_def [file join $layout_dir $top.placed.def]
+write_verilog [stage_file 6_detail_place v]

@@ -1,0 +1,115 @@
+# ==============================================================================
+# settings.tcl               Layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_aspect           1.6
+set core_utilization      0.54
+set core_margin           2.16
+set site_name             asap7sc7p5t
+set tap_cell              TAPCELL_ASAP7_75t_R
+set tap_distance          25
+
+# Rows are cut this far around every macro.
+set macro_halo            2.0
+
+# The dfi strip holds every dfi register and the logic between them. Its
+# width follows from the register area, times this factor for the logic.
+set dfi_strip_min_width   16.0
+set dfi_logic_factor      2.2
+
+# Row pieces shorter than 14 um get no tap, so every gap between a macro and
+# another macro or the core edge is either closed or wider than this.
+set row_gap_min           16.0
+
+# Macro plan: wrapper instance, kind, sub-channel, orientation.
+# Orientation R0 has the pins on the west side, MY on the east side.
+set macro_plan {
+  {u_ingress.u_sram_0_*     data  0  R0}
+  {u_ingress.u_sram_1_*     data  1  MY}
+  {u_meta_queue.u_sram_0_*  meta  0  MY}
+  {u_meta_queue.u_sram_1_*  meta  1  R0}
+}
+
+# Pin plan: edge, part of the edge, ports.
+set pin_plan {
+  {left    upper    {sec_* meta_* cmd_*}}
+  {right   north    {dfi0_*}}
+  {right   south    {dfi1_*}}
+  {right   centre   {dfi_clk dfi_rst_n}}
+  {bottom  middle   {reg_* scan_* test_* cfg_clk cfg_rst_n}}
+  {bottom  corner   {core_clk shift_clk core_rst_n}}
+}
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+set pin_centre_span       6.0
+set pin_corner_span       3.0
+set pin_corner_avoidance  1.0
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set signal_layers         {M2 M7}
+set clock_layers          {M4 M7}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set supply_pin_layer      M7
+
+# Layer, width, spacing, pitch, offset (um)
+set strap_plan {
+  {M5  0.120  0.072   5.40  0.300}
+  {M6  0.288  0.096   5.40  0.513}
+  {M7  0.544  0.096  10.80  1.000}
+}
+
+# Over the macros M6 runs at three times its core pitch, to leave room for
+# the east-west data crossings.
+set macro_m6_pitch        16.20
+set macro_m5_pitch        5.40
+
+# V6 cuts between M6 and M7 straps need 45 nm spacing. The generator's default
+# array places them 34 nm apart, so the cut pitch is set by hand.
+set m6_m7_cut_pitch       {0.34 0.08}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density         0.62
+set timing_derate         0.05
+
+# Weak cells hurt pin access, and some flops have no scan twin.
+set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chain_count      16
+set scan_domains          {core_clk dfi_clk cfg_clk}
+set scan_enable_port      scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+
+# Clock controller and reset synchronizer flops are left unscanned.
+set scan_exclude          {u_core_clock.* u_dfi_clock.* u_*_reset_sync.*}
+
+# No chain may end on the first stage of a synchronizer.
+set sync_first_stage      {*.stage_1*}
+
+# Functional flop to its scan twin, by cell name
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_  SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_  SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_  SDFHx3_ASAP7_75t_
+  DFFLQNx1_ASAP7_75t_  SDFLx1_ASAP7_75t_
+  DFFLQNx2_ASAP7_75t_  SDFLx2_ASAP7_75t_
+  DFFLQNx3_ASAP7_75t_  SDFLx3_ASAP7_75t_
+}

@@ -1,0 +1,251 @@
+# ==============================================================================
+# setup.tcl                  Libraries, stage files and shared checks
+# ==============================================================================
+
+set flow_dir   [file dirname [file normalize [info script]]]
+set layout_dir $env(LAYOUT_DIR)
+set report_dir $env(REPORT_DIR)
+set top        $env(TOP)
+
+source [file join $flow_dir settings.tcl]
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+foreach lef $env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $env(LIB_FILES) {
+  read_liberty $lib
+}
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Stage files
+# ------------------------------------------------------------------------------
+
+proc stage_file {stage {suffix odb}} {
+  return [file join $::layout_dir $stage.$suffix]
+}
+
+proc load_stage {stage} {
+  read_db [stage_file $stage]
+}
+
+proc save_stage {stage} {
+  write_db [stage_file $stage]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Reads an SDC and stops the flow on any command that matched nothing, since
+# the timer only warns and the constraint is then silently lost.
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  set misses [regexp -all -line {(not found|does nothing)} $text]
+  if {$misses > 0} {
+    error "$misses constraints in $sdc match nothing"
+  }
+}
+
+# Stops the flow on an unconstrained endpoint, a port without a delay or an
+# unclocked register. A port or endpoint that only set_max_delay bounds, as
+# an asynchronous input is, counts as constrained, as it does in sign-off.
+# Ports that drive nothing yet, and pins that match an allowed pattern, are
+# passed over, which serves the open scan inputs before the chains are
+# stitched.
+proc check_constraints {{allowed {}}} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock
+  set text [sta::redirect_string_end]
+  set faults 0
+  set passed 0
+  set bounded 0
+  set direction ""
+  foreach line [split $text "\n"] {
+    if {![string match "  *" $line]} {
+      if {[string trim $line] ne ""} {
+        puts $line
+      }
+      switch -glob $line {
+        *set_input_delay*  { set direction -from }
+        *set_output_delay* { set direction -to }
+        *unconstrained*    { set direction -to }
+        default            { set direction "" }
+      }
+      continue
+    }
+    set name [string trim $line]
+    set match 0
+    foreach pattern $allowed {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      set match 1
+    }
+    if {$match} {
+      incr passed
+      continue
+    }
+    set objects {}
+    if {$direction ne ""} {
+      set objects [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+    }
+    if {[llength $objects] > 0} {
+      sta::redirect_string_begin
+      report_checks $direction $objects -path_delay max -format end
+      set paths [sta::redirect_string_end]
+      if {[regexp {\((MET|VIOLATED)\)} $paths]} {
+        incr bounded
+        continue
+      }
+    }
+    puts "  $name"
+    incr faults
+  }
+  if {$faults > 0} {
+    error "timing setup is incomplete at $faults pins or ports"
+  }
+  puts "constraints: every endpoint and port is constrained ($bounded by a path delay alone, $passed open scan pins passed over)"
+}
+
+# Slow corner, on-chip variation and the platform's wire values
+proc set_timing_context {} {
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  set_timing_derate -early [expr {1.0 - $::timing_derate}]
+  set_timing_derate -late  [expr {1.0 + $::timing_derate}]
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# A macro must be placed inside the core, on the manufacturing grid, and
+# clear of every other macro.
+proc check_macros {} {
+  set block  [ord::get_db_block]
+  set grid   [[ord::get_db_tech] getManufacturingGrid]
+  set core   [$block getCoreArea]
+  set placed {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {![$inst isPlaced]} {
+      puts "macro $name is not placed"
+      incr faults
+      continue
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "macro $name overlaps $other"
+        incr faults
+      }
+    }
+    lappend placed $name $box
+  }
+  if {$faults > 0} {
+    error "$faults macro placement faults"
+  }
+  puts "macros: [expr {[llength $placed] / 2}] placed legally"
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The scan master that replaces a flop, or nothing for a flop that stays
+proc scan_twin {inst} {
+  set name [$inst getName]
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  set cell [[$inst getMaster] getName]
+  foreach {plain scan} $::scan_twins {
+    if {[string first $plain $cell] == 0} {
+      set vt [string range $cell [string length $plain] end]
+      return [[ord::get_db] findMaster $scan$vt]
+    }
+  }
+  return ""
+}
+
+# Removes a net that nothing reads, with the cells that only drive it, and
+# goes on backwards through their inputs (tie cells, port buffers).
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" &&
+          [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every instance must sit on its net after a change of
+# the netlist.
+proc connect_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+}
