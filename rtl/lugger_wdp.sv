@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef LUGGER_WDP_FIFO_DEPTH
-`define LUGGER_WDP_FIFO_DEPTH 4
+`define LUGGER_WDP_FIFO_DEPTH 6
 `endif
 
 module lugger_wdp #(
