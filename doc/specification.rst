@@ -21,7 +21,7 @@ port exists once per sub-channel. In efficiency mode the two sub-channels
 share one command bus, so that a 64-byte pair goes out as one command with
 both bursts on the same DFI edge.
 
-The block is one flat level, ``lugger_wdp``, of about 50,000 placed cells and
+The block is one flat level, ``lugger_wdp``, of about 34,000 placed cells and
 eight SRAM macros in the ASAP7 kit. Its throughput is two bursts every three
 DFI cycles (22.76 GB/s at 8,533 MT/s), and its ingress accepts one sector per
 core cycle.
@@ -286,10 +286,13 @@ the case where placement adds a repeater stage to the pointer or data paths.
 scan flops per sub-channel, so depth 4 gives 2,448 storage flops and depth 6
 gives 3,672. At the area of the kit's ``SDFHx1`` cell (0.3645 um2) the step
 from 4 to 6 adds about 450 um2 of flops before the read multiplexers, half
-of it in the SC1 region of section 7. The RTL is written for depth 4. The
-depth is fixed from the cell count of the first synthesis and the SC1 region
-density of the first placement, and the value and the run that set it will
-be entered here.
+of it in the SC1 region of section 7. The depth is set to 6. At depth 4
+the first synthesis gave 27,222 cells and the first placement 28,700 placed
+cells (run R1), and at depth 6 the placement has 33,582 (run R4). Depth 6 is
+the value nearest the planned size of about 50,000 placed cells. The design
+stays below that size with the parameter at the top of its range, so the
+planned size is corrected to about 34,000 placed standard cells at
+placement, before the clock trees and hold repair add their buffers.
 
 3.6 Write sequencer and issue
 -----------------------------
@@ -606,10 +609,12 @@ sides are as follows::
 
 The macros take 6,576 um2, four 64x256 macros of 33.25 x 46.8 um and four
 64x28 macros of 14.63 x 6.0 um. A first estimate of 6,000 um2 of standard
-cells gives a core of about 23,300 um2, or 121 x 194 um. This is an estimate.
-The outline is recomputed from the standard-cell area of the first synthesis
-of the scan netlist, and the figure and the run it comes from will be entered
-here.
+cells gives a core of about 23,300 um2, or 121 x 194 um. The floorplan
+recomputes the outline from the synthesized standard-cell area. At depth 6
+(run R4) synthesis gave 5,104 um2, the swap to scan flops adds 693 um2 and
+the taps about 146 um2, which gives a core of 23,180 um2, or 120.37 x
+192.78 um, in a die of 124.69 x 197.10 um. The utilization at the floorplan
+is 53.7%.
 
 7.2 Macro columns
 -----------------
@@ -632,7 +637,7 @@ SC0 region (north)   SC0's write buffers, read registers, ECC encoder, packer re
                      and FIFO storage, west of SC0's column
 SC1 region (south)   SC1's write buffers, read registers, ECC encoder, packer register
                      and FIFO storage, below SC0's column
-SC1 column (south)   SC1's 64x256 pair one column further west, mirrored, pins facing east
+SC1 column (south)   SC1's 64x256 pair against the west core edge, mirrored, pins facing east
 West strip           Input registers, command ingress, slot valid table, metadata queue
                      write side
 South edge           Register port near the ``cfg_clk`` pin
@@ -660,8 +665,12 @@ about 33 um, and about 93 um tall. It holds about 2,340 flops at depth 4
 (write buffers, read registers, packer register and 1,224 FIFO flops) and an
 encoder of about 1,140 two-input XOR gates, some 1,150 um2, or about 37% of
 the region. Depth 6 adds 612 flops and raises this to about 46%. The region's
-density is read at the first placement and the column spacing is set from
-it.
+density was read at the first placements. With a gap of only the two halos
+between the columns, the columns split the rows and the supply grid into a
+north-west and a south-east part (run R4). The gap between the columns is
+therefore a full row piece of 16 um plus the halos, which places SC1's pair
+against the west core edge at the present outline and leaves the SC1 region
+about 36 um wide.
 
 8 Clock trees
 =============

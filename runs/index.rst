@@ -1,0 +1,27 @@
+..
+   ===========================================================================
+   index.rst                  Table of implementation runs
+   ===========================================================================
+
+=====================
+LUGGER-WDP Runs
+=====================
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derate and 30 ps setup
+uncertainty. Until the clock tree exists, clocks are ideal and hold is not
+judged, and until routing exists there is no overflow or DRC figure. A dash
+marks a figure that the run did not produce. The area column gives the
+synthesized standard cell area and the core outline.
+
+=== ============ =================== ================== ======== ==== ======== ==== ============================== ============================
+Run Commit       Stage reached       WNS core/dfi (ps)  TNS (ps) Hold Overflow DRC  Area                           Record
+=== ============ =================== ================== ======== ==== ======== ==== ============================== ============================
+R1  ``caad84f``  Detailed placement  +78.9 / +223.4     0        --   --       --   4,338 um2, 116.2 x 185.8 um    ``r01_trial_depth4.rst``
+R2  ``e467f33``  Crossings check     --                 --       --   --       --   --                             ``r02_reset_crossing.rst``
+R3  ``89895ea``  Testbench           --                 --       --   --       --   --                             ``r03_dfi_reset_outputs.rst``
+R4  ``5914b4f``  Detailed placement  +96.3 / +167.9     0        --   --       --   5,104 um2, 120.4 x 192.8 um    ``r04_depth6_floorplan.rst``
+=== ============ =================== ================== ======== ==== ======== ==== ============================== ============================
+
+R1 and R2 ran on a working tree near the commit named, as their records
+say.
