@@ -1,0 +1,248 @@
+# ==============================================================================
+# signoff.mk                 Project checks, hand-off views and sign-off
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Final layout
+# ------------------------------------------------------------------------------
+
+FINAL_DEF     ?= $(LAYOUT)/$(TOP).final.def
+FINAL_GDS     ?= $(LAYOUT)/$(TOP).final.gds
+FINAL_NETLIST ?= $(LAYOUT)/$(TOP).final.v
+FINAL_SPEF    ?= $(BUILD)/parasitics/$(TOP).spef
+FINAL_CHAINS  ?= $(CHAIN_FILE)
+
+CHECKS        ?= $(BUILD)/checks
+VIEWS         ?= $(BUILD)/views
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
+
+# Sub-makes read the same files as this one.
+SIGNOFF_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CORNERS       := SS TT FF
+CHECK_CORNERS := SS FF
+MODES         := func shift capture
+
+# Libraries of one corner, in the order of the slow corner's list
+corner_libs    = $(subst _SS_,_$(1)_,$(LIBS_SS))
+
+# The placed layout stands in for the final one while the later stages are
+# built. It has no extracted parasitics, so its clocks are timed on the
+# placement estimate.
+PLACED_FILES  := FINAL_DEF=$(PLACED_DEF) FINAL_NETLIST=$(LAYOUT)/6_detail_place.v \
+                 FINAL_SPEF= CHECKS=$(BUILD)/checks-placed
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+$(BUILD)/parasitics/$(TOP).spef: $(FINAL_DEF) scripts/extract_parasitics.tcl
+	@mkdir -p $(@D)
+	$(call run,extract,env EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@ $(PNR_SIDE) scripts/extract_parasitics.tcl)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_SOURCES := scripts/scan_shift.sh scripts/netlist_models.sh tb/lugger_wdp_scan_tb.sv
+SCAN_CUT     := tests/cases/scan_chain_cut.awk
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(FINAL_NETLIST) $(FINAL_CHAINS) $(SCAN_SOURCES)
+	$(call run,scan_shift,scripts/scan_shift.sh $(FINAL_NETLIST) $(FINAL_CHAINS) $(CHECKS)/scan_shift)
+	@grep -E '^(ok|FAIL|scan_shift)' $(LOGS)/scan_shift.log
+
+# A copy of the netlist with chain 5 cut must fail on that chain alone.
+scan-shift-bad: $(FINAL_NETLIST) $(FINAL_CHAINS) $(SCAN_SOURCES) $(SCAN_CUT)
+	@echo "== scan_shift_bad"
+	@mkdir -p $(CHECKS)/scan_shift_bad $(LOGS)
+	@awk -f $(SCAN_CUT) $(FINAL_CHAINS) $(FINAL_NETLIST) > $(CHECKS)/scan_shift_bad/netlist.v
+	@if scripts/scan_shift.sh $(CHECKS)/scan_shift_bad/netlist.v $(FINAL_CHAINS) \
+	      $(CHECKS)/scan_shift_bad > $(LOGS)/scan_shift_bad.log 2>&1; then \
+	  echo "== the scan shift passed a cut chain"; exit 1; fi
+	@grep -q '^FAIL  chain  5 ' $(LOGS)/scan_shift_bad.log
+	@test $$(grep -c '^FAIL  chain' $(LOGS)/scan_shift_bad.log) -eq 1
+	@grep '^FAIL' $(LOGS)/scan_shift_bad.log
+	@echo "== scan_shift_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Four-state reset
+# ------------------------------------------------------------------------------
+
+RESET_SOURCES := scripts/reset_x.sh scripts/netlist_models.sh tb/lugger_wdp_reset_x_tb.sv
+RESET_OPEN    := tests/cases/reset_x_open_cfg_reset.sed
+
+.PHONY: reset-x reset-x-bad
+reset-x: $(FINAL_NETLIST) $(RESET_SOURCES)
+	$(call run,reset_x,scripts/reset_x.sh $(FINAL_NETLIST) $(CHECKS)/reset_x)
+	@grep -E '^(ok|FAIL|unknown|reset_x)' $(LOGS)/reset_x.log
+
+# A copy of the netlist whose cfg reset synchronizer has lost its reset must
+# fail.
+reset-x-bad: $(FINAL_NETLIST) $(RESET_SOURCES) $(RESET_OPEN)
+	@echo "== reset_x_bad"
+	@mkdir -p $(CHECKS)/reset_x_bad $(LOGS)
+	@sed -f $(RESET_OPEN) $(FINAL_NETLIST) > $(CHECKS)/reset_x_bad/netlist.v
+	@if cmp -s $(FINAL_NETLIST) $(CHECKS)/reset_x_bad/netlist.v; then \
+	  echo "== the cfg reset edit matched nothing"; exit 1; fi
+	@if scripts/reset_x.sh $(CHECKS)/reset_x_bad/netlist.v $(CHECKS)/reset_x_bad \
+	      > $(LOGS)/reset_x_bad.log 2>&1; then \
+	  echo "== the four-state check passed an open reset"; exit 1; fi
+	@grep -q '^FAIL ' $(LOGS)/reset_x_bad.log
+	@grep '^FAIL' $(LOGS)/reset_x_bad.log
+	@echo "== reset_x_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+CLOCK_LIMITS       ?= scripts/clock_tree_limits.tcl
+CLOCK_TIGHT        := tests/cases/clock_tree_limits_tight.tcl
+CLOCK_SLEW_SDC     := tests/cases/func_clock_slew_limit.sdc
+CLOCK_SOURCES      := scripts/clock_tree_report.tcl $(CLOCK_LIMITS) $(SDC_FILES)
+
+# clock_tree: mode, corner, constraints, limits, report
+clock_tree = env CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(3) CLOCK_LIMITS=$(4) CLOCK_REPORT=$(5) \
+             CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_LIBS="$(call corner_libs,$(2))" \
+             $(PNR_SIDE) scripts/clock_tree_report.tcl
+
+# Every mode and corner is measured, each in a session of its own, before
+# the target fails on any of them.
+.PHONY: clock-trees clock-trees-bad
+clock-trees: $(FINAL_DEF) $(FINAL_SPEF) $(CLOCK_SOURCES)
+	@mkdir -p $(CHECKS)/clock_trees $(LOGS)
+	@failed=0; \
+	for mode in $(MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    name=clock_$${mode}_$${corner}; \
+	    echo "== $$name"; \
+	    if ! $(call clock_tree,$${mode},$${corner},$(dir $(FLOW_SDC))$${mode}.sdc,$(CLOCK_LIMITS),$(CHECKS)/clock_trees/$${name}.rpt) \
+	        > $(LOGS)/$$name.log 2>&1; then \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	    if [ -f $(CHECKS)/clock_trees/$$name.rpt ]; then \
+	      grep -E '^(MISS|clock trees)' $(CHECKS)/clock_trees/$$name.rpt; \
+	    else \
+	      tail -n 5 $(LOGS)/$$name.log; echo "== $$name wrote no report"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "== clock trees: $$failed sessions failed"; exit 1; fi
+
+# Limits tightened below the measured figures must fail the insertion, skew
+# and SLVT checks, and a clock-path slew limit below the measured slew must
+# fail the slew check.
+clock-trees-bad: $(FINAL_DEF) $(FINAL_SPEF) $(CLOCK_SOURCES) $(CLOCK_TIGHT) $(CLOCK_SLEW_SDC)
+	@echo "== clock_trees_bad"
+	@mkdir -p $(CHECKS)/clock_trees_bad $(LOGS)
+	@if $(call clock_tree,func,SS,$(dir $(FLOW_SDC))func.sdc,$(CLOCK_TIGHT),$(CHECKS)/clock_trees_bad/limits.rpt) \
+	      > $(LOGS)/clock_trees_bad_limits.log 2>&1; then \
+	  echo "== the clock tree check passed tightened limits"; exit 1; fi
+	@grep -q '^MISS  core_clk' $(CHECKS)/clock_trees_bad/limits.rpt
+	@grep -q '^MISS  dfi_clk' $(CHECKS)/clock_trees_bad/limits.rpt
+	@grep -q '^MISS  SLVT share' $(CHECKS)/clock_trees_bad/limits.rpt
+	@if $(call clock_tree,func,SS,$(CLOCK_SLEW_SDC),$(CLOCK_LIMITS),$(CHECKS)/clock_trees_bad/slew.rpt) \
+	      > $(LOGS)/clock_trees_bad_slew.log 2>&1; then \
+	  echo "== the clock tree check passed a clock-path slew limit of 1 ps"; exit 1; fi
+	@grep -q '^MISS  clock-path slew' $(CHECKS)/clock_trees_bad/slew.rpt
+	@grep -h '^MISS' $(CHECKS)/clock_trees_bad/limits.rpt $(CHECKS)/clock_trees_bad/slew.rpt
+	@echo "== clock_trees_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+
+# Each check runs, and the target then fails if any of them failed.
+PROJECT_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad
+
+.PHONY: signoff-scripts signoff-scripts-placed
+signoff-scripts:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	passed=$$(( $(words $(PROJECT_CHECKS)) - $$(echo $$failed | wc -w) )); \
+	echo "signoff-scripts: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "== failed:$$failed"; exit 1; fi
+
+signoff-scripts-placed: $(PLACED_DEF) $(LAYOUT)/6_detail_place.v
+	@$(SIGNOFF_MAKE) signoff-scripts $(PLACED_FILES)
+
+$(LAYOUT)/6_detail_place.v: $(LAYOUT)/6_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The timing models are written from a copy of the constraints without
+# set_driving_cell.
+MODEL_SDC_DIR := $(BUILD)/model_constraints
+
+$(MODEL_SDC_DIR)/func.sdc: $(SDC_FILES)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	@if grep -q set_driving_cell $(@D)/*.sdc; then echo "== set_driving_cell is left in $(@D)"; exit 1; fi
+
+define timing_view
+$(VIEWS)/$(TOP)_$(1).lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC_DIR)/func.sdc scripts/write_views.tcl
+	@mkdir -p $(VIEWS)
+	$$(call run,view_$(1),env VIEW_CORNER=$(1) VIEW_LIBS="$$(call corner_libs,$(1))" VIEW_DEF=$(FINAL_DEF) \
+	  VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_LIBERTY=$$@ \
+	  VIEW_LEF=$(if $(filter SS,$(1)),$(VIEWS)/$(TOP).lef) $(PNR_SIDE) scripts/write_views.tcl)
+	@test -s $$@
+
+# The kit has one set of extraction rules, so every corner's file holds the
+# same extraction.
+$(VIEWS)/$(TOP)_$(1).spef: $(FINAL_SPEF)
+	@mkdir -p $(VIEWS)
+	cp $$< $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
+
+# The abstract is written in the slow corner's session.
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_SS.lib
+	@test -s $@
+
+$(VIEWS)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Each mode's constraints source the shared files beside them, so the whole
+# set goes along.
+$(VIEWS)/constraints/func.sdc: $(SDC_FILES)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(SDC_FILES) $(@D)
+
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/constraints/func.sdc \
+              $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEWS) $(VIEWS)/constraints
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The sign-off command and the project's checks all run, and the target then
+# fails if any of them failed.
+.PHONY: signoff clean-signoff
+signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	echo "== signoff run"; \
+	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	tail -n 20 $(LOGS)/signoff.log; \
+	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
+	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
+	echo "== signoff passed"
+
+clean-signoff:
+	rm -rf $(CHECKS) $(BUILD)/checks-placed $(VIEWS) $(MODEL_SDC_DIR) $(BUILD)/parasitics $(SIGNOFF_OUT)

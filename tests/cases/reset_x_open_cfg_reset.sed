@@ -1,0 +1,7 @@
+# ============================================================================
+# reset_x_open_cfg_reset.sed Netlist copy with the cfg reset left open
+# ============================================================================
+
+# The cfg reset synchronizer's flops lose their reset pin connection, so the
+# register port comes out of power-up without a reset.
+s/\.RESETN(cfg_rst_n)/.RESETN()/
