@@ -40,6 +40,9 @@ LIBS_SS      := $(foreach vt,$(VTS), \
                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
                 $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
+# Fast corner, the same files at FF. The macros have one view for both.
+LIBS_FF      := $(subst _SS_,_FF_,$(LIBS_SS))
+
 LEFS         := $(LEF_DIR)/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
@@ -62,10 +65,15 @@ CHAIN_FILE   := $(LAYOUT)/scan_chains.txt
 
 # Mode files source the shared constraint files beside them.
 SDC_FILES    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-FLOW_COMMON  := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON  := flow/setup.tcl flow/settings.tcl $(SDC_FILES) flow/shift_repair.sdc
+FINAL_DEF    := $(LAYOUT)/$(TOP).final.def
+FINAL_GDS    := $(LAYOUT)/$(TOP).final.gds
+FINAL_MODES  := func shift capture
 
 export TOP THREADS PLATFORM_DIR FLOW_SDC
 export LIB_FILES     := $(strip $(LIBS_SS))
+export LIB_FILES_SS  := $(strip $(LIBS_SS))
+export LIB_FILES_FF  := $(strip $(LIBS_FF))
 export LEF_FILES     := $(strip $(LEFS))
 export LAYOUT_DIR    := $(LAYOUT)
 export REPORT_DIR    := $(REPORTS)
@@ -126,7 +134,7 @@ synth: $(NETLIST)
 # stage: name, script, input, output
 define stage
 $(STAMPS)/$(1): $(3) $(FLOW_COMMON) flow/$(2) FORCE
-	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(LIBS_SS) $(LEFS))
+	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(LIBS_SS) $(LIBS_FF) $(LEFS))
 
 $(4): $(STAMPS)/$(1)
 	$$(call run,$(1),$(PNR) flow/$(2))
@@ -139,10 +147,17 @@ $(eval $(call stage,4_global_place,global_place.tcl,$(LAYOUT)/3_power_grid.odb,$
 $(eval $(call stage,5_scan_stitch,scan_stitch.tcl,$(LAYOUT)/4_global_place.odb,$(LAYOUT)/5_scan_stitch.odb))
 $(eval $(call stage,6_detail_place,detail_place.tcl,$(LAYOUT)/5_scan_stitch.odb,$(LAYOUT)/6_detail_place.odb))
 
+$(eval $(call stage,7_clock_tree,clock_tree.tcl,$(LAYOUT)/6_detail_place.odb,$(LAYOUT)/7_clock_tree.odb))
+$(eval $(call stage,8_timing_repair,timing_repair.tcl,$(LAYOUT)/7_clock_tree.odb,$(LAYOUT)/8_timing_repair.odb))
+$(eval $(call stage,9_global_route,global_route.tcl,$(LAYOUT)/8_timing_repair.odb,$(LAYOUT)/9_global_route.odb))
+$(eval $(call stage,10_detail_route,detail_route.tcl,$(LAYOUT)/9_global_route.odb,$(LAYOUT)/10_detail_route.odb))
+$(eval $(call stage,11_final,final.tcl,$(LAYOUT)/10_detail_route.odb,$(LAYOUT)/11_final.odb))
+
 # Files that a stage writes beside its database
 $(FLOOR_DEF): $(LAYOUT)/3_power_grid.odb
 $(STITCHED_DEF) $(CHAIN_FILE): $(LAYOUT)/5_scan_stitch.odb
 $(PLACED_DEF): $(LAYOUT)/6_detail_place.odb
+$(FINAL_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
 
 # ------------------------------------------------------------------------------
 # Placed reports and picture
@@ -167,6 +182,48 @@ global-place: $(LAYOUT)/5_scan_stitch.odb
 place-reports: $(foreach mode,$(REPORT_MODES),$(REPORTS)/place_$(mode).rpt)
 place: $(LAYOUT)/6_detail_place.odb place-reports $(LAYOUT)/$(TOP).placed.png
 	@for mode in $(REPORT_MODES); do sed -n '1,25p' $(REPORTS)/place_$$mode.rpt; done
+
+# ------------------------------------------------------------------------------
+# Stream, routed reports and picture
+# ------------------------------------------------------------------------------
+
+# The GDS is the DEF merged with the kit's cell layouts, kept as instances.
+# The kit ships no layout for the SRAM macros, so they stay empty cells.
+STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY := fakeram7_.*
+
+$(LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEFS) --reference-dir $(LAYOUT)
+
+$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT)/klayout.lyt $(STREAM_CELLS)
+	$(call run,stream,env GDS_ALLOW_EMPTY='$(STREAM_EMPTY)' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(FINAL_DEF) -rd in_files="$(STREAM_CELLS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$@ -rd tech_file=$(LAYOUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+
+# The shift mode is reported through the repair view, under which the timer
+# reaches the flops behind the clock gates.
+define final_report
+$(STAMPS)/final_$(1): $(LAYOUT)/11_final.odb $(FLOW_COMMON) flow/report_final.tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+
+$(REPORTS)/final_$(1).rpt: $(STAMPS)/final_$(1)
+	$$(call run,final_$(1),env MODE=$(1) MODE_SDC=$(2) $(PNR) flow/report_final.tcl)
+endef
+$(eval $(call final_report,func,constraints/func.sdc))
+$(eval $(call final_report,shift,flow/shift_repair.sdc))
+$(eval $(call final_report,capture,constraints/capture.sdc))
+
+$(LAYOUT)/$(TOP).final.png: $(FINAL_DEF) flow/image.tcl
+	$(call run,final_image,env IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl)
+
+.PHONY: cts route final final-reports
+cts: $(LAYOUT)/8_timing_repair.odb
+route: $(LAYOUT)/10_detail_route.odb
+final-reports: $(foreach mode,$(FINAL_MODES),$(REPORTS)/final_$(mode).rpt)
+final: $(LAYOUT)/11_final.odb $(FINAL_DEF) $(FINAL_GDS) final-reports $(LAYOUT)/$(TOP).final.png
+	@for mode in $(FINAL_MODES); do sed -n '1,12p' $(REPORTS)/final_$$mode.rpt; done
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check
@@ -286,3 +343,9 @@ ci-clock-controller:
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff-early
+
+# ------------------------------------------------------------------------------
+# Hand-off views and own measurements
+# ------------------------------------------------------------------------------
+
+-include signoff.mk

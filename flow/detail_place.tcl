@@ -28,6 +28,9 @@ foreach tie [lsort -unique $ties] {
   repair_tie_fanout $tie
 }
 
+# Every switching port gets a buffer of its own next to its pin.
+buffer_ports
+
 # scan_en is held by case analysis in the functional constraints, so its
 # net is buffered only when case ports are included.
 estimate_parasitics -placement

@@ -113,3 +113,52 @@ set scan_twins {
   DFFLQNx2_ASAP7_75t_  SDFLx2_ASAP7_75t_
   DFFLQNx3_ASAP7_75t_  SDFLx3_ASAP7_75t_
 }
+
+# ------------------------------------------------------------------------------
+# Timing modes
+# ------------------------------------------------------------------------------
+
+set timing_corners        {ss ff}
+
+# Mode and constraints. Repair reads the shift mode through a flow view that
+# lets shift_clk through the clock gates.
+set timing_modes {
+  func     constraints/func.sdc
+  shift    flow/shift_repair.sdc
+  capture  constraints/capture.sdc
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Controller, its clock pin, the edge it lies on
+set clock_controllers {
+  {u_core_clock  core_clk  south}
+  {u_dfi_clock   dfi_clk   east}
+}
+
+set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer     BUFx16f_ASAP7_75t_SL
+set sram_clock_buffer     BUFx8_ASAP7_75t_SL
+set clock_wire_layer      M5
+set clock_max_skew        55
+set clock_max_slew        60
+set clock_cluster_size    24
+set clock_cluster_span    20.0
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set setup_margin          10
+set hold_margin           10
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+set route_layers          {M2 M7}
+# Fillers in each threshold voltage, so that every implant row is closed
+set filler_cells          {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                           FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

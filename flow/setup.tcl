@@ -16,8 +16,20 @@ source [file join $flow_dir settings.tcl]
 foreach lef $env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $env(LIB_FILES) {
-  read_liberty $lib
+
+# Stages from the clock tree on set multi_corner before sourcing this file
+# and are timed at the slow and the fast corner together.
+if {[info exists multi_corner] && $multi_corner} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib $env(LIB_FILES_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 set_dont_use $dont_use_cells
 
@@ -43,9 +55,13 @@ proc save_stage {stage} {
 
 # Reads an SDC and stops the flow on any command that matched nothing, since
 # the timer only warns and the constraint is then silently lost.
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc} message]
+  if {$mode eq ""} {
+    set failed [catch {read_sdc $sdc} message]
+  } else {
+    set failed [catch {read_sdc -mode $mode $sdc} message]
+  }
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if {$failed} {
@@ -119,6 +135,48 @@ proc check_constraints {{allowed {}}} {
     error "timing setup is incomplete at $faults pins or ports"
   }
   puts "constraints: every endpoint and port is constrained ($bounded by a path delay alone, $passed open scan pins passed over)"
+}
+
+# ------------------------------------------------------------------------------
+# Modes and scenes
+# ------------------------------------------------------------------------------
+
+# Reads the constraints of every mode and makes one scene per mode and
+# corner. The SDC is read again after the clock tree, with clock_tree_built
+# set, so that port delays follow the tree.
+proc read_modes {} {
+  global env timing_modes timing_corners
+  foreach {mode sdc} $timing_modes {
+    read_constraints $sdc $mode
+  }
+  foreach {mode sdc} $timing_modes {
+    foreach corner $timing_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $env(LIB_FILES_[string toupper $corner])
+    }
+  }
+}
+
+# The worst setup and hold slack of each scene, one line each
+proc report_scenes {} {
+  global timing_modes timing_corners
+  foreach {mode sdc} $timing_modes {
+    foreach corner $timing_corners {
+      set line [format "%-12s" ${mode}_$corner]
+      foreach side {max min} {
+        sta::redirect_string_begin
+        report_checks -path_delay $side -scenes ${mode}_$corner -format end -group_path_count 1
+        set text [sta::redirect_string_end]
+        set worst ""
+        foreach {- slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        append line [format "  %s %10s" [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+      }
+      puts $line
+    }
+  }
 }
 
 # Slow corner, on-chip variation and the platform's wire values

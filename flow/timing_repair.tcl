@@ -1,0 +1,45 @@
+# ==============================================================================
+# timing_repair.tcl          Setup and hold repair in every mode
+# ==============================================================================
+
+set multi_corner 1
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 7_clock_tree
+set ::clock_tree_built 1
+read_modes
+set_timing_context
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+puts "before repair"
+report_scenes
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+
+repair_design
+
+# ------------------------------------------------------------------------------
+# Setup, then hold
+# ------------------------------------------------------------------------------
+
+# Setup binds at the slow corner in func and capture, hold at both corners
+# in every mode. Each repair sees all six scenes.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+check_macros
+connect_supplies
+
+estimate_parasitics -placement
+puts "after repair"
+report_scenes
+report_clock_latency -clocks {core_clk dfi_clk} -scenes func_ss
+
+save_stage 8_timing_repair
+write_def [stage_file 8_timing_repair def]
