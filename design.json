@@ -40,14 +40,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets +seed=2",
-      "+test=reset_sweep +seed=3",
+      "+test=reset_min +seed=3",
       "+test=mode +seed=4",
       "+test=errors +seed=5",
-      "+test=sram +seed=6",
+      "+test=conflicts +seed=6",
       "+test=wrlat +seed=7",
       "+test=registers +seed=8",
-      "+test=reset_gating +seed=9",
-      "+test=random +seed=10"
+      "+test=reset_gate +seed=9",
+      "+test=random +seed=10",
+      "+test=test_mode +seed=11"
     ],
     "defines": [],
     "timescale": "1ns/1ps"

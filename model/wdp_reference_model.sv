@@ -105,6 +105,12 @@ package wdp_reference_model_pkg;
     bit           alone;
   endclass
 
+  // Sector accepted for a slot that still holds an unread one
+  typedef struct {
+    logic [7:0]   index;
+    logic [255:0] data;
+  } held_sector_t;
+
   typedef wdp_half     half_queue_t[$];
   typedef logic [29:0] meta_queue_t[$];
   typedef realtime     time_queue_t[$];
@@ -146,6 +152,7 @@ package wdp_reference_model_pkg;
     bit            slot_valid[2][128];
     logic [255:0]  slot_data[2][128];
     realtime       slot_time[2][128];
+    held_sector_t  held_sectors[$];
     time_queue_t   sector_time[2][2];
     realtime       last_accept[2];
     bit            dfi_down;
@@ -351,8 +358,10 @@ package wdp_reference_model_pkg;
     function void sector_accepted(logic [7:0] index, logic [255:0] data);
       int sc;
       sc = index[7];
-      if (slot_valid[sc][index[6:0]])
-        fail($sformatf("testbench: sector for SC%0d slot %0d while the slot is full", sc, index[6:0]));
+      if (slot_valid[sc][index[6:0]]) begin
+        held_sectors.push_back('{index, data});
+        return;
+      end
       slot_valid[sc][index[6:0]] = 1;
       slot_data[sc][index[6:0]] = data;
       slot_time[sc][index[6:0]] = $realtime;
@@ -429,10 +438,11 @@ package wdp_reference_model_pkg;
         half.ready_time = meta_time[sc].pop_front();
         if (slot_time[sc][half.slot] > half.ready_time)
           half.ready_time = slot_time[sc][half.slot];
-        slot_valid[sc][half.slot] = 0;
         half.poison = meta[29];
         half.mismatch = meta[27:22] != half.tag;
         half.burst = make_burst(slot_data[sc][half.slot], meta[21:0], half.poison || half.mismatch);
+        slot_valid[sc][half.slot] = 0;
+        promote_held({sc[0], half.slot});
         case (half.fate)
           FATE_SEND: begin
             count(COUNT_MISMATCH, half.mismatch, half.mismatch);
@@ -463,6 +473,20 @@ package wdp_reference_model_pkg;
         endcase
       end
       release_retired(sc);
+    endfunction
+
+    // The oldest sector held for a slot takes the slot once it is read
+    function void promote_held(logic [7:0] index);
+      foreach (held_sectors[i]) begin
+        if (held_sectors[i].index == index) begin
+          slot_valid[index[7]][index[6:0]] = 1;
+          slot_data[index[7]][index[6:0]] = held_sectors[i].data;
+          slot_time[index[7]][index[6:0]] = $realtime;
+          sector_time[index[7]][index[0]].push_back($realtime);
+          held_sectors.delete(i);
+          return;
+        end
+      end
     endfunction
 
     // A retired slot is free in the block once a later half of its queue was issued
@@ -521,6 +545,7 @@ package wdp_reference_model_pkg;
     // leave the FIFO, in order, until the restart.
     function void core_reset();
       epoch++;
+      held_sectors.delete();
       for (int sc = 0; sc < 2; sc++) begin
         pending[sc].delete();
         meta_queue[sc].delete();
