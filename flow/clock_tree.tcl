@@ -117,9 +117,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Every net of a clock network below a root, through clock gates, buffers
-# and inverters
-proc nets_below {net} {
+# Every net of a clock network below a root, through buffers and inverters,
+# and through clock gates when asked
+proc nets_below {net through_gates} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -127,10 +127,10 @@ proc nets_below {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend nets {*}[nets_below [[$inst findITerm GCLK] getNet]]
+    if {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend nets {*}[nets_below [[$inst findITerm GCLK] getNet] $through_gates]
     } elseif {[regexp {^(BUF|INV)} $master]} {
-      lappend nets {*}[nets_below [[$inst findITerm Y] getNet]]
+      lappend nets {*}[nets_below [[$inst findITerm Y] getNet] $through_gates]
     }
   }
   return $nets
@@ -138,10 +138,11 @@ proc nets_below {net} {
 
 # Each macro gets a buffer of its own beside its clock pin, driven from the
 # input of the nearest leaf buffer of the core tree, so that it sees the
-# registers' latency without loading their leaf net.
+# registers' latency without loading their leaf net. Only leaves ahead of
+# every clock gate qualify, because a macro's clock must never be gated.
 proc leaf_nets {root} {
   set leaves {}
-  foreach net [nets_below $root] {
+  foreach net [nets_below $root 0] {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue

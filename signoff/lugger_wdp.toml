@@ -43,6 +43,15 @@ name  = "fakeram7_64x28"
 model = ["model/fakeram7_64x28.sv"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "Reserved bits of the CONTROL and TIMING registers: writes ignore them and reads return 0"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
