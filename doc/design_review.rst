@@ -15,8 +15,7 @@ work started. Each finding below is a fault shown with a concrete failing
 case. Serious findings would have given wrong data, a hang, or a missed
 target. Minor findings were errors in a budget or a description that no
 design had yet relied on. Every fix is part of the LUGGER-WDP Write-Data
-Packer specification. A covering test marked planned does not exist yet.
-Testbench runs are named by their plusargs.
+Packer specification. Testbench runs are named by their plusargs.
 
 2 Findings on the plan
 ======================
@@ -84,7 +83,8 @@ The following table lists the findings DR-01 to DR-18.
        constraints set case analysis on the gate enables, with reasons.
      - Clock controller testbench (two full-rate pulses per capture, no
        pulse under 45% over every mode change, ``shift_clk`` running and
-       stopped)
+       stopped), ``test=test_mode`` (exactly two capture cycles with
+       ``shift_clk`` stopped)
    * - DR-05
      - serious
      - With toggle handshakes a cfg reset alone toggles the request, so the
@@ -94,8 +94,8 @@ The following table lists the findings DR-01 to DR-18.
      - Four-phase level handshakes for the configuration copy and the status
        snapshot. A receiver copies only on the rise of its synchronized
        request, so a request that falls in a reset copies nothing.
-     - ``test=resets`` (cfg reset during a pending update, core reset during
-       a status refresh), ``test=registers``
+     - ``test=registers`` (cfg reset during a pending update, core reset
+       during status reads), ``test=resets``
    * - DR-06
      - serious
      - A metadata entry needs poison, tag and metadata, 29 bits, and the
@@ -134,16 +134,16 @@ The following table lists the findings DR-01 to DR-18.
      - The range 1 to 4 is an integration constraint, derived in the
        interface document. A larger value needs ``ceil((W + 2) / 3)`` burst
        registers.
-     - ``test=workload`` at ``tphy_wrlat`` 1 and 4, ``test=wrlat`` (a burst
-       register is never reloaded before its third data cycle)
+     - ``test=wrlat`` (sustained traffic in both modes at ``tphy_wrlat`` 1
+       and 4, every beat checked, so a burst register reloaded before its
+       third data cycle fails)
    * - DR-10
      - serious
      - One column of four 64x256 macros needs a core about 191 um tall, but
        the expected scan netlist gives 181 to 190 um at 1.6:1 and 54%.
      - Two staggered columns of two macros, one pair per sub-channel, with
        SC1's pair mirrored to face east.
-     - First floorplan and placement run, floorplan check in CI (both
-       planned)
+     - Runs R1 and R4 (floorplan and placement), floorplan check in CI
    * - DR-11
      - serious
      - At RVT the core clock path through controller, trunk and tree is
@@ -151,9 +151,10 @@ The following table lists the findings DR-01 to DR-18.
        from the pin misses its budget.
      - Controller wrappers and tree buffers in SLVT, flops in LVT or RVT, a
        budget of about 331 ps with derate, and every dfi flop in the east
-       strip.
-     - Insertion, skew and SLVT share scripts on the first clock tree
-       (planned)
+       strip. The placed trunk of that budget was later dropped, as section
+       8.2 of the specification states.
+     - Run R5 (routed sign-off slack and clock checks), the clock tree
+       script of ``make signoff`` (insertion, skew and SLVT share)
    * - DR-12
      - serious
      - The ready outputs and ``reg_ack`` are registers with synchronous
@@ -169,16 +170,17 @@ The following table lists the findings DR-01 to DR-18.
        checked. A check at C2 gives 11.4 to 13.5 DFI cycles, more than the
        12 that four entries cover.
      - Space is checked at C5, and the trip is 8.2 to 10.3 DFI cycles.
-     - ``test=workload`` throughput on the benches with ``FIFO_DEPTH`` 4
-       and 6
+     - ``test=workload`` throughput on the benches with ``FIFO_DEPTH`` 4,
+       5 and 6
    * - DR-14
      - minor
      - Gray pointers for depth 5 or 6 counted modulo 10 or 12 change three
        bits at the wrap.
      - A cyclic Gray code of ``2 x FIFO_DEPTH`` codes from the middle of
        the 4-bit reflected code.
-     - Bench with ``FIFO_DEPTH`` 6 (many wraps). Depth 5 and an assertion
-       of one-bit pointer steps are planned.
+     - Benches with ``FIFO_DEPTH`` 4, 5 and 6 (``test=workload``,
+       ``test=reset_min``, ``test=random``), whose model checks every burst
+       over many wraps. No assertion checks the one-bit step directly.
    * - DR-15
      - minor
      - ``tphy_wrlat`` of 0 cannot be met, because the burst register loads
@@ -190,20 +192,21 @@ The following table lists the findings DR-01 to DR-18.
      - The command fields added up to 31 bits, which left one input bit
        unread.
      - The issue gap was widened to 6 bits.
-     - First synthesis run, no unread input (planned)
+     - ``test=wrlat`` (issue gaps up to 63, which need all six bits)
    * - DR-17
      - minor
      - East-west crossings over the macros were planned on M5 to M7, but M5
        and M7 run vertically and carry the straps.
      - Crossings on M6, with sparse M6 straps over the macros.
-     - Global route congestion of the first routed run (planned)
+     - Global route of run R5 (no overflow)
    * - DR-18
      - minor
      - The timing table named the west input register as the port path,
        but the binding path is ``sec_index`` through the slot lookup to the
        ``sec_ready`` register, with 461 ps allowed.
      - The table was corrected.
-     - Timing report of that path at the first placement (planned)
+     - Run R1 (the worst ``core_clk`` path at placement, +78.9 ps with ideal
+       clocks)
 
 3 Findings on the second reading
 ================================
@@ -227,16 +230,20 @@ The following table lists the findings of a second reading of the plan.
        one pair out of step.
      - On a dfi reset the core marks every half in flight on both
        sub-channels as a discard entry and discards the FIFO contents, as
-       the specification's section on resets states. Each discarded half is
+       section 3.8 of the specification states. Each discarded half is
        counted in LOST_COUNT.
-     - ``test=resets``, ``test=reset_min`` (dfi reset in efficiency mode)
+     - ``test=resets`` (dfi reset in mid-traffic in efficiency mode, and a
+       dfi reset with one pair half packed while the other waits for its
+       sector, which the run sets up in normal mode), ``test=reset_min``
+       (dfi reset at its minimum length in efficiency mode)
    * - DR-20
      - serious
      - A read is granted the macro while its row still sits in the write
        buffer, so it returns the old sector.
      - A read never gets the macro while the buffer holds its row. The
        buffered write goes to the macro first and the read waits one cycle.
-     - ``test=conflicts``
+     - ``test=conflicts`` (reads that follow their own sector closely on one
+       macro, checked by the burst data)
    * - DR-21
      - serious
      - A synchronizer of the other domain's reset asserts asynchronously
@@ -246,8 +253,11 @@ The following table lists the findings of a second reading of the plan.
        reset from a flag that the other domain's reset clears
        synchronously, through a two-stage synchronizer, and pointers are
        held rather than reset while the other side is live.
-     - ``test=reset_min`` (each reset in every cycle of a crossing), the
-       crossing check of the sign-off run
+     - By design no domain uses another's reset. The crossings check of
+       the sign-off command on the routed netlist checks this structurally,
+       and its result is given in the README's table of targets.
+       ``test=reset_min`` places each reset in every DFI cycle of a FIFO
+       round trip.
    * - DR-22
      - serious
      - A core or dfi reset alone clears one copy of the mode and timing
@@ -256,4 +266,6 @@ The following table lists the findings of a second reading of the plan.
      - The core reloads its copy from the register port after every core
        reset, and the apply handshake reloads the dfi copy after every dfi
        reset. The ready outputs stay low until both copies are applied.
-     - ``test=resets``, ``test=mode``
+     - ``test=resets``, which programs efficiency mode and ``tphy_wrlat`` 4,
+       resets the core and then the dfi side, and checks that the block
+       comes back in them

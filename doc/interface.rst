@@ -106,9 +106,9 @@ Port               Dir  Width Edge         Meaning
 ================== ==== ===== ============ ==============================================
 
 ``scan_out`` is 0 in the RTL and carries the chains only in the scan netlist.
-``scan_en`` and ``test_mode`` change only while ``shift_clk`` is low and no
-capture is in progress. In functional operation ``test_mode``, ``scan_en``,
-``test_occ_core`` and ``test_occ_dfi`` are 0.
+In functional operation ``test_mode``, ``scan_en``, ``test_occ_core`` and
+``test_occ_dfi`` are 0. Section 3.4 gives the order in which the test
+controls change.
 
 3 Transfer rules
 ================
@@ -167,6 +167,38 @@ apart, where ``spacing`` is the applied burst spacing and ``gap`` is the
 issue gap of the earlier command. Commands are sent in the order of their
 halves in the command stream, per sub-channel. The two sub-channels are not
 ordered against each other in normal mode.
+
+3.4 Test modes
+--------------
+
+The test controls change only while ``shift_clk`` is low, in the order of
+the following table. A PLL cycle is a cycle of ``core_clk`` or ``dfi_clk``,
+and each count holds for the slower of the two. The clock controller
+testbench and the ``test=test_mode`` run of the top-level testbench apply
+this sequence.
+
+==================== ========================== ===================================================
+Step                 Pins                       Rule
+==================== ========================== ===================================================
+Enter test mode      ``test_mode`` rises        ``scan_en`` is low, and ``shift_clk`` is low or
+                                                stopped. The PLL leg of each controller closes
+                                                within 4 PLL cycles, and at most 4 more pulses
+                                                reach the logic.
+Shift                ``scan_en`` rises          Only after the PLL leg has closed, at least 4 PLL
+                                                cycles after ``test_mode`` rose.
+Capture              ``scan_en`` falls          A controller whose enable is set gives exactly two
+                                                full-rate pulses, at the fourth and fifth PLL edges
+                                                after the fall, or one edge later when the fall
+                                                meets the synchronizer's sampling edge.
+                                                ``scan_en`` stays low for at least 6 PLL cycles.
+Leave test mode      ``test_mode`` and          Both fall together from shift. After a capture
+                     ``scan_en`` fall           ``test_mode`` falls alone.
+==================== ========================== ===================================================
+
+``test_occ_core`` and ``test_occ_dfi`` are set at least 3 PLL cycles before
+``scan_en`` falls and are held until the capture has ended. While
+``test_mode`` is high the register port runs on ``shift_clk``, with its reset
+synchronizer bypassed.
 
 4 Registers
 ===========

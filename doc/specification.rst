@@ -525,8 +525,9 @@ PLL clock, enabled while ``test_mode`` synchronized to the PLL clock is low,
 and in test mode for exactly two pulses (launch and capture) counted from the
 fall of ``scan_en`` synchronized to the PLL clock, when the controller's enable
 (``test_occ_core`` or ``test_occ_dfi``) is set. ``scan_en`` and ``test_mode``
-change only while ``shift_clk`` is low and the PLL leg is closed. The cfg
-domain has a clock mux that selects ``shift_clk`` while ``test_mode`` is high.
+change only while ``shift_clk`` is low, in the order given in section 3.4 of
+the LUGGER-WDP Interface. The cfg domain has a clock mux that selects
+``shift_clk`` while ``test_mode`` is high.
 
 The shift leg's latch holds its enable while ``shift_clk`` is high, so the leg
 needs no synchronizer and works whether ``shift_clk`` runs or is stopped
@@ -675,17 +676,42 @@ about 36 um wide.
 8 Clock trees
 =============
 
+8.1 Structure
+-------------
+
 ``core_clk`` enters at the southwest corner and its heaviest loads (read
 registers, packers, FIFO storage and the eight SRAM clock pins) lie in the
-middle of the die. The core clock controller is placed at the corner pin,
-beside the ``shift_clk`` pin, and drives a placed trunk of large buffers on
-M6 and M7 with a double-width rule to the centroid of the core loads, where
-the tree builder takes over. SRAM clock pins join the register tree.
+middle of the die. The cells of each clock controller are placed together
+beside its clock pin, moved along the edge clear of any macro and its halo.
+The core controller stands at the south edge near the corner pin, just east
+of SC1's macro column, and the dfi controller at the east edge beside the
+``dfi_clk`` pin. ``shift_clk`` runs from the southwest corner to both
+controllers and the cfg mux.
 
-At RVT the controller, trunk and tree add up to about 430 ps at SS, over the
-350 ps target. The controller wrappers and the tree buffers are therefore
-SLVT cells, while flops stay LVT or RVT, which keeps the SLVT share to a few
-percent against the limit of 35%. The following table gives the budget.
+The tree builder starts each tree at its clock port and builds through the
+controller and the clock gates, so that it balances gated branches against
+free ones. The tree buffers are SLVT cells. The clock wires are estimated on
+M5 while the tree is built and are routed on M4 to M7. The builder works to
+a skew bound of 55 ps, inside the limit of 80 ps per domain, and the port
+registers of each domain are held to 5% of the period around their mean
+arrival. The dfi tree stays inside the east strip, where every dfi flop is
+placed.
+
+The SRAM clock pins are taken off the core clock net before the build,
+because the builder would otherwise give the macros a tree of their own,
+clocked well ahead of the registers. Each SRAM clock pin is then driven by an
+SLVT buffer of its own placed beside the pin and fed from the input of the
+nearest leaf buffer of the register tree, so the macro sees the registers'
+latency without loading their leaf net.
+
+8.2 Insertion delay
+-------------------
+
+At RVT the controller, trunk and tree of the plan add up to about 430 ps at
+SS, over the limit of 350 ps. The controller wrappers and the tree buffers
+are therefore SLVT cells, while flops stay LVT or RVT, which keeps the SLVT
+share to a few percent against the limit of 35%. The plan's budget, given in
+the following table, counted on a placed trunk for ``core_clk``.
 
 =============================== ============
 Part                            Budget (SS)
@@ -695,14 +721,29 @@ Trunk to the load centroid      90 ps
 Tree (at most one gate level)   155 ps
 Sum                             315 ps
 With 5% derate                  331 ps
-Target                          350 ps
+Limit                           350 ps
 =============================== ============
 
-The dfi clock controller sits beside the ``dfi_clk`` pin and its tree stays
-inside the east strip, where every dfi flop is placed, about 250 ps.
-``shift_clk`` runs from the southwest corner to both controllers and the cfg
-mux. Skew is held to 80 ps in each domain, and the port registers of each
-domain to 5% of the period around their mean arrival.
+The trunk was a chain of large buffers from the core controller on M6 and M7
+with a double-width rule to the centroid of the core loads, where the tree
+builder was to take over. It was tried and dropped, which is a departure from
+the plan. With the trunk in place the tree builder had to be given the nets
+below the trunk instead of the clock port, and it left the 264 gated
+branches unbalanced against the free ones. That gave 137 ps of setup skew at
+SS and a clock arrival of 399 ps at the SRAM clock pins. Without the trunk
+the builder balances the whole tree from the port, and the insertion delay
+stays within the limit of 350 ps.
+
+The following table gives the figures of the routed sign-off slack and clock
+checks of run R5 at SS.
+
+=============================== ============
+Figure                          Run R5 (SS)
+=============================== ============
+``core_clk`` mean arrival       215 ps
+``dfi_clk`` mean arrival        185 ps
+Skew                            65 ps
+=============================== ============
 
 9 Power grid
 ============
@@ -733,8 +774,9 @@ first stage.
 ===================
 
 The following table lists the paths expected to bind at SS with 5% derate,
-scan flops, clock gates and 30 ps uncertainty. These are estimates, not
-results of a run.
+scan flops, clock gates and 30 ps uncertainty. These are the plan's
+estimates, not results of a run. The measured figures stand in the run
+records.
 
 ============================================================================ ===== ==============
 Path                                                                         Clock Estimate
@@ -757,24 +799,35 @@ plusargs and are listed in the following table.
 ==================== ======================================================================
 Run                  Content
 ==================== ======================================================================
-``test=workload``    Sustained traffic in both modes, at ``tphy_wrlat`` 1 and 4, with the
-                     throughput and ingress figures and the activity for power
-``test=resets``      Each reset alone in mid-traffic, and a request in the first cycle
+``test=workload``    Sustained traffic in normal and efficiency mode, with the throughput
+                     and ingress figures and the activity for power
+``test=resets``      Each reset alone in mid-traffic, in both modes, during a mode change
+                     and with one half of a pair packed, and a request in the first cycle
                      after each reset ends
 ``test=reset_min``   Each reset at its minimum length, alone and together, from a random
-                     state and in every cycle of a transfer between clocks
+                     state and in every DFI cycle of a FIFO round trip
 ``test=mode``        Mode changes with commands held in every stage and waiting for
-                     sectors
+                     sectors, and a command in the first ready cycle after each change
 ``test=errors``      Tag mismatch, poison and refused commands
-``test=conflicts``   Write buffer, metadata and slot conflicts, and the latency bound
-``test=wrlat``       Every ``tphy_wrlat`` and burst spacing, and burst register reuse
-``test=registers``   Every register, field limits, and writes during a mode change
-``test=reset_gate``  Reset asserted between edges with valid and ready high
+``test=conflicts``   Write buffer, metadata and slot conflicts, sectors for held slots,
+                     and the latency bound
+``test=wrlat``       ``tphy_wrlat`` 1 and 4 in both modes, ``tphy_wrlat`` lowered behind a
+                     burst train, issue gaps of 0 to 63 and burst spacings of 3, 7 and 31
+``test=registers``   Every register, field limits, writes during a mode change, and
+                     resets during an update or a status read
+``test=reset_gate``  Each reset asserted between edges with valid and ready high, and a
+                     cfg reset with ``reg_ack`` high
+``test=random``      Ten rounds of traffic at random pair, error and idle rates, each
+                     with a random configuration change or reset, or neither
+``test=test_mode``   A burst train stopped by test mode, advanced by exactly two capture
+                     cycles with ``test_occ_dfi`` set and none without, and resumed, and
+                     register accesses on ``shift_clk``
 ==================== ======================================================================
 
-Two more benches run the workload with ``FIFO_DEPTH`` 4 and 6. The workload
-run prints ``FIGURE write_gbps``, the bursts times 32 bytes over the measured
-DFI time at 0.9375 ns a cycle, which must be at least 22.7. It also prints
+Three more benches, at ``FIFO_DEPTH`` 4, 5 and 6, run ``test=workload``,
+``test=reset_min`` and ``test=random``. The workload run prints
+``FIGURE write_gbps``, the bursts times 32 bytes over the measured DFI time
+at 0.9375 ns a cycle, which must be at least 22.7. It also prints
 ``FIGURE ingress_sectors_per_cycle``, the sectors accepted over the cycles in
 which ``sec_valid`` is high, with sectors offered only to free slots, which
 must be 1.0. Over a whole sustained run the ingress rate cannot reach 1.0,
