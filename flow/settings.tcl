@@ -73,6 +73,8 @@ set strap_plan {
 # the east-west data crossings.
 set macro_m6_pitch        16.20
 set macro_m5_pitch        5.40
+set small_macro           fakeram7_64x28
+set small_macro_pitch     2.70
 
 # V6 cuts between M6 and M7 straps need 45 nm spacing. The generator's default
 # array places them 34 nm apart, so the cut pitch is set by hand.
@@ -143,9 +145,9 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_SL
 set sram_clock_buffer     BUFx8_ASAP7_75t_SL
 set clock_wire_layer      M5
 set clock_max_skew        55
-set clock_max_slew        60
+set clock_max_slew        40
 set clock_cluster_size    24
-set clock_cluster_span    20.0
+set clock_cluster_span    15.0
 
 # ------------------------------------------------------------------------------
 # Timing repair

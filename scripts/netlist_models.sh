@@ -52,7 +52,11 @@ for vt in R L SL; do
   done
 done
 
-cp "$models"/empty.v "$out/physical_cells.v"
+# Fill, tap and decap cells have no function. The kit lists them in RVT
+# only, and the fill step also uses the LVT and SLVT fillers.
+for vt in R L SL; do
+  sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/g" "$models"/empty.v
+done > "$out/physical_cells.v"
 
 # ----------------------------------------------------------------------------
 # File list

@@ -4,4 +4,4 @@
 
 # The cfg reset synchronizer's flops lose their reset pin connection, so the
 # register port comes out of power-up without a reset.
-s/\.RESETN(cfg_rst_n)/.RESETN()/
+/\\u_cfg_reset_sync\.stage_[12]/,/;/ s/\.RESETN([^)]*)/.RESETN()/
