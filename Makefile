@@ -328,7 +328,7 @@ ci: ci-function ci-clock-controller
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 ci-function:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 # The broken copy must fail, or the bench has lost its teeth.
 ci-clock-controller:

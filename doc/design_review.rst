@@ -153,7 +153,7 @@ The following table lists the findings DR-01 to DR-18.
        budget of about 331 ps with derate, and every dfi flop in the east
        strip. The placed trunk of that budget was later dropped, as section
        8.2 of the specification states.
-     - Run R5 (routed sign-off slack and clock checks), the clock tree
+     - Run R7 (routed sign-off slack and clock checks), the clock tree
        script of ``make signoff`` (insertion, skew and SLVT share)
    * - DR-12
      - serious

@@ -21,7 +21,7 @@ port exists once per sub-channel. In efficiency mode the two sub-channels
 share one command bus, so that a 64-byte pair goes out as one command with
 both bursts on the same DFI edge.
 
-The block is one flat level, ``lugger_wdp``, of about 34,000 placed cells and
+The block is one flat level, ``lugger_wdp``, of about 39,000 placed cells and
 eight SRAM macros in the ASAP7 kit. Its throughput is two bursts every three
 DFI cycles (22.76 GB/s at 8,533 MT/s), and its ingress accepts one sector per
 core cycle.
@@ -292,7 +292,9 @@ cells (run R1), and at depth 6 the placement has 33,582 (run R4). Depth 6 is
 the value nearest the planned size of about 50,000 placed cells. The design
 stays below that size with the parameter at the top of its range, so the
 planned size is corrected to about 34,000 placed standard cells at
-placement, before the clock trees and hold repair add their buffers.
+placement. The clock trees, port buffers and hold repair of all three modes
+bring the routed design to 38,843 placed cells, fill and taps aside (run
+R7).
 
 3.6 Write sequencer and issue
 -----------------------------
@@ -734,16 +736,18 @@ SS and a clock arrival of 399 ps at the SRAM clock pins. Without the trunk
 the builder balances the whole tree from the port, and the insertion delay
 stays within the limit of 350 ps.
 
-The following table gives the figures of the routed sign-off slack and clock
-checks of run R5 at SS.
+The following table gives the routed figures at SS in ``func`` from the
+project's clock tree check of run R7, with derates and extracted
+parasitics. The sign-off clock check of the same run gave a largest latency
+of 248.5 ps and a skew of 51.9 ps over all modes and corners.
 
-=============================== ============
-Figure                          Run R5 (SS)
-=============================== ============
-``core_clk`` mean arrival       215 ps
-``dfi_clk`` mean arrival        185 ps
-Skew                            65 ps
-=============================== ============
+=============================== ============ ============
+Tree                            Insertion    Skew
+=============================== ============ ============
+``core_clk`` through controller 257.7 ps     33.4 ps
+``dfi_clk`` through controller  245.3 ps     51.1 ps
+``cfg_clk`` through the mux     109.9 ps     2.0 ps
+=============================== ============ ============
 
 9 Power grid
 ============
@@ -757,8 +761,13 @@ M6, and M6 straps over the macros are kept sparse.
 The static IR drop limit is 2.5% per rail at the typical corner, 17.5 mV of
 the 0.7 V supply on each of VDD and VSS. The macros are taken at 6 mW per
 64x256 and 1.5 mW per 64x28 macro, 4 x 6 + 4 x 1.5 = 30 mW, or 43 mA. The
-standard-cell power comes from the activity of the workload run. No IR drop
-figure has been computed yet.
+standard-cell power comes from the activity of the workload run.
+
+The 64x28 macros are only 6 um tall, so they have a grid of their own with
+M5 and M6 straps every 2.7 um, which puts at least two of each over every
+one of them. On the sparse grid of the 64x256 macros they dropped 37 mV
+(run R6). With their own grid the worst drop is 16.2 mV, 2.31% of the
+supply, at 76.5 mW of workload power at TT (run R7).
 
 10 Scan
 =======

@@ -9,10 +9,15 @@ LUGGER-WDP Runs
 
 Each run that decided something has a record beside this table. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derate and 30 ps setup
-uncertainty. Until the clock tree exists, clocks are ideal and hold is not
-judged, and until routing exists there is no overflow or DRC figure. A dash
-marks a figure that the run did not produce. The area column gives the
-synthesized standard cell area and the core outline.
+uncertainty. Until the clock tree exists (R1 to R4), clocks are ideal and
+hold is not judged, and until routing exists there is no overflow or DRC
+figure. A dash marks a figure that the run did not produce. From R5 on the
+setup figure is the worst over all clocks at SS with extracted parasitics,
+hold is the worst at FF over all three modes, and DRC counts the router's
+violations and the deck's markers beyond those of stock blocks. The area
+column gives the synthesized standard cell area and the core outline up to
+R4, and the placed cell area from R5 on, in the same core of
+120.4 x 192.8 um.
 
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 Run Commit       Stage reached       WNS core/dfi (ps)  TNS (ps) Hold Overflow DRC  Area                           Record
@@ -21,6 +26,9 @@ R1  ``caad84f``  Detailed placement  +78.9 / +223.4     0        --   --       -
 R2  ``e467f33``  Crossings check     --                 --       --   --       --   --                             ``r02_reset_crossing.rst``
 R3  ``89895ea``  Testbench           --                 --       --   --       --   --                             ``r03_dfi_reset_outputs.rst``
 R4  ``5914b4f``  Detailed placement  +96.3 / +167.9     0        --   --       --   5,104 um2, 120.4 x 192.8 um    ``r04_depth6_floorplan.rst``
+R5  ``6f923fe``  Routed, checks      +104.8 (SS)        0        +8.9 0        0    6,511 um2 placed               ``r05_first_route.rst``
+R6  ``8d660ea``  Whole sign-off      +69.3 (SS)         0        +8.9 0        0    6,520 um2 placed               ``r06_whole_signoff.rst``
+R7  ``4996d22``  Sign-off PASS       +76.0 (SS)         0        +5.4 0        0    6,546 um2 placed               ``r07_signoff_pass.rst``
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
