@@ -58,3 +58,9 @@ points. Paths through the SRAMs rest on their typical-only Liberty with the
 10% derate, so those slacks are estimates. The drc check ran the flow's
 KLayout deck, which counts 25,434 markers of the classes that stock blocks
 also show; none of another class was found.
+
+``make signoff`` was then run from a clean checkout of commit ``70d203f``,
+which holds ``runs/signoff.csv``. It rebuilt everything from synthesis to
+GDS in 14 minutes and gave ``SIGNOFF PASS lugger_wdp: 29 passed``, with
+``record`` among them (23 of 23 figures within 2% of the recorded ones),
+and ``signoff-scripts: 6 passed, 0 failed``.
