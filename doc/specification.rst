@@ -617,7 +617,8 @@ recomputes the outline from the synthesized standard-cell area. At depth 6
 (run R4) synthesis gave 5,104 um2, the swap to scan flops adds 693 um2 and
 the taps about 146 um2, which gives a core of 23,180 um2, or 120.37 x
 192.78 um, in a die of 124.69 x 197.10 um. The utilization at the floorplan
-is 53.7%.
+is 53.7%. With the RTL frozen this is the final outline, and the routed
+design fills 57.0% of the core (run R7).
 
 7.2 Macro columns
 -----------------
