@@ -102,16 +102,96 @@ foreach iterm $macro_clocks {
 puts "SRAM clock pins taken off the tree: [llength $macro_clocks]"
 
 # ------------------------------------------------------------------------------
+# Core clock trunk
+# ------------------------------------------------------------------------------
+
+# Trunk buffers from the core controller to the centroid of its loads,
+# north on M7, then east or west on M6.
+set sum_x 0
+set sum_y 0
+set loads {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend loads $iterm
+  }
+}
+foreach iterm [concat $loads $macro_clocks] {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set count [llength [concat $loads $macro_clocks]]
+set centroid_x [expr {round($sum_x / double($count))}]
+set centroid_y [expr {round($sum_y / double($count))}]
+lassign [[net_driver $core_root] getLocation] start_x start_y
+
+set rise [expr {abs($centroid_y - $start_y)}]
+set run  [expr {abs($centroid_x - $start_x)}]
+set steps [expr {max(1, int(ceil(($rise + $run) / double([to_dbu $clock_trunk_spacing]))))}]
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set trunk_nets {}
+set trunk_insts {}
+set feed $core_root
+for {set i 1} {$i <= $steps} {incr i} {
+  set way [expr {($rise + $run) * $i / double($steps)}]
+  if {$way <= $rise} {
+    set x $start_x
+    set y [expr {$start_y + ($centroid_y > $start_y ? 1 : -1) * $way}]
+  } else {
+    set x [expr {$start_x + ($centroid_x > $start_x ? 1 : -1) * ($way - $rise)}]
+    set y $centroid_y
+  }
+  # A net named as its driver is left unannotated when SPEF is read.
+  set buffer [odb::dbInst_create $block $trunk_master core_trunk_$i]
+  set net [odb::dbNet_create $block core_trunk_$i.clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_nets $net
+  lappend trunk_insts $buffer
+  set feed $net
+}
+set trunk_tap $feed
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $trunk_tap
+}
+puts [format "core trunk: %d buffers from %.2f %.2f to %.2f %.2f, %d loads on %s" $steps \
+  [um $start_x] [um $start_y] [um $centroid_x] [um $centroid_y] [llength $loads] [$trunk_tap getName]]
+detailed_placement
+
+# Trunk wires on M6 and M7 under a wide rule
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing_rule
+foreach net [concat [list $core_root] $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers $clock_trunk_layers [$net getName]
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# The builder is given the clock ports, not the nets behind the gates, so
-# that it balances gated branches against free ones. It takes out and
-# rebuilds any buffers placed ahead of it, so the core clock gets no trunk
-# of its own.
+# The builder removes and rebuilds buffers placed by hand unless they are
+# dont_touch, which it heeds on instances once they are wired, not on nets.
+# Kept so, the trunk stays and the whole tree below the tap is built and
+# balanced from the clock source, gated branches included; a tree built on
+# the tap alone (-clk_nets) leaves the gated branches unbalanced.
+foreach inst $trunk_insts {
+  set_dont_touch [$inst getName]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
+
+# Each trunk buffer must still be driven alone by the one before it.
+foreach inst $trunk_insts {
+  if {[llength [[[$inst findITerm A] getNet] getITerms]] != 2} {
+    error "the tree builder changed the core trunk at [$inst getName]"
+  }
+}
+puts "core trunk: [llength $trunk_insts] buffers kept"
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree

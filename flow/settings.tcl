@@ -149,6 +149,16 @@ set clock_max_slew        40
 set clock_cluster_size    24
 set clock_cluster_span    15.0
 
+# Core clock trunk: buffer, most way between buffers (um), layers, rule.
+# M6 and M7 take only the widths of their width table, and the router writes
+# any other as minimum-width taper, so the wide rule uses the first wide
+# width, 0.16 um, in place of twice the minimum.
+set clock_trunk_buffer        BUFx16f_ASAP7_75t_SL
+set clock_trunk_spacing       40.0
+set clock_trunk_layers        M6-M7
+set clock_trunk_width         {M6:M7 0.16}
+set clock_trunk_spacing_rule  {M6:M7 *2}
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------

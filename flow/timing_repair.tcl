@@ -23,6 +23,28 @@ report_scenes
 repair_design
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Setup repair takes out buffers, port buffers too, and can leave a port
+# wired straight to logic, so the buffers on port nets are kept.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set_dont_touch [$inst getName]
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers kept: $port_buffers"
+
+# ------------------------------------------------------------------------------
 # Setup, then hold
 # ------------------------------------------------------------------------------
 
