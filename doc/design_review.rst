@@ -151,9 +151,10 @@ The following table lists the findings DR-01 to DR-18.
        from the pin misses its budget.
      - Controller wrappers and tree buffers in SLVT, flops in LVT or RVT, a
        budget of about 331 ps with derate, and every dfi flop in the east
-       strip. The placed trunk of that budget was later dropped, as section
-       8.2 of the specification states.
-     - Run R7 (routed sign-off slack and clock checks), the clock tree
+       strip. The placed trunk of that budget was dropped at a first
+       attempt and built at a second, as section 8.2 of the specification
+       states.
+     - Run R8 (routed sign-off slack and clock checks), the clock tree
        script of ``make signoff`` (insertion, skew and SLVT share)
    * - DR-12
      - serious

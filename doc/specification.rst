@@ -21,7 +21,7 @@ port exists once per sub-channel. In efficiency mode the two sub-channels
 share one command bus, so that a 64-byte pair goes out as one command with
 both bursts on the same DFI edge.
 
-The block is one flat level, ``lugger_wdp``, of about 39,000 placed cells and
+The block is one flat level, ``lugger_wdp``, of about 39,400 placed cells and
 eight SRAM macros in the ASAP7 kit. Its throughput is two bursts every three
 DFI cycles (22.76 GB/s at 8,533 MT/s), and its ingress accepts one sector per
 core cycle.
@@ -293,8 +293,8 @@ the value nearest the planned size of about 50,000 placed cells. The design
 stays below that size with the parameter at the top of its range, so the
 planned size is corrected to about 34,000 placed standard cells at
 placement. The clock trees, port buffers and hold repair of all three modes
-bring the routed design to 38,843 placed cells, fill and taps aside (run
-R7).
+bring the routed design to 39,402 placed cells, fill and taps aside (run
+R8).
 
 3.6 Write sequencer and issue
 -----------------------------
@@ -618,7 +618,7 @@ recomputes the outline from the synthesized standard-cell area. At depth 6
 the taps about 146 um2, which gives a core of 23,180 um2, or 120.37 x
 192.78 um, in a die of 124.69 x 197.10 um. The utilization at the floorplan
 is 53.7%. With the RTL frozen this is the final outline, and the routed
-design fills 57.0% of the core (run R7).
+design fills 57.1% of the core (run R8).
 
 7.2 Macro columns
 -----------------
@@ -693,7 +693,7 @@ controllers and the cfg mux.
 
 The tree builder starts each tree at its clock port and builds through the
 controller and the clock gates, so that it balances gated branches against
-free ones. The tree buffers are SLVT cells. The clock wires are estimated on
+free ones. On ``core_clk`` it starts below the placed trunk of section 8.2. The tree buffers are SLVT cells. The clock wires are estimated on
 M5 while the tree is built and are routed on M4 to M7. The builder works to
 a skew bound of 55 ps, inside the limit of 80 ps per domain, and the port
 registers of each domain are held to 5% of the period around their mean
@@ -727,27 +727,34 @@ With 5% derate                  331 ps
 Limit                           350 ps
 =============================== ============
 
-The trunk was a chain of large buffers from the core controller on M6 and M7
-with a double-width rule to the centroid of the core loads, where the tree
-builder was to take over. It was tried and dropped, which is a departure from
-the plan. With the trunk in place the tree builder had to be given the nets
-below the trunk instead of the clock port, and it left the 264 gated
-branches unbalanced against the free ones. That gave 137 ps of setup skew at
-SS and a clock arrival of 399 ps at the SRAM clock pins. Without the trunk
-the builder balances the whole tree from the port, and the insertion delay
-stays within the limit of 350 ps.
+The trunk is a chain of three SLVT ``BUFx16f`` buffers from the core
+controller to the centroid of the core loads, north on M7 and then east on
+M6, at most 40 um apart. Its wires follow a wide, double-spaced rule. M6 and
+M7 accept only the widths of their width table, and the router draws any
+other width as minimum-width taper, so the rule uses 0.16 um, the first wide
+width, in place of twice the minimum. The trunk buffers are marked
+``dont_touch`` once wired. The tree builder then keeps them and builds one
+balanced tree below the tap, gated and free branches together.
+
+A first attempt gave the builder the trunk's tap and the nets below it
+instead of the clock port. It left the 264 gated branches unbalanced against
+the free ones, with 137 ps of setup skew at SS and a clock arrival of 399 ps
+at the SRAM clock pins, and was dropped. With the trunk kept as above, the
+spread at the clock tree stage is 32 ps.
 
 The following table gives the routed figures at SS in ``func`` from the
-project's clock tree check of run R7, with derates and extracted
-parasitics. The sign-off clock check of the same run gave a largest latency
-of 248.5 ps and a skew of 51.9 ps over all modes and corners.
+project's clock tree check of run R8, with derates and extracted
+parasitics. The controller takes 89 ps against its budget of 70, the trunk
+about 73 ps against 90 and the tree below it about 122 ps against 155. The
+sign-off clock check of the same run gave a largest latency of 260.9 ps and
+a skew of 51.7 ps over all modes and corners.
 
 =============================== ============ ============
 Tree                            Insertion    Skew
 =============================== ============ ============
-``core_clk`` through controller 257.7 ps     33.4 ps
-``dfi_clk`` through controller  245.3 ps     51.1 ps
-``cfg_clk`` through the mux     109.9 ps     2.0 ps
+``core_clk`` through the trunk  309.8 ps     38.3 ps
+``dfi_clk`` through controller  245.4 ps     46.6 ps
+``cfg_clk`` through the mux     109.9 ps     1.8 ps
 =============================== ============ ============
 
 9 Power grid

@@ -29,6 +29,7 @@ R4  ``5914b4f``  Detailed placement  +96.3 / +167.9     0        --   --       -
 R5  ``6f923fe``  Routed, checks      +104.8 (SS)        0        +8.9 0        0    6,511 um2 placed               ``r05_first_route.rst``
 R6  ``8d660ea``  Whole sign-off      +69.3 (SS)         0        +8.9 0        0    6,520 um2 placed               ``r06_whole_signoff.rst``
 R7  ``4996d22``  Sign-off PASS       +76.0 (SS)         0        +5.4 0        0    6,546 um2 placed               ``r07_signoff_pass.rst``
+R8  ``8190548``  Sign-off PASS       +43.7 (SS)         0        +6.9 0        0    6,569 um2 placed               ``r08_core_trunk.rst``
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
