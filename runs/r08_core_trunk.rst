@@ -64,3 +64,8 @@ because the core tree now arrives about 30 ps after the dfi tree and the
 shift paths between the two trees need more hold padding. The controller
 takes 89 ps, over its budget of 70 ps, while the trunk (73 ps) and the tree
 (122 ps) stay inside theirs.
+
+``make signoff`` from a clean checkout of commit ``d2bc6ab``, which holds
+the recorded figures, rebuilt everything to GDS and gave
+``SIGNOFF PASS lugger_wdp: 29 passed`` (``record`` 23 of 23 within 2%) and
+``signoff-scripts: 6 passed, 0 failed``.
