@@ -115,7 +115,7 @@ The following table lists the findings DR-01 to DR-18.
        cycle. Ingress never waits on an SRAM conflict, and ``sec_ready``
        depends only on the skid register. The specification states the
        remaining worst case, 69 core cycles, and the condition for the bound
-       of 8.
+       of 8. This fix was replaced by that of DR-23.
      - ``test=conflicts`` (latency assertion and worst-case report),
        ``test=workload`` (random slot order, ingress figure)
    * - DR-08
@@ -270,3 +270,21 @@ The following table lists the findings of a second reading of the plan.
      - ``test=resets``, which programs efficiency mode and ``tphy_wrlat`` 4,
        resets the core and then the dfi side, and checks that the block
        comes back in them
+   * - DR-23
+     - serious
+     - Sectors for one 64x256 macro arrive back to back while a read of
+       that macro is requested and the write buffer is full. Under the fix
+       of DR-07 the read waits one cycle for each such sector, so a command
+       whose sector and metadata are present reaches its FIFO up to 69 core
+       cycles after it was registered, against the controller's budget of 8.
+     - A read waits at most one cycle. In the next cycle it takes the
+       macro, and a sector for that macro waits one cycle in the input
+       register while the buffer is full, so ingress waits instead. The
+       bound is 6 core cycles whatever the order of the sectors. Ingress
+       waits only when four sectors for one macro enter staging in
+       consecutive cycles while the macro is read, as sections 3.1 and 3.2
+       of the specification derive.
+     - ``test=conflicts`` (reads of one macro every 3 cycles during runs of
+       2, 22, 42 and 62 sectors for it, each read held to the bound, and
+       ingress seen to wait), ``test=workload`` (random slot order,
+       ``FIGURE ingress_waits`` and the ingress figure)

@@ -124,7 +124,8 @@ sender must hold valid and the data unchanged.
 
 ``sec_ready`` is low only while the sector skid register is full, or the core
 is in reset or not yet restarted. It does not depend on slot occupancy of
-the offered index. ``meta_ready`` is low only while the metadata skid
+the offered index. The skid register fills when a sector waits in the input
+register for its slot or for its macro (section 5.1). ``meta_ready`` is low only while the metadata skid
 register is full, or the core is in reset or not yet restarted.
 ``cmd_ready`` is high only while each command queue has at least two free
 entries, the core is running and no mode change is in progress.
@@ -265,14 +266,17 @@ written                         is valid and metadata is present, and later halv
                                 sent in either order.
 Metadata and its command        Free order. A half pops the oldest metadata entry of its
                                 sub-channel once one is present.
-Two writes to one macro         Consecutive sectors for one 64x256 macro never stall ingress.
-                                The first that meets a read goes to the write buffer, and a
-                                later one moves the buffered write into the macro.
+Two writes to one macro         A sector that meets a read of its macro goes to the write buffer,
+                                and the next write to that macro moves the buffered write into
+                                the macro.
 Read whose row is in the write  The buffered write goes to the macro first and the read waits
 buffer                          one cycle, so the read returns the new sector.
 Read while the buffer is full   The buffered write goes to the macro, the new sector enters the
-and a sector for the macro      buffer and the read waits one cycle, once for each such cycle.
-arrives
+and a sector for the macro      buffer and the read waits one cycle. In the next cycle the read
+arrives                         takes the macro, and a sector for that macro waits one cycle in
+                                the input register. This needs four sectors for one macro in
+                                consecutive cycles, and ``sec_ready`` then falls for one cycle
+                                if another sector follows.
 Metadata push and pop on one    The pop takes the macro. The push waits one cycle in the input
 64x28 macro                     register.
 Metadata push to a full queue   Waits in the input register until an entry is popped. Later
@@ -413,4 +417,11 @@ check them.
 * Every command must be followed by its sector and metadata, in any order.
 * Each sub-channel receives its metadata in the order of its command halves.
 * ``FIGURE ingress_sectors_per_cycle`` reaches 1.0 only for sectors offered
-  to free slots.
+  to free slots, without four in consecutive cycles for one 64x256 macro
+  while that macro is read.
+* The write-latency bound of 8 core cycles holds for a command that finds
+  its sector and metadata present, its queue and packer free and its FIFO
+  with space, whatever the order of the sectors (section 3.1 of the
+  specification). A controller that sends the commands of one sub-channel
+  at least 3 core cycles apart, each 3 core cycles or more after its sector
+  and metadata, meets those conditions.

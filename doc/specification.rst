@@ -162,51 +162,83 @@ free at C2. A command that arrives behind others of the same sub-channel
 waits two core cycles for each command ahead of it, which is a queueing delay
 of the controller's own traffic and not part of the bound.
 
-A read waits one cycle in each cycle in which its macro's write buffer holds
-the read's row, or is full while another sector for the same macro arrives.
-The first case costs one cycle. The second lasts only while sectors for that
-one macro arrive in consecutive cycles, and each of them needs a free slot of
-the macro, so it is bounded by the 63 other slots of the macro. The budget of
-8 therefore holds when no more than two sectors for the read's macro arrive
-back to back during the read. The stated worst case, with the sector and
-metadata present and FIFO space free, is 5 + 1 + 63 = 69 core cycles, reached
-only when the controller writes 63 sectors in a row to one macro.
+A read waits at most one cycle for its macro. It waits when the macro's
+write buffer holds the read's row, or when the buffer is full and a sector
+for the same macro arrives in that cycle. In the next cycle it takes the
+macro whatever else arrives (section 3.2). The write latency is therefore at
+most 6 core cycles for every command that finds its sector and metadata
+present, its queue empty and its packer free at C2 and space in its FIFO at
+C5, whatever the order of the sectors. The packer is free when it started no
+command in the cycle before and holds no finished burst. The budget of 8
+leaves 2 cycles to spare. A command that arrives 3 or more core cycles after
+the previous command of its sub-channel, which met these conditions itself,
+meets them too, so a controller that paces one sub-channel at one command
+every 3 core cycles sees every command within the bound.
 
-The first case can occur only once for a read. The read's slot was valid at
-C2, so no new sector for its row can enter the buffer while the read waits.
-The testbench must assert the bound of 8 on every command that meets these
-conditions, and report the largest latency seen under any conditions.
+The bound is checked at the ports. From the edge that accepts the command
+to its command phase on the DFI, a command that meets the conditions takes
+at most 8 core cycles and 7 DFI cycles for the crossing (section 3.5), or
+until the spacing counter of its sub-channel lets it go, if that is later.
+The testbench must assert this on every such command and report the largest
+latency seen under any conditions.
+
+The arbitration bounds the read and lets ingress wait instead. A second
+write-buffer entry per macro would remove most of those waits, at a cost of
+4 x 262 scan flops (382 um2 at the area of ``SDFHx1``) and their multiplexers.
+At 54% that is at least 700 um2 of core, about 3% of the outline, which lies
+outside the 2% that the frozen outline allows. The one-entry buffer is kept,
+because ingress waits only in the sector orders of section 3.2, and the
+workload's random slot order gives none of them (``FIGURE ingress_waits``).
 
 3.2 Ingress and staging
 -----------------------
 
 The sector input register is followed by a skid register, because
 ``sec_ready`` is registered. A sector waits in the input register while its
-slot still holds a sector that has not been read. ``sec_ready`` is low in
+slot still holds a sector that has not been read, or for one cycle while its
+macro's buffer is full behind a waiting read (below). ``sec_ready`` is low in
 a cycle only when the skid register is full, or the core domain is in reset
 or not yet restarted. Sectors are written in the order received, so a sector
 that waits for its slot also holds every sector behind it.
 
 Each 64x256 macro has a one-entry write buffer. In each cycle the macro is
-given to one access, as the following table shows.
+given to one access, as the following table shows. A read is "waiting" in
+the cycle after a cycle in which it was requested and not granted.
 
-============ ============= ============ =================================================
+============ ============= ============ ========================================================
 Read request New write     Buffer full  Macro access and buffer
-============ ============= ============ =================================================
+============ ============= ============ ========================================================
 no           no            no           none
 no           no            yes          buffered write to the macro
 no           yes           no           new write to the macro
 no           yes           yes          buffered write to the macro, new write to the buffer
-yes          no            no           read
-yes          no            yes          read; the buffer holds
-yes          yes           no           read; new write to the buffer
-yes          yes           yes          buffered write to the macro, new write to the buffer, read waits
-============ ============= ============ =================================================
+new          no            no           read
+new          no            yes          read, the buffer holds
+new          yes           no           read, new write to the buffer
+new          yes           yes          buffered write to the macro, new write to the buffer,
+                                        read waits
+waiting      no            either       read, the buffer holds
+waiting      yes           yes          read, the new sector waits in the input register
+waiting      yes           no           read, new write to the buffer
+============ ============= ============ ========================================================
 
-A read whose row is held in the write buffer is never given the macro while
-the buffer holds it: the buffered write goes to the macro in that cycle (a new
-write for the same macro then enters the buffer) and the read waits. So a read
-always finds its sector in the macro.
+A new read whose row is held in the write buffer is not given the macro: the
+buffered write goes to the macro in that cycle (a new write for the same
+macro then enters the buffer) and the read waits. So a read always finds its
+sector in the macro. A waiting read never finds its row in the buffer,
+because the buffer was emptied of it in the cycle before and no sector for a
+valid slot enters staging.
+
+In the cycle after a read waits, a full buffer cannot take a sector for its
+macro, so such a sector waits one cycle in the input register and every
+sector behind it waits too. That needs four sectors for one macro to enter
+staging in consecutive cycles while the packer reads that macro: the buffer
+fills only when a sector arrives while the macro is read or while the buffer
+is full, it empties in any cycle without a read or a new sector, and reads of
+one sub-channel are at least two cycles apart. The fourth sector waits, and
+``sec_ready`` falls for one cycle when another sector follows it into the
+skid register. During a longer run for one macro with reads of it every third
+cycle, ingress takes two sectors in three cycles.
 
 A slot becomes valid when its sector enters the macro or the buffer, and free
 at the edge that reads it. A sector for that slot may be written from the next

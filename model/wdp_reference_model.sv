@@ -153,7 +153,6 @@ package wdp_reference_model_pkg;
     logic [255:0]  slot_data[2][128];
     realtime       slot_time[2][128];
     held_sector_t  held_sectors[$];
-    time_queue_t   sector_time[2][2];
     realtime       last_accept[2];
     bit            dfi_down;
 
@@ -365,9 +364,6 @@ package wdp_reference_model_pkg;
       slot_valid[sc][index[6:0]] = 1;
       slot_data[sc][index[6:0]] = data;
       slot_time[sc][index[6:0]] = $realtime;
-      sector_time[sc][index[0]].push_back($realtime);
-      if (sector_time[sc][index[0]].size() > 32)
-        void'(sector_time[sc][index[0]].pop_front());
       resolve(sc);
     endfunction
 
@@ -482,7 +478,6 @@ package wdp_reference_model_pkg;
           slot_valid[index[7]][index[6:0]] = 1;
           slot_data[index[7]][index[6:0]] = held_sectors[i].data;
           slot_time[index[7]][index[6:0]] = $realtime;
-          sector_time[index[7]][index[0]].push_back($realtime);
           held_sectors.delete(i);
           return;
         end
@@ -734,30 +729,21 @@ package wdp_reference_model_pkg;
       return last_issue_time[sc] + least_interval(sc, half) * dfi_period_ns + 0.01;
     endfunction
 
-    function bit macro_free(wdp_half half);
-      for (int i = 0; i < sector_time[half.subchannel][half.slot[0]].size(); i++) begin
-        realtime t;
-        t = sector_time[half.subchannel][half.slot[0]][i];
-        if (t >= half.accept_time - 2 * core_period_ns && t <= half.accept_time + 6 * core_period_ns)
-          return 0;
-      end
-      return 1;
-    endfunction
-
-    // A half that finds its sector and metadata present, its queue, packer
-    // and FIFO empty and its macro free reaches the FIFO within 8 core
-    // cycles, and the crossing adds at most crossing_cycles DFI cycles.
+    // A half that finds its sector and metadata present and its queue,
+    // packer and FIFO empty reaches the FIFO within 8 core cycles, whatever
+    // the order of the sectors, and the crossing adds at most
+    // crossing_cycles DFI cycles. A sector taken 3 cycles before the command
+    // is in its macro or write buffer by then, even if ingress waited.
     function void check_latency(wdp_half first, wdp_half second, realtime now, realtime counters);
       realtime latest_accept;
       realtime allowed;
       bit      eligible;
       latest_accept = first.accept_time;
-      eligible = first.alone && first.ready_time <= first.accept_time - 3 * core_period_ns && macro_free(first);
+      eligible = first.alone && first.ready_time <= first.accept_time - 3 * core_period_ns;
       if (second != null) begin
         if (second.accept_time > latest_accept)
           latest_accept = second.accept_time;
-        eligible = eligible && second.alone && second.ready_time <= second.accept_time - 3 * core_period_ns
-                && macro_free(second);
+        eligible = eligible && second.alone && second.ready_time <= second.accept_time - 3 * core_period_ns;
       end
       if (now - latest_accept > latency_max)
         latency_max = now - latest_accept;

@@ -41,9 +41,10 @@ module wdp_ingress (
   logic         skid_valid_next;
   logic         slot_busy;
   logic [7:0]   next_index;
+  logic [3:0]   write_block;
 
   assign sector_accept   = sec_valid & sec_ready_q;
-  assign input_drain     = input_valid & ~slot_busy;
+  assign input_drain     = input_valid & ~slot_busy & ~write_block[{input_index[7], input_index[0]}];
   assign input_load      = ~input_valid | input_drain;
   assign skid_valid_next = input_valid & ~input_drain & (skid_valid | sector_accept);
 
@@ -176,6 +177,7 @@ module wdp_ingress (
       logic         read_request;
       logic         new_write;
       logic         row_hit;
+      logic         read_waited;
       logic         buffer_valid;
       logic [5:0]   buffer_row;
       logic [255:0] buffer_data;
@@ -188,18 +190,23 @@ module wdp_ingress (
       assign row_hit      = buffer_valid & (buffer_row == read_slot[s][6:1]);
 
       // A full buffer with a new sector, or a buffer that holds the row being
-      // read, takes the macro and the read waits a cycle. Ingress therefore
-      // never waits on the macro, and a read always finds its row written.
-      assign macro_grant[s][m] = read_request & ~(buffer_valid & new_write) & ~row_hit;
+      // read, takes the macro and the read waits. A read waits one cycle at
+      // most: in the next cycle it takes the macro, and a sector for this
+      // macro is held in the input register, because the buffer is full.
+      assign macro_grant[s][m] = read_request & (read_waited | (~row_hit & ~(buffer_valid & new_write)));
       assign buffer_drain      = buffer_valid & ~macro_grant[s][m];
       assign direct_write      = new_write & ~buffer_valid & ~read_request;
       assign buffer_load       = new_write & (buffer_valid | read_request);
 
+      assign write_block[{s[0], m[0]}] = buffer_valid & read_waited;
+
       always_ff @(posedge clk) begin
         if (reset) begin
           buffer_valid <= 1'b0;
+          read_waited  <= 1'b0;
         end else begin
           buffer_valid <= buffer_load | (buffer_valid & ~buffer_drain);
+          read_waited  <= read_request & ~macro_grant[s][m];
         end
       end
 
