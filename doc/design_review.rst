@@ -281,10 +281,37 @@ The following table lists the findings of a second reading of the plan.
        macro, and a sector for that macro waits one cycle in the input
        register while the buffer is full, so ingress waits instead. The
        bound is 6 core cycles whatever the order of the sectors. Ingress
-       waits only when four sectors for one macro enter staging in
-       consecutive cycles while the macro is read, as sections 3.1 and 3.2
-       of the specification derive.
+       waits only when three sectors for one macro enter staging in
+       consecutive cycles while a new read of the macro finds its buffer
+       full, as sections 3.1 and 3.2 of the specification derive.
      - ``test=conflicts`` (reads of one macro every 3 cycles during runs of
-       2, 22, 42 and 62 sectors for it, each read held to the bound, and
-       ingress seen to wait), ``test=workload`` (random slot order,
+       2, 22, 42 and 62 sectors for it, the run of 42 broken by a sector for
+       the other sub-channel every fourth place, each read held to the bound,
+       and ingress seen to wait), ``test=workload`` (random slot order,
        ``FIGURE ingress_waits`` and the ingress figure)
+   * - DR-24
+     - serious
+     - The controller rule for held slots lets a sector for a held slot go
+       ahead of the command that reads that slot. A sector for another slot
+       follows it, and the command for that slot is sent before the reading
+       command. That command waits at the head of its queue for a sector that
+       waits behind the held one, whose slot is freed only by the command
+       behind it, so ingress stops for good.
+     - The rule in section 7.2 of the interface now also requires every
+       command whose sector follows the held one to be sent after the
+       command that reads the held sector. The block cannot detect the
+       order, so this stays a rule of the controller.
+     - No run. The held-slot cases of ``test=conflicts`` send the reading
+       command before any command whose sector follows the held one.
+   * - DR-25
+     - minor
+     - The controller rule for the write-latency bound named only the pacing
+       of commands. A sector behind one for a held slot, metadata behind a
+       push to a full queue, or commands faster than the DFI side issues them
+       each delay a command past the bound, and the reference model counted
+       the first two as meeting its conditions.
+     - Section 7.2 of the interface states all three conditions, and the
+       reference model leaves out of its check a half whose sector or
+       metadata waited behind such an entry.
+     - ``test=conflicts`` and ``test=random`` (the latency check of the
+       reference model)

@@ -274,7 +274,7 @@ buffer                          one cycle, so the read returns the new sector.
 Read while the buffer is full   The buffered write goes to the macro, the new sector enters the
 and a sector for the macro      buffer and the read waits one cycle. In the next cycle the read
 arrives                         takes the macro, and a sector for that macro waits one cycle in
-                                the input register. This needs four sectors for one macro in
+                                the input register. This needs three sectors for one macro in
                                 consecutive cycles, and ``sec_ready`` then falls for one cycle
                                 if another sector follows.
 Metadata push and pop on one    The pop takes the macro. The push waits one cycle in the input
@@ -411,17 +411,21 @@ The controller must observe the following rules, because the block does not
 check them.
 
 * A sector may be sent to a slot still held only when every command sent
-  before it already has its sector sent. Otherwise a command waiting for a
-  sector behind the held one blocks the read that would free the slot, and
-  ingress stops.
+  before it already has its sector sent, and every command whose sector is
+  sent after it must be sent after the command that reads the held sector.
+  Otherwise a command waiting for a sector behind the held one blocks the
+  read that would free the slot, and ingress stops for good.
 * Every command must be followed by its sector and metadata, in any order.
 * Each sub-channel receives its metadata in the order of its command halves.
 * ``FIGURE ingress_sectors_per_cycle`` reaches 1.0 only for sectors offered
-  to free slots, without four in consecutive cycles for one 64x256 macro
+  to free slots, without three in consecutive cycles for one 64x256 macro
   while that macro is read.
 * The write-latency bound of 8 core cycles holds for a command that finds
   its sector and metadata present, its queue and packer free and its FIFO
   with space, whatever the order of the sectors (section 3.1 of the
-  specification). A controller that sends the commands of one sub-channel
-  at least 3 core cycles apart, each 3 core cycles or more after its sector
-  and metadata, meets those conditions.
+  specification). A controller meets those conditions when it sends the
+  commands of one sub-channel at least 3 core cycles apart and no faster
+  than that sub-channel issues them on the DFI (its spacing, or the larger
+  gap of a command), each command 3 core cycles or more after its sector
+  and metadata, and when no sector ahead of its sector waits for a held
+  slot and no metadata ahead of its metadata waits for a full queue.

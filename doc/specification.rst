@@ -159,7 +159,7 @@ crossing FIFO (C5) is 5 core cycles when the sector and metadata are present,
 the FIFO has space and the macro is free. The controller's budget is 8. The
 figure also assumes that the command finds its queue empty and its packer
 free at C2. A command that arrives behind others of the same sub-channel
-waits two core cycles for each command ahead of it, which is a queueing delay
+waits two or three core cycles for each command ahead of it, which is a queueing delay
 of the controller's own traffic and not part of the bound.
 
 A read waits at most one cycle for its macro. It waits when the macro's
@@ -169,11 +169,12 @@ macro whatever else arrives (section 3.2). The write latency is therefore at
 most 6 core cycles for every command that finds its sector and metadata
 present, its queue empty and its packer free at C2 and space in its FIFO at
 C5, whatever the order of the sectors. The packer is free when it started no
-command in the cycle before and holds no finished burst. The budget of 8
-leaves 2 cycles to spare. A command that arrives 3 or more core cycles after
-the previous command of its sub-channel, which met these conditions itself,
-meets them too, so a controller that paces one sub-channel at one command
-every 3 core cycles sees every command within the bound.
+command in the cycle before and its read register and packer register are
+not both full. The budget of 8 leaves 2 cycles to spare. A command that
+arrives 3 or more core cycles after the previous command of its sub-channel,
+which met these conditions itself, finds its queue and packer free. Its FIFO
+has space as long as the sub-channel's commands arrive no faster than the
+DFI side issues them.
 
 The bound is checked at the ports. From the edge that accepts the command
 to its command phase on the DFI, a command that meets the conditions takes
@@ -231,14 +232,16 @@ valid slot enters staging.
 
 In the cycle after a read waits, a full buffer cannot take a sector for its
 macro, so such a sector waits one cycle in the input register and every
-sector behind it waits too. That needs four sectors for one macro to enter
-staging in consecutive cycles while the packer reads that macro: the buffer
-fills only when a sector arrives while the macro is read or while the buffer
-is full, it empties in any cycle without a read or a new sector, and reads of
-one sub-channel are at least two cycles apart. The fourth sector waits, and
-``sec_ready`` falls for one cycle when another sector follows it into the
-skid register. During a longer run for one macro with reads of it every third
-cycle, ingress takes two sectors in three cycles.
+sector behind it waits too. That needs three sectors for one macro to enter
+staging in consecutive cycles, the second of them meeting a new read of the
+macro while the buffer is full. The buffer is full at a new read only if a
+sector for the macro entered in the cycle before, because a buffer empties
+in any cycle without a read or a new sector, and a read granted in the cycle
+before is ruled out, since reads of one sub-channel are at least two cycles
+apart. The third sector waits, and ``sec_ready`` falls for one cycle when
+another sector follows it into the skid register. During a longer run for
+one macro with reads of it every third cycle, ingress takes two sectors in
+three cycles.
 
 A slot becomes valid when its sector enters the macro or the buffer, and free
 at the edge that reads it. A sector for that slot may be written from the next

@@ -21,6 +21,7 @@ package wdp_reference_model_pkg;
   localparam logic [31:0] TIMING_DEFAULT   = 32'h0000_0203;
   localparam logic [1:0]  OPCODE_WRITE     = 2'b10;
   localparam logic [1:0]  OPCODE_SHARED    = 2'b11;
+  localparam real         UNKNOWN_TIME     = 1.0e9;
   localparam logic [9:0]  CHECK_INVERT     = 10'h003;
 
   localparam int          COUNTERS         = 4;
@@ -364,6 +365,12 @@ package wdp_reference_model_pkg;
       slot_valid[sc][index[6:0]] = 1;
       slot_data[sc][index[6:0]] = data;
       slot_time[sc][index[6:0]] = $realtime;
+
+      // A sector behind a held one enters staging only after that one does,
+      // at a time the streams do not show, so its half is left out of the
+      // latency check.
+      if (held_sectors.size() > 0)
+        slot_time[sc][index[6:0]] = $realtime + UNKNOWN_TIME;
       resolve(sc);
     endfunction
 
@@ -371,7 +378,12 @@ package wdp_reference_model_pkg;
       int sc;
       sc = word[28];
       meta_queue[sc].push_back(word);
-      meta_time[sc].push_back($realtime);
+
+      // Metadata behind a push to a full queue waits for a pop
+      if (meta_queue[0].size() > 128 || meta_queue[1].size() > 128)
+        meta_time[sc].push_back($realtime + UNKNOWN_TIME);
+      else
+        meta_time[sc].push_back($realtime);
       resolve(sc);
     endfunction
 
