@@ -6,6 +6,7 @@
 # Final layout
 # ------------------------------------------------------------------------------
 
+FINAL_DB      ?= $(LAYOUT)/11_final.odb
 FINAL_DEF     ?= $(LAYOUT)/$(TOP).final.def
 FINAL_GDS     ?= $(LAYOUT)/$(TOP).final.gds
 FINAL_NETLIST ?= $(LAYOUT)/$(TOP).final.v
@@ -184,6 +185,9 @@ $(MODEL_SDC_DIR)/func.sdc: $(SDC_FILES)
 	@for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	@if grep -q set_driving_cell $(@D)/*.sdc; then echo "== set_driving_cell is left in $(@D)"; exit 1; fi
 
+# Each corner's model is written in a session that holds only that corner's
+# libraries, because with several corners loaded every model takes the slow
+# corner's clock-to-output.
 define timing_view
 $(VIEWS)/$(TOP)_$(1).lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC_DIR)/func.sdc scripts/write_views.tcl
 	@mkdir -p $(VIEWS)
@@ -212,19 +216,74 @@ $(VIEWS)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Each mode's constraints source the shared files beside them, so the whole
-# set goes along.
-$(VIEWS)/constraints/func.sdc: $(SDC_FILES)
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	cp $(SDC_FILES) $(@D)
+$(VIEWS)/$(TOP).def: $(FINAL_DEF)
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
-VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/constraints/func.sdc \
-              $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+$(VIEWS)/$(TOP).odb: $(FINAL_DB)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Resolved constraints
+# ------------------------------------------------------------------------------
+
+# Each resolved file is read on the views' netlist and parasitics, in a
+# session that holds nothing of the sign-off installation.
+# readback: constraints, corner
+readback = env READBACK_SDC=$(1) READBACK_LIBS="$(call corner_libs,$(2))" READBACK_NETLIST=$(VIEWS)/$(TOP).v \
+           READBACK_SPEF=$(VIEWS)/$(TOP)_$(2).spef READBACK_HELPER=$(SDC_HELPER) \
+           $(PNR_SIDE) scripts/readback_constraints.tcl
+
+# Each mode's constraints are written as one file for each corner, with the
+# port budgets turned into numbers on the final layout and every sourced file
+# in place.
+define resolved_constraints
+$(VIEWS)/$(TOP)_$(1)_$(2).sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/resolve_constraints.tcl
+	@mkdir -p $(VIEWS)
+	$$(call run,resolve_$(1)_$(2),env RESOLVE_CORNER=$(2) RESOLVE_LIBS="$$(call corner_libs,$(2))" \
+	  RESOLVE_DEF=$(FINAL_DEF) RESOLVE_SPEF=$(FINAL_SPEF) RESOLVE_SDC=$(dir $(FLOW_SDC))$(1).sdc \
+	  RESOLVE_HELPER=$(SDC_HELPER) RESOLVE_OUT=$$@ $(PNR_SIDE) scripts/resolve_constraints.tcl)
+	@grep '^resolved' $(LOGS)/resolve_$(1)_$(2).log
+
+$(CHECKS)/readback/$(1)_$(2).passed: $(VIEWS)/$(TOP)_$(1)_$(2).sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(2).spef \
+                                     scripts/readback_constraints.tcl
+	@mkdir -p $$(@D)
+	$$(call run,readback_$(1)_$(2),$$(call readback,$(VIEWS)/$(TOP)_$(1)_$(2).sdc,$(2)))
+	@grep -E '^(ok|FAIL|worst)' $(LOGS)/readback_$(1)_$(2).log
+	@touch $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call resolved_constraints,$(mode),$(corner)))))
+
+READBACK_BAD := tests/cases/readback_missing_pin.sdc
+
+# The functional set with one more exception, on a pin that the netlist does
+# not have, must fail the read-back.
+.PHONY: views-readback-bad
+views-readback-bad: $(VIEWS)/$(TOP)_func_SS.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_SS.spef \
+                    scripts/readback_constraints.tcl $(READBACK_BAD)
+	@echo "== readback_bad"
+	@mkdir -p $(CHECKS)/readback_bad $(LOGS)
+	@cat $(VIEWS)/$(TOP)_func_SS.sdc $(READBACK_BAD) > $(CHECKS)/readback_bad/$(TOP)_func_SS.sdc
+	@if $(call readback,$(CHECKS)/readback_bad/$(TOP)_func_SS.sdc,SS) > $(LOGS)/readback_bad.log 2>&1; then \
+	  echo "== the read-back passed an exception on a missing pin"; exit 1; fi
+	@grep -q '^FAIL .*u_core_clock.u_pll_gate.u_icg/ENB' $(LOGS)/readback_bad.log
+	@grep '^FAIL' $(LOGS)/readback_bad.log
+	@echo "== readback_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).odb \
+              $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+              $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+
+READBACKS  := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/readback/$(mode)_$(corner).passed))
 
 .PHONY: views
-views: $(VIEW_FILES)
-	@ls -l $(VIEWS) $(VIEWS)/constraints
+views: $(VIEW_FILES) $(READBACKS)
+	@ls -l $(VIEW_FILES)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -241,6 +300,7 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 	tail -n 20 $(LOGS)/signoff.log; \
 	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
+	$(SIGNOFF_MAKE) views-readback-bad || failed="$$failed views-readback-bad"; \
 	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
 	echo "== signoff passed"
 
