@@ -157,6 +157,7 @@ $(eval $(call stage,11_final,final.tcl,$(LAYOUT)/10_detail_route.odb,$(LAYOUT)/1
 $(FLOOR_DEF): $(LAYOUT)/3_power_grid.odb
 $(STITCHED_DEF) $(CHAIN_FILE): $(LAYOUT)/5_scan_stitch.odb
 $(PLACED_DEF): $(LAYOUT)/6_detail_place.odb
+$(LAYOUT)/9_global_route.def: $(LAYOUT)/9_global_route.odb
 $(FINAL_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
 
 # ------------------------------------------------------------------------------
@@ -173,8 +174,20 @@ $(REPORTS)/place_$(1).rpt: $(STAMPS)/report_$(1)
 endef
 $(foreach mode,$(REPORT_MODES),$(eval $(call mode_report,$(mode))))
 
+# The GUI draws a picture at full scale, which is then stored as a palette
+# PNG. The cell views are scaled to 600 pixels wide, twice the README's width.
+# picture: log name, view, DEF, scaling, further settings
+define picture
+	$(call run,$(1),env IMAGE_VIEW=$(2) IMAGE_DEF=$(3) IMAGE_FILE=$@.full.png $(5) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads $(THREADS_SIDE) -exit flow/image.tcl)
+	@magick $@.full.png $(4) +dither -colors 64 -strip PNG8:$@
+	@rm $@.full.png
+endef
+
+CELL_SCALING := -resize 600x
+
 $(LAYOUT)/$(TOP).placed.png: $(PLACED_DEF) flow/image.tcl
-	$(call run,image,env IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl)
+	$(call picture,image_placed,cells,$(PLACED_DEF),$(CELL_SCALING))
 
 .PHONY: floorplan global-place place place-reports
 floorplan: $(LAYOUT)/3_power_grid.odb
@@ -184,7 +197,7 @@ place: $(LAYOUT)/6_detail_place.odb place-reports $(LAYOUT)/$(TOP).placed.png
 	@for mode in $(REPORT_MODES); do sed -n '1,25p' $(REPORTS)/place_$$mode.rpt; done
 
 # ------------------------------------------------------------------------------
-# Stream, routed reports and picture
+# Stream, routed reports and pictures
 # ------------------------------------------------------------------------------
 
 # The GDS is the DEF merged with the kit's cell layouts, kept as instances.
@@ -215,14 +228,28 @@ $(eval $(call final_report,func,constraints/func.sdc))
 $(eval $(call final_report,shift,flow/shift_repair.sdc))
 $(eval $(call final_report,capture,constraints/capture.sdc))
 
-$(LAYOUT)/$(TOP).final.png: $(FINAL_DEF) flow/image.tcl
-	$(call run,final_image,env IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl)
+# Cell view for the README, routed view and global route congestion
+IMAGES         := $(LAYOUT)/$(TOP).cells.png $(LAYOUT)/$(TOP).routed.png $(LAYOUT)/$(TOP).congestion.png
+CONGESTION_MAP := $(LAYOUT)/9_global_route.congestion
 
-.PHONY: cts route final final-reports
+$(LAYOUT)/$(TOP).cells.png: $(FINAL_DEF) flow/image.tcl
+	$(call picture,image_cells,cells,$(FINAL_DEF),$(CELL_SCALING))
+
+$(LAYOUT)/$(TOP).routed.png: $(FINAL_DEF) flow/image.tcl
+	$(call picture,image_routed,routed,$(FINAL_DEF))
+
+$(CONGESTION_MAP): $(LAYOUT)/9_global_route.odb flow/congestion.tcl
+	$(call run,congestion,env CONGESTION_DB=$< CONGESTION_FILE=$@ $(PNR_SIDE) flow/congestion.tcl)
+
+$(LAYOUT)/$(TOP).congestion.png: $(LAYOUT)/9_global_route.def $(CONGESTION_MAP) flow/image.tcl
+	$(call picture,image_congestion,congestion,$<,,IMAGE_CONGESTION=$(CONGESTION_MAP))
+
+.PHONY: cts route final final-reports images
 cts: $(LAYOUT)/8_timing_repair.odb
 route: $(LAYOUT)/10_detail_route.odb
 final-reports: $(foreach mode,$(FINAL_MODES),$(REPORTS)/final_$(mode).rpt)
-final: $(LAYOUT)/11_final.odb $(FINAL_DEF) $(FINAL_GDS) final-reports $(LAYOUT)/$(TOP).final.png
+images: $(IMAGES)
+final: $(LAYOUT)/11_final.odb $(FINAL_DEF) $(FINAL_GDS) final-reports $(IMAGES)
 	@for mode in $(FINAL_MODES); do sed -n '1,12p' $(REPORTS)/final_$$mode.rpt; done
 
 # ------------------------------------------------------------------------------
