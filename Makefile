@@ -357,15 +357,44 @@ ci: ci-function ci-clock-controller
 ci-function:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-# The broken copy must fail, or the bench has lost its teeth.
+# Every broken copy must fail, or the bench has lost its teeth.
+CONTROLLER_CASES := $(sort $(wildcard tests/cases/clock_controller_*.sv))
+
 ci-clock-controller:
 	BUILD_DIR=$(BUILD) scripts/check_clock_controller.sh
-	@if BUILD_DIR=$(BUILD)/clock-controller-bad scripts/check_clock_controller.sh \
-	      --case tests/cases/clock_controller_three_pulses.sv > $(BUILD)/clock-controller-bad.log 2>&1; then \
-	   echo "== the broken clock controller passed its bench"; exit 1; \
-	 else \
-	   echo "== the broken clock controller failed its bench, as it must"; \
-	 fi
+	@for case in $(CONTROLLER_CASES); do \
+	   name=$$(basename $$case .sv); \
+	   if BUILD_DIR=$(BUILD)/$$name scripts/check_clock_controller.sh --case $$case > $(BUILD)/$$name.log 2>&1; then \
+	     echo "== the broken clock controller $$name passed its bench"; exit 1; \
+	   fi; \
+	   echo "== the broken clock controller $$name failed its bench, as it must"; \
+	 done
+
+# The same bench on the controllers' cells cut from the final netlist
+CONTROLLER_NETLIST ?= $(LAYOUT)/$(TOP).final.v
+CONTROLLER_AND     := tests/cases/clock_controller_netlist_and.sed
+CONTROLLER_BAD     := $(BUILD)/clock-controller-netlist-bad
+
+.PHONY: clock-controller-netlist clock-controller-netlist-bad
+clock-controller-netlist: $(CONTROLLER_NETLIST)
+	BUILD_DIR=$(BUILD) scripts/check_clock_controller.sh --netlist $(CONTROLLER_NETLIST)
+
+# A copy whose dfi controller joins its legs in an AND gate must fail on the
+# dfi controller alone.
+clock-controller-netlist-bad: $(CONTROLLER_NETLIST) $(CONTROLLER_AND)
+	@echo "== clock_controller_netlist_bad"
+	@mkdir -p $(CONTROLLER_BAD)
+	@sed -f $(CONTROLLER_AND) $(CONTROLLER_NETLIST) > $(CONTROLLER_BAD)/netlist.v
+	@if cmp -s $(CONTROLLER_NETLIST) $(CONTROLLER_BAD)/netlist.v; then \
+	  echo "== the AND edit matched nothing"; exit 1; fi
+	@if BUILD_DIR=$(CONTROLLER_BAD) scripts/check_clock_controller.sh --netlist $(CONTROLLER_BAD)/netlist.v \
+	      > $(CONTROLLER_BAD)/check.log 2>&1; then \
+	  echo "== the controller check passed an AND of the two legs"; exit 1; fi
+	@grep -q '^FAIL  dfi,' $(CONTROLLER_BAD)/check.log
+	@if grep -q '^FAIL  core,' $(CONTROLLER_BAD)/check.log; then \
+	  echo "== the core controller failed on a dfi edit"; exit 1; fi
+	@grep -c '^FAIL  dfi,' $(CONTROLLER_BAD)/check.log | sed 's/$$/ dfi runs failed/'
+	@echo "== clock_controller_netlist_bad failed as expected"
 
 .PHONY: clean
 clean:

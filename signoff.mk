@@ -31,6 +31,7 @@ corner_libs    = $(subst _SS_,_$(1)_,$(LIBS_SS))
 # built. It has no extracted parasitics, so its clocks are timed on the
 # placement estimate.
 PLACED_FILES  := FINAL_DEF=$(PLACED_DEF) FINAL_NETLIST=$(LAYOUT)/6_detail_place.v \
+                 CONTROLLER_NETLIST=$(LAYOUT)/6_detail_place.v \
                  FINAL_SPEF= CHECKS=$(BUILD)/checks-placed
 
 # ------------------------------------------------------------------------------
@@ -154,7 +155,8 @@ clock-trees-bad: $(FINAL_DEF) $(FINAL_SPEF) $(CLOCK_SOURCES) $(CLOCK_TIGHT) $(CL
 # ------------------------------------------------------------------------------
 
 # Each check runs, and the target then fails if any of them failed.
-PROJECT_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad
+PROJECT_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
+                  clock-controller-netlist clock-controller-netlist-bad
 
 .PHONY: signoff-scripts signoff-scripts-placed
 signoff-scripts:

@@ -887,4 +887,6 @@ because the 256 slots fill at the drain rate of 0.71 sectors a core cycle.
 
 The clock controllers have their own testbench, which checks two full-rate
 pulses per capture and no pulse under 45% of the period across every mode
-change, with ``shift_clk`` running and stopped.
+change, with ``shift_clk`` running and stopped. It runs on the RTL and on the
+controllers' cells cut from the final netlist, and its results are given in
+the LUGGER-WDP Clock Controller Results.

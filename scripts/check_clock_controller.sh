@@ -7,24 +7,44 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 controller=$root/rtl/wdp_clock_controller.sv
+netlist=
 seed=1
 
-# A test case replaces the controller source
+# A test case replaces the controller source. A netlist replaces it with the
+# controllers' cells cut from that netlist.
 while [ $# -gt 0 ]; do
   case $1 in
-    --case) controller=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
-    --seed) seed=$2; shift 2 ;;
-    *) echo "usage: check_clock_controller.sh [--case FILE] [--seed N]" >&2; exit 2 ;;
+    --case)    controller=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    --netlist) netlist=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    --seed)    seed=$2; shift 2 ;;
+    *) echo "usage: check_clock_controller.sh [--case FILE | --netlist FILE] [--seed N]" >&2; exit 2 ;;
   esac
 done
 
-simulate=${SIMULATE:-$root/tools/simulate.sh}
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 out=${BUILD_DIR:-$root/build}/clock_controller
+if [ -n "$netlist" ]; then
+  out=${BUILD_DIR:-$root/build}/clock_controller_netlist
+  simulate=${SIMULATE_NETLIST:-$root/tools/simulate_netlist.sh}
+else
+  simulate=${SIMULATE:-$root/tools/simulate.sh}
+fi
+rm -rf "$out"
 mkdir -p "$out"
 
+fail() {
+  echo "check_clock_controller: FAIL ($*)"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Sources
-filelist=$out/files.f
-cat > "$filelist" <<LIST
+# ----------------------------------------------------------------------------
+
+# Controller name, clock period in fs, file list
+controllers=
+if [ -z "$netlist" ]; then
+  cat > "$out/rtl.f" <<LIST
 $root/model/ICGx2_ASAP7_75t_SL.sv
 $root/model/OR2x4_ASAP7_75t_SL.sv
 $root/rtl/wdp_sync.sv
@@ -32,12 +52,42 @@ $root/rtl/wdp_clock_gate.sv
 $controller
 $root/tb/wdp_clock_controller_tb.sv
 LIST
+  controllers="core:1000000:$out/rtl.f dfi:937500:$out/rtl.f"
+  source_name=$controller
+else
+  [ -f "$netlist" ] || fail "$netlist is missing"
+  "$root/scripts/netlist_models.sh" "$platform" "$out/models" > "$out/models.log" 2>&1 ||
+    fail "cell models: $(tail -n 1 "$out/models.log")"
 
+  for name in core dfi; do
+    tclsh "$root/scripts/clock_controller_cells.tcl" "$netlist" "$out/models" "u_${name}_clock." u_clock_or \
+      "${name}_clk pll_clk shift_clk shift_clk test_mode test_mode scan_en scan_en test_occ_$name occ_enable" \
+      "$out/${name}_controller.v" > "$out/${name}_cells.log" 2>&1 ||
+      fail "$(tail -n 1 "$out/${name}_cells.log")"
+    cat "$out/${name}_cells.log"
+    {
+      cat "$out/models/cells.f"
+      echo "$out/${name}_controller.v"
+      echo "$root/tb/wdp_clock_controller_tb.sv"
+    } > "$out/$name.f"
+  done
+  controllers="core:1000000:$out/core.f dfi:937500:$out/dfi.f"
+  source_name=$netlist
+fi
+
+# ----------------------------------------------------------------------------
 # Runs
-# Both fast clock periods, each from power-up in every mode. The first run of
-# each starts from X, the others from random register states.
+# ----------------------------------------------------------------------------
+
+# Each controller at its own clock period, from power-up in every mode. The
+# first run of each starts from X, the others from random register states.
 failed=0
-for period_fs in 1000000 937500; do
+for entry in $controllers; do
+  name=${entry%%:*}
+  rest=${entry#*:}
+  period_fs=${rest%%:*}
+  filelist=${rest#*:}
+
   for start in func shift capture; do
     for run in 0 1 2 3; do
       run_seed=$((seed + run))
@@ -47,16 +97,16 @@ for period_fs in 1000000 937500; do
         random="--random-start wdp_clock_controller"
         label="random start $run_seed"
       fi
-      log=$out/pll_${period_fs}fs_${start}_${run}.log
+      log=$out/${name}_${start}_${run}.log
       "$simulate" $random wdp_clock_controller_tb "$run_seed" "$filelist" \
         +pll_period_fs=$period_fs +start=$start +seed=$run_seed > "$log" 2>&1
       status=$?
 
       # A run that ends without its verdict line has failed.
       if [ $status -eq 0 ] && grep -q "^CLOCK CONTROLLER PASS" "$log"; then
-        echo "pass  pll ${period_fs} fs, power-up in $start, $label"
+        echo "pass  $name, pll ${period_fs} fs, power-up in $start, $label"
       else
-        echo "FAIL  pll ${period_fs} fs, power-up in $start, $label (exit $status, $log)"
+        echo "FAIL  $name, pll ${period_fs} fs, power-up in $start, $label (exit $status, $log)"
         grep -m 5 -i -E "error|fail" "$log" | sed 's/^/      /'
         failed=1
       fi
@@ -64,8 +114,103 @@ for period_fs in 1000000 937500; do
   done
 done
 
+# ----------------------------------------------------------------------------
+# Results table
+# ----------------------------------------------------------------------------
+
+# Every window of every run is folded into one row per controller, case,
+# shift_clk style and capture enable. Power-up cases go last.
+for entry in $controllers; do
+  name=${entry%%:*}
+  cat "$out/${name}"_func_*.log "$out/${name}"_shift_*.log "$out/${name}"_capture_*.log |
+    sed -n "s/^\\(WINDOW\\|RUN\\) /$name \\1 /p"
+done > "$out/windows.txt"
+
+awk '
+  function field(key,    i) {
+    for (i = 3; i <= NF; i++)
+      if (index($i, key "=") == 1)
+        return substr($i, length(key) + 2)
+    return ""
+  }
+  function lower(old, new) { return (old == "" || new + 0 < old + 0) ? new : old }
+  function upper(old, new) { return (old == "" || new + 0 > old + 0) ? new : old }
+  function span(low, high) { return (low == "") ? "--" : (low == high) ? low : low " to " high }
+  {
+    name = $0
+    sub(/^.* case=/, "", name)
+    sub(/ [0-9]+$/, "", name)
+    key = name SUBSEP field("shift_clk") SUBSEP field("occ")
+    unit = key SUBSEP $1
+    if (!(key in rank)) {
+      rank[key] = (name ~ /^every pulse/) ? 2000 + count : (name ~ /^power-up/) ? 1000 + count : count
+      order[++count] = key
+    }
+    if (!($1 in seen)) {
+      seen[$1] = 1
+      names[++controllers] = $1
+    }
+    windows[unit]++
+    errors[key] += field("errors")
+    if ($2 == "WINDOW") {
+      pll_low[unit] = lower(pll_low[unit], field("pll"))
+      pll_high[unit] = upper(pll_high[unit], field("pll"))
+      due_low[key] = lower(due_low[key], field("pll_min"))
+      due_high[key] = upper(due_high[key], field("pll_max"))
+      shift_low[key] = lower(shift_low[key], field("shift"))
+      shift_high[key] = upper(shift_high[key], field("shift"))
+    }
+    if (field("high") != "--") high[unit] = lower(high[unit], field("high"))
+    if (field("low") != "--") low[unit] = lower(low[unit], field("low"))
+  }
+  END {
+    rule = sprintf("%-40s %-9s %-3s %-10s", "========================================", "=========", "===", "==========")
+    head = sprintf("%-40s %-9s %-3s %-10s", "Case", "shift_clk", "occ", "Allowed")
+    for (c = 1; c <= controllers; c++) {
+      rule = rule sprintf(" %-7s %-11s %-6s %-6s", "=======", "===========", "======", "======")
+      head = head sprintf(" %-7s %-11s %-6s %-6s", "Windows", names[c] " pulses", "High %", "Low %")
+    }
+    rule = rule " ====== ======"
+    head = head " Shift  Errors"
+    print rule
+    print head
+    print rule
+    for (pass = 0; pass < 3; pass++) {
+      for (i = 1; i <= count; i++) {
+        key = order[i]
+        if (int(rank[key] / 1000) != pass) continue
+        split(key, part, SUBSEP)
+        line = sprintf("%-40s %-9s %-3s %-10s", part[1], part[2], part[3], span(due_low[key], due_high[key]))
+        for (c = 1; c <= controllers; c++) {
+          unit = key SUBSEP names[c]
+          line = line sprintf(" %-7d %-11s %-6s %-6s", windows[unit], span(pll_low[unit], pll_high[unit]),
+                              (unit in high) ? high[unit] : "--", (unit in low) ? low[unit] : "--")
+        }
+        line = line sprintf(" %-6s %-6d", span(shift_low[key], shift_high[key]), errors[key])
+        sub(/ +$/, "", line)
+        print line
+      }
+    }
+    print rule
+  }
+' "$out/windows.txt" > "$out/results.txt" || fail "the results table could not be written"
+
+# A window line that the table did not take, or a run without its RUN line,
+# leaves the table incomplete.
+runs=$(grep -c '^[a-z]* RUN ' "$out/windows.txt")
+expected_runs=$(( $(echo $controllers | wc -w) * 12 ))
+if [ "$runs" -ne "$expected_runs" ]; then
+  echo "FAIL  $runs of $expected_runs runs reported their pulses"
+  failed=1
+fi
+
+echo
+echo "Clock controller results ($source_name):"
+cat "$out/results.txt"
+echo
+
 if [ $failed -ne 0 ]; then
-  echo "check_clock_controller: FAIL ($controller)"
+  echo "check_clock_controller: FAIL ($source_name)"
   exit 1
 fi
-echo "check_clock_controller: PASS ($controller)"
+echo "check_clock_controller: PASS ($source_name)"

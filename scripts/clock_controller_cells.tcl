@@ -1,0 +1,271 @@
+# ==============================================================================
+# clock_controller_cells.tcl  One clock controller cut from a flat netlist
+# ==============================================================================
+
+# tclsh clock_controller_cells.tcl NETLIST MODELS PREFIX OUTPUT_CELL PORT_MAP OUT
+#
+# PORT_MAP pairs each block port that the controller may reach with the
+# controller port that stands in for it, as in {core_clk pll_clk}.
+
+proc fail {message} {
+  puts "clock_controller_cells: FAIL ($message)"
+  exit 1
+}
+
+if {[llength $argv] != 6} {
+  puts stderr "usage: clock_controller_cells.tcl NETLIST MODELS PREFIX OUTPUT_CELL PORT_MAP OUT"
+  exit 2
+}
+lassign $argv netlist models prefix output_cell port_map out
+
+foreach file [list $netlist $models] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Output pins of the kit cells
+# ------------------------------------------------------------------------------
+
+set model_files [glob -nocomplain -directory $models *.v]
+if {[llength $model_files] == 0} {
+  fail "no cell models in $models"
+}
+
+set outputs [dict create]
+foreach file $model_files {
+  set channel [open $file]
+  set module ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*module\s+(\w+)_ASAP7_75t_[A-Z]+\M} $line -> base]} {
+      set module $base
+      if {![dict exists $outputs $base]} {
+        dict set outputs $base {}
+      }
+    } elseif {$module ne "" && [regexp {^\s*output\s+([^;]+);} $line -> names]} {
+      foreach name [split $names ,] {
+        dict lappend outputs $module [string trim $name]
+      }
+    } elseif {[regexp {^\s*endmodule} $line]} {
+      set module ""
+    }
+  }
+  close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+set channel [open $netlist]
+set text [read $channel]
+close $channel
+
+set input_ports [dict create]
+set cells       [dict create]
+set drivers     [dict create]
+set assigns     [dict create]
+
+foreach statement [split $text ";"] {
+  set statement [string trim $statement]
+  if {[regexp {^(module|endmodule|wire|output|inout)\M} $statement]} {
+    continue
+  }
+
+  if {[regexp {^input\s+(\[\d+:\d+\]\s*)?(.+)$} $statement -> range names]} {
+    foreach name [split $names ,] {
+      dict set input_ports [string trim $name] [expr {$range ne ""}]
+    }
+    continue
+  }
+
+  if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
+    dict set assigns $target $source
+    continue
+  }
+
+  if {![regexp {^(\w+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> cell name connections]} {
+    if {$statement ne ""} {
+      fail "unparsed statement: [string range $statement 0 80]"
+    }
+    continue
+  }
+
+  # Macros have no cell model here. Their outputs stay without a driver, so
+  # a cone that reaches one fails below.
+  set base ""
+  if {[regexp {^(\w+)_ASAP7_75t_[A-Z]+$} $cell -> base] && ![dict exists $outputs $base]} {
+    fail "no model for $cell"
+  }
+
+  set pins [dict create]
+  foreach {-> pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $connections] {
+    dict set pins $pin $net
+    if {$net ne "" && $base ne "" && $pin in [dict get $outputs $base]} {
+      dict set drivers $net $name
+    }
+  }
+  dict set cells $name [list $cell $base $pins]
+}
+
+# ------------------------------------------------------------------------------
+# Controller and its input cones
+# ------------------------------------------------------------------------------
+
+# The controller's own cells are found by name. Every net that they read is
+# followed back through combinational cells to a block port, so the cut
+# holds the tree buffers, port buffers and repair buffers in front of it.
+set escaped_prefix "\\$prefix"
+set selected [dict create]
+set queue {}
+dict for {name cell} $cells {
+  if {[string first $escaped_prefix $name] == 0 || [string first $prefix $name] == 0} {
+    dict set selected $name 1
+    lappend queue $name
+  }
+}
+if {[dict size $selected] == 0} {
+  fail "no cell of $prefix in $netlist"
+}
+set own_cells [dict size $selected]
+
+set reached [dict create]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue name]
+  lassign [dict get $cells $name] cell base pins
+
+  dict for {pin net} $pins {
+    if {$pin in [dict get $outputs $base] || $net eq ""} {
+      continue
+    }
+
+    while {[dict exists $assigns $net]} {
+      set net [dict get $assigns $net]
+    }
+
+    if {[regexp {^1'b[01]$} $net]} {
+      continue
+    }
+
+    set port_name [regsub {\[\d+\]$} $net ""]
+    if {[dict exists $input_ports $port_name]} {
+      if {![dict exists $port_map $net]} {
+        fail "$name/$pin reaches the block port $net"
+      }
+      dict set reached $net 1
+      continue
+    }
+
+    if {![dict exists $drivers $net]} {
+      fail "$name/$pin reads $net, which has no driver"
+    }
+    set driver [dict get $drivers $net]
+    if {[dict exists $selected $driver]} {
+      continue
+    }
+
+    set driver_cell [lindex [dict get $cells $driver] 0]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $driver_cell]} {
+      fail "$name/$pin is driven by $driver_cell $driver outside the controller"
+    }
+    dict set selected $driver 1
+    lappend queue $driver
+  }
+}
+
+foreach port [dict keys $port_map] {
+  if {![dict exists $reached $port]} {
+    fail "no cell of $prefix reads the block port $port"
+  }
+}
+
+# Controller output
+set output_instance ""
+foreach candidate [list "$escaped_prefix$output_cell" "$prefix$output_cell"] {
+  if {[dict exists $cells $candidate]} {
+    set output_instance $candidate
+  }
+}
+if {$output_instance eq ""} {
+  fail "no cell $prefix$output_cell"
+}
+set output_pins [dict get [lindex [dict get $cells $output_instance] 2]]
+if {![dict exists $output_pins Y]} {
+  fail "$prefix$output_cell has no Y connection"
+}
+set output_net [dict get $output_pins Y]
+
+# ------------------------------------------------------------------------------
+# Controller module
+# ------------------------------------------------------------------------------
+
+proc net_text {net} {
+  if {[string index $net 0] eq "\\"} {
+    return "$net "
+  }
+  return $net
+}
+
+set controller_ports {pll_clk shift_clk test_mode scan_en occ_enable clk_out}
+set nets [dict create]
+set buses [dict create]
+dict for {name ->} $selected {
+  dict for {pin net} [lindex [dict get $cells $name] 2] {
+    if {$net eq "" || [regexp {^1'b[01]$} $net] || $net in $controller_ports} {
+      continue
+    }
+    if {[regexp {^([A-Za-z_]\w*)\[(\d+)\]$} $net -> base index]} {
+      dict lappend buses $base $index
+    } else {
+      dict set nets $net 1
+    }
+  }
+}
+dict for {port ->} $port_map {
+  if {$port ni $controller_ports && ![regexp {\[} $port]} {
+    dict set nets $port 1
+  }
+}
+
+set channel [open $out w]
+puts $channel "module wdp_clock_controller ("
+puts $channel "  input  pll_clk,"
+puts $channel "  input  shift_clk,"
+puts $channel "  input  test_mode,"
+puts $channel "  input  scan_en,"
+puts $channel "  input  occ_enable,"
+puts $channel "  output clk_out"
+puts $channel ");"
+puts $channel ""
+
+foreach net [lsort [dict keys $nets]] {
+  puts $channel "  wire [net_text $net];"
+}
+dict for {base indices} $buses {
+  puts $channel "  wire \[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] $base;"
+}
+puts $channel ""
+
+dict for {port controller_port} $port_map {
+  if {$port ne $controller_port} {
+    puts $channel "  assign [net_text $port] = $controller_port;"
+  }
+}
+puts $channel "  assign clk_out = [net_text $output_net];"
+puts $channel ""
+
+foreach name [lsort [dict keys $selected]] {
+  lassign [dict get $cells $name] cell base pins
+  set connections {}
+  dict for {pin net} $pins {
+    lappend connections ".$pin\([net_text $net]\)"
+  }
+  puts $channel "  $cell [net_text $name] ([join $connections {, }]);"
+}
+puts $channel ""
+puts $channel "endmodule"
+close $channel
+
+set cone_cells [expr {[dict size $selected] - $own_cells}]
+puts "clock_controller_cells: $own_cells cells of [string trimright $prefix .] and $cone_cells in its input cones, output $output_net, written to $out"
