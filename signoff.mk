@@ -151,6 +151,22 @@ clock-trees-bad: $(FINAL_DEF) $(FINAL_SPEF) $(CLOCK_SOURCES) $(CLOCK_TIGHT) $(CL
 	@echo "== clock_trees_bad failed as expected"
 
 # ------------------------------------------------------------------------------
+# Hold repair cells
+# ------------------------------------------------------------------------------
+
+HOLD_DEF    ?= $(FINAL_DEF)
+HOLD_SPEF   ?= $(FINAL_SPEF)
+HOLD_REPORT ?= $(CHECKS)/hold_cells.rpt
+
+# A count, not a check: it fails only where it cannot attribute a cell.
+.PHONY: hold-cells
+hold-cells: $(HOLD_DEF) $(if $(HOLD_SPEF),$(HOLD_SPEF)) scripts/hold_cells.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(dir $(HOLD_REPORT))
+	$(call run,hold_cells,env HOLD_DEF=$(HOLD_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$(HOLD_REPORT) \
+	  $(PNR_SIDE) scripts/hold_cells.tcl)
+	@cat $(HOLD_REPORT)
+
+# ------------------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------------------
 

@@ -724,7 +724,7 @@ beside its clock pin, moved along the edge clear of any macro and its halo.
 The core controller stands at the south edge near the corner pin, just east
 of SC1's macro column, and the dfi controller at the east edge beside the
 ``dfi_clk`` pin. ``shift_clk`` runs from the southwest corner to both
-controllers and the cfg mux.
+controllers and the cfg mux (section 8.3).
 
 The tree builder starts each tree at its clock port and builds through the
 controller and the clock gates, so that it balances gated branches against
@@ -791,6 +791,37 @@ Tree                            Insertion    Skew
 ``dfi_clk`` through controller  245.4 ps     46.6 ps
 ``cfg_clk`` through the mux     109.9 ps     1.8 ps
 =============================== ============ ============
+
+8.3 Shift clock distribution
+----------------------------
+
+In shift the core, dfi and cfg registers take ``shift_clk`` through trees
+of different insertion below their entries (the shift leg of each clock
+controller and the cfg clock mux), so the distribution is matched at the
+registers, not at the entries. The tree builder's own buffers on
+``shift_clk`` are removed after the trees are built. The entries stay on
+the port through the build, because the builder clones a controller's OR
+gate and the mux when ``shift_clk`` is off them, and the clones then have
+no shift input.
+
+A root buffer (SLVT ``BUFx16f``) stands beside the pin. Each tree has a
+branch of SLVT ``BUFx2`` padding buffers beside the root, then SLVT
+``BUFx6f`` line buffers at most 30 um apart along an L from the root to
+its entries. The padding of each branch is set in rounds from the mean
+arrival of its registers at SS and FF, estimated on placement, against
+the latest tree. The following table gives the branches of run R9.
+
+======== ======= ===== ================== ================== ===============
+Branch   Padding Line  Entry, SS          Register mean, SS  Mean, FF
+======== ======= ===== ================== ================== ===============
+core     3       1     118.5 ps           336.8 ps           206.9 ps
+dfi      0       6     168.0 ps           335.3 ps           206.9 ps
+cfg      10      2     263.9 ps           340.7 ps           204.4 ps
+======== ======= ===== ================== ================== ===============
+
+With extracted parasitics the means spread by 25.6 ps at SS and 16.9 ps at
+FF (run R9), because the routed core tree comes out later and the dfi
+branch earlier than their estimates.
 
 9 Power grid
 ============

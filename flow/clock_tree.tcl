@@ -283,9 +283,332 @@ foreach {mode sdc} $timing_modes {
 set_timing_context
 set_wire_rc -clock -layer $clock_wire_layer
 
+# ------------------------------------------------------------------------------
+# Shift clock distribution
+# ------------------------------------------------------------------------------
+
+# A point moved out of any macro and its halo, to the nearest side
+proc clear_of_macros {x y} {
+  global block macro_halo
+  set halo [to_dbu $macro_halo]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left   [expr {[$box xMin] - $halo}]
+    set right  [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top    [expr {[$box yMax] + $halo}]
+    if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+      continue
+    }
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                    [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+  }
+  return [list $x $y]
+}
+
+# Register clock pins below a net, through any cell but a register
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+      }
+    } elseif {[$master isBlock] || [$master isSequential]} {
+      lappend sinks $iterm
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc entry_output {iterm} {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      return [$output getNet]
+    }
+  }
+  error "[[$iterm getInst] getName] drives nothing"
+}
+
+# Late arrival of shift_clk at each pin in the shift mode at one corner
+proc shift_arrivals {iterms corner} {
+  set arrivals {}
+  foreach iterm $iterms {
+    sta::redirect_string_begin
+    report_arrival -scene shift_$corner [sta::db_to_sta_pin $iterm]
+    set text [sta::redirect_string_end]
+    if {[regexp "\\($::shift_clock_port \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text - late]} {
+      lappend arrivals $late
+    }
+  }
+  return $arrivals
+}
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The builder's own buffers on shift_clk, from the port to the entries (the
+# shift leg of each controller and the cfg clock mux, clones included). They
+# go, and the entries are fed by the branches below. The entries stay on the
+# port through the build, because the builder clones a controller's OR gate
+# and the mux only when shift_clk is off them, and a clone would then be
+# left without its shift input.
+proc shift_tree {net} {
+  set buffers {}
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lassign [shift_tree [[$inst findITerm Y] getNet]] below_buffers below_entries
+      lappend buffers $inst {*}$below_buffers
+      lappend entries {*}$below_entries
+    } else {
+      lappend entries $iterm
+    }
+  }
+  return [list $buffers $entries]
+}
+
+set shift_port [$block findBTerm $shift_clock_port]
+set shift_net  [$shift_port getNet]
+lassign [shift_tree $shift_net] builder_buffers entry_iterms
+set tree_entries [dict create]
+foreach iterm $entry_iterms {
+  set inst [$iterm getInst]
+  if {![regexp {u_([a-z0-9]+)_clock} [$inst getName] - tree]} {
+    error "shift_clk reaches [$inst getName], which is in no clock controller or mux"
+  }
+  dict lappend tree_entries $tree $iterm
+}
+foreach inst $builder_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "shift_clk: [llength $builder_buffers] buffers of the builder removed"
+
+# Registers of each tree, found once, since the trees below the entries stay
+set tree_sinks [dict create]
+dict for {tree iterms} $tree_entries {
+  set sinks {}
+  foreach iterm $iterms {
+    lappend sinks {*}[clock_sinks [entry_output $iterm]]
+  }
+  dict set tree_sinks $tree $sinks
+  puts [format "shift entry %-4s %2d pins, first %-36s %5d registers" $tree [llength $iterms] \
+    [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName] [llength $sinks]]
+}
+
+# Root buffer beside the pin
+set die [$block getDieArea]
+set pin_box [$shift_port getBBox]
+if {[$pin_box yMin] <= [$die yMin]} {
+  set pin_edge south
+} elseif {[$pin_box yMax] >= [$die yMax]} {
+  set pin_edge north
+} elseif {[$pin_box xMax] >= [$die xMax]} {
+  set pin_edge east
+} else {
+  set pin_edge west
+}
+lassign [beside_pin $shift_clock_port $pin_edge] root_x root_y
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] shift_root]
+set root_net [odb::dbNet_create $block shift_root.clock]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $shift_net
+[$root findITerm Y] connect $root_net
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+
+# Each branch is a chain of padding buffers beside the root, then line
+# buffers along an L from the root to the entry, east or west first.
+set branch_cells [dict create]
+proc build_branch {tree iterms pads} {
+  global block root_net root_x root_y branch_cells
+  if {[dict exists $branch_cells $tree]} {
+    foreach {inst net} [dict get $branch_cells $tree] {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  set entry_x 0
+  set entry_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set entry_x [expr {$entry_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+    set entry_y [expr {$entry_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+  }
+  set run   [expr {abs($entry_x - $root_x)}]
+  set rise  [expr {abs($entry_y - $root_y)}]
+  set lines [expr {max(1, int(ceil(($run + $rise) / double([to_dbu $::shift_line_spacing]))))}]
+
+  set places {}
+  for {set i 1} {$i <= $pads} {incr i} {
+    lappend places [list pad_$i $::shift_pad_buffer $root_x $root_y]
+  }
+  for {set i 1} {$i <= $lines} {incr i} {
+    set way [expr {($run + $rise) * $i / double($lines)}]
+    if {$way <= $run} {
+      set x [expr {$root_x + ($entry_x > $root_x ? 1 : -1) * $way}]
+      set y $root_y
+    } else {
+      set x $entry_x
+      set y [expr {$root_y + ($entry_y > $root_y ? 1 : -1) * ($way - $run)}]
+    }
+    lappend places [list line_$i $::shift_line_buffer {*}[clear_of_macros [expr {round($x)}] [expr {round($y)}]]]
+  }
+
+  set cells {}
+  set feed $root_net
+  foreach place $places {
+    lassign $place name master x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] shift_${tree}_$name]
+    set net [odb::dbNet_create $block shift_${tree}_$name.clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend cells $inst $net
+    set feed $net
+  }
+  foreach iterm $iterms {
+    $iterm connect $feed
+  }
+  dict set branch_cells $tree $cells
+  return $lines
+}
+
+# The trees below the entries differ in insertion, so the branches are
+# matched at the registers. Each round sets every branch's padding from the
+# mean arrival of its registers without padding, against the latest tree,
+# at each corner, and takes the average of the corners' counts.
+set pads [dict create]
+set pad_delay [dict create]
+foreach tree [dict keys $tree_entries] {
+  dict set pads $tree 0
+}
+foreach corner $timing_corners {
+  dict set pad_delay $corner [expr {$corner eq "ff" ? 9.0 : 15.0}]
+}
+set last_means {}
+set last_pads {}
+set settled 0
+for {set round 1} {$round <= $shift_match_rounds} {incr round} {
+  dict for {tree iterms} $tree_entries {
+    build_branch $tree $iterms [dict get $pads $tree]
+  }
+  estimate_parasitics -placement
+
+  set means [dict create]
+  set natural [dict create]
+  foreach corner $timing_corners {
+    foreach tree [dict keys $tree_entries] {
+      set arrivals [shift_arrivals [dict get $tree_sinks $tree] $corner]
+      if {[llength $arrivals] == 0} {
+        error "shift_clk reaches no register of the $tree tree at $corner"
+      }
+      dict set means $corner $tree [average $arrivals]
+    }
+  }
+
+  # Padding delay from the change of the most padded tree since the last round
+  if {$last_means ne ""} {
+    set step_tree ""
+    set step 0
+    foreach tree [dict keys $tree_entries] {
+      set change [expr {[dict get $pads $tree] - [dict get $last_pads $tree]}]
+      if {abs($change) > abs($step)} {
+        set step $change
+        set step_tree $tree
+      }
+    }
+    if {$step != 0} {
+      foreach corner $timing_corners {
+        set moved [expr {[dict get $means $corner $step_tree] - [dict get $last_means $corner $step_tree]}]
+        dict set pad_delay $corner [expr {$moved / $step}]
+      }
+    }
+  }
+
+  set line [format "round %d" $round]
+  foreach corner $timing_corners {
+    append line [format "  %s pad %.1f ps" $corner [dict get $pad_delay $corner]]
+    foreach tree [dict keys $tree_entries] {
+      set value [dict get $means $corner $tree]
+      append line [format "  %s %.1f (%d)" $tree $value [dict get $pads $tree]]
+      dict set natural $corner $tree [expr {$value - [dict get $pads $tree] * [dict get $pad_delay $corner]}]
+    }
+  }
+  puts $line
+
+  set wanted [dict create]
+  foreach tree [dict keys $tree_entries] {
+    set counts {}
+    foreach corner $timing_corners {
+      set latest [tcl::mathfunc::max {*}[dict values [dict get $natural $corner]]]
+      lappend counts [expr {($latest - [dict get $natural $corner $tree]) / [dict get $pad_delay $corner]}]
+    }
+    dict set wanted $tree [expr {max(0, round([average $counts]))}]
+  }
+  if {$wanted eq $pads} {
+    set settled 1
+    break
+  }
+  set last_means $means
+  set last_pads $pads
+  set pads $wanted
+}
+if {!$settled} {
+  puts "shift branches: padding still moving after $shift_match_rounds rounds, last counts kept"
+  dict for {tree iterms} $tree_entries {
+    build_branch $tree $iterms [dict get $pads $tree]
+  }
+}
+
+set_dont_touch [$root getName]
+dict for {tree cells} $branch_cells {
+  foreach {inst net} $cells {
+    set_dont_touch [$inst getName]
+  }
+}
+
 detailed_placement
 check_placement
 check_macros
+
+# Branches and register arrivals as built
+estimate_parasitics -placement
+dict for {tree iterms} $tree_entries {
+  set line [format "shift branch %-4s %2d padding, %2d line buffers" $tree [dict get $pads $tree] \
+    [expr {[llength [dict get $branch_cells $tree]] / 2 - [dict get $pads $tree]}]]
+  foreach corner $timing_corners {
+    set entry_time [lindex [shift_arrivals [lrange $iterms 0 0] $corner] 0]
+    set arrivals [lsort -real [shift_arrivals [dict get $tree_sinks $tree] $corner]]
+    append line [format "  %s: entry %.1f, registers %.1f / %.1f / %.1f ps" $corner $entry_time \
+      [lindex $arrivals 0] [average $arrivals] [lindex $arrivals end]]
+  }
+  puts $line
+}
 connect_supplies
 
 estimate_parasitics -placement

@@ -159,6 +159,14 @@ set clock_trunk_layers        M6-M7
 set clock_trunk_width         {M6:M7 0.16}
 set clock_trunk_spacing_rule  {M6:M7 *2}
 
+# Shift clock distribution: port, line buffer, most way between line
+# buffers (um), padding buffer, rounds to match the trees
+set shift_clock_port          shift_clk
+set shift_line_buffer         BUFx6f_ASAP7_75t_SL
+set shift_line_spacing        30.0
+set shift_pad_buffer          BUFx2_ASAP7_75t_SL
+set shift_match_rounds        5
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------

@@ -171,9 +171,10 @@ line "parasitics: $parasitics"
 line "insertion: latest late arrival at a register clock pin from the clock port, derates included"
 line "skew: spread of the late arrivals within one tree"
 line ""
-line [format "%-5s %-10s %-28s %9s %10s %10s %9s" "" clock tree registers "first (ps)" "last (ps)" "skew (ps)"]
+line [format "%-5s %-10s %-28s %9s %10s %10s %10s %9s" "" clock tree registers "first (ps)" "mean (ps)" "last (ps)" "skew (ps)"]
 
 set seen_clocks {}
+set tree_means [dict create]
 foreach key [lsort [dict keys $groups]] {
   lassign $key clock root
   lappend seen_clocks $clock
@@ -181,17 +182,32 @@ foreach key [lsort [dict keys $groups]] {
   set first [lindex $arrivals 0 0]
   set last  [lindex $arrivals end 0]
   set skew  [expr {$last - $first}]
+  set mean  [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 0}]] / double([llength $arrivals])}]
+  if {[$block findBTerm $root] eq "NULL"} {
+    dict lappend tree_means $clock $mean
+  }
   set over  [expr {$skew > $skew_max_ps}]
   if {$clock in $insertion_clocks && $mode in $insertion_modes} {
     set over [expr {$over || $last > $insertion_max_ps}]
   }
-  line [format "%-5s %-10s %-28s %9d %10.1f %10.1f %9.1f" [verdict $over] $clock $root \
-    [llength $arrivals] $first $last $skew]
+  line [format "%-5s %-10s %-28s %9d %10.1f %10.1f %10.1f %9.1f" [verdict $over] $clock $root \
+    [llength $arrivals] $first $mean $last $skew]
   if {$over} {
     line "      latest at [lindex $arrivals end 1], earliest at [lindex $arrivals 0 1]"
   }
 }
 line ""
+
+# Where one clock reaches several trees below a controller or mux, as
+# shift_clk does in shift, the spread of their means shows how well they
+# are matched. It has no limit.
+dict for {clock means} $tree_means {
+  if {[llength $means] > 1} {
+    set means [lsort -real $means]
+    line [format "%-5s %-10s means of %d trees %.1f to %.1f ps, spread %.1f ps" "" $clock [llength $means] \
+      [lindex $means 0] [lindex $means end] [expr {[lindex $means end] - [lindex $means 0]}]]
+  }
+}
 line "limits: skew $skew_max_ps ps in every tree, insertion $insertion_max_ps ps on $insertion_clocks in $insertion_modes"
 
 # A mode that times the core or dfi registers must find them.
