@@ -809,7 +809,7 @@ branch of SLVT ``BUFx2`` padding buffers beside the root, then SLVT
 ``BUFx6f`` line buffers at most 30 um apart along an L from the root to
 its entries. The padding of each branch is set in rounds from the mean
 arrival of its registers at SS and FF, estimated on placement, against
-the latest tree. The following table gives the branches of run R9.
+the latest tree. The following table gives the branches of run R10.
 
 ======== ======= ===== ================== ================== ===============
 Branch   Padding Line  Entry, SS          Register mean, SS  Mean, FF
@@ -820,7 +820,7 @@ cfg      10      2     263.9 ps           340.7 ps           204.4 ps
 ======== ======= ===== ================== ================== ===============
 
 With extracted parasitics the means spread by 25.6 ps at SS and 16.9 ps at
-FF (run R9), because the routed core tree comes out later and the dfi
+FF (run R10), because the routed core tree comes out later and the dfi
 branch earlier than their estimates.
 
 9 Power grid

@@ -30,7 +30,7 @@ R5  ``6f923fe``  Routed, checks      +104.8 (SS)        0        +8.9 0        0
 R6  ``8d660ea``  Whole sign-off      +69.3 (SS)         0        +8.9 0        0    6,520 um2 placed               ``r06_whole_signoff.rst``
 R7  ``4996d22``  Sign-off PASS       +76.0 (SS)         0        +5.4 0        0    6,546 um2 placed               ``r07_signoff_pass.rst``
 R8  ``8190548``  Sign-off PASS       +43.7 (SS)         0        +6.9 0        0    6,569 um2 placed               ``r08_core_trunk.rst``
-R9  --           Routed, checks      +61.2 (SS)         0        +7.8 0        0    --                             ``r09_shift_tree.rst``
+R10 ``62821a0``  Routed, checks      +61.2 (SS)         0        +7.8 0        0    --                             ``r10_shift_tree.rst``
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
