@@ -346,10 +346,10 @@ ci-flow: global-place
 # Function sign-off on the sources, the clock controller bench, the flow
 # through global placement with its checks, and the early sign-off of the
 # placed layout. Each step stops the target when it fails.
-CI_CHECKS := function clock-controller clock-controller-bad flow early
+CI_CHECKS := function clock-controller clock-controller-bad gray-pointer gray-pointer-bad flow early
 
-.PHONY: ci ci-function ci-clock-controller
-ci: ci-function ci-clock-controller
+.PHONY: ci ci-function ci-clock-controller ci-gray-pointer
+ci: ci-function ci-clock-controller ci-gray-pointer
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory early EARLY_DEF=$(STITCHED_DEF)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
@@ -395,6 +395,19 @@ clock-controller-netlist-bad: $(CONTROLLER_NETLIST) $(CONTROLLER_AND)
 	  echo "== the core controller failed on a dfi edit"; exit 1; fi
 	@grep -c '^FAIL  dfi,' $(CONTROLLER_BAD)/check.log | sed 's/$$/ dfi runs failed/'
 	@echo "== clock_controller_netlist_bad failed as expected"
+
+# Every bench run again with the Gray pointer assertion bound to both FIFOs,
+# and a FIFO copy whose pointers wrap with a three-bit step, which must trip it.
+GRAY_CASE := tests/cases/cdc_fifo_gray_from_zero.sed
+
+ci-gray-pointer:
+	BUILD_DIR=$(BUILD) scripts/check_gray_pointers.sh
+	@if BUILD_DIR=$(BUILD)/gray-pointer-bad scripts/check_gray_pointers.sh --case $(GRAY_CASE) \
+	      > $(BUILD)/gray-pointer-bad.log 2>&1; then \
+	   echo "== the FIFO with a three-bit pointer step passed the assertion"; exit 1; fi
+	@grep -q 'synchronized pointer stepped from 1110 to 0000' $(BUILD)/gray-pointer-bad.log
+	@grep -m 2 'synchronized pointer stepped' $(BUILD)/gray-pointer-bad.log
+	@echo "== the FIFO with a three-bit pointer step failed the assertion, as it must"
 
 .PHONY: clean
 clean:

@@ -48,7 +48,8 @@
       "+test=registers +seed=8",
       "+test=reset_gate +seed=9",
       "+test=random +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=dfi_clock +seed=12"
     ],
     "defines": [],
     "timescale": "1ns/1ps"

@@ -43,7 +43,8 @@ The following table lists the findings DR-01 to DR-18.
        which empties its burst registers, applies and acknowledges. The core
        then applies its own copy and raises ``cmd_ready``.
      - ``test=mode`` (commands held in every stage and waiting for late
-       sectors)
+       sectors), ``test=dfi_clock`` (``dfi_clk`` stopped through each change,
+       core resets with ``dfi_clk`` slow)
    * - DR-02
      - serious
      - A single command refused at ingress in efficiency mode frees its
@@ -83,8 +84,8 @@ The following table lists the findings DR-01 to DR-18.
        constraints set case analysis on the gate enables, with reasons.
      - Clock controller testbench (two full-rate pulses per capture, no
        pulse under 45% over every mode change, ``shift_clk`` running and
-       stopped), ``test=test_mode`` (exactly two capture cycles with
-       ``shift_clk`` stopped)
+       stopped), ``test=test_mode`` (exactly two capture cycles of each
+       controller alone, with ``shift_clk`` stopped)
    * - DR-05
      - serious
      - With toggle handshakes a cfg reset alone toggles the request, so the
@@ -179,9 +180,10 @@ The following table lists the findings DR-01 to DR-18.
        bits at the wrap.
      - A cyclic Gray code of ``2 x FIFO_DEPTH`` codes from the middle of
        the 4-bit reflected code.
-     - Benches with ``FIFO_DEPTH`` 4, 5 and 6 (``test=workload``,
-       ``test=reset_min``, ``test=random``), whose model checks every burst
-       over many wraps. No assertion checks the one-bit step directly.
+     - An assertion bound to both synchronized pointers of both FIFOs, in
+       every run of the top-level testbench and of the benches with
+       ``FIFO_DEPTH`` 4, 5 and 6 (``make ci-gray-pointer``). A FIFO copy on
+       the first 12 codes of the Gray code fails it at its wrap.
    * - DR-15
      - minor
      - ``tphy_wrlat`` of 0 cannot be met, because the burst register loads

@@ -902,9 +902,18 @@ Run                  Content
                      cfg reset with ``reg_ack`` high
 ``test=random``      Ten rounds of traffic at random pair, error and idle rates, each
                      with a random configuration change or reset, or neither
-``test=test_mode``   A burst train stopped by test mode, advanced by exactly two capture
-                     cycles with ``test_occ_dfi`` set and none without, and resumed, and
-                     register accesses on ``shift_clk``
+``test=test_mode``   Capture with ``test_occ_core`` on an idle core, which must take a
+                     metadata word and a sector at exactly two pulses, the second at the
+                     fifth core edge after ``scan_en`` falls, and none without the enable.
+                     Then a burst train stopped by test mode, advanced by exactly two
+                     capture cycles with ``test_occ_dfi`` set and none without, and
+                     resumed, and register accesses on ``shift_clk``
+``test=dfi_clock``   Mode changes with ``dfi_clk`` stopped, during which STATUS must show
+                     the old mode and ``cmd_ready`` stay low. Core resets in efficiency
+                     mode with ``dfi_clk`` stopped and restarted one cycle later in each
+                     of 40 steps, after which STATUS must never show the core running in
+                     normal mode. Core resets in traffic with ``dfi_clk`` at 8 ns from the
+                     reset to the restart
 ==================== ======================================================================
 
 Three more benches, at ``FIFO_DEPTH`` 4, 5 and 6, run ``test=workload``,
@@ -915,6 +924,19 @@ at 0.9375 ns a cycle, which must be at least 22.7. It also prints
 which ``sec_valid`` is high, with sectors offered only to free slots, which
 must be 1.0. Over a whole sustained run the ingress rate cannot reach 1.0,
 because the 256 slots fill at the drain rate of 0.71 sectors a core cycle.
+
+After a core reset the ready outputs must not rise while a data cycle of a
+burst issued before the restart is still due on the DFI, because the dfi
+side acknowledges the restart only once its burst registers are empty.
+
+The project's Gray pointer check repeats every run of the testbench and of
+the three benches with an assertion bound to both crossing FIFOs. Each
+synchronized pointer must change at most one bit at an edge of its receiving
+clock. The three receiving edges after a flush or clear of the sending
+pointer are not judged, since the receiving side does not use the pointer
+then. The rule holds only while the receiving clock is at least as fast as
+the pointer steps, so ``dfi_clk`` runs slow only while the core writes
+nothing to the FIFOs.
 
 The clock controllers have their own testbench, which checks two full-rate
 pulses per capture and no pulse under 45% of the period across every mode

@@ -528,6 +528,11 @@ package wdp_reference_model_pkg;
       return 1;
     endfunction
 
+    // Data cycles of issued bursts not yet seen on the DFI
+    function int data_pending();
+      return data_due[0].num() + data_due[1].num();
+    endfunction
+
     // Counters once read stand as exact values
     function void adopt_counts(logic [31:0] mismatch, logic [31:0] poison,
                                logic [31:0] refused, logic [31:0] lost);
