@@ -498,10 +498,53 @@ proc build_branch {tree iterms pads} {
   return $lines
 }
 
+# Mean shift arrival of each tree's registers, by corner
+proc tree_means {} {
+  global timing_corners tree_entries tree_sinks
+  set means [dict create]
+  foreach corner $timing_corners {
+    foreach tree [dict keys $tree_entries] {
+      set arrivals [shift_arrivals [dict get $tree_sinks $tree] $corner]
+      if {[llength $arrivals] == 0} {
+        error "shift_clk reaches no register of the $tree tree at $corner"
+      }
+      dict set means $corner $tree [average $arrivals]
+    }
+  }
+  return $means
+}
+
+# Padding of each branch that brings its registers to the latest tree: the
+# arrival without padding is compared at each corner, and the corners'
+# counts are averaged.
+proc padding_wanted {means label} {
+  global timing_corners tree_entries pads pad_delay
+  set natural [dict create]
+  set line $label
+  foreach corner $timing_corners {
+    append line [format "  %s pad %.1f ps" $corner [dict get $pad_delay $corner]]
+    foreach tree [dict keys $tree_entries] {
+      set value [dict get $means $corner $tree]
+      append line [format "  %s %.1f (%d)" $tree $value [dict get $pads $tree]]
+      dict set natural $corner $tree [expr {$value - [dict get $pads $tree] * [dict get $pad_delay $corner]}]
+    }
+  }
+  puts $line
+
+  set wanted [dict create]
+  foreach tree [dict keys $tree_entries] {
+    set counts {}
+    foreach corner $timing_corners {
+      set latest [tcl::mathfunc::max {*}[dict values [dict get $natural $corner]]]
+      lappend counts [expr {($latest - [dict get $natural $corner $tree]) / [dict get $pad_delay $corner]}]
+    }
+    dict set wanted $tree [expr {max(0, round([average $counts]))}]
+  }
+  return $wanted
+}
+
 # The trees below the entries differ in insertion, so the branches are
-# matched at the registers. Each round sets every branch's padding from the
-# mean arrival of its registers without padding, against the latest tree,
-# at each corner, and takes the average of the corners' counts.
+# matched at the registers, in rounds on placement estimates.
 set pads [dict create]
 set pad_delay [dict create]
 foreach tree [dict keys $tree_entries] {
@@ -518,18 +561,7 @@ for {set round 1} {$round <= $shift_match_rounds} {incr round} {
     build_branch $tree $iterms [dict get $pads $tree]
   }
   estimate_parasitics -placement
-
-  set means [dict create]
-  set natural [dict create]
-  foreach corner $timing_corners {
-    foreach tree [dict keys $tree_entries] {
-      set arrivals [shift_arrivals [dict get $tree_sinks $tree] $corner]
-      if {[llength $arrivals] == 0} {
-        error "shift_clk reaches no register of the $tree tree at $corner"
-      }
-      dict set means $corner $tree [average $arrivals]
-    }
-  }
+  set means [tree_means]
 
   # Padding delay from the change of the most padded tree since the last round
   if {$last_means ne ""} {
@@ -550,26 +582,7 @@ for {set round 1} {$round <= $shift_match_rounds} {incr round} {
     }
   }
 
-  set line [format "round %d" $round]
-  foreach corner $timing_corners {
-    append line [format "  %s pad %.1f ps" $corner [dict get $pad_delay $corner]]
-    foreach tree [dict keys $tree_entries] {
-      set value [dict get $means $corner $tree]
-      append line [format "  %s %.1f (%d)" $tree $value [dict get $pads $tree]]
-      dict set natural $corner $tree [expr {$value - [dict get $pads $tree] * [dict get $pad_delay $corner]}]
-    }
-  }
-  puts $line
-
-  set wanted [dict create]
-  foreach tree [dict keys $tree_entries] {
-    set counts {}
-    foreach corner $timing_corners {
-      set latest [tcl::mathfunc::max {*}[dict values [dict get $natural $corner]]]
-      lappend counts [expr {($latest - [dict get $natural $corner $tree]) / [dict get $pad_delay $corner]}]
-    }
-    dict set wanted $tree [expr {max(0, round([average $counts]))}]
-  }
+  set wanted [padding_wanted $means [format "round %d" $round]]
   if {$wanted eq $pads} {
     set settled 1
     break
@@ -583,6 +596,25 @@ if {!$settled} {
   dict for {tree iterms} $tree_entries {
     build_branch $tree $iterms [dict get $pads $tree]
   }
+}
+
+# Trim on global routes
+# The placement estimate puts the routed core tree too early and the long
+# dfi branch too late by some 10 ps each, so the padding is set once more
+# from the wires of a global route. The routes are made again after repair.
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+global_route
+estimate_parasitics -global_routing
+set trimmed [padding_wanted [tree_means] "global routes"]
+if {$trimmed ne $pads} {
+  set pads $trimmed
+  dict for {tree iterms} $tree_entries {
+    build_branch $tree $iterms [dict get $pads $tree]
+  }
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+  padding_wanted [tree_means] "trimmed"
 }
 
 set_dont_touch [$root getName]

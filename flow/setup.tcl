@@ -154,6 +154,16 @@ proc read_modes {} {
       define_scene ${mode}_$corner -mode $mode -liberty $env(LIB_FILES_[string toupper $corner])
     }
   }
+
+  # The port budgets find no clock arrival before the scenes exist, and
+  # would count from the ideal edge. That left each scan input some 280 ps
+  # of hold buffers that sign-off does not ask for, so once the tree is
+  # built the constraints are read again.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach {mode sdc} $timing_modes {
+      read_constraints $sdc $mode
+    }
+  }
 }
 
 # The worst setup and hold slack of each scene, one line each
