@@ -151,12 +151,18 @@ $(eval $(call stage,7_clock_tree,clock_tree.tcl,$(LAYOUT)/6_detail_place.odb,$(L
 $(eval $(call stage,8_timing_repair,timing_repair.tcl,$(LAYOUT)/7_clock_tree.odb,$(LAYOUT)/8_timing_repair.odb))
 $(eval $(call stage,9_global_route,global_route.tcl,$(LAYOUT)/8_timing_repair.odb,$(LAYOUT)/9_global_route.odb))
 $(eval $(call stage,10_detail_route,detail_route.tcl,$(LAYOUT)/9_global_route.odb,$(LAYOUT)/10_detail_route.odb))
-$(eval $(call stage,11_final,final.tcl,$(LAYOUT)/10_detail_route.odb,$(LAYOUT)/11_final.odb))
+$(eval $(call stage,10_eco,eco.tcl,$(LAYOUT)/10_detail_route.spef,$(LAYOUT)/10_eco.odb))
+$(eval $(call stage,11_final,final.tcl,$(LAYOUT)/10_eco.odb,$(LAYOUT)/11_final.odb))
+
+# The repair on the routed wires reads their extracted parasitics.
+$(LAYOUT)/10_detail_route.spef: $(LAYOUT)/10_detail_route.def scripts/extract_parasitics.tcl
+	$(call run,extract_routed,env EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(PNR_SIDE) scripts/extract_parasitics.tcl)
 
 # Files that a stage writes beside its database
 $(FLOOR_DEF): $(LAYOUT)/3_power_grid.odb
 $(STITCHED_DEF) $(CHAIN_FILE): $(LAYOUT)/5_scan_stitch.odb
 $(PLACED_DEF): $(LAYOUT)/6_detail_place.odb
+$(LAYOUT)/10_detail_route.def: $(LAYOUT)/10_detail_route.odb
 $(LAYOUT)/9_global_route.def: $(LAYOUT)/9_global_route.odb
 $(FINAL_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
 

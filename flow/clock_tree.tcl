@@ -641,6 +641,124 @@ dict for {tree iterms} $tree_entries {
   }
   puts $line
 }
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Sign-off holds each register on a port path within 5% of the period of
+# the mean arrival of its clock, at every corner. The builder drives the far
+# end of the dfi strip through BUFx6f stages of some 50 ps each, so its
+# output registers there arrive about 50 ps after the mean. The buffers on
+# the way to a port register beyond the set share of that window are taken
+# to the strongest tree buffer, in rounds.
+
+# Late arrival of a clock at a pin in func at one corner, or nothing
+proc func_arrival {iterm clock corner} {
+  sta::redirect_string_begin
+  report_arrival -scene func_$corner [sta::db_to_sta_pin $iterm]
+  set text [sta::redirect_string_end]
+  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text - late]} {
+    return $late
+  }
+  return ""
+}
+
+# Tree buffers from a register clock pin up to the first cell that is not a
+# buffer of the builder
+proc tree_buffers {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# Registers on the paths of the ports that have budgets, by name without
+# escapes
+set port_pins [dict create]
+foreach port [get_ports $port_skew_ports -filter "direction == output"] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+      dict set port_pins [string map {\\ {}} [get_full_name $cell]] 1
+    }
+  }
+}
+foreach port [get_ports $port_skew_ports -filter "direction == input"] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict set port_pins [string map {\\ {}} [$inst getName]] 1
+    }
+  }
+}
+
+set strongest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+foreach clock $port_skew_clocks {
+  set period [get_property [get_clocks $clock] period]
+  set window [expr {$port_skew_share * $port_skew_limit * $period}]
+  set sinks {}
+  foreach iterm [clock_sinks [[$block findBTerm $clock] getNet]] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+
+  for {set round 1} {$round <= $port_skew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set line [format "port registers of %s, round %d:" $clock $round]
+    set late {}
+    foreach corner $timing_corners {
+      set arrival [dict create]
+      foreach iterm $sinks {
+        set value [func_arrival $iterm $clock $corner]
+        if {$value ne ""} {
+          dict set arrival $iterm $value
+        }
+      }
+      set mean [average [dict values $arrival]]
+      set worst 0
+      dict for {iterm value} $arrival {
+        if {![dict exists $port_pins [string map {\\ {}} [[$iterm getInst] getName]]]} {
+          continue
+        }
+        set worst [expr {max($worst, abs($value - $mean))}]
+        if {$value - $mean > $window} {
+          lappend late $iterm
+        }
+      }
+      append line [format "  %s mean %.1f ps, farthest port register %.1f ps" $corner $mean $worst]
+    }
+    puts [format "%s, window %.1f ps, %d late" $line $window [llength [lsort -unique $late]]]
+
+    set resized 0
+    foreach iterm [lsort -unique $late] {
+      foreach inst [tree_buffers $iterm] {
+        if {[$inst getMaster] ne $strongest && ![$inst isDoNotTouch]} {
+          replace_cell [$inst getName] [$strongest getName]
+          incr resized
+        }
+      }
+    }
+    if {$resized == 0} {
+      break
+    }
+    puts "  $resized tree buffers taken to [$strongest getName]"
+  }
+}
+detailed_placement
+check_placement
+
 connect_supplies
 
 estimate_parasitics -placement

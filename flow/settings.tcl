@@ -159,6 +159,14 @@ set clock_trunk_layers        M6-M7
 set clock_trunk_width         {M6:M7 0.16}
 set clock_trunk_spacing_rule  {M6:M7 *2}
 
+# Port registers: clocks, ports with budgets, sign-off's share of the
+# period, share of that window a register may use at the tree stage, rounds
+set port_skew_clocks          {core_clk dfi_clk cfg_clk}
+set port_skew_ports           {sec_* meta_* cmd_* dfi0_* dfi1_* reg_*}
+set port_skew_limit           0.05
+set port_skew_share           0.7
+set port_skew_rounds          3
+
 # Shift clock distribution: port, line buffer, most way between line
 # buffers (um), padding buffer, rounds to match the trees
 set shift_clock_port          shift_clk
