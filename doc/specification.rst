@@ -651,9 +651,12 @@ cells gives a core of about 23,300 um2, or 121 x 194 um. The floorplan
 recomputes the outline from the synthesized standard-cell area. At depth 6
 (run R4) synthesis gave 5,104 um2, the swap to scan flops adds 693 um2 and
 the taps about 146 um2, which gives a core of 23,180 um2, or 120.37 x
-192.78 um, in a die of 124.69 x 197.10 um. The utilization at the floorplan
-is 53.7%. With the RTL frozen this is the final outline, and the routed
-design fills 57.1% of the core (run R8).
+192.78 um, in a die of 124.69 x 197.10 um. That outline was frozen with the
+RTL, and the limits hold the die within 2% of it (24,080 to 25,070 um2).
+The write-buffer change of run R9 grew synthesis to 5,128 um2, which gives a
+core of 23,225 um2, or 120.47 x 192.78 um, in a die of 124.79 x 197.10 um
+(24,597 um2, 0.1% over the frozen one). The utilization at the floorplan is
+53.8%, and the routed design fills 56.8% of the core (run R13).
 
 7.2 Macro columns
 -----------------
@@ -807,21 +810,26 @@ no shift input.
 A root buffer (SLVT ``BUFx16f``) stands beside the pin. Each tree has a
 branch of SLVT ``BUFx2`` padding buffers beside the root, then SLVT
 ``BUFx6f`` line buffers at most 30 um apart along an L from the root to
-its entries. The padding of each branch is set in rounds from the mean
-arrival of its registers at SS and FF, estimated on placement, against
-the latest tree. The following table gives the branches of run R10.
+its entries. The padding of each branch is first set in rounds from the
+mean arrival of its registers at SS and FF, estimated on placement, against
+the latest tree. The placement estimate puts the routed core tree about
+13 ps too early and the long dfi branch about 11 ps too late (run R10), so
+the stage then routes globally once, sets the padding again from those
+wires and routes again to measure it. The following table gives the
+branches of run R11.
 
-======== ======= ===== ================== ================== ===============
-Branch   Padding Line  Entry, SS          Register mean, SS  Mean, FF
-======== ======= ===== ================== ================== ===============
-core     3       1     118.5 ps           336.8 ps           206.9 ps
-dfi      0       6     168.0 ps           335.3 ps           206.9 ps
-cfg      10      2     263.9 ps           340.7 ps           204.4 ps
-======== ======= ===== ================== ================== ===============
+======== ======= ===== ============ ============================= =============================
+Branch   Padding Line  Entry, SS    Register mean, global routes  Register mean, extracted
+                                    SS / FF                       SS / FF
+======== ======= ===== ============ ============================= =============================
+core     2       1     102.0 ps     343.1 / 211.4 ps              333.0 / 207.4 ps
+dfi      0       6     168.2 ps     340.5 / 210.6 ps              329.5 / 205.3 ps
+cfg      10      2     258.5 ps     339.3 / 204.3 ps              326.2 / 197.4 ps
+======== ======= ===== ============ ============================= =============================
 
-With extracted parasitics the means spread by 25.6 ps at SS and 16.9 ps at
-FF (run R10), because the routed core tree comes out later and the dfi
-branch earlier than their estimates.
+With extracted parasitics the three means lie within 6.7 ps at SS and
+10.0 ps at FF (run R11). The dfi tree spreads its own registers over
+71.4 ps at SS, which no matching of the means can remove.
 
 9 Power grid
 ============

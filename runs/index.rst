@@ -16,8 +16,8 @@ setup figure is the worst over all clocks at SS with extracted parasitics,
 hold is the worst at FF over all three modes, and DRC counts the router's
 violations and the deck's markers beyond those of stock blocks. The area
 column gives the synthesized standard cell area and the core outline up to
-R4, and the placed cell area from R5 on, in the same core of
-120.4 x 192.8 um.
+R4, and the placed cell area from R5 on, in a core of 120.4 x 192.8 um up
+to R8 and of 120.5 x 192.8 um from R9 on.
 
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 Run Commit       Stage reached       WNS core/dfi (ps)  TNS (ps) Hold Overflow DRC  Area                           Record
@@ -30,8 +30,14 @@ R5  ``6f923fe``  Routed, checks      +104.8 (SS)        0        +8.9 0        0
 R6  ``8d660ea``  Whole sign-off      +69.3 (SS)         0        +8.9 0        0    6,520 um2 placed               ``r06_whole_signoff.rst``
 R7  ``4996d22``  Sign-off PASS       +76.0 (SS)         0        +5.4 0        0    6,546 um2 placed               ``r07_signoff_pass.rst``
 R8  ``8190548``  Sign-off PASS       +43.7 (SS)         0        +6.9 0        0    6,569 um2 placed               ``r08_core_trunk.rst``
-R10 ``62821a0``  Routed, checks      +61.2 (SS)         0        +7.8 0        0    --                             ``r10_shift_tree.rst``
+R9  ``4f637f9``  Routed, timing      +59.6 (SS)         0        +8.5 0        --   --                             ``r09_latency_bound.rst``
+R10 ``62821a0``  Routed, checks      +61.2 (SS)         0        +7.8 0        --   --                             ``r10_shift_tree.rst``
+R11 ``c7c8169``  Whole sign-off      +57.8 (SS)         0        +8.7 0        0    6,513 um2 placed               ``r11_trimmed_shift_tree.rst``
+R12 ``1b8346a``  Whole sign-off      +68.2 (SS)         0        +7.1 0        0    6,514 um2 placed               ``r12_port_registers.rst``
+R13 ``1b8346a``  Sign-off PASS       +68.2 (SS)         0        +7.6 0        0    6,514 um2 placed               ``r13_eco_signoff.rst``
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
-say.
+say. R10 ran the flow of its commit on the netlist of R8, and R12 ran the
+flow of its commit without the repair stage on the routed wires, which R13
+added.

@@ -1,22 +1,23 @@
 name,figure,value
 lugger_wdp,bench_ingress_sectors_per_cycle,1
+lugger_wdp,bench_ingress_waits,0
 lugger_wdp,bench_write_gbps,22.756
 lugger_wdp,bench_write_gbps_efficiency,22.756
 lugger_wdp,bench_write_gbps_normal,22.756
-lugger_wdp,bench_write_latency_bound_checks,0
-lugger_wdp,bench_write_latency_conflict_ns,69.051
+lugger_wdp,bench_write_latency_bound_checks,2
+lugger_wdp,bench_write_latency_conflict_ns,11.551
 lugger_wdp,bench_write_latency_isolated_ns,10.489
 lugger_wdp,bench_write_latency_max_ns,29.676
-lugger_wdp,cell_area_um2,6569.35
-lugger_wdp,core_area_um2,23204.2
-lugger_wdp,die_area_um2,24575.6
-lugger_wdp,excepted_endpoints,28030
+lugger_wdp,cell_area_um2,6514.05
+lugger_wdp,core_area_um2,23225
+lugger_wdp,die_area_um2,24596.9
+lugger_wdp,excepted_endpoints,28046
 lugger_wdp,exceptions,34
-lugger_wdp,hold_slack_ns,0.006862
+lugger_wdp,hold_slack_ns,0.007628
 lugger_wdp,max_delays_ns,6.9375
 lugger_wdp,period_ns,1
-lugger_wdp,power_mw,76.8445
-lugger_wdp,setup_slack_ns,0.043655
-lugger_wdp,synth_cells,31599
-lugger_wdp,timed_endpoints,62338
-lugger_wdp,wire_length_um,387540
+lugger_wdp,power_mw,76.3315
+lugger_wdp,setup_slack_ns,0.068227
+lugger_wdp,synth_cells,31850
+lugger_wdp,timed_endpoints,62362
+lugger_wdp,wire_length_um,390514
