@@ -328,8 +328,8 @@ the value nearest the planned size of about 50,000 placed cells. The design
 stays below that size with the parameter at the top of its range, so the
 planned size is corrected to about 34,000 placed standard cells at
 placement. The clock trees, port buffers and hold repair of all three modes
-bring the routed design to 39,402 placed cells, fill and taps aside (run
-R8).
+bring the routed design to 38,983 placed cells, fill and taps aside (run
+R13).
 
 3.6 Write sequencer and issue
 -----------------------------
@@ -780,20 +780,28 @@ the free ones, with 137 ps of setup skew at SS and a clock arrival of 399 ps
 at the SRAM clock pins, and was dropped. With the trunk kept as above, the
 spread at the clock tree stage is 32 ps.
 
-The following table gives the routed figures at SS in ``func`` from the
-project's clock tree check of run R8, with derates and extracted
-parasitics. The controller takes 89 ps against its budget of 70, the trunk
+In run R8 the controller took 89 ps against its budget of 70, the trunk
 about 73 ps against 90 and the tree below it about 122 ps against 155. The
-sign-off clock check of the same run gave a largest latency of 260.9 ps and
-a skew of 51.7 ps over all modes and corners.
+following table gives the routed figures at SS in ``func`` from the
+project's clock tree check of run R13, with derates and extracted
+parasitics. The sign-off clock check of the same run gave a largest latency
+of 301.5 ps and a skew of 53.5 ps over all modes and corners.
 
 =============================== ============ ============
 Tree                            Insertion    Skew
 =============================== ============ ============
-``core_clk`` through the trunk  309.8 ps     38.3 ps
-``dfi_clk`` through controller  245.4 ps     46.6 ps
-``cfg_clk`` through the mux     109.9 ps     1.8 ps
+``core_clk`` through the trunk  306.3 ps     34.3 ps
+``dfi_clk`` through controller  245.2 ps     57.2 ps
+``cfg_clk`` through the mux     110.7 ps     1.8 ps
 =============================== ============ ============
+
+The ``dfi_clk`` tree drives the far ends of its narrow strip through
+``BUFx6f`` stages of some 50 ps each. Sign-off holds every register on a
+port path within 5% of the period of the mean arrival of its clock, 46.9 ps
+for ``dfi_clk``. The clock tree stage therefore finds the registers on the
+paths of the ports that have budgets and takes every tree buffer on the way
+to one beyond 70% of that window to ``BUFx12f``, in rounds. In run R13 the
+farthest port register of any clock lies 34.2 ps from its mean.
 
 8.3 Shift clock distribution
 ----------------------------
@@ -848,8 +856,8 @@ standard-cell power comes from the activity of the workload run.
 The 64x28 macros are only 6 um tall, so they have a grid of their own with
 M5 and M6 straps every 2.7 um, which puts at least two of each over every
 one of them. On the sparse grid of the 64x256 macros they dropped 37 mV
-(run R6). With their own grid the worst drop is 16.2 mV, 2.31% of the
-supply, at 76.5 mW of workload power at TT (run R7).
+(run R6). With their own grid the worst drop is 16.1 mV, 2.29% of the
+supply, at 76.3 mW of workload power at TT (run R13).
 
 10 Scan
 =======

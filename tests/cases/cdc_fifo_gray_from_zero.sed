@@ -1,5 +1,5 @@
 # ============================================================================
-# cdc_fifo_gray_from_zero.sed  FIFO copy on the first codes of the Gray code
+# cdc_fifo_gray_from_zero.sed  FIFO copy on the first Gray codes
 # ============================================================================
 
 # The pointers count through the first 2 x DEPTH codes of the reflected Gray
