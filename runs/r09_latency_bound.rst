@@ -54,3 +54,27 @@ passed. The larger clock skew was not traced on this layout. R11, on the
 same netlist, traces it to the ``dfi_clk`` tree, whose SC0 output registers
 arrive 71 ps after its earliest ones, within the limit of 80 ps. The rest of
 sign-off and the project's own checks were not run on this layout.
+
+Worst paths
+-----------
+
+The following table gives the worst setup and hold path of each mode at SS
+and FF, from the ``setup.rpt`` and ``hold.rpt`` reports that the timing group of the sign-off command
+wrote for this layout.
+
+======= ====== ===== ========= =========================================================== ===================================
+Mode    Corner Check Slack     Start point                                                 End point
+======= ====== ===== ========= =========================================================== ===================================
+func    SS     setup +59.6 ps  ``sec_index[5]`` (input)                                    ``u_ingress.busy_group[13]``
+func    SS     hold  +30.1 ps  ``u_sequencer_1.dfi_wrdata[39]``                            ``u_sequencer_1.burst_data[0][45]``
+func    FF     setup +257.2 ps ``u_sequencer_0.dfi_wrdata[38]``                            ``dfi0_wrdata[38]`` (output)
+func    FF     hold  +8.5 ps   ``sec_data[9]`` (input)                                     ``u_ingress.skid_data[9]``
+shift   SS     setup +202.2 ps ``dfi_rst_n`` (input)                                       ``u_sequencer_0.dfi_wrdata[43]``
+shift   SS     hold  +30.1 ps  ``u_sequencer_1.dfi_wrdata[39]``                            ``u_sequencer_1.burst_data[0][45]``
+shift   FF     setup +567.7 ps ``dfi_rst_n`` (input)                                       ``u_sequencer_0.dfi_wrdata[43]``
+shift   FF     hold  +9.5 ps   ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[3]`` ``u_packer_0.c4_sector[20]``
+capture SS     setup +59.6 ps  ``sec_index[5]`` (input)                                    ``u_ingress.busy_group[13]``
+capture SS     hold  +30.1 ps  ``u_sequencer_1.dfi_wrdata[39]``                            ``u_sequencer_1.burst_data[0][45]``
+capture FF     setup +257.2 ps ``u_sequencer_0.dfi_wrdata[38]``                            ``dfi0_wrdata[38]`` (output)
+capture FF     hold  +8.5 ps   ``sec_data[9]`` (input)                                     ``u_ingress.skid_data[9]``
+======= ====== ===== ========= =========================================================== ===================================

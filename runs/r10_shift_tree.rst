@@ -89,3 +89,27 @@ exist should remove them. That was not done in this run.
 Not run on this layout: the rest of sign-off (only slack, electrical,
 power and ir ran), the scan shift and four-state simulations, and the
 views.
+
+Worst paths
+-----------
+
+The following table gives the worst setup and hold path of each mode at SS
+and FF, from the ``setup.rpt`` and ``hold.rpt`` reports that the sign-off groups slack and electrical
+wrote for this layout.
+
+======= ====== ===== ========= ================================ ==================================
+Mode    Corner Check Slack     Start point                      End point
+======= ====== ===== ========= ================================ ==================================
+func    SS     setup +61.2 ps  ``sec_index[3]`` (input)         ``u_ingress.busy_cleared``
+func    SS     hold  +19.6 ps  ``u_sequencer_0.dfi_wrdata[13]`` ``u_sequencer_0.burst_data[0][8]``
+func    FF     setup +261.1 ps ``u_sequencer_0.dfi_wrdata[78]`` ``dfi0_wrdata[78]`` (output)
+func    FF     hold  +7.8 ps   ``u_sequencer_0.dfi_wrdata[13]`` ``u_sequencer_0.burst_data[0][8]``
+shift   SS     setup +134.1 ps ``core_rst_n`` (input)           ``u_fifo_1.full_gray[2]``
+shift   SS     hold  +19.6 ps  ``u_sequencer_0.dfi_wrdata[13]`` ``u_sequencer_0.burst_data[0][8]``
+shift   FF     setup +564.7 ps ``core_rst_n`` (input)           ``u_fifo_1.full_gray[2]``
+shift   FF     hold  +7.8 ps   ``u_sequencer_0.dfi_wrdata[13]`` ``u_sequencer_0.burst_data[0][8]``
+capture SS     setup +61.2 ps  ``sec_index[3]`` (input)         ``u_ingress.busy_cleared``
+capture SS     hold  +19.6 ps  ``u_sequencer_0.dfi_wrdata[13]`` ``u_sequencer_0.burst_data[0][8]``
+capture FF     setup +261.1 ps ``u_sequencer_0.dfi_wrdata[78]`` ``dfi0_wrdata[78]`` (output)
+capture FF     hold  +7.8 ps   ``u_sequencer_0.dfi_wrdata[13]`` ``u_sequencer_0.burst_data[0][8]``
+======= ====== ===== ========= ================================ ==================================

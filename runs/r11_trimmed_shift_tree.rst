@@ -70,3 +70,27 @@ chains, the four-state reset run, the clock tree measurements and the
 clock controller bench on the netlist, each with its bad input failing.
 The views were written and each mode's resolved constraints read back at
 SS and FF. Setup slack was +57.8 ps at SS and hold slack +8.7 ps at FF.
+
+Worst paths
+-----------
+
+The following table gives the worst setup and hold path of each mode at SS
+and FF, from the ``setup.rpt`` and ``hold.rpt`` reports that the whole sign-off run
+wrote for this layout.
+
+======= ====== ===== ========= ======================================= =======================================
+Mode    Corner Check Slack     Start point                             End point
+======= ====== ===== ========= ======================================= =======================================
+func    SS     setup +57.8 ps  ``u_sequencer_0.dfi_wrdata[62]``        ``dfi0_wrdata[62]`` (output)
+func    SS     hold  +30.9 ps  ``u_sequencer_0.dfi_wrdata[48]``        ``u_sequencer_0.dfi_wrdata[89]``
+func    FF     setup +234.4 ps ``u_sequencer_0.dfi_wrdata[62]``        ``dfi0_wrdata[62]`` (output)
+func    FF     hold  +8.7 ps   ``u_cmd_ingress.queue_entry[0][3][17]`` ``u_cmd_ingress.queue_entry[0][3][16]``
+shift   SS     setup +179.1 ps ``dfi_rst_n`` (input)                   ``u_sequencer_0.dfi_wrdata[73]``
+shift   SS     hold  +30.9 ps  ``u_sequencer_0.dfi_wrdata[48]``        ``u_sequencer_0.dfi_wrdata[89]``
+shift   FF     setup +564.2 ps ``dfi_rst_n`` (input)                   ``u_sequencer_0.dfi_wrdata[73]``
+shift   FF     hold  +8.7 ps   ``u_cmd_ingress.queue_entry[0][3][17]`` ``u_cmd_ingress.queue_entry[0][3][16]``
+capture SS     setup +57.8 ps  ``u_sequencer_0.dfi_wrdata[62]``        ``dfi0_wrdata[62]`` (output)
+capture SS     hold  +30.9 ps  ``u_sequencer_0.dfi_wrdata[48]``        ``u_sequencer_0.dfi_wrdata[89]``
+capture FF     setup +234.4 ps ``u_sequencer_0.dfi_wrdata[62]``        ``dfi0_wrdata[62]`` (output)
+capture FF     hold  +8.7 ps   ``u_cmd_ingress.queue_entry[0][3][17]`` ``u_cmd_ingress.queue_entry[0][3][16]``
+======= ====== ===== ========= ======================================= =======================================

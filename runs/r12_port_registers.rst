@@ -52,3 +52,27 @@ analysis in every mode, so the timer of the flow sees the net at a constant
 level and no repair buffers it, while sign-off judges its slew as if it
 switched. In R11 the same net had stayed under the limit. R13 repairs it
 on the routed database.
+
+Worst paths
+-----------
+
+The following table gives the worst setup and hold path of each mode at SS
+and FF, from the ``setup.rpt`` and ``hold.rpt`` reports that the whole sign-off run
+wrote for this layout.
+
+======= ====== ===== ========= =============================================== ====================================
+Mode    Corner Check Slack     Start point                                     End point
+======= ====== ===== ========= =============================================== ====================================
+func    SS     setup +68.2 ps  ``sec_index[5]`` (input)                        ``u_ingress.busy_group[13]``
+func    SS     hold  +22.6 ps  ``u_sequencer_0.dfi_wrdata[58]``                ``u_sequencer_0.burst_data[0][49]``
+func    FF     setup +259.3 ps ``u_sequencer_0.dfi_wrdata[51]``                ``dfi0_wrdata[51]`` (output)
+func    FF     hold  +7.6 ps   ``u_sequencer_0.burst_data[1][171]``            ``u_sequencer_0.burst_data[0][171]``
+shift   SS     setup +172.2 ps ``dfi_rst_n`` (input)                           ``u_sequencer_0.dfi_wrdata[49]``
+shift   SS     hold  +22.6 ps  ``u_sequencer_0.dfi_wrdata[58]``                ``u_sequencer_0.burst_data[0][49]``
+shift   FF     setup +554.5 ps ``dfi_rst_n`` (input)                           ``u_sequencer_0.dfi_wrdata[49]``
+shift   FF     hold  +7.1 ps   ``scan_in[7]`` (input)                           ``u_fifo_1.storage[0][117]``
+capture SS     setup +68.2 ps  ``sec_index[5]`` (input)                        ``u_ingress.busy_group[13]``
+capture SS     hold  +22.6 ps  ``u_sequencer_0.dfi_wrdata[58]``                ``u_sequencer_0.burst_data[0][49]``
+capture FF     setup +259.3 ps ``u_sequencer_0.dfi_wrdata[51]``                ``dfi0_wrdata[51]`` (output)
+capture FF     hold  +7.6 ps   ``u_sequencer_0.burst_data[1][171]``            ``u_sequencer_0.burst_data[0][171]``
+======= ====== ===== ========= =============================================== ====================================

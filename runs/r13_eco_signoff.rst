@@ -22,10 +22,39 @@ The inverter was resized, the two nets were routed again with 0 router
 violations, and no cell moved. Every other stage is that of R12. The whole
 sign-off run, with ``--record`` to write ``runs/signoff.csv``, ended::
 
-    PASS  lock, size, structure, design, placement, lvs, equiv, parasitics,
-          electrical, corners, slack, grid, crossings, routing, bench,
-          coverage, rtl, macros, clocks, exceptions, constrained, sdc,
-          gatesim, drc, mutants, power, ir, goals
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 151 s
+    PASS  lvs          7 of 7 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 215 s
+    PASS  parasitics   3 of 3 items passed, 397 s
+    PASS  electrical   19 of 19 items passed, 398 s
+    PASS  corners      14 of 14 items passed, 400 s
+    PASS  slack        63 of 63 items passed, 401 s
+    PASS  grid         7 of 7 items passed, 475 s
+    PASS  crossings    13 of 13 items passed, 562 s
+    PASS  routing      6 of 6 items passed, 865 s
+    PASS  bench        18 of 18 items passed, 908 s
+    PASS  coverage     3 of 3 items passed, 918 s
+    PASS  rtl          7 of 7 items passed, 929 s
+    PASS  macros       11 of 11 items passed, 972 s
+    PASS  clocks       24 of 24 items passed, 1089 s
+    PASS  exceptions   3 of 3 items passed, 1090 s
+    PASS  constrained  26 of 26 items passed, 1090 s
+    PASS  sdc          35 of 35 items passed, 1091 s
+    PASS  gatesim      24 of 24 items passed, 1107 s
+    PASS  drc          3 of 3 items passed, 1132 s
+    PASS  mutants      2 of 2 items passed, 1155 s
+    PASS  power        6 of 6 items passed, 1187 s
+    PASS  ir           2 of 2 items passed, 1279 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
     N/A   record       22 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lugger_wdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -128,7 +157,7 @@ Hold cells needed in shift          1,474             1,140
 Hold cells needed in capture        2,043             1,539
 Hold cells needed in no mode        2,312             2,025
 Placed cells (sign-off)             39,402            38,983
-Hold slack, FF, every mode          +6.9 ps           +7.6 ps
+Hold slack at FF, in each mode      +6.9 ps           +7.6 ps
 Power on the workload, TT           76.84 mW          76.33 mW
 IR drop, worst rail                 2.31%, 16.2 mV    2.29%, 16.1 mV
 ``core_clk`` insertion, func SS     309.8 ps          306.3 ps
