@@ -20,8 +20,8 @@ across every mode change.
 
 The results below come from the clock controller testbench. It was run on
 the RTL, which has been unchanged since commit ``5914b4f``, and on the
-controllers' cells cut from the final netlist of run R8 (commit
-``8190548``).
+controllers' cells cut from the final netlist of run R13 (commit
+``1b8346a``).
 
 2 Method
 ========
@@ -113,11 +113,12 @@ every pulse of the run                   all       all --         12      --    
 3.2 Final netlist
 -----------------
 
-``make clock-controller-netlist`` with the final netlist of R8 cut 14 cells of
-``u_core_clock`` and 36 cells in front of them, and 14 cells of
-``u_dfi_clock`` and 44 in front of them. Both controllers passed all 12 runs.
-The table printed by this run is identical to the one of section 3.1 in every
-row, because the runs use the same seeds and the cells run without delays.
+``make clock-controller-netlist`` with the final netlist of R13 passed all
+12 runs of both controllers. The table printed by this run is identical to
+the one of section 3.1 in every row, because the runs use the same seeds and
+the cells run without delays. On the final netlist of R8 the cut held 14
+cells of ``u_core_clock`` and 36 cells in front of them, and 14 cells of
+``u_dfi_clock`` and 44 in front of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
 AND gate failed all 12 dfi runs and none of the core runs
@@ -129,7 +130,7 @@ AND gate failed all 12 dfi runs and none of the core runs
 The following table compares both runs with the specification's limits.
 
 =================================================== ================= ================================
-Limit                                               Limit value       RTL and R8 netlist
+Limit                                               Limit value       RTL and R13 netlist
 =================================================== ================= ================================
 Full-rate pulses per capture with the enable set    exactly 2         2 in all 192 captures of each
                                                                       controller, one period apart

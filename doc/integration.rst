@@ -21,8 +21,8 @@ SRAM macros inside.
 The functions, registers and port timing are specified in the LUGGER-WDP
 Write-Data Packer specification and the LUGGER-WDP Interface. This document
 gives what the integrator needs from them and the figures of the layout as
-built. Every figure names the run that gave it. Run R8 (commit ``8190548``)
-is the current layout.
+built. Every figure names the run that gave it. Run R13 (commit
+``1b8346a``) is the current layout.
 
 2 Outline and pins
 ==================
@@ -36,13 +36,13 @@ die, as the following table gives.
 =============================== ======================================== ======
 Item                            Value                                    Source
 =============================== ======================================== ======
-Die                             124.69 x 197.10 um, 24,575.6 um2         R8
-Core                            120.37 x 192.78 um, 23,204.2 um2         R8
-Core utilization, routed        57.1%                                    R8
-Placed cells, no fill or taps   39,402                                   R8
-SRAM macros                     four 64x256 and four 64x28               R8
-Signal routing layers           M2 to M7                                 R8
-Supply pins                     VDD and VSS, M7 straps                   R8
+Die                             124.79 x 197.10 um, 24,596.9 um2         R13
+Core                            120.47 x 192.78 um, 23,225.0 um2         R13
+Core utilization, routed        56.8%                                    R13
+Placed cells, no fill or taps   38,983                                   R13
+SRAM macros                     four 64x256 and four 64x28               R13
+Signal routing layers           M2 to M7                                 R13
+Supply pins                     VDD and VSS, M7 straps                   R13
 =============================== ======================================== ======
 
 No wire of the block runs above M7, so the SoC can route over it on M8 and
@@ -57,47 +57,48 @@ Each instance stands with its east edge against the PHY of its channel. The
 pins of SC1 in the south half, with ``dfi_clk`` and ``dfi_rst_n`` between
 them. The west edge faces the scheduler, whose streams enter in the upper
 half. The clock ``core_clk``, its reset ``core_rst_n`` and ``shift_clk``
-enter at the south-west corner of the south edge. The register port, ``cfg_clk`` and the test pins are on the
-south edge, near its east end.
+enter at the south-west corner of the south edge. The register port,
+``cfg_clk`` and the test pins lie further east on the south edge.
 
 2.3 Pins by interface
 ---------------------
 
 The pins of each interface lie in the spans of the following table,
 measured along the edge from the south-west corner of the die in the final
-DEF of R8. East and west pins are on M4, south pins on M5. The pin placer
-sets the order within a span from the positions of the port registers, so
-pins of different groups can interleave within overlapping spans.
+DEF of R13, in the order of their first pin. East and west pins are on M4,
+south pins on M5. The pin placer sets the order within a span from the
+positions of the port registers, so pins of different groups can interleave
+within overlapping spans.
 
 ==================== ======= ====== ===== =====================
 Group                Edge    Layer  Pins  Span (um)
 ==================== ======= ====== ===== =====================
-``cmd_``             West    M4     34    99.85 to 110.80
-``sec_``             West    M4     266   100.14 to 131.63
-``meta_``            West    M4     32    118.19 to 127.31
-``dfi1_wrdata``      East    M4     96    12.01 to 61.26
-``dfi1_address``     East    M4     56    65.29 to 87.66
-``dfi1_wrdata_en``   East    M4     8     67.88 to 68.84
-``dfi1_cs``          East    M4     8     71.92 to 89.58
+``cmd_``             West    M4     34    99.85 to 105.71
+``sec_``             West    M4     266   101.58 to 131.63
+``meta_``            West    M4     32    115.79 to 128.75
+``dfi1_wrdata``      East    M4     96    12.59 to 61.45
+``dfi1_wrdata_en``   East    M4     8     55.40 to 56.75
+``dfi1_address``     East    M4     56    68.65 to 86.32
+``dfi1_cs``          East    M4     8     69.32 to 88.33
 ``dfi_clk``          East    M4     1     95.63
 ``dfi_rst_n``        East    M4     1     95.72
-``dfi0_address``     East    M4     56    101.58 to 114.83
-``dfi0_cs``          East    M4     8     104.75 to 110.22
-``dfi0_wrdata_en``   East    M4     8     105.04 to 106.48
-``dfi0_wrdata``      East    M4     96    105.80 to 178.09
+``dfi0_address``     East    M4     56    101.58 to 107.34
+``dfi0_cs``          East    M4     8     106.76 to 109.16
+``dfi0_wrdata``      East    M4     96    106.96 to 175.88
+``dfi0_wrdata_en``   East    M4     8     115.98 to 117.61
 ``shift_clk``        South   M5     1     3.76
 ``core_rst_n``       South   M5     1     3.85
 ``core_clk``         South   M5     1     3.95
-``reg_`` inputs      South   M5     42    37.45 to 101.29
-``scan_out``         South   M5     16    59.82 to 65.10
-``reg_`` outputs     South   M5     33    91.21 to 98.22
-``test_mode``        South   M5     1     91.69
-``cfg_rst_n``        South   M5     1     93.32
-``cfg_clk``          South   M5     1     96.78
-``test_occ_core``    South   M5     1     99.08
-``scan_in``          South   M5     16    101.39 to 104.36
-``scan_en``          South   M5     1     103.02
-``test_occ_dfi``     South   M5     1     104.46
+``reg_`` inputs      South   M5     42    37.45 to 102.92
+``scan_out``         South   M5     16    59.82 to 65.00
+``test_occ_core``    South   M5     1     85.55
+``cfg_clk``          South   M5     1     89.29
+``reg_`` outputs     South   M5     33    90.35 to 97.74
+``test_mode``        South   M5     1     90.92
+``cfg_rst_n``        South   M5     1     92.56
+``scan_en``          South   M5     1     94.76
+``scan_in``          South   M5     16    103.02 to 104.46
+``test_occ_dfi``     South   M5     1     104.56
 ==================== ======= ====== ===== =====================
 
 2.4 Supply
@@ -118,21 +119,25 @@ The block has four asynchronous clocks. Each fast clock passes through its
 on-chip clock controller before its tree. The following table gives the
 latest arrival at a register clock pin, counted from the clock pin, and the
 spread of arrivals within the tree, as measured by the project's clock tree
-check of R8 in ``func`` with extracted parasitics and derates.
+check of R13 in ``func`` with extracted parasitics and derates.
 
 =============== ================= =========== ========== ============= ======== ============= ========
 Clock           Source            Pin         Period     Insertion SS  Skew SS  Insertion FF  Skew FF
 =============== ================= =========== ========== ============= ======== ============= ========
-``core_clk``    SoC fabric PLL    South-west  1.000 ns   309.8 ps      38.3 ps  196.5 ps      27.4 ps
-``dfi_clk``     PHY PLL           East        0.9375 ns  245.4 ps      46.6 ps  164.4 ps      47.3 ps
-``cfg_clk``     Always-on clock   South       5.000 ns   109.9 ps      1.8 ps   68.0 ps       1.7 ps
-``shift_clk``   Test controller   South-west  10.000 ns  324.8 ps      46.6 ps  215.6 ps      47.3 ps
+``core_clk``    SoC fabric PLL    South-west  1.000 ns   306.3 ps      34.3 ps  190.2 ps      20.7 ps
+``dfi_clk``     PHY PLL           East        0.9375 ns  245.2 ps      57.2 ps  166.9 ps      50.9 ps
+``cfg_clk``     Always-on clock   South       5.000 ns   110.7 ps      1.8 ps   68.8 ps       2.2 ps
+``shift_clk``   Test controller   South-west  10.000 ns  364.5 ps      7.7 ps   242.0 ps      10.5 ps
 =============== ================= =========== ========== ============= ======== ============= ========
 
 The ``shift_clk`` row is the ``shift`` mode, in which that clock reaches
-every scan flop through both controllers, and gives the larger figure of the
-two trees. The limits are 350 ps of insertion on ``core_clk`` and
-``dfi_clk`` and 80 ps of skew in every tree.
+every scan flop through the clock controllers and the cfg clock mux. Its
+insertion is the latest arrival, which lies in the dfi tree, and its skew is
+the spread of the mean arrivals of the three trees. The shift distribution
+is matched at the registers of the three trees, as section 8.3 of the
+LUGGER-WDP Write-Data Packer specification describes, and the spread within
+each tree is the one given for ``func``. The limits are 350 ps of insertion
+on ``core_clk`` and ``dfi_clk`` and 80 ps of skew in every tree.
 
 3.2 Port budgets
 ----------------
@@ -143,18 +148,22 @@ depends on the interface, as the following table shows.
 ================================ ============== ======== =========================================
 Ports                            Clock          Budget   Counted from
 ================================ ============== ======== =========================================
-``sec_``, ``meta_``, ``cmd_``    ``core_clk``   450 ps   Mean clock arrival at the port registers
-``reg_``                         ``cfg_clk``    2.0 ns   Mean clock arrival at the port registers
-``scan_in``, ``scan_out``        ``shift_clk``  4.0 ns   Mean clock arrival at the port registers
+``sec_``, ``meta_``, ``cmd_``    ``core_clk``   450 ps   Clock arrival at a register near the mean
+``reg_``                         ``cfg_clk``    2.0 ns   Clock arrival at a register near the mean
+``scan_in``, ``scan_out``        ``shift_clk``  4.0 ns   Clock arrival at a register near the mean
 ``dfi0_``, ``dfi1_``             ``dfi_clk``    380 ps   The ``dfi_clk`` pin
 ================================ ============== ======== =========================================
 
 For the streams, the register port and scan, the SoC must deliver the clock
-of the scheduler, register master or tester to its own flops at the mean
+of the scheduler, register master or tester to its own flops at the clock
 arrival of the block's port registers, which lies inside the insertion of
-section 3.1. The resolved constraints of section 9 give that arrival as a
-number. The tree builder holds the port registers of each domain within 5%
-of the period around it.
+section 3.1. The resolved constraints of section 9.2 count each budget from
+one named reference register, the one nearest the mean arrival of its clock
+at that corner. Sign-off holds every port register within 5% of the period
+of that mean, 50 ps on ``core_clk`` and 46.9 ps on ``dfi_clk``. The clock
+tree stage takes every tree buffer on the way to a port register beyond 70%
+of that window to ``BUFx12f``. In R13 the farthest port register of any
+clock lies 34.2 ps from its mean.
 
 The PHY samples the DFI outputs on its own copy of ``dfi_clk`` at the pin, so
 the DFI budget includes the block's insertion delay. The PHY must deliver
@@ -276,32 +285,44 @@ Command order               Commands of one sub-channel leave in the order of th
                             The two sub-channels are not ordered against each other in normal
                             mode.
 Slot reuse                  A slot is free from the core cycle after the read of its sector.
-                            A sector may be sent to a slot still held only when every command
-                            sent before it already has its sector. A sector for a held slot
-                            waits at the input and holds every later sector.
+                            A sector for a held slot waits at the input and holds every later
+                            sector. It may be sent only when every command sent before it
+                            already has its sector, and every command whose sector follows
+                            it must be sent after the command that reads the held sector.
+                            Otherwise a command waiting for a sector behind the held one
+                            blocks the read that would free the slot, and ingress stops.
 Efficiency mode             A single command is refused but still needs its sector and
                             metadata, and is counted in REFUSED_COUNT.
-Write latency               At most 8 core cycles from the registered command to its burst in
-                            the crossing FIFO, for every command that finds its sector and
-                            metadata present, its queue and packer free and its FIFO with
-                            space, whatever the order of sectors. The figures below are marked
-                            for update.
+Write latency               At most 6 core cycles from the registered command to its burst in
+                            the crossing FIFO, against the budget of 8, for every command that
+                            finds its sector and metadata present, its queue and packer free
+                            and its FIFO with space, whatever the order of sectors. Section
+                            7.2 of the LUGGER-WDP Interface gives the sending order that
+                            meets these conditions.
 =========================== ===================================================================
 
-The figures of the write latency were measured before the bound took its
-present form and are to be updated. They are given in the following table.
+The testbench checks the bound at the ports. A command that meets the
+conditions must reach its DFI command phase at most 8 core cycles and 7 DFI
+cycles (14.56 ns) after the edge that accepts it, or when the spacing
+counter of its sub-channel lets it go, if that is later. The following table
+gives the latencies measured in R13, from the accepting edge to the DFI
+command.
 
-================================================== ================== =============
-Figure (to be updated)                             Value              Source
-================================================== ================== =============
-Registered command to burst in the FIFO, no wait   5 core cycles      Specification
-Isolated writes, command accepted to DFI command   10.489 ns          R8
-Largest latency in the workload run                29.676 ns          R8
-Reads held by a run of sectors on one macro        69.051 ns          R8
-================================================== ================== =============
+================================================================ ========== ======
+Case                                                             Latency    Source
+================================================================ ========== ======
+Isolated writes                                                  10.489 ns  R13
+Worst, one macro read every 3 cycles in runs of 2 to 62 sectors  11.551 ns  R13
+Largest in the workload run, under any conditions                29.676 ns  R13
+================================================================ ========== ======
 
+Ingress waits, with ``sec_ready`` low for one cycle, only when three sectors
+for one 64x256 macro enter staging in consecutive cycles and a new read of
+that macro finds its write buffer full. During a long run of sectors for one
+macro with a read every third cycle, ingress takes 2 sectors in 3 cycles.
 The throughput of the workload run was 22.756 GB/s against 22.7 GB/s, with
-one sector accepted per core cycle while ``sec_valid`` was high (R8).
+one sector accepted per core cycle while ``sec_valid`` was high and no
+ingress wait (R13).
 
 7 Scan and at-speed test
 ========================
@@ -311,7 +332,7 @@ one sector accepted per core cycle while ``sec_valid`` was high (R8).
 
 Every functional flop is a scan flop, and every stage of a chain inverts.
 The clock controllers and the reset synchronizers are not scanned. The
-chains stay within one clock domain, as the following table gives for R8.
+chains stay within one clock domain, as the following table gives for R13.
 
 =============== =============== ========= ================
 Chains          Domain          Count     Flops per chain
@@ -322,7 +343,7 @@ Chains          Domain          Count     Flops per chain
 =============== =============== ========= ================
 
 A load of the longest chain takes 646 cycles of ``shift_clk``, 6.46 us at
-100 MHz. The scan shift check of R8 passed on all 16 chains.
+100 MHz. The scan shift check of R13 passed on all 16 chains.
 
 7.2 Shift and capture
 ---------------------
@@ -360,20 +381,19 @@ drop of the block, at the typical corner (0.7 V).
 =============================================== =================== =============
 Figure                                          Value               Source
 =============================================== =================== =============
-Power of one instance, workload                 76.8 mW             R8
-Power of four instances, workload               307 mW              R8
+Power of one instance, workload                 76.33 mW            R13
+Power of four instances, workload               305.3 mW            R13
 Macro power in the IR analysis                  30 mW per instance  Requirements
-Worst static IR drop, VDD                       16.2 mV, 2.31%      R8
-Worst static IR drop, VSS                       16.1 mV, 2.30%      R8
+Worst static IR drop, either rail               16.06 mV, 2.29%     R13
 Limit of the block                              17.5 mV, 2.5%       Requirements
 =============================================== =================== =============
 
-The drop is measured from the block's M7 supply pins. The drop of the SoC grid up to those pins adds to it.
-If the SoC holds the whole path to 2.5% of the supply, only 1.3 mV remain for
-its own grid above each instance, so the SoC budget must be set with the
-block's 16.2 mV in it. The macro power is the figure that the requirements
-set (6 mW per 64x256 and 1.5 mW per 64x28 macro), not a result of the
-workload.
+The drop is measured from the block's M7 supply pins, and the drop of the SoC
+grid up to those pins adds to it. If the SoC holds the whole path to 2.5% of
+the supply, only 1.44 mV remain for its own grid above each instance, so the
+SoC budget must be set with the block's 16.06 mV in it. The macro power is
+the figure that the requirements set (6 mW per 64x256 and 1.5 mW per 64x28
+macro), not a result of the workload.
 
 9 Views
 =======
@@ -381,70 +401,111 @@ workload.
 9.1 Hand-off views
 ------------------
 
-``make views`` writes the hand-off views to ``build/views/``, each from the
-final layout, as the following table gives.
+``make views`` writes the hand-off views of the final layout to
+``build/views/`` and reads the constraints back (section 9.2). The files
+are listed in the following table.
 
-======================= ======================================================== ===============
-View                    Made by                                                  Mode and corner
-======================= ======================================================== ===============
-Routed database         Saved by the router after fill                           All
-DEF                     Written from the routed database                         All
-GDS                     DEF merged with the kit's cell layouts                   All
-LEF                     Abstract of the routed layout, blocked on every layer     All
-                        that it uses
-Liberty SS              Timing model, in a session of its own                    ``func``, SS
-Liberty FF              Timing model, in a session of its own                    ``func``, FF
-Netlist                 Written from the routed database                         All
-SPEF                    Extraction of the routed layout with the kit's rules     All corners
-Constraints             ``func``, ``shift`` and ``capture``, port budgets        Each mode
-                        resolved to numbers
-======================= ======================================================== ===============
+============================== ============================================ =================
+File                           Contents                                     Mode and corner
+============================== ============================================ =================
+``lugger_wdp.odb``             Routed database, saved by the router         All
+``lugger_wdp.def``             DEF written from the routed database         All
+``lugger_wdp.gds``             DEF merged with the kit's cell layouts       All
+``lugger_wdp.lef``             Abstract of the routed layout, blocked on    All
+                               every layer that it uses
+``lugger_wdp.v``               Netlist written from the routed database     All
+``lugger_wdp_SS.lib``          Timing model                                 ``func``, SS
+``lugger_wdp_FF.lib``          Timing model                                 ``func``, FF
+``lugger_wdp_TT.lib``          Timing model                                 ``func``, TT
+``lugger_wdp_SS.spef``         Parasitics of the routed layout              SS
+``lugger_wdp_FF.spef``         Parasitics of the routed layout              FF
+``lugger_wdp_TT.spef``         Parasitics of the routed layout              TT
+``lugger_wdp_func_SS.sdc``     Constraints, port budgets resolved           ``func``, SS
+``lugger_wdp_func_FF.sdc``     Constraints, port budgets resolved           ``func``, FF
+``lugger_wdp_shift_SS.sdc``    Constraints, port budgets resolved           ``shift``, SS
+``lugger_wdp_shift_FF.sdc``    Constraints, port budgets resolved           ``shift``, FF
+``lugger_wdp_capture_SS.sdc``  Constraints, port budgets resolved           ``capture``, SS
+``lugger_wdp_capture_FF.sdc``  Constraints, port budgets resolved           ``capture``, FF
+============================== ============================================ =================
 
-Each timing model is written with the extracted parasitics and the ``func``
-constraints without their driving cells, with only that corner's libraries
-read. SS is 0.63 V at 100 C and FF is 0.77 V at 0 C. The models do not
-cover ``shift`` or ``capture``, which are timed on the netlist, SPEF and
-constraints of each mode. The kit has one set of extraction rules, so the
-SPEF serves every corner. The routed database is read by the router that
-wrote it, and other tools take the DEF.
+The routed database can be read only by the router that wrote it, and other
+tools take the DEF. Each timing model is written in a session of its own,
+with only that corner's libraries read, from the extracted parasitics and
+the ``func`` constraints without their driving cells. SS is 0.63 V at 100 C,
+FF is 0.77 V at 0 C and TT is 0.7 V. The models do not cover ``shift`` or
+``capture``, which are timed on the netlist, SPEF and constraints of each
+mode. The kit has one set of extraction rules, so the three SPEF files come
+from one extraction.
 
-9.2 What rests on the SRAM models
+9.2 Resolved constraints
+------------------------
+
+Each mode has one constraint file per corner, with every sourced piece in
+place and the written reason of each exception kept as a comment. Each port
+budget counts from the clock arrival at one named register
+(``-reference_pin``), the one nearest the mean arrival of its clock at that
+corner, as the flow picks it on the final layout. Sign-off picks its own
+reference, which can differ by a few picoseconds.
+
+Each file is read back on the netlist of the views and the SPEF of its
+corner, in a timing session without the sign-off installation. The read-back
+fails on a warning, an unknown command or an object that matches nothing,
+and ``make views-readback-bad`` checks that a file with a bad exception
+fails it. The following table gives the worst slacks of the read-back of
+R13.
+
+=========== ============ =========== ============ ===========
+Mode        Setup, SS    Hold, SS    Setup, FF    Hold, FF
+=========== ============ =========== ============ ===========
+``func``    +63.9 ps     +23.9 ps    +248.2 ps    +7.8 ps
+``capture`` +63.9 ps     +23.9 ps    +248.2 ps    +7.8 ps
+``shift``   +159.2 ps    +23.9 ps    +545.9 ps    +6.4 ps
+=========== ============ =========== ============ ===========
+
+9.3 What rests on the SRAM models
 ---------------------------------
 
 The SRAM macros have a typical timing view only (0.7 V, 25 C), which the SS
 and FF analyses use with a 10% derate. Every path through an SRAM is
 therefore an estimate. Every port meets a register of the block with no SRAM
-between them, so no arc of the timing models passes through an SRAM. The kit has no layout of the
-macros, so the GDS holds them as empty cells and the DRC and LVS of the
-block do not cover their inside. Their power is the assumed figure of
-section 8.
+between them, so no arc of the timing models passes through an SRAM. The kit
+has no layout of the macros, so the GDS holds them as empty cells and the
+DRC and LVS of the block do not cover their inside. Their power is the
+assumed figure of section 8.
 
 10 Open items and known limits
 ==============================
 
-The following table lists the open items and known limits of R8.
+The following table lists the open items and known limits of R13.
 
 =========================================== ===================================================================
 Item                                        State
 =========================================== ===================================================================
-Write-latency bound                         Being changed to the bound of section 6. The figures of that row
-                                            are to be updated.
+Size                                        38,983 placed cells against the plan's estimate of about 50,000,
+                                            with ``FIFO_DEPTH`` at the top of its range (6). The specification
+                                            states the corrected size.
 Pin positions on the east and west edges    Set by the pin placer of each run, so they can move when the
                                             layout is run again. A pin order agreed with the PHY is not yet
                                             part of the floorplan.
-Core clock controller delay                 89 ps against a budget of 70 ps. The insertion of 309.8 ps still
-                                            meets 350 ps.
-Hold margin at FF                           +6.9 ps
-IR drop                                     2.31% against 2.5%, which leaves the SoC grid little (section 8)
-SRAM models                                 Typical view only, so slacks through the SRAMs are estimates
-Size                                        39,402 placed cells against an estimate of about 50,000
-Apply handshake                             Two mutants survive. No proof covers them.
-Gray pointer step                           No assertion at the ports. It was checked only at depths 4 to 6
-                                            by a unit bench outside the repository.
-Capture pulses in the top-level testbench   Checked for the dfi controller only. Both controllers are checked
-                                            by the clock controller testbench.
+Core clock controller delay                 89 ps against a budget of 70 ps (R8). The insertion of 306.3 ps
+                                            still meets 350 ps.
+Core clock trunk width                      0.16 um, the first wide width of the M6 and M7 width table, in
+                                            place of twice the minimum
+``dfi_clk`` skew                            57.2 ps in the tree at SS against 80 ps. The port skew is 34.2 ps
+                                            against 46.9 ps.
+Hold margin at FF                           +7.6 ps
+IR drop                                     2.29% against 2.5%, which leaves the SoC grid little (section 8)
+SRAM models                                 Typical view only, with a 10% derate, so slacks through the SRAMs
+                                            are estimates
+Hold cells                                  3,582 hold cells (9.21% of the placed cells), of which 2,025 are
+                                            needed in no mode at the end of the flow
+Gray pointer assertion                      Runs in the project's own check (``make ci-gray-pointer``), not in
+                                            the testbench run of sign-off, which may not reach inside the
+                                            design
+Mutant 94                                   Caught by a sweep lined up on the status refresh period of the
+                                            register port, so the catch depends on that period
 Duty cycle through the controller cells     Not measured. The controller runs have no cell delays.
 =========================================== ===================================================================
 
-The block gave SIGNOFF PASS in all three modes at SS and FF in R8, with a
-setup slack of +43.7 ps at SS and a hold slack of +6.9 ps at FF.
+The block gave SIGNOFF PASS in all three modes at SS and FF in R13, with a
+setup slack of +68.2 ps at SS and a hold slack of +7.6 ps at FF.
