@@ -22,7 +22,9 @@ The functions, registers and port timing are specified in the LUGGER-WDP
 Write-Data Packer specification and the LUGGER-WDP Interface. This document
 gives what the integrator needs from them and the figures of the layout as
 built. Every figure names the run that gave it. Run R13 (commit
-``1b8346a``) is the current layout.
+``1b8346a``) is the current layout. Release 1.0 is commit ``5dc559a``,
+whose rebuild from a clean checkout (run R14) gave the same layout and
+figures.
 
 2 Outline and pins
 ==================

@@ -35,9 +35,10 @@ R10 ``62821a0``  Routed, checks      +61.2 (SS)         0        +7.8 0        -
 R11 ``c7c8169``  Whole sign-off      +57.8 (SS)         0        +8.7 0        0    6,513 um2 placed               ``r11_trimmed_shift_tree.rst``
 R12 ``1b8346a``  Whole sign-off      +68.2 (SS)         0        +7.1 0        0    6,514 um2 placed               ``r12_port_registers.rst``
 R13 ``1b8346a``  Sign-off PASS       +68.2 (SS)         0        +7.6 0        0    6,514 um2 placed               ``r13_eco_signoff.rst``
+R14 ``5dc559a``  Release 1.0         +68.2 (SS)         0        +7.6 0        0    6,514 um2 placed               ``r14_release.rst``
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
 say. R10 ran the flow of its commit on the netlist of R8, and R12 ran the
 flow of its commit without the repair stage on the routed wires, which R13
-added.
+added. R14 rebuilt R13 from a clean checkout of the release commit.
