@@ -32,7 +32,7 @@ corner_libs    = $(subst _SS_,_$(1)_,$(LIBS_SS))
 # placement estimate.
 PLACED_FILES  := FINAL_DEF=$(PLACED_DEF) FINAL_NETLIST=$(LAYOUT)/6_detail_place.v \
                  CONTROLLER_NETLIST=$(LAYOUT)/6_detail_place.v \
-                 FINAL_SPEF= CHECKS=$(BUILD)/checks-placed
+                 FINAL_SPEF= CHECKS=$(BUILD)/checks-placed VIEWS=$(BUILD)/checks-placed/views
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -151,6 +151,118 @@ clock-trees-bad: $(FINAL_DEF) $(FINAL_SPEF) $(CLOCK_SOURCES) $(CLOCK_TIGHT) $(CL
 	@echo "== clock_trees_bad failed as expected"
 
 # ------------------------------------------------------------------------------
+# Clock duty cycle
+# ------------------------------------------------------------------------------
+
+DUTY_SOURCES   := scripts/clock_duty.tcl $(SDC_FILES)
+DUTY_SLOW_FALL := tests/cases/func_clock_slow_fall.sdc
+
+# clock_duty: mode, corner, constraints, report
+clock_duty = env DUTY_MODE=$(1) DUTY_CORNER=$(2) DUTY_SDC=$(3) DUTY_REPORT=$(4) DUTY_DEF=$(FINAL_DEF) \
+             DUTY_SPEF=$(FINAL_SPEF) DUTY_LIBS="$(call corner_libs,$(2))" $(PNR_SIDE) scripts/clock_duty.tcl
+
+# Every mode and corner is measured, each in a session of its own, before
+# the target fails on any of them.
+.PHONY: clock-duty clock-duty-bad
+clock-duty: $(FINAL_DEF) $(FINAL_SPEF) $(DUTY_SOURCES)
+	@mkdir -p $(CHECKS)/clock_duty $(LOGS)
+	@failed=0; \
+	for mode in $(MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    name=duty_$${mode}_$${corner}; \
+	    echo "== $$name"; \
+	    if ! $(call clock_duty,$${mode},$${corner},$(dir $(FLOW_SDC))$${mode}.sdc,$(CHECKS)/clock_duty/$${name}.rpt) \
+	        > $(LOGS)/$$name.log 2>&1; then \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	    if [ -f $(CHECKS)/clock_duty/$$name.rpt ]; then \
+	      grep -E '^(ok|MISS|clock duty)' $(CHECKS)/clock_duty/$$name.rpt; \
+	    else \
+	      tail -n 5 $(LOGS)/$$name.log; echo "== $$name wrote no report"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "== clock duty: $$failed sessions failed"; exit 1; fi
+
+# One dfi_clk tree cell with a 300 ps fall must fail the fast corner, which
+# passes as built, on dfi_clk alone.
+clock-duty-bad: $(FINAL_DEF) $(FINAL_SPEF) $(DUTY_SOURCES) $(DUTY_SLOW_FALL)
+	@echo "== clock_duty_bad"
+	@mkdir -p $(CHECKS)/clock_duty_bad $(LOGS)
+	@if $(call clock_duty,func,FF,$(DUTY_SLOW_FALL),$(CHECKS)/clock_duty_bad/duty.rpt) \
+	      > $(LOGS)/clock_duty_bad.log 2>&1; then \
+	  echo "== the duty cycle check passed a tree cell with a 300 ps fall"; exit 1; fi
+	@grep -q '^MISS  dfi_clk ' $(CHECKS)/clock_duty_bad/duty.rpt
+	@test $$(grep -c '^MISS' $(CHECKS)/clock_duty_bad/duty.rpt) -eq 1
+	@grep '^MISS' $(CHECKS)/clock_duty_bad/duty.rpt
+	@echo "== clock_duty_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Timed clock controllers
+# ------------------------------------------------------------------------------
+
+TIMED_DIR     := $(CHECKS)/clock_controller_timed
+TIMED_SOURCES := scripts/check_clock_controller.sh scripts/clock_controller_cells.tcl scripts/clock_controller_sdf.tcl \
+                 scripts/netlist_models.sh tb/wdp_clock_controller_tb.sv tools/simulate_timed.sh
+TIMED_SLOW_OR := tests/cases/clock_controller_timed_slow_or.sed
+
+# The earliest and the latest register below each controller, by their late
+# rise arrival in functional mode at the corner of the run
+define probe_registers
+$(TIMED_DIR)/probes_$(1).txt: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/clock_probe_registers.tcl
+	@mkdir -p $$(@D)
+	$$(call run,probes_$(1),env PROBE_CORNER=$(1) PROBE_LIBS="$$(call corner_libs,$(1))" PROBE_DEF=$(FINAL_DEF) \
+	  PROBE_SPEF=$(FINAL_SPEF) PROBE_SDC=$(dir $(FLOW_SDC))func.sdc PROBE_CONTROLLERS="core dfi" PROBE_FILE=$$@ \
+	  $(PNR_SIDE) scripts/clock_probe_registers.tcl)
+	@grep '^clock_probe_registers' $(LOGS)/probes_$(1).log
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call probe_registers,$(corner))))
+
+# timed_controllers: corner, SDF, output folder
+timed_controllers = BUILD_DIR=$(3) scripts/check_clock_controller.sh --netlist $(CONTROLLER_NETLIST) \
+                    --sdf $(2) --probes $(TIMED_DIR)/probes_$(1).txt
+
+TIMED_INPUTS  := $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(corner).sdf $(TIMED_DIR)/probes_$(corner).txt)
+
+# The controller bench on the cut with each corner's delays. Both corners
+# run before the target fails on either.
+.PHONY: clock-controller-timed clock-controller-timed-bad
+clock-controller-timed: $(CONTROLLER_NETLIST) $(TIMED_INPUTS) $(TIMED_SOURCES)
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  name=clock_controller_timed_$$corner; \
+	  echo "== $$name"; \
+	  if ! $(call timed_controllers,$$corner,$(VIEWS)/$(TOP)_$$corner.sdf,$(TIMED_DIR)/$$corner) \
+	      > $(LOGS)/$$name.log 2>&1; then \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep -E '^(FAIL|clock_controller_cells|clock_controller_sdf)' $(LOGS)/$$name.log; \
+	  sed -n '/^Register clock pins/,/^Arrival/p' $(LOGS)/$$name.log; \
+	  grep '^check_clock_controller' $(LOGS)/$$name.log || tail -n 5 $(LOGS)/$$name.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "== timed clock controllers: $$failed corners failed"; exit 1; fi
+
+# A copy of the slow corner's delays in which the OR gate of the dfi
+# controller falls slowly must fail on the dfi controller alone.
+clock-controller-timed-bad: $(CONTROLLER_NETLIST) $(VIEWS)/$(TOP)_SS.sdf $(TIMED_DIR)/probes_SS.txt $(TIMED_SOURCES) \
+                            $(TIMED_SLOW_OR)
+	@echo "== clock_controller_timed_bad"
+	@mkdir -p $(TIMED_DIR)/bad
+	@sed -f $(TIMED_SLOW_OR) $(VIEWS)/$(TOP)_SS.sdf > $(TIMED_DIR)/bad/$(TOP)_SS.sdf
+	@if cmp -s $(VIEWS)/$(TOP)_SS.sdf $(TIMED_DIR)/bad/$(TOP)_SS.sdf; then \
+	  echo "== the slow OR edit matched nothing"; exit 1; fi
+	@if $(call timed_controllers,SS,$(TIMED_DIR)/bad/$(TOP)_SS.sdf,$(TIMED_DIR)/bad) \
+	      > $(TIMED_DIR)/bad/check.log 2>&1; then \
+	  echo "== the timed controller check passed a slow OR fall"; exit 1; fi
+	@grep -q '^FAIL  dfi,' $(TIMED_DIR)/bad/check.log
+	@if grep -q '^FAIL  core,' $(TIMED_DIR)/bad/check.log; then \
+	  echo "== the core controller failed on a dfi edit"; exit 1; fi
+	@grep -c '^FAIL  dfi,' $(TIMED_DIR)/bad/check.log | sed 's/$$/ dfi runs failed/'
+	@grep -m 2 -E 'pulse high|low phase' $(TIMED_DIR)/bad/check.log | sed 's/^ *//'
+	@echo "== clock_controller_timed_bad failed as expected"
+
+# ------------------------------------------------------------------------------
 # Hold repair cells
 # ------------------------------------------------------------------------------
 
@@ -172,7 +284,8 @@ hold-cells: $(HOLD_DEF) $(if $(HOLD_SPEF),$(HOLD_SPEF)) scripts/hold_cells.tcl f
 
 # Each check runs, and the target then fails if any of them failed.
 PROJECT_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
-                  clock-controller-netlist clock-controller-netlist-bad
+                  clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
+                  clock-controller-timed clock-controller-timed-bad
 
 .PHONY: signoff-scripts signoff-scripts-placed
 signoff-scripts:
@@ -221,6 +334,18 @@ $(VIEWS)/$(TOP)_$(1).spef: $(FINAL_SPEF)
 	cp $$< $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
+
+# The delay files are written like the timing models, one corner to a
+# session, because with several corners loaded the fast corner's delays come
+# out slow.
+define delay_file
+$(VIEWS)/$(TOP)_$(1).sdf: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/write_sdf.tcl
+	@mkdir -p $(VIEWS)
+	$$(call run,sdf_$(1),env SDF_LIBS="$$(call corner_libs,$(1))" SDF_DEF=$(FINAL_DEF) SDF_SPEF=$(FINAL_SPEF) \
+	  SDF_CONSTRAINTS=$(dir $(FLOW_SDC)) SDF_FILE=$$@ $(PNR_SIDE) scripts/write_sdf.tcl)
+	@test -s $$@
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call delay_file,$(corner))))
 
 # The abstract is written in the slow corner's session.
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_SS.lib
@@ -295,6 +420,7 @@ views-readback-bad: $(VIEWS)/$(TOP)_func_SS.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).odb \
               $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+              $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(corner).sdf) \
               $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 
 READBACKS  := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/readback/$(mode)_$(corner).passed))

@@ -18,13 +18,20 @@ specification describes. The specification's limits for each controller are
 exactly two full-rate pulses per capture and no pulse under 45% of the period
 across every mode change.
 
-The results below come from the clock controller testbench. It was run on
-the RTL, which has been unchanged since commit ``5914b4f``, and on the
-controllers' cells cut from the final netlist of run R13 (commit
+The results below come from the clock controller testbench and from the
+timer. The testbench was run on the RTL, which has been unchanged since
+commit ``5914b4f``, on the controllers' cells cut from the final netlist
+without delays, and on the same cells with the clock tree paths below them,
+timed with SDF at SS and at FF. The timer gives the duty cycle at every
+register clock pin in each mode at both corners. Every netlist, SDF and
+timer figure in this document comes from the layout of run R13 (commit
 ``1b8346a``).
 
 2 Method
 ========
+
+2.1 Testbench
+-------------
 
 The testbench drives the controller with ideal clocks, ``core_clk`` at
 1.000 ns or ``dfi_clk`` at 0.9375 ns and ``shift_clk`` at 10 ns, and changes
@@ -51,12 +58,80 @@ phases are given as a percentage of the period that each is held to. The
 window, and ``Shift`` is the count of ``shift_clk`` pulses, which must equal
 the ``shift_clk`` edges of the window. A window without a pulse shows ``--``.
 
+2.2 Netlist cut
+---------------
+
 The netlist cut holds every cell named after the controller and every cell
 in the cones of their inputs, followed back to the block ports. It therefore
-contains the clock tree and port buffers in front of the controller. The
-cells run on the kit's own cell models without timing, so the netlist run
+contains the clock tree and port buffers in front of the controller. Without
+SDF the cells run on the kit's own cell models without timing, so that run
 checks the function of the cells as placed and routed (gating, legs,
 synchronizers and window) and not their delays.
+
+2.3 Timed runs
+--------------
+
+The delays come from one SDF file per corner, written from the final DEF
+and its extracted parasitics in a session that holds only that corner's
+libraries. Both files are hand-off views (``lugger_wdp_SS.sdf`` and
+``lugger_wdp_FF.sdf``). They are written without a mode's case analysis,
+under which every arc from a constant pin would hold 0, and without the 5%
+derate.
+
+For a timed run the cut also holds the clock tree from the controller output
+to the clock pins of two registers below it. These are the earliest and the
+latest register by their late rise arrival in ``func`` at the corner of the
+run, as the sign-off timer gives it with extracted parasitics and derates.
+Functional clock gates on these paths are held open, because their enables
+come from logic outside the cut. The two registers keep their clock pin
+alone. The SRAM clock pins have no simulation model and are covered by the
+duty cycle check of section 2.4 only. The SDF is cut down to the cells of
+the cut and the wires between them, with the block ports renamed to the
+ports of the cut.
+
+The kit's cell models hold a specify block in every logic cell, with zero
+path delays, so SDF annotates them as they are and the project keeps no
+timed models of its own. The simulator annotates the late delays of the
+file. It matched every cell of both cuts at both corners and applied every
+path and wire row, and a run in which a row is left over fails. The
+annotated delays agree with the timer. At SS the core controller output
+rises 83.0 ps after ``pll_clk``, and the timer's late arrival there is 87.2
+ps, which is the same delay with the 5% derate. Timing checks are off,
+because the synchronizers sample pins that change at any time. The flops run
+without the 10 ps output delay that the untimed models add. The simulator's
+two-state mode, which the other runs use for a random start, does not take
+SDF, so a timed random start draws the power-up state of every flop and
+latch of the cut instead. The simulator's options for these runs are given
+in the README of the tools folder.
+
+With delays a pulse leaves the controller after its clock edge, so the
+testbench credits each pulse to the leg whose gated clock rose last, at
+most half a PLL period earlier. The two register clock pins are read inside
+the registers, behind their wire delay. Each of their pulses is the one that
+last rose at the controller output, and its high and low phases are held to
+the limits of the output. The pulse counts, the capture spacing and every
+other check of section 2.1 are kept.
+
+2.4 Duty cycle from timing
+--------------------------
+
+A script on the routed layout (final DEF and extracted parasitics) gives the
+duty cycle at every register clock pin of ``core_clk``, ``dfi_clk`` and
+``shift_clk``, SRAM clock pins included, for each mode and corner in a
+session of its own. Each mode's constraints select the clocks through case
+analysis. ``shift_clk`` therefore reaches every scan flop in ``shift`` only,
+and the cfg domain in ``capture``. In ``shift`` the PLL clocks reach only
+the controllers' own flops, and in ``func`` ``shift_clk`` reaches no
+register.
+
+The shortest high phase at a pin is half the period plus the early fall
+latency less the late rise latency. The shortest low phase is half the
+period plus the early rise latency less the late fall latency. The early
+and late latencies carry the 5% derates of the constraints, and no
+pessimism is removed between the rising and the falling edge, although
+both take the same path. A phase under 45% of the period fails, and so does
+a pin whose arrivals cannot be read or a mode in which an expected clock
+reaches no register.
 
 3 Results
 =========
@@ -110,42 +185,157 @@ power-up in capture, func after capture  stopped   1   19 to 21   4       20 to 
 every pulse of the run                   all       all --         12      --          50.00  50.00  12      --          50.00  50.00  --     0
 ======================================== ========= === ========== ======= =========== ====== ====== ======= =========== ====== ====== ====== ======
 
-3.2 Final netlist
------------------
+3.2 Final netlist without delays
+--------------------------------
 
 ``make clock-controller-netlist`` with the final netlist of R13 passed all
 12 runs of both controllers. The table printed by this run is identical to
 the one of section 3.1 in every row, because the runs use the same seeds and
-the cells run without delays. On the final netlist of R8 the cut held 14
-cells of ``u_core_clock`` and 36 cells in front of them, and 14 cells of
-``u_dfi_clock`` and 44 in front of them.
+the cells run without delays. The cut held 14 cells of ``u_core_clock`` and
+35 cells in front of them, and 14 cells of ``u_dfi_clock`` and 46 in front
+of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
 AND gate failed all 12 dfi runs and none of the core runs
 (``make clock-controller-netlist-bad``).
 
-3.3 Against the limits
+3.3 Final netlist with SDF
+--------------------------
+
+``make clock-controller-timed`` passed all 12 runs of both controllers at SS
+and at FF. Every capture with the enable set gave exactly two PLL pulses one
+period apart, and every capture with the enable cleared gave none. The
+window tables of both corners match section 3.1 within the allowed counts.
+Some windows at a mode change hold one PLL pulse more or less than on the
+RTL, because the pulses leave the controller later than their clock edges.
+At both corners the cut held 11 tree cells to the two core registers and 7
+to the two dfi registers. Three of them at SS and one at FF are functional
+clock gates.
+
+The following table gives the shortest phases at each probe point over the
+12 runs, apart for the windows of PLL pulses and of shift pulses. The
+arrival is the late rise arrival of section 2.3 that chose the register.
+
+========== ====== ======== ================================================== ======= ====== ===== ====== =====
+Controller Corner Probe    Clock pin                                          Arrival PLL          Shift
+                                                                              ps      High % Low % High % Low %
+========== ====== ======== ================================================== ======= ====== ===== ====== =====
+core       SS     output   ``u_core_clock.u_clock_or/Y``                      --      50.57  49.43 50.08  49.92
+core       SS     earliest ``u_packer_0.c5_entry[59]$_DFFE_PP_/CLK``          272.0   51.41  48.59 50.17  49.83
+core       SS     latest   ``u_packer_0.c5_entry[30]$_DFFE_PP_/CLK``          291.5   51.28  48.72 50.15  49.85
+core       FF     output   ``u_core_clock.u_clock_or/Y``                      --      50.14  49.86 50.03  49.97
+core       FF     earliest ``u_fifo_1.storage[4][53]$_DFFE_PP_/CLK``          169.5   50.55  49.45 50.07  49.93
+core       FF     latest   ``u_packer_0.c5_entry[30]$_DFFE_PP_/CLK``          183.5   50.57  49.43 50.07  49.93
+dfi        SS     output   ``u_dfi_clock.u_clock_or/Y``                       --      50.57  49.43 50.11  49.89
+dfi        SS     earliest ``u_sequencer_1.dfi_wrdata[34]$_SDFF_PP0_/CLK``    187.9   50.99  49.01 50.15  49.85
+dfi        SS     latest   ``u_sequencer_0.burst_data[1][182]$_DFFE_PP_/CLK`` 245.2   51.23  48.77 50.17  49.83
+dfi        FF     output   ``u_dfi_clock.u_clock_or/Y``                       --      50.13  49.87 50.03  49.97
+dfi        FF     earliest ``u_sequencer_1.dfi_wrdata[34]$_SDFF_PP0_/CLK``    116.0   50.48  49.52 50.07  49.93
+dfi        FF     latest   ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_/CLK``    166.9   51.22  48.78 50.14  49.86
+========== ====== ======== ================================================== ======= ====== ===== ====== =====
+
+Every cell of the controller and the tree falls a little later than it
+rises, so each PLL pulse grows by its rise and fall difference on its way
+to the registers. The shortest phase is the low phase of the PLL pulses at
+the registers, 48.59% at SS and 48.78% at FF. The shift pulses, ten times
+longer, stay within 0.2% of half their period.
+
+A copy of the SS file in which both arcs of the dfi controller's OR gate
+fall in 150 ps failed all 12 dfi runs and none of the core runs
+(``make clock-controller-timed-bad``). Its PLL pulses were high for 64.07%
+of the period at the controller output and 64.73% at the latest register,
+and low for 35.93% and 35.27%.
+
+3.4 Duty cycle from timing
+--------------------------
+
+The following table was printed by ``make clock-duty``. The pin named is the
+one with the shorter of the two phases.
+
+======= ============= ====== ==== ====== ===== ==================================================================== ======
+Mode    Clock         Corner Pins High % Low % Worst pin                                                            Result
+======= ============= ====== ==== ====== ===== ==================================================================== ======
+func    ``core_clk``  SS     7768 46.78  43.13 ``u_core_clock.capture_window[0]$_DFF_P_``                           miss
+func    ``core_clk``  FF     7768 47.76  46.73 ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_row[4]$_DFFE_PP_`` pass
+func    ``dfi_clk``   SS     1643 47.01  44.69 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          miss
+func    ``dfi_clk``   FF     1643 48.23  46.23 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
+shift   ``core_clk``  SS     9    49.83  43.13 ``u_core_clock.capture_window[0]$_DFF_P_``                           miss
+shift   ``core_clk``  FF     9    48.19  47.76 ``u_core_clock.capture_window[0]$_DFF_P_``                           pass
+shift   ``dfi_clk``   SS     9    49.48  45.50 ``u_dfi_clock.u_scan_en_sync.stage_2$_DFF_P_``                       pass
+shift   ``dfi_clk``   FF     9    48.66  48.44 ``u_dfi_clock.u_scan_en_sync.stage_2$_DFF_P_``                       pass
+shift   ``shift_clk`` SS     9521 49.62  49.28 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
+shift   ``shift_clk`` FF     9521 49.74  49.52 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
+capture ``core_clk``  SS     7768 46.78  43.13 ``u_core_clock.capture_window[0]$_DFF_P_``                           miss
+capture ``core_clk``  FF     7768 47.76  46.73 ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_row[4]$_DFFE_PP_`` pass
+capture ``dfi_clk``   SS     1643 47.01  44.69 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          miss
+capture ``dfi_clk``   FF     1643 48.23  46.23 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
+capture ``shift_clk`` SS     128  49.74  49.32 ``u_register_port.u_cfg_ack_sync.stage_1$_DFF_P_``                   pass
+capture ``shift_clk`` FF     128  49.77  49.69 ``u_register_port.u_cfg_ack_sync.stage_1$_DFF_P_``                   pass
+======= ============= ====== ==== ====== ===== ==================================================================== ======
+
+The check fails at SS in every mode and passes at FF. The shortest
+``core_clk`` phase lies at the capture window flops of the core controller,
+which hang behind a chain of twelve clock buffers from ``clkbuf_0_core_clk``
+to ``clkbuf_leaf_0_core_clk``, ten of them ``BUFx4`` SLVT cells. Each of
+these ten falls about 3 ps later than it rises at SS, so without derates the
+fall reaches the flops 33.5 ps after the rise. The derate pairing and the
+difference between early and late slews take about 35 ps more. Below the
+controller output the worst ``core_clk`` pin is the latest register,
+``u_packer_0.c5_entry[30]``, with a low phase of 44.29%. On the worst
+``dfi_clk`` pin the fall arrives 15.1 ps after the rise through the OR gate
+and four tree buffers. The timed runs of section 3.3 see the same rise and
+fall difference without the derates, as the low phases of 48.6% to 49.0% at
+the SS registers.
+
+A constraint added to ``func`` that makes the tree cell in front of the
+first ``u_sequencer_0`` register fall in 300 ps failed at FF on ``dfi_clk``
+alone, with a low phase of 16.26% (``make clock-duty-bad``). The case runs
+at FF, because SS already fails as built.
+
+3.5 Against the limits
 ----------------------
 
-The following table compares both runs with the specification's limits.
+The following table compares the runs with the specification's limits.
 
-=================================================== ================= ================================
-Limit                                               Limit value       RTL and R13 netlist
-=================================================== ================= ================================
-Full-rate pulses per capture with the enable set    exactly 2         2 in all 192 captures of each
-                                                                      controller, one period apart
-Pulses per capture with the enable cleared          0                 0 in all 192 captures
-Shortest high phase, any window                     45% of period     50.00%
-Shortest low phase, any window                      45% of period     50.00%
-Runs without an error                               all               12 of 12 per controller
-=================================================== ================= ================================
+================================================ ============= ======================= =========================== ==========================
+Limit                                            Limit value   RTL and netlist         Netlist with SDF, SS and FF Timer, SS and FF
+================================================ ============= ======================= =========================== ==========================
+Full-rate pulses per capture with the enable set exactly 2     2 in all 192 captures   2 in all 192 captures       --
+                                                               of each controller, one of each controller, one
+                                                               period apart            period apart
+Pulses per capture with the enable cleared       0             0 in all 192 captures   0 in all 192 captures       --
+Shortest high phase at the controller outputs    45% of period 50.00%                  50.08% and 50.03%           --
+Shortest low phase at the controller outputs     45% of period 50.00%                  49.43% and 49.86%           --
+Shortest high phase at the register clock pins   45% of period --                      50.15% and 50.07%           46.78% and 47.76%
+Shortest low phase at the register clock pins    45% of period --                      48.59% and 48.78%           43.13% (missed) and 46.23%
+Runs without an error                            all           12 of 12 per controller 12 of 12 per controller at  --
+                                                                                       each corner
+================================================ ============= ======================= =========================== ==========================
 
 4 Limits of the method
 ======================
 
-The clocks are ideal and the cells switch without delay, so every whole
-pulse measures exactly 50%. The 45% limit therefore catches a pulse that a
-wrong gating cuts short, as in the broken copy with an ungated PLL leg, whose
-shortest high phase fell to 0%. The change of duty cycle through the
-controller's cells, which depends on their rise and fall delays, is not
-measured by these runs.
+The controller cells and the tree paths to the earliest and the latest
+register below each controller are now simulated with the delays of the
+routed layout at SS and FF, through every mode change and capture of the
+testbench. Every register clock pin of the three clocks is measured by the
+timer in every mode at both corners, with the 5% derates. The timer's
+pairing of an early and a late edge on one path is pessimistic, and it is
+the figure that misses at SS.
+
+The following is not measured:
+
+- The duty cycle of the clocks at the block pins. Every run and the timer
+  take ideal clocks of 50%, so any duty error of the SoC's PLLs or the
+  tester adds to the figures above.
+- Registers other than the two probed below each controller, in
+  simulation. They are covered by the timer alone, which counts no pulses.
+- Variation between the rise and the fall of one cell beyond the 5% derate,
+  and the parasitics of other corners. The kit has one set of extraction
+  rules, so both SDF files hold the same wires.
+- The TT corner, which has neither an SDF file nor a duty cycle run.
+- Metastability in the controllers' synchronizers. Timing checks are off in
+  the timed runs, so a synchronizer samples the new or the old value and
+  never an unknown one.
+- The enables of the functional clock gates on the tree paths, which the
+  timed cut holds open.

@@ -8,22 +8,39 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 controller=$root/rtl/wdp_clock_controller.sv
 netlist=
+sdf=
+probes=
 seed=1
 
 # A test case replaces the controller source. A netlist replaces it with the
-# controllers' cells cut from that netlist.
+# controllers' cells cut from that netlist. SDF delays time the netlist cut,
+# which then also holds the clock tree paths to the registers of a probe list.
+absolute() {
+  echo "$(cd "$(dirname "$1")" && pwd)/$(basename "$1")"
+}
+usage="usage: check_clock_controller.sh [--case FILE | --netlist FILE [--sdf FILE --probes FILE]] [--seed N]"
 while [ $# -gt 0 ]; do
   case $1 in
-    --case)    controller=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
-    --netlist) netlist=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    --case)    controller=$(absolute "$2"); shift 2 ;;
+    --netlist) netlist=$(absolute "$2"); shift 2 ;;
+    --sdf)     sdf=$(absolute "$2"); shift 2 ;;
+    --probes)  probes=$(absolute "$2"); shift 2 ;;
     --seed)    seed=$2; shift 2 ;;
-    *) echo "usage: check_clock_controller.sh [--case FILE | --netlist FILE] [--seed N]" >&2; exit 2 ;;
+    *) echo "$usage" >&2; exit 2 ;;
   esac
 done
+if { [ -n "$sdf" ] || [ -n "$probes" ]; } && { [ -z "$sdf" ] || [ -z "$probes" ] || [ -z "$netlist" ]; }; then
+  echo "$usage" >&2
+  exit 2
+fi
 
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 out=${BUILD_DIR:-$root/build}/clock_controller
-if [ -n "$netlist" ]; then
+timing=
+if [ -n "$sdf" ]; then
+  out=${BUILD_DIR:-$root/build}/clock_controller_timed
+  simulate=${SIMULATE_TIMED:-$root/tools/simulate_timed.sh}
+elif [ -n "$netlist" ]; then
   out=${BUILD_DIR:-$root/build}/clock_controller_netlist
   simulate=${SIMULATE_NETLIST:-$root/tools/simulate_netlist.sh}
 else
@@ -56,16 +73,32 @@ LIST
   source_name=$controller
 else
   [ -f "$netlist" ] || fail "$netlist is missing"
-  "$root/scripts/netlist_models.sh" "$platform" "$out/models" > "$out/models.log" 2>&1 ||
+  timed=
+  probe_args=
+  if [ -n "$sdf" ]; then
+    [ -f "$sdf" ] || fail "$sdf is missing"
+    [ -f "$probes" ] || fail "$probes is missing"
+    timed=--timed
+  fi
+  "$root/scripts/netlist_models.sh" "$platform" "$out/models" $timed > "$out/models.log" 2>&1 ||
     fail "cell models: $(tail -n 1 "$out/models.log")"
 
+  # Cut, port map and SDF of each controller, for the delays below
+  set --
   for name in core dfi; do
+    port_map="${name}_clk pll_clk shift_clk shift_clk test_mode test_mode scan_en scan_en test_occ_$name occ_enable"
+    if [ -n "$sdf" ]; then
+      probe_args="$probes $name"
+    fi
     tclsh "$root/scripts/clock_controller_cells.tcl" "$netlist" "$out/models" "u_${name}_clock." u_clock_or \
-      "${name}_clk pll_clk shift_clk shift_clk test_mode test_mode scan_en scan_en test_occ_$name occ_enable" \
-      "$out/${name}_controller.v" > "$out/${name}_cells.log" 2>&1 ||
+      "$port_map" "$out/${name}_controller.v" $probe_args > "$out/${name}_cells.log" 2>&1 ||
       fail "$(tail -n 1 "$out/${name}_cells.log")"
     cat "$out/${name}_cells.log"
+    set -- "$@" "$out/${name}_controller.v" "$port_map" "$out/$name.sdf"
     {
+      if [ -n "$sdf" ]; then
+        echo "+define+CLOCK_PROBES"
+      fi
       cat "$out/models/cells.f"
       echo "$out/${name}_controller.v"
       echo "$root/tb/wdp_clock_controller_tb.sv"
@@ -73,6 +106,14 @@ else
   done
   controllers="core:1000000:$out/core.f dfi:937500:$out/dfi.f"
   source_name=$netlist
+
+  # Both cuts take their delays from one pass over the block's SDF.
+  if [ -n "$sdf" ]; then
+    tclsh "$root/scripts/clock_controller_sdf.tcl" "$sdf" "$@" > "$out/sdf.log" 2>&1 ||
+      fail "$(tail -n 1 "$out/sdf.log")"
+    cat "$out/sdf.log"
+    source_name="$netlist with $sdf"
+  fi
 fi
 
 # ----------------------------------------------------------------------------
@@ -97,8 +138,11 @@ for entry in $controllers; do
         random="--random-start wdp_clock_controller"
         label="random start $run_seed"
       fi
+      if [ -n "$sdf" ]; then
+        timing="$out/$name.sdf wdp_clock_controller_tb.u_dut"
+      fi
       log=$out/${name}_${start}_${run}.log
-      "$simulate" $random wdp_clock_controller_tb "$run_seed" "$filelist" \
+      "$simulate" $timing $random wdp_clock_controller_tb "$run_seed" "$filelist" \
         +pll_period_fs=$period_fs +start=$start +seed=$run_seed > "$log" 2>&1
       status=$?
 
@@ -208,6 +252,86 @@ echo
 echo "Clock controller results ($source_name):"
 cat "$out/results.txt"
 echo
+
+# ----------------------------------------------------------------------------
+# Probe table
+# ----------------------------------------------------------------------------
+
+# The shortest phases at each controller output and register clock pin,
+# apart for windows of PLL pulses and of shift pulses. A run that reports no
+# phase at one of its probes leaves the check undone.
+if [ -n "$sdf" ]; then
+  awk '
+    function field(key,    i) {
+      for (i = 3; i <= NF; i++)
+        if (index($i, key "=") == 1)
+          return substr($i, length(key) + 2)
+      return ""
+    }
+    function lower(old, new) { return (old == "" || new + 0 < old + 0) ? new : old }
+    function shown(value) { return (value == "") ? "--" : value }
+    FNR == NR {
+      if ($0 !~ /^#/ && NF == 4) {
+        gsub(/[{}]/, "", $3)
+        pin[$1, $2] = $3
+        arrival[$1, $2] = $4
+      }
+      next
+    }
+    {
+      if (!($1 in seen)) {
+        seen[$1] = 1
+        names[++controllers] = $1
+      }
+      source = ""
+      if ($2 == "WINDOW" && field("pll") > 0 && field("shift") == 0)
+        source = "pll"
+      if ($2 == "WINDOW" && field("shift") > 0 && field("pll") == 0)
+        source = "shift"
+      for (p = 1; p <= 3; p++) {
+        probe = (p == 1) ? "output" : (p == 2) ? "early" : "late"
+        prefix = (p == 1) ? "" : probe "_"
+        high = field(prefix "high")
+        low = field(prefix "low")
+        if ($2 == "RUN" && (high !~ /^[0-9.]+$/ || low !~ /^[0-9.]+$/))
+          missing++
+        if (source != "" && high ~ /^[0-9.]+$/)
+          shortest[$1, probe, source, "high"] = lower(shortest[$1, probe, source, "high"], high)
+        if (source != "" && low ~ /^[0-9.]+$/)
+          shortest[$1, probe, source, "low"] = lower(shortest[$1, probe, source, "low"], low)
+      }
+    }
+    END {
+      rule = "========== ======= ====================================================== ========== ====== ====== ====== ======"
+      print rule
+      printf "%-10s %-7s %-54s %-10s %-13s %s\n", "Controller", "Probe", "Pin", "Arrival", "PLL", "Shift"
+      printf "%-10s %-7s %-54s %-10s %-6s %-6s %-6s %s\n", "", "", "", "ps", "High %", "Low %", "High %", "Low %"
+      print rule
+      for (c = 1; c <= controllers; c++) {
+        name = names[c]
+        for (p = 1; p <= 3; p++) {
+          probe = (p == 1) ? "output" : (p == 2) ? "early" : "late"
+          where = (p == 1) ? "u_" name "_clock.u_clock_or/Y" : pin[name, probe]
+          printf "%-10s %-7s %-54s %-10s %-6s %-6s %-6s %s\n", name, probe, where,
+                 (p == 1) ? "--" : arrival[name, probe],
+                 shown(shortest[name, probe, "pll", "high"]), shown(shortest[name, probe, "pll", "low"]),
+                 shown(shortest[name, probe, "shift", "high"]), shown(shortest[name, probe, "shift", "low"])
+        }
+      }
+      print rule
+      printf "Arrival: late rise at the pin in func, from the probe list. Limit: 45%% for every phase.\n"
+      exit (missing > 0)
+    }
+  ' "$probes" "$out/windows.txt" > "$out/probes.txt"
+  status=$?
+  echo "Register clock pins below the controllers:"
+  cat "$out/probes.txt"
+  echo
+  if [ $status -ne 0 ]; then
+    echo "FAIL  a run reported no phase at one of its probes"
+    failed=1
+  fi
+fi
 
 if [ $failed -ne 0 ]; then
   echo "check_clock_controller: FAIL ($source_name)"

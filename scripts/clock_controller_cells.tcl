@@ -2,23 +2,29 @@
 # clock_controller_cells.tcl  One clock controller cut from a flat netlist
 # ==============================================================================
 
-# tclsh clock_controller_cells.tcl NETLIST MODELS PREFIX OUTPUT_CELL PORT_MAP OUT
+# tclsh clock_controller_cells.tcl NETLIST MODELS PREFIX OUTPUT_CELL PORT_MAP OUT [PROBES NAME]
 #
 # PORT_MAP pairs each block port that the controller may reach with the
-# controller port that stands in for it, as in {core_clk pll_clk}.
+# controller port that stands in for it, as in {core_clk pll_clk}. PROBES
+# names register clock pins below the controller, by controller NAME, whose
+# clock tree paths join the cut.
 
 proc fail {message} {
   puts "clock_controller_cells: FAIL ($message)"
   exit 1
 }
 
-if {[llength $argv] != 6} {
-  puts stderr "usage: clock_controller_cells.tcl NETLIST MODELS PREFIX OUTPUT_CELL PORT_MAP OUT"
+if {[llength $argv] != 6 && [llength $argv] != 8} {
+  puts stderr "usage: clock_controller_cells.tcl NETLIST MODELS PREFIX OUTPUT_CELL PORT_MAP OUT \[PROBES NAME\]"
   exit 2
 }
-lassign $argv netlist models prefix output_cell port_map out
+lassign $argv netlist models prefix output_cell port_map out probes controller_name
 
-foreach file [list $netlist $models] {
+set files [list $netlist $models]
+if {$probes ne ""} {
+  lappend files $probes
+}
+foreach file $files {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -197,6 +203,103 @@ if {![dict exists $output_pins Y]} {
 set output_net [dict get $output_pins Y]
 
 # ------------------------------------------------------------------------------
+# Clock tree paths to the probed registers
+# ------------------------------------------------------------------------------
+
+# Each probed clock pin is followed up its tree to the controller output.
+# Clock gates on the way are held open, because their enables come from
+# logic outside the cut. The register keeps its clock pin alone.
+proc instance_key {name} {
+  foreach candidate [list "\\$name" $name] {
+    if {[dict exists $::cells $candidate]} {
+      return $candidate
+    }
+  }
+  fail "no cell $name"
+}
+
+set probe_pins      [dict create]
+set probe_registers [dict create]
+set tree_cells      0
+if {$probes ne ""} {
+  set channel [open $probes]
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name probe pin
+    if {$name ne $controller_name} {
+      continue
+    }
+    if {![regexp {^(.+)/(\w+)$} $pin -> register clock_pin]} {
+      fail "unparsed probe pin $pin"
+    }
+    set register [instance_key $register]
+    lassign [dict get $cells $register] cell base pins
+    if {![dict exists $pins $clock_pin]} {
+      fail "$register has no $clock_pin connection"
+    }
+    set net [dict get $pins $clock_pin]
+    dict set selected $register 1
+    dict set probe_registers $register 1
+    dict set cells $register [list $cell $base [dict create $clock_pin $net]]
+    dict set probe_pins $probe [list $register $clock_pin]
+
+    while {1} {
+      while {[dict exists $assigns $net]} {
+        set net [dict get $assigns $net]
+      }
+      if {$net eq $output_net} {
+        break
+      }
+      if {![dict exists $drivers $net]} {
+        fail "$pin is reached from $net, which has no driver"
+      }
+      set driver [dict get $drivers $net]
+      lassign [dict get $cells $driver] cell base pins
+      set inputs {}
+      dict for {pin_name ->} $pins {
+        if {$pin_name ni [dict get $outputs $base]} {
+          lappend inputs $pin_name
+        }
+      }
+      if {[string match ICG* $cell]} {
+        dict set pins ENA 1'b1
+        dict set pins SE 1'b0
+        set next CLK
+      } elseif {[llength $inputs] == 1} {
+        set next [lindex $inputs 0]
+      } else {
+        fail "the clock tree to $pin passes $cell $driver"
+      }
+      if {![dict exists $selected $driver]} {
+        dict set selected $driver 1
+        dict set cells $driver [list $cell $base $pins]
+        incr tree_cells
+      }
+      set net [dict get $pins $next]
+    }
+  }
+  close $channel
+
+  foreach probe {early late} {
+    if {![dict exists $probe_pins $probe]} {
+      fail "no $probe register of $controller_name in $probes"
+    }
+  }
+}
+
+# Gated clock of each leg, by which a timed testbench names the source of a
+# pulse
+set leg_nets [dict create]
+if {$probes ne ""} {
+  foreach leg {shift pll} {
+    set gate [instance_key "${prefix}u_${leg}_gate.u_icg"]
+    dict set leg_nets ${leg}_gclk [dict get [lindex [dict get $cells $gate] 2] GCLK]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Controller module
 # ------------------------------------------------------------------------------
 
@@ -208,6 +311,7 @@ proc net_text {net} {
 }
 
 set controller_ports {pll_clk shift_clk test_mode scan_en occ_enable clk_out}
+set probe_ports [lmap probe [dict keys $probe_pins] {string cat clk_ $probe}]
 set nets [dict create]
 set buses [dict create]
 dict for {name ->} $selected {
@@ -235,12 +339,18 @@ puts $channel "  input  shift_clk,"
 puts $channel "  input  test_mode,"
 puts $channel "  input  scan_en,"
 puts $channel "  input  occ_enable,"
+foreach port $probe_ports {
+  puts $channel "  output $port,"
+}
 puts $channel "  output clk_out"
 puts $channel ");"
 puts $channel ""
 
 foreach net [lsort [dict keys $nets]] {
   puts $channel "  wire [net_text $net];"
+}
+foreach net [dict keys $leg_nets] {
+  puts $channel "  wire $net;"
 }
 dict for {base indices} $buses {
   puts $channel "  wire \[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] $base;"
@@ -253,6 +363,15 @@ dict for {port controller_port} $port_map {
   }
 }
 puts $channel "  assign clk_out = [net_text $output_net];"
+
+# A probe reads the clock pin inside the register, behind the wire delay.
+dict for {probe entry} $probe_pins {
+  lassign $entry register clock_pin
+  puts $channel "  assign clk_$probe = [net_text $register].$clock_pin;"
+}
+dict for {net leg_net} $leg_nets {
+  puts $channel "  assign $net = [net_text $leg_net];"
+}
 puts $channel ""
 
 foreach name [lsort [dict keys $selected]] {
@@ -267,5 +386,9 @@ puts $channel ""
 puts $channel "endmodule"
 close $channel
 
-set cone_cells [expr {[dict size $selected] - $own_cells}]
-puts "clock_controller_cells: $own_cells cells of [string trimright $prefix .] and $cone_cells in its input cones, output $output_net, written to $out"
+set cone_cells [expr {[dict size $selected] - $own_cells - $tree_cells - [dict size $probe_registers]}]
+set summary "$own_cells cells of [string trimright $prefix .] and $cone_cells in its input cones"
+if {$probes ne ""} {
+  append summary ", $tree_cells clock tree cells to [dict size $probe_registers] registers"
+}
+puts "clock_controller_cells: $summary, output $output_net, written to $out"

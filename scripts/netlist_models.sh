@@ -5,13 +5,14 @@
 
 set -eu
 
-if [ $# -ne 2 ]; then
-  echo "usage: netlist_models.sh PLATFORM_DIR OUT_DIR" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ] || { [ $# -eq 3 ] && [ "$3" != "--timed" ]; }; then
+  echo "usage: netlist_models.sh PLATFORM_DIR OUT_DIR [--timed]" >&2
   exit 2
 fi
 
 models=$1/verilog/stdcell
 out=$2
+timed=${3:-}
 
 for file in "$models"/empty.v "$models"/asap7sc7p5t_SEQ_RVT_TT_*.v; do
   if [ ! -f "$file" ]; then
@@ -42,12 +43,16 @@ awk '/^primitive/ { keep = 1 } keep { print } /^endprimitive/ { keep = 0 }' \
 # Flop and latch outputs get 10 ps of delay. Without it, a flop behind more
 # clock buffers than its neighbour on the chain samples the neighbour's new
 # value, because every gate of a netlist simulated without timing switches in
-# zero time.
+# zero time. Timed models leave it out, since their delays come from SDF.
+output_delay='s/^\([[:space:]]*\)buf (\(QN\{0,1\}\), /\1buf #(0.01) (\2, /'
+if [ "$timed" = "--timed" ]; then
+  output_delay=
+fi
+
 for vt in R L SL; do
   for file in "$models"/asap7sc7p5t_*_RVT_TT_*.v; do
     awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' "$file" |
-      sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/g" \
-          -e 's/^\([[:space:]]*\)buf (\(QN\{0,1\}\), /\1buf #(0.01) (\2, /' \
+      sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/g" -e "$output_delay" \
       > "$out/${vt}_$(basename "$file")"
   done
 done
