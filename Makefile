@@ -65,7 +65,7 @@ CHAIN_FILE   := $(LAYOUT)/scan_chains.txt
 
 # Mode files source the shared constraint files beside them.
 SDC_FILES    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-FLOW_COMMON  := flow/setup.tcl flow/settings.tcl $(SDC_FILES) flow/shift_repair.sdc
+FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/pin_plan.tcl $(SDC_FILES) flow/shift_repair.sdc
 FINAL_DEF    := $(LAYOUT)/$(TOP).final.def
 FINAL_GDS    := $(LAYOUT)/$(TOP).final.gds
 FINAL_MODES  := func shift capture
@@ -158,13 +158,21 @@ $(eval $(call stage,11_final,final.tcl,$(LAYOUT)/10_eco.odb,$(LAYOUT)/11_final.o
 $(LAYOUT)/10_detail_route.spef: $(LAYOUT)/10_detail_route.def scripts/extract_parasitics.tcl
 	$(call run,extract_routed,env EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(PNR_SIDE) scripts/extract_parasitics.tcl)
 
-# Files that a stage writes beside its database
+# Files that a stage writes beside its database. Each has a recipe, because
+# make keeps the old date of a file whose rule has none, and the files made
+# from it would then not be remade in the same run.
 $(FLOOR_DEF): $(LAYOUT)/3_power_grid.odb
+	@test -f $@
 $(STITCHED_DEF) $(CHAIN_FILE): $(LAYOUT)/5_scan_stitch.odb
+	@test -f $@
 $(PLACED_DEF): $(LAYOUT)/6_detail_place.odb
+	@test -f $@
 $(LAYOUT)/10_detail_route.def: $(LAYOUT)/10_detail_route.odb
+	@test -f $@
 $(LAYOUT)/9_global_route.def: $(LAYOUT)/9_global_route.odb
+	@test -f $@
 $(FINAL_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
+	@test -f $@
 
 # ------------------------------------------------------------------------------
 # Placed reports and picture
@@ -184,10 +192,13 @@ $(foreach mode,$(REPORT_MODES),$(eval $(call mode_report,$(mode))))
 # PNG. The cell views are scaled to 600 pixels wide, twice the README's width.
 # picture: log name, view, DEF, scaling, further settings
 define picture
+	@rm -f $@.full.png.draw
 	$(call run,$(1),env IMAGE_VIEW=$(2) IMAGE_DEF=$(3) IMAGE_FILE=$@.full.png $(5) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -threads $(THREADS_SIDE) -exit flow/image.tcl)
-	@magick $@.full.png $(4) +dither -colors 64 -strip PNG8:$@
-	@rm $@.full.png
+	@draws=(); if [ -f $@.full.png.draw ]; then \
+	  while read -r line; do draws+=(-draw "$$line"); done < $@.full.png.draw; fi; \
+	  magick $@.full.png "$${draws[@]}" $(4) +dither -colors 64 -strip PNG8:$@
+	@rm -f $@.full.png $@.full.png.draw
 endef
 
 CELL_SCALING := -resize 600x
@@ -274,13 +285,22 @@ check-floorplan: $(CHECK_DEF) $(FLOOR_DEF)
 	$(call run,check_floorplan,$(call check_floorplan,$(CHECK_DEF),$(CHECK_SETTINGS)))
 	@grep -E '^(ok|MISS|floorplan check)' $(LOGS)/check_floorplan.log
 
-# A settings file that moves the dfi1 pins to the north half must fail.
-check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF)
+# A settings file that moves the dfi1 pins to the north half must fail, and
+# so must a layout with one pin a track off its planned position.
+PIN_OFF_PLAN := tests/cases/pin_off_plan.awk
+
+check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF) $(BAD_SETTINGS) $(PIN_OFF_PLAN)
 	@echo "== check_floorplan_bad"
 	@if $(call check_floorplan,$(CHECK_DEF),$(BAD_SETTINGS)) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "== the check passed a bad pin plan"; exit 1; fi
-	@grep -q '^MISS  settings: dfi1_\* planned on right north' $(LOGS)/check_floorplan_bad.log
-	@grep '^MISS' $(LOGS)/check_floorplan_bad.log
+	@grep -q '^MISS  settings: dfi1_cs planned on right north, target right south' $(LOGS)/check_floorplan_bad.log
+	@grep -m 3 '^MISS' $(LOGS)/check_floorplan_bad.log
+	@awk -f $(PIN_OFF_PLAN) $(CHECK_DEF) > $(LOGS)/pin_off_plan.def
+	@if cmp -s $(CHECK_DEF) $(LOGS)/pin_off_plan.def; then echo "== the pin edit matched nothing"; exit 1; fi
+	@if $(call check_floorplan,$(LOGS)/pin_off_plan.def,$(CHECK_SETTINGS)) > $(LOGS)/check_pin_off_plan.log 2>&1; then \
+	  echo "== the check passed a pin off its plan"; exit 1; fi
+	@grep -q '^MISS  port dfi0_wrdata\[12\] at' $(LOGS)/check_pin_off_plan.log
+	@grep '^MISS' $(LOGS)/check_pin_off_plan.log
 	@echo "== check_floorplan_bad failed as expected"
 
 # ------------------------------------------------------------------------------

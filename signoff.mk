@@ -279,28 +279,61 @@ hold-cells: $(HOLD_DEF) $(if $(HOLD_SPEF),$(HOLD_SPEF)) scripts/hold_cells.tcl f
 	@cat $(HOLD_REPORT)
 
 # ------------------------------------------------------------------------------
+# Pin table
+# ------------------------------------------------------------------------------
+
+# The integration notes' pin table is generated from the final DEF. The
+# target rewrites it in place, and the diff shows what moved.
+PIN_DOC ?= doc/integration.rst
+
+.PHONY: pin-table
+pin-table: $(FINAL_DEF) scripts/pin_table.tcl flow/pin_plan.tcl flow/settings.tcl
+	$(call run,pin_table,env PIN_DEF=$(FINAL_DEF) PIN_DOC=$(PIN_DOC) $(PNR_SIDE) scripts/pin_table.tcl)
+	@sed -n '/^port net wire length/,$$p' $(LOGS)/pin_table.log
+
+# ------------------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------------------
 
-# Each check runs, and the target then fails if any of them failed.
-PROJECT_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
+# Each check runs, and the target then fails if any of them failed. A check
+# that fails with a row of its own name in the pending list counts as open,
+# as the sign-off command counts its own items, and a listed check that
+# passes fails the target until its row is removed.
+PENDING := signoff/pending
+PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
                   clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
                   clock-controller-timed clock-controller-timed-bad
 
+# The floorplan and scan targets, and the pin plan, on the final layout
+.PHONY: floorplan-final
+floorplan-final: $(FINAL_DEF) $(FLOOR_DEF)
+	@$(SIGNOFF_MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF)
+
 .PHONY: signoff-scripts signoff-scripts-placed
 signoff-scripts:
-	@failed=""; \
+	@failed=""; open=""; stale=""; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; \
+	  listed=$$(grep -c "^$$check[[:space:]]" $(PENDING) 2>/dev/null); \
+	  if $(SIGNOFF_MAKE) $$check; then \
+	    if [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then stale="$$stale $$check"; fi; \
+	  elif [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then \
+	    open="$$open $$check"; \
+	  else \
+	    failed="$$failed $$check"; \
+	  fi; \
 	done; \
-	passed=$$(( $(words $(PROJECT_CHECKS)) - $$(echo $$failed | wc -w) )); \
-	echo "signoff-scripts: $$passed passed, $$(echo $$failed | wc -w) failed"; \
-	if [ -n "$$failed" ]; then echo "== failed:$$failed"; exit 1; fi
+	count() { echo $$1 | wc -w; }; \
+	passed=$$(( $(words $(PROJECT_CHECKS)) - $$(count "$$failed") - $$(count "$$open") )); \
+	echo "signoff-scripts: $$passed passed, $$(count "$$open") open, $$(count "$$failed") failed"; \
+	if [ -n "$$open" ]; then echo "== open, listed in $(PENDING):$$open"; fi; \
+	if [ -n "$$stale" ]; then echo "== passed but still listed in $(PENDING):$$stale"; fi; \
+	if [ -n "$$failed$$stale" ]; then echo "== failed:$$failed$$stale"; exit 1; fi
 
 signoff-scripts-placed: $(PLACED_DEF) $(LAYOUT)/6_detail_place.v
 	@$(SIGNOFF_MAKE) signoff-scripts $(PLACED_FILES)
 
 $(LAYOUT)/6_detail_place.v: $(LAYOUT)/6_detail_place.odb
+	@test -f $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -429,6 +462,13 @@ READBACKS  := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS
 views: $(VIEW_FILES) $(READBACKS)
 	@ls -l $(VIEW_FILES)
 
+# The released abstract is committed, and sign-off compares every new one
+# with it, so a pin that moves fails sign-off. This target renews it.
+.PHONY: release-lef
+release-lef: $(VIEWS)/$(TOP).lef
+	@mkdir -p views
+	cp $< views/$(TOP).lef
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -439,11 +479,11 @@ views: $(VIEW_FILES) $(READBACKS)
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
 	@mkdir -p $(LOGS)
 	@failed=""; \
+	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
 	echo "== signoff run"; \
 	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -n 20 $(LOGS)/signoff.log; \
 	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
-	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
 	$(SIGNOFF_MAKE) views-readback-bad || failed="$$failed views-readback-bad"; \
 	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
 	echo "== signoff passed"

@@ -35,6 +35,7 @@ buffer_ports
 # net is buffered only when case ports are included.
 estimate_parasitics -placement
 repair_design -case_ports
+strip_output_cells
 
 # ------------------------------------------------------------------------------
 # Timing repair and legal placement
@@ -43,6 +44,7 @@ repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+strip_output_cells
 detailed_placement
 optimize_mirroring
 check_placement

@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
 # repair unless asked for, and their routed wires can break the slew limit.
 global_route -start_incremental
 repair_design -case_ports
+strip_output_cells
 puts "after the repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -99,25 +99,48 @@ foreach cell [all_registers -clock dfi_clk -cells] {
   set master [expr {$twin ne "" ? $twin : [$inst getMaster]}]
   set dfi_area [expr {$dfi_area + [master_area $master]}]
 }
+
+# The clock gates of those registers stay beside them. Left free, the
+# placer can pull one across the macros (40 um west of the strip in one
+# run), and its branch of the dfi tree then arrives 60 ps late.
+set dfi_gates [dict create]
+foreach inst $dfi_registers {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+      dict set dfi_gates [$driver getName] $driver
+    }
+  }
+}
+foreach inst [dict values $dfi_gates] {
+  set dfi_area [expr {$dfi_area + [master_area [$inst getMaster]]}]
+}
 set strip_w [expr {$dfi_logic_factor * $dfi_area / ($core_h * $core_utilization)}]
 set strip_w [expr {$site_w * ceil(max($strip_w, $dfi_strip_min_width) / $site_w)}]
 set strip_x [expr {$core_x1 - $strip_w}]
 
 puts "dfi strip"
 puts [format "  registers            %10d" [llength $dfi_registers]]
+puts [format "  clock gates          %10d" [dict size $dfi_gates]]
 puts [format "  register area        %10.1f um2" $dfi_area]
 puts [format "  width                %10.2f um (at least %.1f)" $strip_w $dfi_strip_min_width]
 
-# The strip is a region for the dfi registers alone. Other cells may also be
-# placed there, so that the logic between the registers follows them.
+# The strip is a region for the dfi registers and their clock gates alone.
+# Other cells may also be placed there, so that the logic between the
+# registers follows them.
 set strip [odb::dbRegion_create $block dfi_strip]
 $strip setRegionType INCLUSIVE
 odb::dbBox_create $strip \
   [expr {round($strip_x * $dbu)}] [expr {round($core_y0 * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-foreach inst $dfi_registers {
+foreach inst [concat $dfi_registers [dict values $dfi_gates]] {
   $strip addInst $inst
 }
+strip_output_cells
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -232,45 +255,21 @@ puts [format "utilization with scan flops and taps %.1f%%" [expr {100 * $utiliza
 # Pins
 # ------------------------------------------------------------------------------
 
-# Edge parts in die coordinates. The upper west edge runs from the top of
-# SC1's data pair to the north edge. The middle of the south edge runs from
-# SC1's data pair to the strip, under the south-east region.
-set centre [expr {$die_h / 2}]
-set half   [expr {$pin_centre_span / 2}]
-set parts [dict create \
-  all    "*" \
-  upper  [format "%.3f-%.3f" [expr {$core_y0 + $pair_h + $macro_halo}] $die_h] \
-  north  [format "%.3f-%.3f" [expr {$centre + $half}] $die_h] \
-  south  [format "%.3f-%.3f" 0 [expr {$centre - $half}]] \
-  centre [format "%.3f-%.3f" [expr {$centre - $half}] [expr {$centre + $half}]] \
-  corner [format "%.3f-%.3f" $pin_corner_avoidance [expr {$pin_corner_avoidance + $pin_corner_span}]] \
-  middle [format "%.3f-%.3f" [expr {$sc1_x + $data_w + $macro_halo}] [expr {$strip_x - $macro_halo}]]]
+source [file join [file dirname [info script]] pin_plan.tcl]
 
-set planned {}
-foreach entry $pin_plan {
-  lassign $entry edge part patterns
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  set region $edge:[dict get $parts $part]
-  puts "pins $region: [llength $names] ($patterns)"
-  set_io_pin_constraint -region $region -pin_names $names
-  lappend planned {*}$names
+set segment_pitch [dict create]
+set segment_count [dict create]
+foreach record [pin_plan_positions $block] {
+  lassign $record port item segment edge layer x y width height pitch
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set segment_pitch $segment $pitch
+  dict incr segment_count $segment
 }
 
-set unplanned {}
-foreach port [get_ports *] {
-  if {[lsearch -exact $planned [get_full_name $port]] < 0} {
-    lappend unplanned [get_full_name $port]
-  }
+puts "pins"
+dict for {segment pitch} $segment_pitch {
+  puts [format "  %-14s %4d pins at %.3f um" $segment [dict get $segment_count $segment] $pitch]
 }
-if {[llength $unplanned] > 0} {
-  error "ports without a planned edge: $unplanned"
-}
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance
 
 # ------------------------------------------------------------------------------
 # Supplies

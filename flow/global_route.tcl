@@ -25,6 +25,7 @@ report_scenes
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+strip_output_cells
 detailed_placement
 check_placement
 connect_supplies

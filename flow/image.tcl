@@ -424,6 +424,7 @@ if {$trunk_buffers > 0} {
   lappend legend {#ffff00 "core clock trunk"}
 }
 lappend legend {#a0a0a0 "clock tree, buffers"}
+lappend legend {#ffffff "DFI write data pins"} {#ffa040 "scan and test pins"}
 set legend_rows [expr {([llength $legend] + 1) / 2}]
 set legend_top  [expr {$die_bottom - $margin(bottom)}]
 set left        [expr {$die_left - $margin(left)}]
@@ -444,4 +445,84 @@ set right [expr {max($right, $column_x)}]
 
 # Die, pin labels and legend
 set bottom [expr {$legend_top - $legend_rows * $line_height - $gap}]
-save_picture [list $left $bottom $right [expr {$die_top + $gap}]] $resolution
+set top    [expr {$die_top + $gap}]
+
+# ------------------------------------------------------------------------------
+# Cell view: pins
+# ------------------------------------------------------------------------------
+
+# Pins are far below a pixel, so each run of pins of one colour along an
+# edge becomes a bar just outside it. The GUI cannot draw such bars, so
+# they are written as drawing commands in picture pixels, which the
+# picture step paints after the GUI has saved the picture.
+set pin_colours {
+  {{dfi?_wrdata?[0-9]*}                      #ffffff}
+  {{dfi*_address* dfi*_cs* dfi*_wrdata_en*}  #7080ff}
+  {{sec_*}                                   #50f050}
+  {{meta_*}                                  #c050c0}
+  {{cmd_*}                                   #7080ff}
+  {{reg_*}                                   #3a9a3a}
+  {{scan_* test_*}                           #ffa040}
+  {{*}                                       #ff5050}
+}
+
+proc pin_colour {name} {
+  foreach entry $::pin_colours {
+    lassign $entry patterns colour
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $colour
+      }
+    }
+  }
+}
+
+set bar_depth 1.6
+set pins_by_edge [dict create]
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[um [$box xMin]] <= $die_left} {
+    dict lappend pins_by_edge left [list $y [pin_colour [$bterm getName]]]
+  } elseif {[um [$box xMax]] >= $die_right} {
+    dict lappend pins_by_edge right [list $y [pin_colour [$bterm getName]]]
+  } elseif {[um [$box yMin]] <= $die_bottom} {
+    dict lappend pins_by_edge bottom [list $x [pin_colour [$bterm getName]]]
+  }
+}
+
+proc pixel {x y} {
+  return [format "%d,%d" [expr {round(($x - $::left) / $::resolution)}] [expr {round(($::top - $y) / $::resolution)}]]
+}
+
+set draw [open $env(IMAGE_FILE).draw w]
+set bars 0
+dict for {edge pins} $pins_by_edge {
+  set runs {}
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin position colour
+    lassign [lindex $runs end] first last run_colour
+    if {[llength $runs] > 0 && $colour eq $run_colour && $position - $last < 2.0} {
+      lset runs end 1 $position
+    } else {
+      lappend runs [list $position $position $colour]
+    }
+  }
+  foreach run $runs {
+    lassign $run first last colour
+    set first [expr {$first - 0.3}]
+    set last  [expr {$last + 0.3}]
+    switch $edge {
+      left   { set corners [list [expr {$die_left - $bar_depth}] $last $die_left $first] }
+      right  { set corners [list $die_right $last [expr {$die_right + $bar_depth}] $first] }
+      bottom { set corners [list $first $die_bottom $last [expr {$die_bottom - $bar_depth}]] }
+    }
+    puts $draw "fill $colour rectangle [pixel {*}[lrange $corners 0 1]] [pixel {*}[lrange $corners 2 3]]"
+    incr bars
+  }
+}
+close $draw
+puts "pins: $bars bars"
+
+save_picture [list $left $bottom $right $top] $resolution

@@ -21,6 +21,9 @@ set macro_halo            2.0
 set dfi_strip_min_width   16.0
 set dfi_logic_factor      2.2
 
+# Outputs whose registers stand in the strip
+set strip_output_ports    {dfi0_* dfi1_*}
+
 # Row pieces shorter than 14 um get no tap, so every gap between a macro and
 # another macro or the core edge is either closed or wider than this.
 set row_gap_min           16.0
@@ -34,17 +37,24 @@ set macro_plan {
   {u_meta_queue.u_sram_1_*  meta  1  R0}
 }
 
-# Pin plan: edge, part of the edge, ports.
-set pin_plan {
-  {left    upper    {sec_* meta_* cmd_*}}
-  {right   north    {dfi0_*}}
-  {right   south    {dfi1_*}}
-  {right   centre   {dfi_clk dfi_rst_n}}
-  {bottom  middle   {reg_* scan_* test_* cfg_clk cfg_rst_n}}
-  {bottom  corner   {core_clk shift_clk core_rst_n}}
+# Pin plan: edge segment, edge, layer, direction of the order (up runs
+# north or east), ports in order. NAME/N takes a phase word one lane of N
+# bits at a time, A+B takes two buses bit by bit in turn, and a bus name
+# alone runs up from bit 0.
+# The DFI groups start at the middle of the east edge and run outwards.
+set pin_segments {
+  {west_upper    left    M4  up    {sec_data sec_index sec_valid sec_ready
+                                    meta_data meta_valid meta_ready
+                                    cmd_data cmd_valid cmd_ready}}
+  {east_north    right   M4  up    {dfi0_cs dfi0_address/7 dfi0_wrdata_en dfi0_wrdata/12}}
+  {east_centre   right   M4  up    {dfi_clk dfi_rst_n}}
+  {east_south    right   M4  down  {dfi1_cs dfi1_address/7 dfi1_wrdata_en dfi1_wrdata/12}}
+  {south_corner  bottom  M5  up    {shift_clk core_rst_n core_clk}}
+  {south_middle  bottom  M5  up    {test_mode scan_en test_occ_core test_occ_dfi scan_in+scan_out
+                                    cfg_rst_n cfg_clk reg_req reg_write reg_addr reg_wdata
+                                    reg_ack reg_rdata}}
 }
-set pin_layer_horizontal  M4
-set pin_layer_vertical    M5
+set pin_pitch_max         0.576
 set pin_centre_span       6.0
 set pin_corner_span       3.0
 set pin_corner_avoidance  1.0

@@ -247,6 +247,57 @@ proc check_macros {} {
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
+# dfi strip
+# ------------------------------------------------------------------------------
+
+# The placer keeps every cell that is not a member of the dfi strip out of
+# it. The inverters and buffers between a DFI output register and its pin,
+# the inverter behind the scan flop's QN among them, therefore join the
+# strip. Left out, they stand west of the strip, which in the north half
+# is behind SC0's macros, 56 um from their pins.
+proc strip_output_cells {} {
+  set block [ord::get_db_block]
+  set strip [$block findRegion dfi_strip]
+  if {$strip eq "NULL"} {
+    error "the dfi strip is missing"
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $::strip_output_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[$driver getRegion] eq "NULL"} {
+        $strip addInst $driver
+        incr added
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "dfi strip: $added cells between output registers and their pins joined"
+  return $added
+}
+
+# ------------------------------------------------------------------------------
 
 # The scan master that replaces a flop, or nothing for a flop that stays
 proc scan_twin {inst} {

@@ -52,6 +52,7 @@ puts "port buffers kept: $port_buffers"
 # in every mode. Each repair sees all six scenes.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+strip_output_cells
 
 detailed_placement
 check_placement

@@ -91,24 +91,43 @@ if {$macro_halo < $halo_least} {
   miss "settings: macro halo $macro_halo um, target at least $halo_least"
 }
 
-# A planned part must lie within its target part.
-set part_fits {
-  any    {all upper north south centre corner middle}
-  north  {north}
-  south  {south}
-  centre {centre}
-  corner {corner}
+# A planned segment must lie on the target edge, within the target part.
+set segment_parts {
+  west_upper    {left    any}
+  east_north    {right   north}
+  east_centre   {right   centre}
+  east_south    {right   south}
+  south_corner  {bottom  corner}
+  south_middle  {bottom  any}
+}
+set planned_segment [dict create]
+foreach segment $pin_segments {
+  lassign $segment name edge layer direction items
+  if {![dict exists $segment_parts $name]} {
+    miss "settings: unknown pin segment $name"
+    continue
+  }
+  if {[lindex [dict get $segment_parts $name] 0] ne $edge} {
+    miss "settings: pin segment $name on the $edge edge"
+  }
+  foreach item $items {
+    foreach port [split [regsub {/[0-9]+$} $item {}] +] {
+      dict set planned_segment $port $name
+    }
+  }
 }
 foreach target $target_pins {
   lassign $target edge part patterns
-  set entry [lsearch -inline -index 2 $pin_plan $patterns]
-  if {$entry eq ""} {
-    miss "settings: no pin plan for $patterns"
-    continue
-  }
-  lassign $entry planned_edge planned_part
-  if {$planned_edge ne $edge || [lsearch [dict get $part_fits $part] $planned_part] < 0} {
-    miss "settings: $patterns planned on $planned_edge $planned_part, target $edge $part"
+  foreach pattern $patterns {
+    dict for {port segment} $planned_segment {
+      if {![string match $pattern $port]} {
+        continue
+      }
+      lassign [dict get $segment_parts $segment] planned_edge planned_part
+      if {$planned_edge ne $edge || ($part ne "any" && $planned_part ne $part)} {
+        miss "settings: $port planned on $planned_edge $planned_part, target $edge $part"
+      }
+    }
   }
 }
 foreach target $target_macros {
@@ -276,6 +295,42 @@ foreach target $target_pins {
 }
 if {$pin_faults == 0} {
   pass "$pin_total ports on their planned edges"
+}
+
+# Every pin stands at its planned position, on its planned layer and with
+# its planned shape.
+source [file join [file dirname [info script]] .. flow pin_plan.tcl]
+set plan_faults 0
+if {[catch {pin_plan_positions $block} records]} {
+  miss "pin plan: $records"
+  set records {}
+  incr plan_faults
+}
+foreach record $records {
+  lassign $record port item segment edge layer x y width height pitch
+  set bterm [$block findBTerm $port]
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    lappend boxes {*}[$pin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    miss "port $port has [llength $boxes] pin shapes, planned 1"
+    incr plan_faults
+    continue
+  }
+  set box [lindex $boxes 0]
+  set placed_x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set placed_y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set placed_layer [[$box getTechLayer] getName]
+  if {abs($placed_x - $x) > 0.0005 || abs($placed_y - $y) > 0.0005 || $placed_layer ne $layer
+      || abs([um [$box dx]] - $width) > 0.0005 || abs([um [$box dy]] - $height) > 0.0005} {
+    miss [format "port %s at (%.3f, %.3f) on %s, %.3f x %.3f, planned (%.3f, %.3f) on %s, %.3f x %.3f" \
+      $port $placed_x $placed_y $placed_layer [um [$box dx]] [um [$box dy]] $x $y $layer $width $height]
+    incr plan_faults
+  }
+}
+if {$plan_faults == 0} {
+  pass "[llength $records] pins at their planned positions, layers and shapes"
 }
 
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]

@@ -30,6 +30,21 @@ read_spef $env(VIEW_SPEF)
 
 write_timing_model -library_name $env(TOP)_$env(VIEW_CORNER) -cell_name $env(TOP) $env(VIEW_LIBERTY)
 
+# The abstract is a committed view, compared with each new one by sign-off,
+# so its first line names the make target that writes it. The writer's own
+# comment lines are left out.
 if {[info exists env(VIEW_LEF)] && $env(VIEW_LEF) ne ""} {
-  write_abstract_lef -bloat_occupied_layers $env(VIEW_LEF)
+  write_abstract_lef -bloat_occupied_layers $env(VIEW_LEF).raw
+  set file [open $env(VIEW_LEF).raw]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set file [open $env(VIEW_LEF) w]
+  puts $file "# $env(TOP).lef: abstract of the routed block, written by make views (scripts/write_views.tcl)"
+  foreach line $lines {
+    if {![string match "#*" $line]} {
+      puts $file $line
+    }
+  }
+  close $file
+  file delete $env(VIEW_LEF).raw
 }

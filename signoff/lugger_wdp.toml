@@ -139,3 +139,13 @@ files     = ["model/wdp_reference_model.sv", "tb/lugger_wdp_tb.sv"]
 defines   = ["LUGGER_WDP_FIFO_DEPTH=5"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +seed=51", "+test=reset_min +seed=52", "+test=random +seed=53"]
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The released abstract: a pin that moves, or any other change of the
+# abstract, fails sign-off until the abstract is released again.
+[[rebuilt]]
+committed = "views/lugger_wdp.lef"
+built     = "build/views/lugger_wdp.lef"

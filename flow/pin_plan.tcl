@@ -1,0 +1,208 @@
+# ==============================================================================
+# pin_plan.tcl               Pin order and positions by interface
+# ==============================================================================
+
+# Sourced after the layout settings, on a block that holds its outline,
+# macros and dfi strip. The floorplan places the pins from it, and the
+# floorplan check and the pin table read the same plan back.
+
+# ------------------------------------------------------------------------------
+# Port order
+# ------------------------------------------------------------------------------
+
+# Bits of every bus, by bus name, in ascending order
+proc pin_plan_buses {block} {
+  set buses [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(.+)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+      dict lappend buses $bus $bit
+    }
+  }
+  foreach bus [dict keys $buses] {
+    dict set buses $bus [lsort -integer [dict get $buses $bus]]
+  }
+  return $buses
+}
+
+# Ports of one plan item, in pin order. An item is a single port, a bus in
+# ascending bit order, a phase word NAME/N taken one lane of N bits at a
+# time (bit N * phase + lane, every phase of lane 0 first), or two buses
+# A+B taken bit by bit in turn.
+proc pin_plan_ports {block buses item} {
+  if {[regexp {^(\w+)/([0-9]+)$} $item -> bus lanes]} {
+    set width [llength [dict get $buses $bus]]
+    if {$width % $lanes != 0} {
+      error "pin plan: $bus has $width bits, not a whole number of $lanes-bit phases"
+    }
+    set ports {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      for {set phase 0} {$phase < $width / $lanes} {incr phase} {
+        lappend ports "$bus\[[expr {$phase * $lanes + $lane}]\]"
+      }
+    }
+    return $ports
+  }
+  if {[regexp {^(\w+)\+(\w+)$} $item -> first second]} {
+    set ports {}
+    foreach a [dict get $buses $first] b [dict get $buses $second] {
+      if {$a eq "" || $b eq "" || $a != $b} {
+        error "pin plan: $first and $second differ in their bits"
+      }
+      lappend ports "$first\[$a\]" "$second\[$b\]"
+    }
+    return $ports
+  }
+  if {[$block findBTerm $item] ne "NULL"} {
+    return [list $item]
+  }
+  if {[dict exists $buses $item]} {
+    set ports {}
+    foreach bit [dict get $buses $item] {
+      lappend ports "$item\[$bit\]"
+    }
+    return $ports
+  }
+  error "pin plan: no port matches $item"
+}
+
+# ------------------------------------------------------------------------------
+# Edge segments
+# ------------------------------------------------------------------------------
+
+proc pin_plan_um {block value} {
+  return [expr {$value / double([$block getDbUnitsPerMicron])}]
+}
+
+# Lower and upper end of a segment along its edge, in microns
+proc pin_plan_extent {block segment} {
+  global macro_plan macro_halo pin_centre_span pin_corner_span pin_corner_avoidance
+  set die   [$block getDieArea]
+  set die_w [pin_plan_um $block [$die dx]]
+  set die_h [pin_plan_um $block [$die dy]]
+  set centre [expr {$die_h / 2}]
+
+  # SC1's data pair, which stands against the west core edge
+  set sc1_x1 0.0
+  set sc1_y1 0.0
+  foreach entry $macro_plan {
+    lassign $entry pattern kind subchannel
+    if {$kind ne "data" || $subchannel != 1} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set sc1_x1 [expr {max($sc1_x1, [pin_plan_um $block [$box xMax]])}]
+        set sc1_y1 [expr {max($sc1_y1, [pin_plan_um $block [$box yMax]])}]
+      }
+    }
+  }
+  if {$sc1_y1 == 0.0} {
+    error "pin plan: SC1's data pair is not placed"
+  }
+
+  set strip [$block findRegion dfi_strip]
+  if {$strip eq "NULL"} {
+    error "pin plan: the dfi strip is missing"
+  }
+  set strip_x [pin_plan_um $block [[lindex [$strip getBoundaries] 0] xMin]]
+
+  switch $segment {
+    west_upper   { return [list [expr {$sc1_y1 + $macro_halo}] [expr {$die_h - $pin_corner_avoidance}]] }
+    east_north   { return [list [expr {$centre + $pin_centre_span / 2}] [expr {$die_h - $pin_corner_avoidance}]] }
+    east_centre  { return [list [expr {$centre - $pin_centre_span / 2}] [expr {$centre + $pin_centre_span / 2}]] }
+    east_south   { return [list $pin_corner_avoidance [expr {$centre - $pin_centre_span / 2}]] }
+    south_corner { return [list $pin_corner_avoidance [expr {$pin_corner_avoidance + $pin_corner_span}]] }
+    south_middle { return [list [expr {$sc1_x1 + $macro_halo}] [expr {$strip_x - $macro_halo}]] }
+  }
+  error "pin plan: unknown segment $segment"
+}
+
+# ------------------------------------------------------------------------------
+# Positions
+# ------------------------------------------------------------------------------
+
+# One record a port: port, item, segment, edge, layer, centre x and y, width
+# and height of the shape, pitch (um). Each segment's pins stand at one pitch,
+# the widest whole number of tracks that fits them into the segment, up to
+# pin_pitch_max, and the row of pins is centred in the segment.
+proc pin_plan_positions {block} {
+  global pin_segments pin_pitch_max
+  set tech  [[ord::get_db] getTech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set die_w [pin_plan_um $block [$die dx]]
+  set buses [pin_plan_buses $block]
+  set grid_um [expr {[$tech getManufacturingGrid] / double($dbu)}]
+
+  set records {}
+  set placed [dict create]
+  foreach segment $pin_segments {
+    lassign $segment name edge layer_name direction items
+    set layer [$tech findLayer $layer_name]
+
+    # Track grid across the edge
+    set grid [$block findTrackGrid $layer]
+    if {$edge eq "bottom"} {
+      lassign [$grid getGridPatternX 0] origin count step
+    } else {
+      lassign [$grid getGridPatternY 0] origin count step
+    }
+    set track  [pin_plan_um $block $step]
+    set origin [pin_plan_um $block $origin]
+
+    # Shape: the layer's width, and the depth that gives its least area
+    set width [pin_plan_um $block [$layer getWidth]]
+    set area  [expr {[$layer getArea] / double($dbu) / $dbu}]
+    set depth [expr {2 * $grid_um * ceil($area / $width / (2 * $grid_um) - 1e-9)}]
+
+    set ports {}
+    foreach item $items {
+      foreach port [pin_plan_ports $block $buses $item] {
+        lappend ports [list $port $item]
+      }
+    }
+    set count [llength $ports]
+    lassign [pin_plan_extent $block $name] low high
+    set tracks [expr {int(floor(($high - $low) / ($count * $track) + 1e-9))}]
+    set pitch  [expr {min($pin_pitch_max, $tracks * $track)}]
+    if {$pitch < 2 * $track} {
+      error [format "pin plan: %d pins do not fit %s (%.2f um)" $count $name [expr {$high - $low}]]
+    }
+
+    # First pin on the track nearest its centred place
+    set row   [expr {($count - 1) * $pitch}]
+    set first [expr {($low + $high) / 2 + ($direction eq "down" ? $row / 2 : -$row / 2)}]
+    set first [expr {$origin + $track * round(($first - $origin) / $track)}]
+    set sign  [expr {$direction eq "down" ? -1 : 1}]
+
+    set index 0
+    foreach entry $ports {
+      lassign $entry port item
+      if {[dict exists $placed $port]} {
+        error "pin plan: $port is planned twice"
+      }
+      dict set placed $port 1
+      set along [expr {$first + $sign * $index * $pitch}]
+      switch $edge {
+        left   { set record [list [expr {$depth / 2}] $along $depth $width] }
+        right  { set record [list [expr {$die_w - $depth / 2}] $along $depth $width] }
+        bottom { set record [list $along [expr {$depth / 2}] $width $depth] }
+      }
+      lappend records [list $port $item $name $edge $layer_name {*}$record $pitch]
+      incr index
+    }
+  }
+
+  # Every port of the block has its place.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $placed [$bterm getName]]} {
+      error "pin plan: port [$bterm getName] has no place"
+    }
+  }
+  return $records
+}
