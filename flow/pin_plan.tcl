@@ -90,7 +90,7 @@ proc pin_plan_extent {block segment} {
       continue
     }
     foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
         set box [$inst getBBox]
         set sc1_x1 [expr {max($sc1_x1, [pin_plan_um $block [$box xMax]])}]
         set sc1_y1 [expr {max($sc1_y1, [pin_plan_um $block [$box yMax]])}]

@@ -34,21 +34,21 @@ foreach segment $pin_segments {
       continue
     }
     if {[llength $singles] > 0} {
-      lappend rows [list "``[join $singles {``, ``}]``" $edge $singles "as listed"]
+      lappend rows [list [join $singles ", "] $edge $singles "as listed"]
       set singles {}
     }
     if {[regexp {^(\w+)/([0-9]+)$} $item -> bus lanes]} {
       set phases [expr {[llength $ports] / $lanes}]
-      set order "lane by lane, phases 0 to [expr {$phases - 1}] of each lane (bit ${lanes}p + lane)"
+      set order "by lane, bit ${lanes}p + lane, p = 0 to [expr {$phases - 1}]"
       lappend rows [list "``$bus``" $edge $ports $order]
     } elseif {[regexp {^(\w+)\+(\w+)$} $item -> first second]} {
-      lappend rows [list "``$first``, ``$second``" $edge $ports "$first\[n\], $second\[n\], n from 0"]
+      lappend rows [list "``$first``, ``$second``" $edge $ports "bit n of each in turn"]
     } else {
       lappend rows [list "``$item``" $edge $ports "bit 0 first"]
     }
   }
   if {[llength $singles] > 0} {
-    lappend rows [list "``[join $singles {``, ``}]``" $edge $singles "as listed"]
+    lappend rows [list [join $singles ", "] $edge $singles "as listed"]
   }
 }
 
