@@ -307,6 +307,15 @@ package wdp_reference_model_pkg;
       end
     endfunction
 
+    // A STATUS read at any time, with the core running only in its applied mode
+    function void check_running_mode(logic [31:0] data, string context_name);
+      if ($isunknown(data[2:1]))
+        fail($sformatf("%s: STATUS read %h", context_name, data));
+      else if (data[2] && data[1] != core_efficiency)
+        fail($sformatf("%s: STATUS %h shows the core running with efficiency %b, applied %b",
+                       context_name, data, data[1], core_efficiency));
+    endfunction
+
     // Refused and lost halves are counted exactly once between them
     function void check_refused_lost(logic [31:0] refused, logic [31:0] lost, string context_name);
       int sum;
