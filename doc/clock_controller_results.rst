@@ -24,8 +24,8 @@ commit ``5914b4f``, on the controllers' cells cut from the final netlist
 without delays, and on the same cells with the clock tree paths below them,
 timed with SDF at SS and at FF. The timer gives the duty cycle at every
 register clock pin in each mode at both corners. Every netlist, SDF and
-timer figure in this document comes from the layout of run R13 (commit
-``1b8346a``).
+timer figure in this document comes from the layout of run R18 (the flow
+of commit ``ae50f7c``).
 
 2 Method
 ========
@@ -188,11 +188,11 @@ every pulse of the run                   all       all --         12      --    
 3.2 Final netlist without delays
 --------------------------------
 
-``make clock-controller-netlist`` with the final netlist of R13 passed all
+``make clock-controller-netlist`` with the final netlist of R18 passed all
 12 runs of both controllers. The table printed by this run is identical to
 the one of section 3.1 in every row, because the runs use the same seeds and
 the cells run without delays. The cut held 14 cells of ``u_core_clock`` and
-35 cells in front of them, and 14 cells of ``u_dfi_clock`` and 46 in front
+30 cells in front of them, and 14 cells of ``u_dfi_clock`` and 52 in front
 of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
@@ -208,43 +208,42 @@ period apart, and every capture with the enable cleared gave none. The
 window tables of both corners match section 3.1 within the allowed counts.
 Some windows at a mode change hold one PLL pulse more or less than on the
 RTL, because the pulses leave the controller later than their clock edges.
-At both corners the cut held 11 tree cells to the two core registers and 7
-to the two dfi registers. Three of them at SS and one at FF are functional
-clock gates.
+The cut held 10 tree cells to the two core registers at SS and 9 at FF,
+and 9 to the two dfi registers at both corners.
 
 The following table gives the shortest phases at each probe point over the
 12 runs, apart for the windows of PLL pulses and of shift pulses. The
 arrival is the late rise arrival of section 2.3 that chose the register.
 
-========== ====== ======== ================================================== ======= ====== ===== ====== =====
-Controller Corner Probe    Clock pin                                          Arrival PLL          Shift
-                                                                              ps      High % Low % High % Low %
-========== ====== ======== ================================================== ======= ====== ===== ====== =====
-core       SS     output   ``u_core_clock.u_clock_or/Y``                      --      50.57  49.43 50.08  49.92
-core       SS     earliest ``u_packer_0.c5_entry[59]$_DFFE_PP_/CLK``          272.0   51.41  48.59 50.17  49.83
-core       SS     latest   ``u_packer_0.c5_entry[30]$_DFFE_PP_/CLK``          291.5   51.28  48.72 50.15  49.85
-core       FF     output   ``u_core_clock.u_clock_or/Y``                      --      50.14  49.86 50.03  49.97
-core       FF     earliest ``u_fifo_1.storage[4][53]$_DFFE_PP_/CLK``          169.5   50.55  49.45 50.07  49.93
-core       FF     latest   ``u_packer_0.c5_entry[30]$_DFFE_PP_/CLK``          183.5   50.57  49.43 50.07  49.93
-dfi        SS     output   ``u_dfi_clock.u_clock_or/Y``                       --      50.57  49.43 50.11  49.89
-dfi        SS     earliest ``u_sequencer_1.dfi_wrdata[34]$_SDFF_PP0_/CLK``    187.9   50.99  49.01 50.15  49.85
-dfi        SS     latest   ``u_sequencer_0.burst_data[1][182]$_DFFE_PP_/CLK`` 245.2   51.23  48.77 50.17  49.83
-dfi        FF     output   ``u_dfi_clock.u_clock_or/Y``                       --      50.13  49.87 50.03  49.97
-dfi        FF     earliest ``u_sequencer_1.dfi_wrdata[34]$_SDFF_PP0_/CLK``    116.0   50.48  49.52 50.07  49.93
-dfi        FF     latest   ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_/CLK``    166.9   51.22  48.78 50.14  49.86
-========== ====== ======== ================================================== ======= ====== ===== ====== =====
+========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
+Controller Corner Probe    Clock pin                                                                    Arrival PLL          Shift
+                                                                                                        ps      High % Low % High % Low %
+========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
+core       SS     output   ``u_core_clock.u_clock_or/Y``                                                --      50.54  49.46 50.10  49.90
+core       SS     earliest ``u_packer_0.c5_entry[6]$_DFFE_PP_/CLK``                                     262.0   51.27  48.73 50.17  49.83
+core       SS     latest   ``u_packer_0.c5_entry[293]$_DFFE_PP_/CLK``                                   284.3   51.62  48.38 50.20  49.80
+core       FF     output   ``u_core_clock.u_clock_or/Y``                                                --      50.15  49.85 50.03  49.97
+core       FF     earliest ``u_packer_0.c5_entry[6]$_DFFE_PP_/CLK``                                     164.6   50.66  49.34 50.08  49.92
+core       FF     latest   ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[251]$_DFFE_PP_/CLK``  181.0   50.80  49.20 50.09  49.91
+dfi        SS     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.62  49.38 50.11  49.89
+dfi        SS     earliest ``u_sequencer_1.burst_data[0][68]$_DFFE_PP_/CLK``                            198.4   51.20  48.80 50.16  49.84
+dfi        SS     latest   ``u_sequencer_0.burst_data[0][71]$_DFFE_PP_/CLK``                            270.1   51.39  48.61 50.18  49.82
+dfi        FF     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.14  49.86 50.04  49.96
+dfi        FF     earliest ``u_sequencer_1.burst_data[0][68]$_DFFE_PP_/CLK``                            119.4   50.33  49.67 50.05  49.95
+dfi        FF     latest   ``u_sequencer_0.burst_data[1][272]$_DFFE_PP_/CLK``                           177.6   51.29  48.71 50.14  49.86
+========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
 
 Every cell of the controller and the tree falls a little later than it
 rises, so each PLL pulse grows by its rise and fall difference on its way
 to the registers. The shortest phase is the low phase of the PLL pulses at
-the registers, 48.59% at SS and 48.78% at FF. The shift pulses, ten times
+the registers, 48.38% at SS and 48.71% at FF. The shift pulses, ten times
 longer, stay within 0.2% of half their period.
 
 A copy of the SS file in which both arcs of the dfi controller's OR gate
 fall in 150 ps failed all 12 dfi runs and none of the core runs
-(``make clock-controller-timed-bad``). Its PLL pulses were high for 64.07%
-of the period at the controller output and 64.73% at the latest register,
-and low for 35.93% and 35.27%.
+(``make clock-controller-timed-bad``). Its first errors were a PLL pulse
+high for 0.598 ns of the 0.9375 ns period (63.8%) and a low phase of
+0.332 ns (35.4%) at the latest register.
 
 3.4 Duty cycle from timing
 --------------------------
@@ -252,40 +251,39 @@ and low for 35.93% and 35.27%.
 The following table was printed by ``make clock-duty``. The pin named is the
 one with the shorter of the two phases.
 
-======= ============= ====== ==== ====== ===== ==================================================================== ======
-Mode    Clock         Corner Pins High % Low % Worst pin                                                            Result
-======= ============= ====== ==== ====== ===== ==================================================================== ======
-func    ``core_clk``  SS     7768 46.78  43.13 ``u_core_clock.capture_window[0]$_DFF_P_``                           miss
-func    ``core_clk``  FF     7768 47.76  46.73 ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_row[4]$_DFFE_PP_`` pass
-func    ``dfi_clk``   SS     1643 47.01  44.69 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          miss
-func    ``dfi_clk``   FF     1643 48.23  46.23 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
-shift   ``core_clk``  SS     9    49.83  43.13 ``u_core_clock.capture_window[0]$_DFF_P_``                           miss
-shift   ``core_clk``  FF     9    48.19  47.76 ``u_core_clock.capture_window[0]$_DFF_P_``                           pass
-shift   ``dfi_clk``   SS     9    49.48  45.50 ``u_dfi_clock.u_scan_en_sync.stage_2$_DFF_P_``                       pass
-shift   ``dfi_clk``   FF     9    48.66  48.44 ``u_dfi_clock.u_scan_en_sync.stage_2$_DFF_P_``                       pass
-shift   ``shift_clk`` SS     9521 49.62  49.28 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
-shift   ``shift_clk`` FF     9521 49.74  49.52 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
-capture ``core_clk``  SS     7768 46.78  43.13 ``u_core_clock.capture_window[0]$_DFF_P_``                           miss
-capture ``core_clk``  FF     7768 47.76  46.73 ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_row[4]$_DFFE_PP_`` pass
-capture ``dfi_clk``   SS     1643 47.01  44.69 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          miss
-capture ``dfi_clk``   FF     1643 48.23  46.23 ``u_sequencer_0.dfi_wrdata[75]$_SDFF_PP0_``                          pass
-capture ``shift_clk`` SS     128  49.74  49.32 ``u_register_port.u_cfg_ack_sync.stage_1$_DFF_P_``                   pass
-capture ``shift_clk`` FF     128  49.77  49.69 ``u_register_port.u_cfg_ack_sync.stage_1$_DFF_P_``                   pass
-======= ============= ====== ==== ====== ===== ==================================================================== ======
+======= ============= ====== ==== ====== ===== ============================================================================ ======
+Mode    Clock         Corner Pins High % Low % Worst pin                                                                    Result
+======= ============= ====== ==== ====== ===== ============================================================================ ======
+func    ``core_clk``  SS     7768 46.70  43.50 ``u_core_clock.capture_window[0]$_DFF_P_``                                   miss
+func    ``core_clk``  FF     7768 47.87  46.52 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[251]$_DFFE_PP_``      pass
+func    ``dfi_clk``   SS     1643 46.90  43.73 ``u_sequencer_0.burst_data[1][276]$_DFFE_PP_``                               miss
+func    ``dfi_clk``   FF     1643 47.87  45.51 ``u_sequencer_0.burst_data[1][276]$_DFFE_PP_``                               pass
+shift   ``core_clk``  SS     9    49.85  43.50 ``u_core_clock.capture_window[0]$_DFF_P_``                                   miss
+shift   ``core_clk``  FF     9    48.26  47.90 ``u_core_clock.capture_window[0]$_DFF_P_``                                   pass
+shift   ``dfi_clk``   SS     9    49.69  44.96 ``u_dfi_clock.capture_window[0]$_DFF_P_``                                    miss
+shift   ``dfi_clk``   FF     9    48.58  48.33 ``u_dfi_clock.capture_window[0]$_DFF_P_``                                    pass
+shift   ``shift_clk`` SS     9521 49.59  49.20 ``u_sequencer_0.burst_data[1][276]$_DFFE_PP_``                               pass
+shift   ``shift_clk`` FF     9521 49.72  49.46 ``u_sequencer_0.burst_data[1][276]$_DFFE_PP_``                               pass
+capture ``core_clk``  SS     7768 46.70  43.50 ``u_core_clock.capture_window[0]$_DFF_P_``                                   miss
+capture ``core_clk``  FF     7768 47.87  46.52 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[251]$_DFFE_PP_``      pass
+capture ``dfi_clk``   SS     1643 46.90  43.73 ``u_sequencer_0.burst_data[1][276]$_DFFE_PP_``                               miss
+capture ``dfi_clk``   FF     1643 47.87  45.51 ``u_sequencer_0.burst_data[1][276]$_DFFE_PP_``                               pass
+capture ``shift_clk`` SS     128  49.72  49.29 ``u_register_port.u_snap_ack_sync.stage_2$_DFF_P_``                      p   ass
+capture ``shift_clk`` FF     128  49.76  49.67 ``u_register_port.reg_rdata[10]$_DFFE_PP_``                              p   ass
+======= ============= ====== ==== ====== ===== ============================================================================ ======
 
-The check fails at SS in every mode and passes at FF. The shortest
-``core_clk`` phase lies at the capture window flops of the core controller,
-which hang behind a chain of twelve clock buffers from ``clkbuf_0_core_clk``
-to ``clkbuf_leaf_0_core_clk``, ten of them ``BUFx4`` SLVT cells. Each of
-these ten falls about 3 ps later than it rises at SS, so without derates the
-fall reaches the flops 33.5 ps after the rise. The derate pairing and the
-difference between early and late slews take about 35 ps more. Below the
-controller output the worst ``core_clk`` pin is the latest register,
-``u_packer_0.c5_entry[30]``, with a low phase of 44.29%. On the worst
-``dfi_clk`` pin the fall arrives 15.1 ps after the rise through the OR gate
-and four tree buffers. The timed runs of section 3.3 see the same rise and
-fall difference without the derates, as the low phases of 48.6% to 49.0% at
-the SS registers.
+The check fails at SS in every mode and passes at FF, and the miss stands in
+the project's pending list. The shortest ``core_clk`` phase lies at the
+capture window flops of the core controller, which the tree builder                                                         
+balances against the registers through a chain of clock buffers. On the
+latest ``dfi_clk`` branch, through the OR gate, four tree buffers and a
+functional clock gate, the fall arrives about 20 ps after the rise at the
+register without derates, and the worse pairing of the 5% derates, a late
+rise against an early fall on the same cells, takes about 43 ps more at
+270 ps of insertion. Section 8.4 of the LUGGER-WDP Write-Data Packer
+specification gives the cause and the tree of inverters that was tried. The
+timed runs of section 3.3 see the rise and fall difference without the
+derates, as the low phases of 48.4% to 48.8% at the SS registers.
 
 A constraint added to ``func`` that makes the tree cell in front of the
 first ``u_sequencer_0`` register fall in 300 ps failed at FF on ``dfi_clk``
@@ -304,10 +302,10 @@ Full-rate pulses per capture with the enable set exactly 2     2 in all 192 capt
                                                                of each controller, one of each controller, one
                                                                period apart            period apart
 Pulses per capture with the enable cleared       0             0 in all 192 captures   0 in all 192 captures       --
-Shortest high phase at the controller outputs    45% of period 50.00%                  50.08% and 50.03%           --
-Shortest low phase at the controller outputs     45% of period 50.00%                  49.43% and 49.86%           --
-Shortest high phase at the register clock pins   45% of period --                      50.15% and 50.07%           46.78% and 47.76%
-Shortest low phase at the register clock pins    45% of period --                      48.59% and 48.78%           43.13% (missed) and 46.23%
+Shortest high phase at the controller outputs    45% of period 50.00%                  50.10% and 50.03%           --
+Shortest low phase at the controller outputs     45% of period 50.00%                  49.38% and 49.85%           --
+Shortest high phase at the register clock pins   45% of period --                      50.16% and 50.05%           46.70% and 47.87%
+Shortest low phase at the register clock pins    45% of period --                      48.38% and 48.71%           43.50% (missed) and 45.51%
 Runs without an error                            all           12 of 12 per controller 12 of 12 per controller at  --
                                                                                        each corner
 ================================================ ============= ======================= =========================== ==========================

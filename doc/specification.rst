@@ -328,8 +328,8 @@ the value nearest the planned size of about 50,000 placed cells. The design
 stays below that size with the parameter at the top of its range, so the
 planned size is corrected to about 34,000 placed standard cells at
 placement. The clock trees, port buffers and hold repair of all three modes
-bring the routed design to 38,983 placed cells, fill and taps aside (run
-R13).
+bring the routed design to 39,497 placed cells, fill and taps aside (run
+R18).
 
 3.6 Write sequencer and issue
 -----------------------------
@@ -656,7 +656,7 @@ RTL, and the limits hold the die within 2% of it (24,080 to 25,070 um2).
 The write-buffer change of run R9 grew synthesis to 5,128 um2, which gives a
 core of 23,225 um2, or 120.47 x 192.78 um, in a die of 124.79 x 197.10 um
 (24,597 um2, 0.1% over the frozen one). The utilization at the floorplan is
-53.8%, and the routed design fills 56.8% of the core (run R13).
+53.8%, and the routed design fills 57.1% of the core (run R18).
 
 7.2 Macro columns
 -----------------
@@ -702,6 +702,15 @@ registers can stand in one column along the pins, the dfi tree stays inside
 the strip and the row segments between the macro halo and the edge are wide
 enough for tap cells.
 
+The strip is a placement region whose members are the dfi registers, their
+clock gates and the inverters and buffers between each DFI output register
+and its pin. The placer keeps every cell that is not a member out of the
+region, so a cell left out stands west of the strip, which in the north
+half lies behind SC0's macros. Until run R17 the inverter behind each DFI
+output flop (the scan flop has only QN) and the port buffer were left out,
+and the 168 ``dfi0_`` port nets ran 9.8 mm in all, 58 um each, around the
+macro column and back. As members they run 0.41 mm.
+
 The SC1 region is as wide as SC0's column above it, 33.25 um plus halos,
 about 33 um, and about 93 um tall. It holds about 2,340 flops at depth 4
 (write buffers, read registers, packer register and 1,224 FIFO flops) and an
@@ -713,6 +722,76 @@ north-west and a south-east part (run R4). The gap between the columns is
 therefore a full row piece of 16 um plus the halos, which places SC1's pair
 against the west core edge at the present outline and leaves the SC1 region
 about 36 um wide.
+
+7.4 Pin plan
+------------
+
+Every pin has a fixed place, computed in the floorplan stage from the
+outline, the macro columns and the dfi strip, so that pins keep their places
+from run to run and each neighbour can meet its group in bit order. Each
+edge segment holds its groups in the order of the following table, at one
+pitch. The pitch is the widest whole number of tracks that fits the
+segment's pins into it, at most 12 tracks (0.576 um), and the row of pins is
+centred in the segment. East and west pins are on M4, south pins on M5, each
+a shape of the layer's width (24 nm) and of the depth that gives the layer's
+least area (84 nm), centred on a track (pitch 48 nm on both layers).
+
+============= ================================= ======== ======= ============================================
+Segment       Extent                            Pins     Pitch   Order
+============= ================================= ======== ======= ============================================
+West          top of SC1's pair plus the halo   332      0.288   north from ``sec_data`` (bit 0 first),
+              to 1 um below the north edge                       ``sec_index``, ``sec_valid``, ``sec_ready``,
+                                                                 ``meta_data``, ``meta_valid``,
+                                                                 ``meta_ready``, ``cmd_data``,
+                                                                 ``cmd_valid``, ``cmd_ready``
+East, north   3 um above the middle to 1 um     168      0.528   north from ``dfi0_cs``, ``dfi0_address``
+              below the north edge                               lanes, ``dfi0_wrdata_en``, ``dfi0_wrdata``
+                                                                 lanes
+East, middle  3 um either side of the middle    2        0.576   ``dfi_clk``, ``dfi_rst_n`` northwards
+East, south   1 um above the south edge to      168      0.528   south from ``dfi1_cs``, ``dfi1_address``
+              3 um below the middle                              lanes, ``dfi1_wrdata_en``, ``dfi1_wrdata``
+                                                                 lanes
+South, corner 1 to 4 um from the west edge      3        0.576   east from ``shift_clk``, ``core_rst_n``,
+                                                                 ``core_clk``
+South, middle east edge of SC1's pair plus the  113      0.576   east from ``test_mode``, ``scan_en``,
+              halo to the strip less the halo                    ``test_occ_core``, ``test_occ_dfi``,
+                                                                 ``scan_in[n]`` and ``scan_out[n]`` by chain,
+                                                                 ``cfg_rst_n``, ``cfg_clk``, ``reg_req``,
+                                                                 ``reg_write``, ``reg_addr``, ``reg_wdata``,
+                                                                 ``reg_ack``, ``reg_rdata``
+============= ================================= ======== ======= ============================================
+
+The order follows the data flow. On the west edge the streams come in the
+order in which a write uses them. The sector stream is the widest and feeds
+both macro pairs, so it takes the southern part of the segment, at the
+height between the two pairs. Its index lies beside ``sec_ready``, which
+keeps the binding input path (``sec_index`` through the slot valid lookup to
+the ``sec_ready`` register) short. The metadata pins face SC0's metadata pair
+in the north-west corner, and the command pins take the north end.
+
+On the east edge each sub-channel's group faces the sequencer that drives
+it, SC0 in the north half and SC1 in the south half. The command phases,
+chip selects and write enables lie next to the middle, where the issue
+control stands and ``dfi_clk`` enters at the root of the dfi tree. The data
+lanes run outwards from there. A bus of phase words is taken one lane at a
+time, so that the 8 phase bits of one lane (bit 12p + lane of
+``dfiN_wrdata``, bit 7p + lane of ``dfiN_address``) lie together for the PHY
+slice that serializes them. The two halves mirror each other about the
+middle.
+
+On the south edge the scan chains are vertical bands that start and end at
+the south edge, numbered from west to east within each domain, so each
+chain's input and output pins lie side by side. The register port follows,
+with ``cfg_clk`` at its west end.
+
+The pitches come from the port budgets. Every port register must stand at
+its pin. The west inputs leave 461 ps to the binding register, and the DFI
+outputs about 250 ps for clock-to-output and wire. At 0.288 um the 332 west
+pins give about one port register a row (0.27 um), so the input registers
+form one column of cells along the edge. At 0.528 um each DFI output register
+has two rows of the strip's east column to itself. Pins packed at the least
+spacing (two tracks) would put up to ten port registers in one row and
+stack them several cells deep.
 
 8 Clock trees
 =============
@@ -783,25 +862,58 @@ spread at the clock tree stage is 32 ps.
 In run R8 the controller took 89 ps against its budget of 70, the trunk
 about 73 ps against 90 and the tree below it about 122 ps against 155. The
 following table gives the routed figures at SS in ``func`` from the
-project's clock tree check of run R13, with derates and extracted
-parasitics. The sign-off clock check of the same run gave a largest latency
-of 301.5 ps and a skew of 53.5 ps over all modes and corners.
+project's clock tree check of run R18, with derates and extracted
+parasitics.
 
 =============================== ============ ============
 Tree                            Insertion    Skew
 =============================== ============ ============
-``core_clk`` through the trunk  306.3 ps     34.3 ps
-``dfi_clk`` through controller  245.2 ps     57.2 ps
-``cfg_clk`` through the mux     110.7 ps     1.8 ps
+``core_clk`` through the trunk  296.5 ps     34.5 ps
+``dfi_clk`` through controller  270.1 ps     71.7 ps
+``cfg_clk`` through the mux     143.8 ps     3.7 ps
 =============================== ============ ============
+
+The latest ``dfi_clk`` registers are bits 265 to 287 of SC0's burst
+registers, which stand at the height of the middle of SC0's macro column
+behind their own clock gates. The clock gates of the dfi registers belong
+to the dfi strip like the registers, because the placer keeps every other
+cell out of it. Left free, one gate of these bits stood 40 um west of the
+strip, across SC0's macros, and its branch arrived 60 ps after the mean
+(run R15).
 
 The ``dfi_clk`` tree drives the far ends of its narrow strip through
 ``BUFx6f`` stages of some 50 ps each. Sign-off holds every register on a
 port path within 5% of the period of the mean arrival of its clock, 46.9 ps
 for ``dfi_clk``. The clock tree stage therefore finds the registers on the
 paths of the ports that have budgets and takes every tree buffer on the way
-to one beyond 70% of that window to ``BUFx12f``, in rounds. In run R13 the
-farthest port register of any clock lies 34.2 ps from its mean.
+to one beyond 70% of that window to ``BUFx12f``, in rounds. With the pin
+plan of section 7.4 the port registers stand in single columns along their
+pins, and in run R18 the farthest port register of any clock lies
+15.6 ps from its mean.
+
+8.4 Duty cycle
+--------------
+
+The high phase at a register clock pin is half the period plus the arrival
+of the falling edge less that of the rising edge. Sign-off timing applies
+the 5% derate late to one edge and early to the other, although both pass
+the same cells, so the worse pairing takes about 10% of the insertion delay
+from one phase, some 27 ps at 270 ps. The SLVT buffers of the trees also
+pass a falling edge later than a rising one, by 2 ps a stage in the
+library's tables and by up to 20 ps over a routed ``dfi_clk`` branch. At SS
+the shortest low phase is therefore about 43.5% of the period, below the
+45% of the specification, while at FF, with less insertion, it is 45.5%.
+The specification's limit applies to the controllers in simulation, and the
+controllers' cells cut from the final netlist, run with the delays of the
+routed layout and without derates, keep every phase above 48% at the
+controller outputs and at the earliest and latest registers. The timed
+runs and the duty cycle at every register are given in the LUGGER-WDP
+Clock Controller Results.
+
+A tree of inverters, whose edges take turns and so cancel the difference
+in pairs, was tried in run R17. The tree builder made it deeper, the
+``core_clk`` insertion rose to 347.5 ps and the ``dfi_clk`` skew to 97.3 ps,
+and the shortest phase fell to 42.4%, so the trees stay built of buffers.
 
 8.3 Shift clock distribution
 ----------------------------
@@ -857,7 +969,7 @@ The 64x28 macros are only 6 um tall, so they have a grid of their own with
 M5 and M6 straps every 2.7 um, which puts at least two of each over every
 one of them. On the sparse grid of the 64x256 macros they dropped 37 mV
 (run R6). With their own grid the worst drop is 16.1 mV, 2.29% of the
-supply, at 76.3 mW of workload power at TT (run R13).
+supply, at 76.4 mW of workload power at TT (run R18).
 
 10 Scan
 =======
@@ -927,7 +1039,7 @@ Run                  Content
 ``test=dfi_clock``   Mode changes with ``dfi_clk`` stopped, during which STATUS must show
                      the old mode and ``cmd_ready`` stay low. Core resets in efficiency
                      mode with ``dfi_clk`` stopped and restarted one cycle later in each
-                     of 40 steps, after which STATUS must never show the core running in
+                     of 48 steps, after which STATUS must never show the core running in
                      normal mode. Core resets in traffic with ``dfi_clk`` at 8 ns from the
                      reset to the restart
 ==================== ======================================================================
@@ -944,6 +1056,17 @@ because the 256 slots fill at the drain rate of 0.71 sectors a core cycle.
 After a core reset the ready outputs must not rise while a data cycle of a
 burst issued before the restart is still due on the DFI, because the dfi
 side acknowledges the restart only once its burst registers are empty.
+
+A core that ran in its old mode for one cycle after the apply acknowledge
+would show it only to a status refresh taken in that cycle. Each core
+reset of the ``test=dfi_clock`` sweep is therefore held for 16 ``cfg_clk``
+cycles, longer than a refresh, so the refresh handshake waits in the same
+state at every release and the refreshes that follow fall in the same
+cycles. Every step starts at the same phase of the three clocks, and the
+acknowledge moves by at most one core cycle a step. The 48 steps cover 45
+core cycles, so a refresh meets every cycle after the acknowledge for any
+refresh period up to 9 ``cfg_clk`` cycles. That includes every period that
+the snapshot age of about 8 ``cfg_clk`` cycles in section 4 allows.
 
 The project's Gray pointer check repeats every run of the testbench and of
 the three benches with an assertion bound to both crossing FIFOs. Each

@@ -36,9 +36,18 @@ R11 ``c7c8169``  Whole sign-off      +57.8 (SS)         0        +8.7 0        0
 R12 ``1b8346a``  Whole sign-off      +68.2 (SS)         0        +7.1 0        0    6,514 um2 placed               ``r12_port_registers.rst``
 R13 ``1b8346a``  Sign-off PASS       +68.2 (SS)         0        +7.6 0        0    6,514 um2 placed               ``r13_eco_signoff.rst``
 R14 ``5dc559a``  Release 1.0         +68.2 (SS)         0        +7.6 0        0    6,514 um2 placed               ``r14_release.rst``
+R15 ``577bff1``  Timing, clocks      +69.5 (SS)         0        +7.1 0        --   --                             ``r15_pin_plan.rst``
+R16 ``577bff1``  Sign-off PASS       +86.7 (SS)         0        +0.6 0        0    6,599 um2 placed               ``r15_pin_plan.rst``
+R17 ``577bff1``  Routed, checks      +77.7 (SS, flow)   0        +7.7 0        0    --                             ``r15_pin_plan.rst``
+R18 ``577bff1``  Sign-off PASS       +94.5 (SS)         0        +3.6 0        0    6,582 um2 placed               ``r15_pin_plan.rst``
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
 say. R10 ran the flow of its commit on the netlist of R8, and R12 ran the
 flow of its commit without the repair stage on the routed wires, which R13
-added. R14 rebuilt R13 from a clean checkout of the release commit.
+added. R14 rebuilt R13 from a clean checkout of the release commit. R15 to
+R17 ran on working trees on the way to commit ``577bff1``, as their record
+says. R15 had the pin plan alone, R16 added the dfi clock gates to the
+strip, and R17 the DFI output cells and, for that run only, a clock tree of
+inverters. R18 ran the flow of ``577bff1``, whose layout ``ae50f7c`` leaves
+as it is.
