@@ -40,6 +40,7 @@ R15 ``577bff1``  Timing, clocks      +69.5 (SS)         0        +7.1 0        -
 R16 ``577bff1``  Sign-off PASS       +86.7 (SS)         0        +0.6 0        0    6,599 um2 placed               ``r15_pin_plan.rst``
 R17 ``577bff1``  Routed, checks      +77.7 (SS, flow)   0        +7.7 0        0    --                             ``r15_pin_plan.rst``
 R18 ``577bff1``  Sign-off PASS       +94.5 (SS)         0        +3.6 0        0    6,582 um2 placed               ``r15_pin_plan.rst``
+R19 ``2f8309f``  Release 1.1         +94.5 (SS)         0        +3.6 0        0    6,582 um2 placed               ``r19_release_1_1.rst``
 === ============ =================== ================== ======== ==== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -50,4 +51,4 @@ R17 ran on working trees on the way to commit ``577bff1``, as their record
 says. R15 had the pin plan alone, R16 added the dfi clock gates to the
 strip, and R17 the DFI output cells and, for that run only, a clock tree of
 inverters. R18 ran the flow of ``577bff1``, whose layout ``ae50f7c`` leaves
-as it is.
+as it is. R19 rebuilt R18 from a clean checkout of the release commit.
