@@ -490,3 +490,106 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 
 clean-signoff:
 	rm -rf $(CHECKS) $(BUILD)/checks-placed $(VIEWS) $(MODEL_SDC_DIR) $(BUILD)/parasitics $(SIGNOFF_OUT)
+
+# ------------------------------------------------------------------------------
+# Idle power
+# ------------------------------------------------------------------------------
+
+IDLE_NETLIST   ?= $(FINAL_NETLIST)
+IDLE_DEF       ?= $(FINAL_DEF)
+IDLE_SPEF      ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+IDLE_SDC       ?= $(dir $(FLOW_SDC))func.sdc
+IDLE_START_NS  ?= 500
+IDLE_WINDOW_NS ?= 2000
+IDLE_DIR       := $(CHECKS)/idle_power
+IDLE_SOURCES   := scripts/idle_power.sh scripts/idle_power_tb.sv scripts/idle_power.tcl scripts/netlist_models.sh \
+                  $(SDC_FILES)
+
+IDLE_RENAMED   := tests/cases/idle_power_renamed_nets.sed
+
+idle_window    = IDLE_START_NS=$(1) IDLE_WINDOW_NS=$(IDLE_WINDOW_NS)
+
+# idle_power: run folder, report
+idle_power     = env $(call idle_window,$(IDLE_START_NS)) IDLE_LIBS="$(call corner_libs,TT)" IDLE_DEF=$(IDLE_DEF) \
+                 IDLE_SPEF=$(IDLE_SPEF) IDLE_SDC=$(IDLE_SDC) IDLE_VCD=$(1)/idle.vcd IDLE_RUN=$(1)/idle_run.txt \
+                 IDLE_REPORT=$(2) $(PNR_SIDE) scripts/idle_power.tcl
+
+# The netlist runs with every clock but shift_clk, no traffic and the register
+# port idle once STATUS shows the configuration applied. The window is timed
+# at TT on the sign-off extraction.
+.PHONY: idle-power idle-power-bad
+idle-power: $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF) $(IDLE_SOURCES)
+	$(call run,idle_run,env $(call idle_window,$(IDLE_START_NS)) scripts/idle_power.sh $(IDLE_NETLIST) $(IDLE_DIR))
+	$(call run,idle_power,$(call idle_power,$(IDLE_DIR),$(CHECKS)/idle_power.rpt))
+	@cat $(CHECKS)/idle_power.rpt
+
+# A window that opens at 60 ns, before STATUS shows the configuration
+# applied, must fail the run, and a dump whose signals match no net must fail
+# the annotation.
+idle-power-bad: idle-power $(IDLE_RENAMED)
+	@echo "== idle_power_bad"
+	@mkdir -p $(CHECKS)/idle_power_bad $(LOGS)
+	@if env $(call idle_window,60) scripts/idle_power.sh $(IDLE_NETLIST) $(CHECKS)/idle_power_bad/early \
+	      > $(LOGS)/idle_power_bad_early.log 2>&1; then \
+	  echo "== the idle run passed a window before the configuration was applied"; exit 1; fi
+	@grep -q '^FAIL  configuration applied only after the window start' $(LOGS)/idle_power_bad_early.log
+	@grep -m 1 '^FAIL  configuration applied only after the window start' $(LOGS)/idle_power_bad_early.log
+	@mkdir -p $(CHECKS)/idle_power_bad/renamed
+	@sed -f $(IDLE_RENAMED) $(IDLE_DIR)/idle.vcd > $(CHECKS)/idle_power_bad/renamed/idle.vcd
+	@cp $(IDLE_DIR)/idle_run.txt $(CHECKS)/idle_power_bad/renamed/
+	@if cmp -s $(IDLE_DIR)/idle.vcd $(CHECKS)/idle_power_bad/renamed/idle.vcd; then \
+	  echo "== the renaming matched nothing"; exit 1; fi
+	@if $(call idle_power,$(CHECKS)/idle_power_bad/renamed,$(CHECKS)/idle_power_bad/renamed.rpt) \
+	      > $(LOGS)/idle_power_bad_renamed.log 2>&1; then \
+	  echo "== the idle power passed a dump that annotates no pin"; exit 1; fi
+	@grep -q '^MISS  pins annotated from the dump' $(CHECKS)/idle_power_bad/renamed.rpt
+	@grep '^MISS' $(CHECKS)/idle_power_bad/renamed.rpt
+	@echo "== idle_power_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+POWER_SIGNOFF  ?= $(SIGNOFF_OUT)
+POWER_DEF      ?= $(FINAL_DEF)
+POWER_RTL      ?= $(RTL)
+POWER_LIMITS   ?= signoff/$(TOP).limits.toml
+POWER_REPORT   ?= $(CHECKS)/power_breakdown.rpt
+POWER_SOURCES  := scripts/power_breakdown.sh scripts/power_breakdown.tcl scripts/power_breakdown.py \
+                  scripts/power_bank_count.sv tools/verilate.sh design.json
+
+POWER_TRUNCATE := tests/cases/power_instances_truncated.awk
+
+# power_breakdown: sign-off folder, work folder, report
+power_breakdown = env POWER_SIGNOFF=$(1) POWER_OUT=$(2) POWER_REPORT=$(3) POWER_DEF=$(POWER_DEF) \
+                  POWER_RTL="$(POWER_RTL)" POWER_LIBS="$(call corner_libs,TT)" POWER_LIMITS=$(POWER_LIMITS) \
+                  POWER_PNR="$(PNR_SIDE)" scripts/power_breakdown.sh
+
+# Sign-off's workload power at TT by group, unit, clock tree and register
+# bank, from the folder of a finished sign-off run and its layout. The
+# register banks are counted in a run of the same workload on POWER_RTL.
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(POWER_DEF) $(POWER_RTL) $(POWER_LIMITS) $(POWER_SOURCES)
+	$(call run,power_breakdown,$(call power_breakdown,$(POWER_SIGNOFF),$(CHECKS)/power,$(POWER_REPORT)))
+	@grep -E '^(ok|FAIL|power_breakdown)' $(POWER_REPORT)
+
+# A copy of the sign-off folder whose instance table stops after 340,000 rows
+# must fail on the cells that it lacks.
+power-breakdown-bad: $(POWER_DEF) $(POWER_RTL) $(POWER_LIMITS) $(POWER_SOURCES) $(POWER_TRUNCATE)
+	@echo "== power_breakdown_bad"
+	@rm -rf $(CHECKS)/power_bad
+	@mkdir -p $(CHECKS)/power_bad/signoff/power $(LOGS)
+	@for item in $(POWER_SIGNOFF)/*; do \
+	  if [ $$(basename $$item) != power ]; then ln -s $$(readlink -f $$item) $(CHECKS)/power_bad/signoff/; fi; \
+	done
+	@for item in $(POWER_SIGNOFF)/power/*; do \
+	  if [ $$(basename $$item) != instances.tsv ]; then ln -s $$(readlink -f $$item) $(CHECKS)/power_bad/signoff/power/; fi; \
+	done
+	@awk -f $(POWER_TRUNCATE) $(POWER_SIGNOFF)/power/instances.tsv > $(CHECKS)/power_bad/signoff/power/instances.tsv
+	@if $(call power_breakdown,$(CHECKS)/power_bad/signoff,$(CHECKS)/power_bad/work,$(CHECKS)/power_bad/power_breakdown.rpt) \
+	      > $(LOGS)/power_breakdown_bad.log 2>&1; then \
+	  echo "== the power breakdown passed a truncated instance table"; exit 1; fi
+	@grep -q '^FAIL  .* cells of the layout are missing from the instance table' $(LOGS)/power_breakdown_bad.log
+	@grep -q '^FAIL  standard cells against power less macros' $(LOGS)/power_breakdown_bad.log
+	@grep '^FAIL' $(LOGS)/power_breakdown_bad.log
+	@echo "== power_breakdown_bad failed as expected"
