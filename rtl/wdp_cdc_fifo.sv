@@ -76,7 +76,7 @@ module wdp_cdc_fifo #(
 
   // Each side keeps a one-hot entry select beside its pointer, so that the
   // storage enables and the read multiplexer need no decoder.
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] entry_data [DEPTH];
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
 
@@ -140,12 +140,29 @@ module wdp_cdc_fifo #(
     end
   end
 
+  // Each entry has its own clock gate, because an entry takes a new word in
+  // about one core cycle of 17 and its enable arrives too late for synthesis
+  // to infer one. The test enable is tied here and joins scan_en at scan
+  // insertion.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    always_ff @(posedge write_clk) begin
-      if (write_accept && write_select[entry] && !write_clear && !write_flush) begin
-        storage[entry] <= write_data;
-      end
+    logic             entry_write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] storage;
+
+    assign entry_write = write_accept & write_select[entry] & ~write_clear & ~write_flush;
+
+    wdp_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (entry_write),
+      .test_enable (1'b0),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage <= write_data;
     end
+
+    assign entry_data[entry] = storage;
   end
 
   // --------------------------------------------------------------------------
@@ -164,7 +181,7 @@ module wdp_cdc_fifo #(
   always_comb begin
     read_data = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      read_data = read_data | (storage[entry] & {WIDTH{read_select[entry]}});
+      read_data = read_data | (entry_data[entry] & {WIDTH{read_select[entry]}});
     end
   end
 

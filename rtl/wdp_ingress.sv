@@ -210,10 +210,10 @@ module wdp_ingress (
         end
       end
 
-      // The data register follows the input register whenever the buffer is
-      // empty, so its enable does not wait for the read request.
+      // The data register loads every sector for this macro, whether or not
+      // the buffer keeps it, so its enable does not wait for the read request.
       always_ff @(posedge clk) begin
-        if (!buffer_valid || new_write) begin
+        if (new_write) begin
           buffer_row  <= input_index[6:1];
           buffer_data <= input_data;
         end

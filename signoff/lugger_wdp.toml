@@ -72,7 +72,7 @@ reason = "Four-phase configuration and snapshot handshakes between the register 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_fifo_*.storage"]
+from   = ["u_fifo_*.g_entry*.storage"]
 reason = "FIFO words are written before the write pointer moves and read only behind the synchronized pointer"
 
 [[crossing]]
