@@ -62,10 +62,11 @@ PLACED_DEF   := $(LAYOUT)/$(TOP).placed.def
 STITCHED_DEF := $(LAYOUT)/5_scan_stitch.def
 FLOOR_DEF    := $(LAYOUT)/3_power_grid.def
 CHAIN_FILE   := $(LAYOUT)/scan_chains.txt
+ORDER_FILE   := $(LAYOUT)/scan_order.txt
 
 # Mode files source the shared constraint files beside them.
 SDC_FILES    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/pin_plan.tcl $(SDC_FILES) flow/shift_repair.sdc
+FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/pin_plan.tcl flow/eco_edits.tcl $(SDC_FILES) flow/shift_repair.sdc
 FINAL_DEF    := $(LAYOUT)/$(TOP).final.def
 FINAL_GDS    := $(LAYOUT)/$(TOP).final.gds
 FINAL_MODES  := func shift capture
@@ -148,15 +149,22 @@ $(eval $(call stage,5_scan_stitch,scan_stitch.tcl,$(LAYOUT)/4_global_place.odb,$
 $(eval $(call stage,6_detail_place,detail_place.tcl,$(LAYOUT)/5_scan_stitch.odb,$(LAYOUT)/6_detail_place.odb))
 
 $(eval $(call stage,7_clock_tree,clock_tree.tcl,$(LAYOUT)/6_detail_place.odb,$(LAYOUT)/7_clock_tree.odb))
-$(eval $(call stage,8_timing_repair,timing_repair.tcl,$(LAYOUT)/7_clock_tree.odb,$(LAYOUT)/8_timing_repair.odb))
-$(eval $(call stage,9_global_route,global_route.tcl,$(LAYOUT)/8_timing_repair.odb,$(LAYOUT)/9_global_route.odb))
+$(eval $(call stage,7_scan_order,scan_order.tcl,$(LAYOUT)/7_clock_tree.odb,$(LAYOUT)/7_scan_order.odb))
+$(eval $(call stage,8_timing_repair,timing_repair.tcl,$(LAYOUT)/7_scan_order.odb,$(LAYOUT)/8_timing_repair.odb))
+$(eval $(call stage,8_power_recovery,power_recovery.tcl,$(LAYOUT)/8_timing_repair.odb,$(LAYOUT)/8_power_recovery.odb))
+$(eval $(call stage,9_global_route,global_route.tcl,$(LAYOUT)/8_power_recovery.odb,$(LAYOUT)/9_global_route.odb))
 $(eval $(call stage,10_detail_route,detail_route.tcl,$(LAYOUT)/9_global_route.odb,$(LAYOUT)/10_detail_route.odb))
 $(eval $(call stage,10_eco,eco.tcl,$(LAYOUT)/10_detail_route.spef,$(LAYOUT)/10_eco.odb))
-$(eval $(call stage,11_final,final.tcl,$(LAYOUT)/10_eco.odb,$(LAYOUT)/11_final.odb))
+$(eval $(call stage,10_hold_trim,hold_trim.tcl,$(LAYOUT)/10_eco.spef,$(LAYOUT)/10_hold_trim.odb))
+$(eval $(call stage,11_final,final.tcl,$(LAYOUT)/10_hold_trim.odb,$(LAYOUT)/11_final.odb))
 
 # The repair on the routed wires reads their extracted parasitics.
 $(LAYOUT)/10_detail_route.spef: $(LAYOUT)/10_detail_route.def scripts/extract_parasitics.tcl
 	$(call run,extract_routed,env EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(PNR_SIDE) scripts/extract_parasitics.tcl)
+
+# So does the removal of the hold cells that this repair left spare.
+$(LAYOUT)/10_eco.spef: $(LAYOUT)/10_eco.def scripts/extract_parasitics.tcl
+	$(call run,extract_eco,env EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(PNR_SIDE) scripts/extract_parasitics.tcl)
 
 # Files that a stage writes beside its database. Each has a recipe, because
 # make keeps the old date of a file whose rule has none, and the files made
@@ -165,9 +173,13 @@ $(FLOOR_DEF): $(LAYOUT)/3_power_grid.odb
 	@test -f $@
 $(STITCHED_DEF) $(CHAIN_FILE): $(LAYOUT)/5_scan_stitch.odb
 	@test -f $@
+$(ORDER_FILE): $(LAYOUT)/7_scan_order.odb
+	@test -f $@
 $(PLACED_DEF): $(LAYOUT)/6_detail_place.odb
 	@test -f $@
 $(LAYOUT)/10_detail_route.def: $(LAYOUT)/10_detail_route.odb
+	@test -f $@
+$(LAYOUT)/10_eco.def: $(LAYOUT)/10_eco.odb
 	@test -f $@
 $(LAYOUT)/9_global_route.def: $(LAYOUT)/9_global_route.odb
 	@test -f $@
@@ -262,7 +274,7 @@ $(LAYOUT)/$(TOP).congestion.png: $(LAYOUT)/9_global_route.def $(CONGESTION_MAP) 
 	$(call picture,image_congestion,congestion,$<,,IMAGE_CONGESTION=$(CONGESTION_MAP))
 
 .PHONY: cts route final final-reports images
-cts: $(LAYOUT)/8_timing_repair.odb
+cts: $(LAYOUT)/8_power_recovery.odb
 route: $(LAYOUT)/10_detail_route.odb
 final-reports: $(foreach mode,$(FINAL_MODES),$(REPORTS)/final_$(mode).rpt)
 images: $(IMAGES)

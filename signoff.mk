@@ -11,7 +11,7 @@ FINAL_DEF     ?= $(LAYOUT)/$(TOP).final.def
 FINAL_GDS     ?= $(LAYOUT)/$(TOP).final.gds
 FINAL_NETLIST ?= $(LAYOUT)/$(TOP).final.v
 FINAL_SPEF    ?= $(BUILD)/parasitics/$(TOP).spef
-FINAL_CHAINS  ?= $(CHAIN_FILE)
+FINAL_CHAINS  ?= $(ORDER_FILE)
 
 CHECKS        ?= $(BUILD)/checks
 VIEWS         ?= $(BUILD)/views
@@ -302,7 +302,8 @@ pin-table: $(FINAL_DEF) scripts/pin_table.tcl flow/pin_plan.tcl flow/settings.tc
 PENDING := signoff/pending
 PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
                   clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
-                  clock-controller-timed clock-controller-timed-bad
+                  clock-controller-timed clock-controller-timed-bad power-breakdown power-breakdown-bad \
+                  idle-power idle-power-bad
 
 # The floorplan and scan targets, and the pin plan, on the final layout
 .PHONY: floorplan-final
@@ -573,7 +574,7 @@ power-breakdown: $(POWER_DEF) $(POWER_RTL) $(POWER_LIMITS) $(POWER_SOURCES)
 	$(call run,power_breakdown,$(call power_breakdown,$(POWER_SIGNOFF),$(CHECKS)/power,$(POWER_REPORT)))
 	@grep -E '^(ok|FAIL|power_breakdown)' $(POWER_REPORT)
 
-# A copy of the sign-off folder whose instance table stops after 340,000 rows
+# A copy of the sign-off folder whose instance table lacks its last 30,000 rows
 # must fail on the cells that it lacks.
 power-breakdown-bad: $(POWER_DEF) $(POWER_RTL) $(POWER_LIMITS) $(POWER_SOURCES) $(POWER_TRUNCATE)
 	@echo "== power_breakdown_bad"
@@ -593,3 +594,19 @@ power-breakdown-bad: $(POWER_DEF) $(POWER_RTL) $(POWER_LIMITS) $(POWER_SOURCES) 
 	@grep -q '^FAIL  standard cells against power less macros' $(LOGS)/power_breakdown_bad.log
 	@grep '^FAIL' $(LOGS)/power_breakdown_bad.log
 	@echo "== power_breakdown_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Known risks
+# ------------------------------------------------------------------------------
+
+RISK_SPEF   ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+RISK_REPORT ?= $(CHECKS)/risk_slack.rpt
+
+# Setup slack at SS into the registers of the ECC trees and the issue
+# decision, on sign-off's parasitics. A figure for the records, not a check.
+.PHONY: risk-slack
+risk-slack: $(FINAL_DEF) $(RISK_SPEF) scripts/risk_slack.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(CHECKS)
+	$(call run,risk_slack,env RISK_DEF=$(FINAL_DEF) RISK_SPEF=$(RISK_SPEF) RISK_SDC=$(dir $(FLOW_SDC))func.sdc \
+	  RISK_LIBS="$(LIBS_SS)" RISK_REPORT=$(RISK_REPORT) $(PNR_SIDE) scripts/risk_slack.tcl)
+	@cat $(RISK_REPORT)

@@ -217,9 +217,12 @@ proc nets_below {net through_gates} {
 }
 
 # Each macro gets a buffer of its own beside its clock pin, driven from the
-# input of the nearest leaf buffer of the core tree, so that it sees the
-# registers' latency without loading their leaf net. Only leaves ahead of
-# every clock gate qualify, because a macro's clock must never be gated.
+# core tree some levels above the nearest leaf buffer, so that it is clocked
+# ahead of the registers around it without loading their leaf net. The lead
+# covers most of the 50 ps hold time of the macro inputs, which would
+# otherwise take a chain of hold buffers on every data and address pin, and
+# it also lengthens the read path's window. Only leaves ahead of every clock
+# gate qualify, because a macro's clock must never be gated.
 proc leaf_nets {root} {
   set leaves {}
   foreach net [nets_below $root 0] {
@@ -260,16 +263,29 @@ foreach iterm $macro_clocks {
       set best_distance $distance
     }
   }
+  # Up the tree by buffers alone, never above the trunk's tap
+  set tap [[$best findITerm A] getNet]
+  set levels 1
+  while {$levels < $sram_clock_lead && [$tap getName] ne [$trunk_tap getName]} {
+    set driver [net_driver $tap]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set tap [[$driver findITerm A] getNet]
+    incr levels
+  }
+
   set macro [[$iterm getInst] getName]
   set buffer [odb::dbInst_create $block $macro_buffer $macro.clock_buffer]
   set net [odb::dbNet_create $block $macro.clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "  %-36s beside %-28s %6.1f um away" $macro [$best getName] [um $best_distance]]
+  puts [format "  %-36s beside %-28s %6.1f um away, %d levels up on %s" $macro [$best getName] \
+    [um $best_distance] $levels [$tap getName]]
 }
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 10_eco
+load_stage 10_hold_trim
 
 filler_placement $filler_cells
 check_placement

@@ -72,6 +72,9 @@ puts [format "  macros               %10.1f um2  (%d)" $macro_area [llength $mac
 puts [format "  taps, estimated      %10.1f um2" $tap_estimate]
 puts [format "  core at %.0f%%          %10.1f um2" [expr {100 * $core_utilization}] $core_target]
 puts [format "  core                 %10.2f x %.2f um (aspect %.3f)" $core_w $core_h [expr {$core_h / $core_w}]]
+lassign $core_frozen core_w core_h
+puts [format "  core, frozen         %10.2f x %.2f um, utilization %.1f%%" $core_w $core_h \
+  [expr {100 * $needed / ($core_w * $core_h)}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

@@ -5,7 +5,7 @@
 set multi_corner 1
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 8_timing_repair
+load_stage 8_power_recovery
 set ::clock_tree_built 1
 read_modes
 set_timing_context

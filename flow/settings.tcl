@@ -9,6 +9,11 @@
 set core_aspect           1.6
 set core_utilization      0.54
 set core_margin           2.16
+
+# The core of the outline frozen with the RTL, derived from the synthesized
+# area of run R9 at the starting utilization. Area recovered since then
+# lowers the utilization and leaves the outline, the macros and the pins.
+set core_frozen           {120.474 192.78}
 set site_name             asap7sc7p5t
 set tap_cell              TAPCELL_ASAP7_75t_R
 set tap_distance          25
@@ -152,7 +157,11 @@ set clock_controllers {
 
 set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer     BUFx16f_ASAP7_75t_SL
+# SRAM clocks tap the tree at this level counted up from the nearest leaf
+# buffer's input, which is level 1: 3 is the input of the buffer two levels
+# above that leaf buffer.
 set sram_clock_buffer     BUFx8_ASAP7_75t_SL
+set sram_clock_lead       3
 set clock_wire_layer      M5
 set clock_max_skew        55
 set clock_max_slew        40
@@ -191,6 +200,26 @@ set shift_match_rounds        5
 
 set setup_margin          10
 set hold_margin           10
+
+# Power recovery keeps this much setup slack (ps) on every path it touches,
+# by the placement estimate, which read up to 75 ps more setup slack than
+# sign-off on the endpoints under 200 ps (run R18). It leaves the fan-in of
+# each known risk's registers as repair left it.
+set recover_setup_margin  80
+set recover_batch         1000
+set recover_passes        2
+set known_risks {
+  ecc_trees       {u_packer_*.c5_entry*/D}
+  issue_decision  {u_issue_control.issue_*/D u_issue_control.shared*/D}
+}
+
+# Hold on the extracted wires after routing: the margin that the flow's own
+# extraction must show (ps), and the most rounds of taking out hold cells.
+# The flow's extraction read up to 6.1 ps more hold slack than sign-off's on
+# the endpoints under 20 ps (run R18), and sign-off must keep the 3.6 ps
+# that R18 had at the fast corner.
+set eco_hold_margin       10
+set hold_removal_rounds   6
 
 # ------------------------------------------------------------------------------
 # Routing and fill

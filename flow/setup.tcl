@@ -143,15 +143,21 @@ proc check_constraints {{allowed {}}} {
 
 # Reads the constraints of every mode and makes one scene per mode and
 # corner. The SDC is read again after the clock tree, with clock_tree_built
-# set, so that port delays follow the tree.
-proc read_modes {} {
+# set, so that port delays follow the tree. Parasitics read by name before
+# this call serve every scene, since the timer applies a SPEF only to the
+# scenes that name it.
+proc read_modes {{parasitics ""}} {
   global env timing_modes timing_corners
   foreach {mode sdc} $timing_modes {
     read_constraints $sdc $mode
   }
+  set wires {}
+  if {$parasitics ne ""} {
+    set wires [list -spef $parasitics]
+  }
   foreach {mode sdc} $timing_modes {
     foreach corner $timing_corners {
-      define_scene ${mode}_$corner -mode $mode -liberty $env(LIB_FILES_[string toupper $corner])
+      define_scene ${mode}_$corner -mode $mode -liberty $env(LIB_FILES_[string toupper $corner]) {*}$wires
     }
   }
 

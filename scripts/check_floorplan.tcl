@@ -163,11 +163,17 @@ proc utilization {def} {
   set core [[ord::get_db_block] getCoreArea]
   return [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 }
+# The outline was set at the target utilization when the RTL was frozen, and
+# stays. Area recovered since then may only lower the utilization.
+lassign $core_frozen frozen_w frozen_h
+if {abs([um [$core dx]] - $frozen_w) > 1e-3 || abs([um [$core dy]] - $frozen_h) > 1e-3} {
+  miss [format "core %.3f x %.3f um, frozen %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $frozen_w $frozen_h]
+}
 set floorplan_utilization [utilization $env(CHECK_FLOORPLAN_DEF)]
-if {abs($floorplan_utilization - $target_utilization) > $utilization_band} {
-  miss [format "floorplan utilization %.1f%%, target %.0f%%" [expr {100 * $floorplan_utilization}] [expr {100 * $target_utilization}]]
+if {$floorplan_utilization - $target_utilization > $utilization_band} {
+  miss [format "floorplan utilization %.1f%%, target %.0f%% at most" [expr {100 * $floorplan_utilization}] [expr {100 * $target_utilization}]]
 } else {
-  pass [format "floorplan utilization %.1f%%" [expr {100 * $floorplan_utilization}]]
+  pass [format "floorplan utilization %.1f%%, outline frozen at %.0f%%" [expr {100 * $floorplan_utilization}] [expr {100 * $target_utilization}]]
 }
 pass [format "placed utilization %.1f%%" [expr {100 * [utilization $env(CHECK_DEF)]}]]
 
