@@ -243,6 +243,12 @@ another sector follows it into the skid register. During a longer run for
 one macro with reads of it every third cycle, ingress takes two sectors in
 three cycles.
 
+The buffer's data register loads every sector that leaves the input
+register for its macro, whether or not the buffer keeps it, so that its
+enable does not wait for the read request. Its content counts only while the
+buffer is full. It therefore takes a new value in the cycles that bring a
+sector for its macro, not in every cycle in which the buffer is empty.
+
 A slot becomes valid when its sector enters the macro or the buffer, and free
 at the edge that reads it. A sector for that slot may be written from the next
 cycle on, because the macro holds its read data until its next read.
@@ -283,7 +289,11 @@ Each sub-channel has a crossing FIFO of ``FIFO_DEPTH`` entries (4 to 6) from
 ``core_clk`` to ``dfi_clk``. An entry holds the 288-bit burst and the command
 fields pair, bank, column, auto-precharge and gap, 306 bits in all. The
 storage is written in the core domain and read as held data qualified by the
-synchronized write pointer.
+synchronized write pointer. Each entry has a clock gate of its own, opened
+only in the cycle that writes the entry, because an entry takes a word in one
+core cycle of about twenty in the sustained workload (run R20). The gate is
+instantiated, since synthesis judged the enable that the write pointer
+selects too late to gate it by itself.
 
 The pointers count through a cyclic Gray code of ``2 x FIFO_DEPTH`` codes,
 taken from the middle of the 4-bit reflected Gray code: codes ``g(i) = i XOR
@@ -328,8 +338,11 @@ the value nearest the planned size of about 50,000 placed cells. The design
 stays below that size with the parameter at the top of its range, so the
 planned size is corrected to about 34,000 placed standard cells at
 placement. The clock trees, port buffers and hold repair of all three modes
-bring the routed design to 39,497 placed cells, fill and taps aside (run
-R18).
+brought the routed design to 39,497 placed cells, fill and taps aside (run
+R18). With a clock gate on each FIFO entry the enable multiplexers of the
+storage are gone, synthesis gives 23,791 cells (4,332 um2), and the routed
+design has 28,698 placed cells and 5,519 um2 of cell area (run R28), which
+is the corrected size.
 
 3.6 Write sequencer and issue
 -----------------------------
@@ -655,8 +668,11 @@ the taps about 146 um2, which gives a core of 23,180 um2, or 120.37 x
 RTL, and the limits hold the die within 2% of it (24,080 to 25,070 um2).
 The write-buffer change of run R9 grew synthesis to 5,128 um2, which gives a
 core of 23,225 um2, or 120.47 x 192.78 um, in a die of 124.79 x 197.10 um
-(24,597 um2, 0.1% over the frozen one). The utilization at the floorplan is
-53.8%, and the routed design fills 57.1% of the core (run R18).
+(24,597 um2, 0.1% over the frozen one). The utilization at the floorplan was
+53.8%, and the routed design filled 57.1% of the core (run R18). The
+outline stays frozen when the area falls, so that the macros and pins keep
+their places. With the clock-gated FIFO entries of run R21 the same core
+holds 50.5% at the floorplan, and the routed design fills 52.5% (run R28).
 
 7.2 Macro columns
 -----------------
@@ -821,8 +837,15 @@ The SRAM clock pins are taken off the core clock net before the build,
 because the builder would otherwise give the macros a tree of their own,
 clocked well ahead of the registers. Each SRAM clock pin is then driven by an
 SLVT buffer of its own placed beside the pin and fed from the input of the
-nearest leaf buffer of the register tree, so the macro sees the registers'
-latency without loading their leaf net.
+tree buffer two levels above the nearest leaf buffer, so that it loads no
+leaf net and the macro is clocked about two buffer stages ahead of the
+registers around it. The
+macro inputs have a hold time of 50 ps, and with the macros clocked at the
+registers' latency every data, address and enable pin needed a chain of
+hold buffers, 2,637 cells in run R18. The lead covers most of that hold
+time and lengthens the window of the read path from the macro to its read
+register by the same amount. Only the write paths into the macros lose it,
+and they start at registers.
 
 8.2 Insertion delay
 -------------------
@@ -862,16 +885,21 @@ spread at the clock tree stage is 32 ps.
 In run R8 the controller took 89 ps against its budget of 70, the trunk
 about 73 ps against 90 and the tree below it about 122 ps against 155. The
 following table gives the routed figures at SS in ``func`` from the
-project's clock tree check of run R18, with derates and extracted
+project's clock tree check of runs R18 and R28, with derates and extracted
 parasitics.
 
-=============================== ============ ============
-Tree                            Insertion    Skew
-=============================== ============ ============
-``core_clk`` through the trunk  296.5 ps     34.5 ps
-``dfi_clk`` through controller  270.1 ps     71.7 ps
-``cfg_clk`` through the mux     143.8 ps     3.7 ps
-=============================== ============ ============
+=============================== ============ ============ ============ ============
+Tree                            Insertion    Skew         Insertion    Skew
+                                R18          R18          R28          R28
+=============================== ============ ============ ============ ============
+``core_clk`` through the trunk  296.5 ps     34.5 ps      326.7 ps     66.8 ps
+``dfi_clk`` through controller  270.1 ps     71.7 ps      254.2 ps     56.4 ps
+``cfg_clk`` through the mux     143.8 ps     3.7 ps       113.4 ps     2.3 ps
+=============================== ============ ============ ============ ============
+
+The FIFO entries' clock gates of R21 put 3,672 registers behind a gate and
+a subtree of their own, which made the ``core_clk`` tree deeper and its
+spread wider, within the limits of 350 ps and 80 ps.
 
 The latest ``dfi_clk`` registers are bits 265 to 287 of SC0's burst
 registers, which stand at the height of the middle of SC0's macro column
@@ -889,7 +917,7 @@ paths of the ports that have budgets and takes every tree buffer on the way
 to one beyond 70% of that window to ``BUFx12f``, in rounds. With the pin
 plan of section 7.4 the port registers stand in single columns along their
 pins, and in run R18 the farthest port register of any clock lies
-15.6 ps from its mean.
+15.6 ps from its mean (16.4 ps in run R28).
 
 8.4 Duty cycle
 --------------
@@ -902,7 +930,9 @@ from one phase, some 27 ps at 270 ps. The SLVT buffers of the trees also
 pass a falling edge later than a rising one, by 2 ps a stage in the
 library's tables and by up to 20 ps over a routed ``dfi_clk`` branch. At SS
 the shortest low phase is therefore about 43.5% of the period, below the
-45% of the specification, while at FF, with less insertion, it is 45.5%.
+45% of the specification, while at FF, with less insertion, it is 45.5%
+(run R18). In run R28 it is 43.18% on ``core_clk`` and 43.99% on
+``dfi_clk`` at SS, and 45.68% at worst at FF.
 The specification's limit applies to the controllers in simulation, and the
 controllers' cells cut from the final netlist, run with the delays of the
 routed layout and without derates, keep every phase above 48% at the
@@ -914,6 +944,16 @@ A tree of inverters, whose edges take turns and so cancel the difference
 in pairs, was tried in run R17. The tree builder made it deeper, the
 ``core_clk`` insertion rose to 347.5 ps and the ``dfi_clk`` skew to 97.3 ps,
 and the shortest phase fell to 42.4%, so the trees stay built of buffers.
+
+A second attempt chose the tree cells by their rise and fall in the
+library's tables, where a buffer passes the falling edge ahead of the rising
+one once it drives a heavy load. Trees of ``BUFx12f`` and ``BUFx16f`` alone
+with clusters of 32 registers (run R25) left the shortest low phase at
+43.59% on ``core_clk`` and 43.20% on ``dfi_clk``, raised the ``core_clk``
+skew to 66.9 ps and cost setup slack, so the trees keep the four buffer
+sizes. Taking out the buffer chains ahead of the controllers' own registers
+(run R23) cleared those registers but not the tree registers, whose branches
+through the functional clock gates set the figure.
 
 8.3 Shift clock distribution
 ----------------------------
@@ -969,7 +1009,9 @@ The 64x28 macros are only 6 um tall, so they have a grid of their own with
 M5 and M6 straps every 2.7 um, which puts at least two of each over every
 one of them. On the sparse grid of the 64x256 macros they dropped 37 mV
 (run R6). With their own grid the worst drop is 16.1 mV, 2.29% of the
-supply, at 76.4 mW of workload power at TT (run R18).
+supply, at 76.4 mW of workload power at TT (run R18), and again 16.1 mV at
+67.3 mW (run R28), since the worst drop lies at the macros, whose power is
+stated.
 
 10 Scan
 =======
@@ -980,6 +1022,15 @@ and balanced within its domain, so no chain crosses between trees. Clock
 gates take ``scan_en`` on their test enable. Reset synchronizers and clock
 controller flops are not scanned. A chain never ends on a synchronizer's
 first stage.
+
+The chains are first stitched by location after global placement, each over
+a vertical band of its domain. A hop from one flop to the next has no logic,
+so where the two flops hang on different leaves of the clock tree, their
+skew must be padded for hold in every mode. Once the tree is built, each
+chain keeps its flops, its first and its last, and is stitched again leaf by
+leaf: the leaves in a loop up the west half of the band and down the east
+half, and within a leaf each next flop the nearest one left. That cut the
+hops between leaves from 6,677 to 1,671 over the 16 chains (run R28).
 
 11 Timing estimates
 ===================
@@ -1000,7 +1051,86 @@ DFI output from the ``dfi_clk`` pin, insertion included, SLVT clock cells    dfi
 ``sec_index`` through the slot valid lookup to the ``sec_ready`` register    core  0.35 of 0.46
 ============================================================================ ===== ==============
 
-12 Verification
+12 Hold repair and power recovery
+=================================
+
+12.1 Hold repair
+----------------
+
+Hold is first repaired on the placement, in all three modes at SS and FF
+together, to a margin of 10 ps, before the wires exist. Routing then makes
+many of those paths slower and some faster. After detailed routing, the ECO
+stage times every mode and corner on the flow's own extraction and takes
+out each hold cell whose worst hold path, at each corner, keeps the
+post-route margin without the cell's own delay. Cells that drive one
+another may lie on one path, so they share that path's slack within a
+round. Hold is then repaired on the extracted wires to the same margin, and
+the new cells are routed and the layout extracted again. The repair pads
+each end on its own extraction of the new routes, so some of its cells are
+spare on the extraction of the repaired layout. A last stage takes those
+out on that extraction by the same rule and adds no cell, so it cannot undo
+itself. A second removal inside the ECO stage, on the repair's working
+parasitics, took out 1,028 cells that its next repair put back (run R26).
+
+The post-route margin is 10 ps. On the endpoints of run R18 with less than
+20 ps of hold slack at FF, the flow's extraction read on average 0.4 ps and
+at most 6.1 ps more slack than sign-off's, and sign-off must keep at least
+the +3.6 ps that R18 had at FF.
+
+The largest class of hold cells in R18 sat on the SRAM inputs, whose hold
+time is 50 ps, and the macros now lead the registers (section 8.1). The
+next sat on scan hops between leaves of the clock tree, which the leaf
+order of section 10 makes few. The cells left pad the input ports, whose
+least input delay is 0 ps from the mean clock arrival of the port
+registers, so that every input register clocked after the mean needs its
+skew and hold time as padding, and the scan hops that remain between
+leaves.
+
+12.2 Power recovery
+-------------------
+
+After setup and hold repair on the placement, a stage moves each logic cell
+on a path with slack to the regular threshold voltage, or one size down in
+its family, in batches from the path with the most slack, and takes a
+change back where the paths through the cell keep less than 80 ps of setup
+slack. On the endpoints of R18 with less than 200 ps of sign-off slack at
+SS, the placement estimate read up to 75 ps more than sign-off (52 ps at
+the first percentile), so 80 ps leaves a path that the estimate shows at the
+guard band above zero at sign-off. Registers, clock gates, clock cells,
+hold cells and the port buffers are left as they are. The fan-in of the
+registers of the two known risks is held as timing repair left it: the
+278-bit ECC trees into the packer's C5 register and the efficiency-mode
+issue decision into the issue registers. The router's own power recovery
+took back every move it tried on this design (run R21) and is not used.
+
+12.3 Results
+------------
+
+The following table gives the hold cells of the final layout by the class
+of the endpoint of their worst hold path, from ``make hold-cells`` on the
+flow's extraction of the final layout. A cell is spare where the path keeps
+the margin without it and the cells after it. At the flow's margin of 10 ps
+the last stage leaves 8 spare cells of 1,308 that it could not take out.
+
+================================= ======== ======== =========== ===========
+Class                             R18      R28      R28 needed  R28 needed
+                                                    at 10 ps    at 0 ps
+================================= ======== ======== =========== ===========
+SRAM macro inputs                 2,637    23       20          0
+Input ports to registers          864      827      822         584
+Scan SI hops within a tree        475      448      448         31
+Data between trees (shift)        194      10       10          0
+All                               4,170    1,308    1,300       615
+================================= ======== ======== =========== ===========
+
+The R18 column counts the cells on sign-off's extraction. In R28 on
+sign-off's extraction at the 3.6 ps that R18 kept at FF, 811 of the cells
+are needed. The power recovery stage changed 2,353 cells of R28, and the
+setup slack at SS into the known risks' registers on sign-off's extraction
+was as follows: the ECC trees 112.4 ps in R18 and 135.9 ps in R28, the
+issue decision 432.3 ps and 441.3 ps (``make risk-slack``).
+
+13 Verification
 ===============
 
 The self-checking top-level testbench is written from this specification

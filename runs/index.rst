@@ -19,29 +19,37 @@ column gives the synthesized standard cell area and the core outline up to
 R4, and the placed cell area from R5 on, in a core of 120.4 x 192.8 um up
 to R8 and of 120.5 x 192.8 um from R9 on.
 
-=== ============ =================== ================== ======== ==== ======== ==== ============================== ============================
-Run Commit       Stage reached       WNS core/dfi (ps)  TNS (ps) Hold Overflow DRC  Area                           Record
-=== ============ =================== ================== ======== ==== ======== ==== ============================== ============================
-R1  ``caad84f``  Detailed placement  +78.9 / +223.4     0        --   --       --   4,338 um2, 116.2 x 185.8 um    ``r01_trial_depth4.rst``
-R2  ``e467f33``  Crossings check     --                 --       --   --       --   --                             ``r02_reset_crossing.rst``
-R3  ``89895ea``  Testbench           --                 --       --   --       --   --                             ``r03_dfi_reset_outputs.rst``
-R4  ``5914b4f``  Detailed placement  +96.3 / +167.9     0        --   --       --   5,104 um2, 120.4 x 192.8 um    ``r04_depth6_floorplan.rst``
-R5  ``6f923fe``  Routed, checks      +104.8 (SS)        0        +8.9 0        0    6,511 um2 placed               ``r05_first_route.rst``
-R6  ``8d660ea``  Whole sign-off      +69.3 (SS)         0        +8.9 0        0    6,520 um2 placed               ``r06_whole_signoff.rst``
-R7  ``4996d22``  Sign-off PASS       +76.0 (SS)         0        +5.4 0        0    6,546 um2 placed               ``r07_signoff_pass.rst``
-R8  ``8190548``  Sign-off PASS       +43.7 (SS)         0        +6.9 0        0    6,569 um2 placed               ``r08_core_trunk.rst``
-R9  ``4f637f9``  Routed, timing      +59.6 (SS)         0        +8.5 0        --   --                             ``r09_latency_bound.rst``
-R10 ``62821a0``  Routed, checks      +61.2 (SS)         0        +7.8 0        --   --                             ``r10_shift_tree.rst``
-R11 ``c7c8169``  Whole sign-off      +57.8 (SS)         0        +8.7 0        0    6,513 um2 placed               ``r11_trimmed_shift_tree.rst``
-R12 ``1b8346a``  Whole sign-off      +68.2 (SS)         0        +7.1 0        0    6,514 um2 placed               ``r12_port_registers.rst``
-R13 ``1b8346a``  Sign-off PASS       +68.2 (SS)         0        +7.6 0        0    6,514 um2 placed               ``r13_eco_signoff.rst``
-R14 ``5dc559a``  Release 1.0         +68.2 (SS)         0        +7.6 0        0    6,514 um2 placed               ``r14_release.rst``
-R15 ``577bff1``  Timing, clocks      +69.5 (SS)         0        +7.1 0        --   --                             ``r15_pin_plan.rst``
-R16 ``577bff1``  Sign-off PASS       +86.7 (SS)         0        +0.6 0        0    6,599 um2 placed               ``r15_pin_plan.rst``
-R17 ``577bff1``  Routed, checks      +77.7 (SS, flow)   0        +7.7 0        0    --                             ``r15_pin_plan.rst``
-R18 ``577bff1``  Sign-off PASS       +94.5 (SS)         0        +3.6 0        0    6,582 um2 placed               ``r15_pin_plan.rst``
-R19 ``2f8309f``  Release 1.1         +94.5 (SS)         0        +3.6 0        0    6,582 um2 placed               ``r19_release_1_1.rst``
-=== ============ =================== ================== ======== ==== ======== ==== ============================== ============================
+=== ============ =================== ================== ======== ===== ======== ==== ============================== ============================
+Run Commit       Stage reached       WNS core/dfi (ps)  TNS (ps) Hold  Overflow DRC  Area                           Record
+=== ============ =================== ================== ======== ===== ======== ==== ============================== ============================
+R1  ``caad84f``  Detailed placement  +78.9 / +223.4     0        --    --       --   4,338 um2, 116.2 x 185.8 um    ``r01_trial_depth4.rst``
+R2  ``e467f33``  Crossings check     --                 --       --    --       --   --                             ``r02_reset_crossing.rst``
+R3  ``89895ea``  Testbench           --                 --       --    --       --   --                             ``r03_dfi_reset_outputs.rst``
+R4  ``5914b4f``  Detailed placement  +96.3 / +167.9     0        --    --       --   5,104 um2, 120.4 x 192.8 um    ``r04_depth6_floorplan.rst``
+R5  ``6f923fe``  Routed, checks      +104.8 (SS)        0        +8.9  0        0    6,511 um2 placed               ``r05_first_route.rst``
+R6  ``8d660ea``  Whole sign-off      +69.3 (SS)         0        +8.9  0        0    6,520 um2 placed               ``r06_whole_signoff.rst``
+R7  ``4996d22``  Sign-off PASS       +76.0 (SS)         0        +5.4  0        0    6,546 um2 placed               ``r07_signoff_pass.rst``
+R8  ``8190548``  Sign-off PASS       +43.7 (SS)         0        +6.9  0        0    6,569 um2 placed               ``r08_core_trunk.rst``
+R9  ``4f637f9``  Routed, timing      +59.6 (SS)         0        +8.5  0        --   --                             ``r09_latency_bound.rst``
+R10 ``62821a0``  Routed, checks      +61.2 (SS)         0        +7.8  0        --   --                             ``r10_shift_tree.rst``
+R11 ``c7c8169``  Whole sign-off      +57.8 (SS)         0        +8.7  0        0    6,513 um2 placed               ``r11_trimmed_shift_tree.rst``
+R12 ``1b8346a``  Whole sign-off      +68.2 (SS)         0        +7.1  0        0    6,514 um2 placed               ``r12_port_registers.rst``
+R13 ``1b8346a``  Sign-off PASS       +68.2 (SS)         0        +7.6  0        0    6,514 um2 placed               ``r13_eco_signoff.rst``
+R14 ``5dc559a``  Release 1.0         +68.2 (SS)         0        +7.6  0        0    6,514 um2 placed               ``r14_release.rst``
+R15 ``577bff1``  Timing, clocks      +69.5 (SS)         0        +7.1  0        --   --                             ``r15_pin_plan.rst``
+R16 ``577bff1``  Sign-off PASS       +86.7 (SS)         0        +0.6  0        0    6,599 um2 placed               ``r15_pin_plan.rst``
+R17 ``577bff1``  Routed, checks      +77.7 (SS, flow)   0        +7.7  0        0    --                             ``r15_pin_plan.rst``
+R18 ``577bff1``  Sign-off PASS       +94.5 (SS)         0        +3.6  0        0    6,582 um2 placed               ``r15_pin_plan.rst``
+R19 ``2f8309f``  Release 1.1         +94.5 (SS)         0        +3.6  0        0    6,582 um2 placed               ``r19_release_1_1.rst``
+R21 ``6fd8699``  Routed              --                 --       --    0        0    --                             ``r20_power_recovery.rst``
+R22 ``6fd8699``  Partial sign-off    +54.9 (SS)         0        +5.7  0        0    --                             ``r20_power_recovery.rst``
+R23 ``6fd8699``  Routed              +41.2 (SS, flow)   0        +11.4 0        0    --                             ``r20_power_recovery.rst``
+R24 ``6fd8699``  Whole sign-off      +76.0 (SS)         0        +10.2 0        0    5,563 um2 placed               ``r20_power_recovery.rst``
+R25 ``6fd8699``  Routed, checks      +42.5 (SS, flow)   0        +11.0 0        0    --                             ``r20_power_recovery.rst``
+R26 ``6fd8699``  Routed              +115.1 (SS, flow)  0        +10.0 0        0    --                             ``r20_power_recovery.rst``
+R27 ``6fd8699``  Whole sign-off      +110.4 (SS)        0        +7.9  0        0    5,590 um2 placed               ``r20_power_recovery.rst``
+R28 ``147bfac``  Sign-off, recorded  +110.4 (SS)        0        +4.0  0        0    5,519 um2 placed               ``r20_power_recovery.rst``
+=== ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
 say. R10 ran the flow of its commit on the netlist of R8, and R12 ran the
@@ -52,3 +60,8 @@ says. R15 had the pin plan alone, R16 added the dfi clock gates to the
 strip, and R17 the DFI output cells and, for that run only, a clock tree of
 inverters. R18 ran the flow of ``577bff1``, whose layout ``ae50f7c`` leaves
 as it is. R19 rebuilt R18 from a clean checkout of the release commit.
+R20 is the power breakdown of R18 and makes no layout. R21 to R27 ran on
+working trees from commit ``6fd8699`` (the RTL of release 1.2) on the way
+to commit ``147bfac``, as their record says, and R28 ran the flow of that
+commit. Figures marked "flow" are the flow's own view after the ECO stage,
+not sign-off's.

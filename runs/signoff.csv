@@ -8,16 +8,16 @@ lugger_wdp,bench_write_latency_bound_checks,2
 lugger_wdp,bench_write_latency_conflict_ns,11.551
 lugger_wdp,bench_write_latency_isolated_ns,10.489
 lugger_wdp,bench_write_latency_max_ns,29.676
-lugger_wdp,cell_area_um2,6582.32
+lugger_wdp,cell_area_um2,5518.65
 lugger_wdp,core_area_um2,23225
 lugger_wdp,die_area_um2,24596.9
-lugger_wdp,excepted_endpoints,28046
+lugger_wdp,excepted_endpoints,13406
 lugger_wdp,exceptions,34
-lugger_wdp,hold_slack_ns,0.003577
+lugger_wdp,hold_slack_ns,0.004009
 lugger_wdp,max_delays_ns,6.9375
 lugger_wdp,period_ns,1
-lugger_wdp,power_mw,76.3863
-lugger_wdp,setup_slack_ns,0.094507
-lugger_wdp,synth_cells,31850
-lugger_wdp,timed_endpoints,62362
-lugger_wdp,wire_length_um,390268
+lugger_wdp,power_mw,67.264
+lugger_wdp,setup_slack_ns,0.110448
+lugger_wdp,synth_cells,23791
+lugger_wdp,timed_endpoints,62398
+lugger_wdp,wire_length_um,362164
