@@ -49,6 +49,7 @@ R25 ``6fd8699``  Routed, checks      +42.5 (SS, flow)   0        +11.0 0        
 R26 ``6fd8699``  Routed              +115.1 (SS, flow)  0        +10.0 0        0    --                             ``r20_power_recovery.rst``
 R27 ``6fd8699``  Whole sign-off      +110.4 (SS)        0        +7.9  0        0    5,590 um2 placed               ``r20_power_recovery.rst``
 R28 ``147bfac``  Sign-off, recorded  +110.4 (SS)        0        +4.0  0        0    5,519 um2 placed               ``r20_power_recovery.rst``
+R29 ``8a2bd75``  Release 1.2         +110.4 (SS)        0        +4.0  0        0    5,519 um2 placed               ``r29_release_1_2.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -64,4 +65,5 @@ R20 is the power breakdown of R18 and makes no layout. R21 to R27 ran on
 working trees from commit ``6fd8699`` (the RTL of release 1.2) on the way
 to commit ``147bfac``, as their record says, and R28 ran the flow of that
 commit. Figures marked "flow" are the flow's own view after the ECO stage,
-not sign-off's.
+not sign-off's. R29 rebuilt R28 from a clean checkout of the release
+commit.

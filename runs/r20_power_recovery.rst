@@ -223,6 +223,26 @@ port ``sec_data[168]`` to ``u_ingress.skid_data[168]`` (+4.0 ps), and in
 (+7.9 ps). The placement picture with the pins is ``runs/r28_cells.png``,
 drawn by ``make images`` from the final layout of R28.
 
+The duty cycle from sign-off timing (``make clock-duty``) was measured on
+each layout of this job that still existed, as the following table gives.
+It gives the shortest low phase in ``func``, in percent of the period. R26
+was overwritten by R27 before it was measured.
+
+====== ============ ============ ============ ============
+Run    core_clk SS  dfi_clk SS   core_clk FF  dfi_clk FF
+====== ============ ============ ============ ============
+R18    43.50        43.73        46.52        45.51
+R21    42.98        43.86        46.13        45.20
+R22    42.98        43.83        46.04        45.18
+R23    43.42        43.45        46.09        44.79
+R24    43.40        43.59        46.06        44.95
+R25    43.59        43.20        46.01        44.72
+R27    43.18        43.99        46.38        45.68
+R28    43.18        43.99        46.38        45.68
+====== ============ ============ ============ ============
+
+R23, R24 and R25 also missed 45% at FF on ``dfi_clk``, which R28 meets.
+
 Not checked: the saving of the bank table of section 1 assumes clock power
 in proportion to the open share and charges no gate. The poison bits and
 the skid register are still clocked in every cycle, since their saving
