@@ -144,7 +144,8 @@ endef
 $(eval $(call stage,1_floorplan,floorplan.tcl,$(NETLIST),$(LAYOUT)/1_floorplan.odb))
 $(eval $(call stage,2_scan_swap,scan_swap.tcl,$(LAYOUT)/1_floorplan.odb,$(LAYOUT)/2_scan_swap.odb))
 $(eval $(call stage,3_power_grid,power_grid.tcl,$(LAYOUT)/2_scan_swap.odb,$(LAYOUT)/3_power_grid.odb))
-$(eval $(call stage,4_global_place,global_place.tcl,$(LAYOUT)/3_power_grid.odb,$(LAYOUT)/4_global_place.odb))
+$(eval $(call stage,3_spare_cells,spare_cells.tcl,$(LAYOUT)/3_power_grid.odb,$(LAYOUT)/3_spare_cells.odb))
+$(eval $(call stage,4_global_place,global_place.tcl,$(LAYOUT)/3_spare_cells.odb,$(LAYOUT)/4_global_place.odb))
 $(eval $(call stage,5_scan_stitch,scan_stitch.tcl,$(LAYOUT)/4_global_place.odb,$(LAYOUT)/5_scan_stitch.odb))
 $(eval $(call stage,6_detail_place,detail_place.tcl,$(LAYOUT)/5_scan_stitch.odb,$(LAYOUT)/6_detail_place.odb))
 

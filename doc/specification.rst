@@ -809,6 +809,88 @@ has two rows of the strip's east column to itself. Pins packed at the least
 spacing (two tracks) would put up to ten port registers in one row and
 stack them several cells deep.
 
+7.5 Spare cells
+---------------
+
+Islands of spare cells are placed in the base layers, so that a late change
+of the function can be made by new wiring alone, without a new set of base
+masks. Each island holds the cells of the following table. The mix follows
+the logic that late changes touch most: control and handshakes, counters
+and their comparators, the register port, the issue decision and the
+sequencers' timing counters.
+
+========= ===================== ===== ==============================================================
+Kind      Cell                  Count Use
+========= ===================== ===== ==============================================================
+flop      ``SDFHx1`` RVT        2     A state bit or counter bit, of the scan flop that the design
+                                      uses throughout
+inv       ``INVx2`` RVT         3     Polarity, an inverter pair on a data net, the select of the
+                                      multiplexer
+nand      ``NAND2x1`` RVT       2     Enables and qualifiers, inputs tied high so that one input can
+                                      be cut to make an inverter
+nor       ``NOR2x1`` RVT        2     Enables and clears
+aoi       ``AOI22x1`` RVT       1     Two-term select or compare
+oai       ``OAI22x1`` RVT       1     Two-term select or compare
+xor       ``XOR2x1`` RVT        1     Comparator bit, counter carry, parity
+mux       ``AO22x1`` RVT        1     Two-input multiplexer with one of the inverters on its select,
+                                      since the kit has no multiplexer cell
+buf       ``BUFx2`` RVT         1     A repeater or a delay on a rewired net
+tielo     ``TIELOx1`` RVT       1     Ties the island's inputs low
+tiehi     ``TIEHIx1`` RVT       1     Ties the NAND inputs high
+========= ===================== ===== ==============================================================
+
+The cells are RVT, the threshold voltage of 94% of the design's cells after
+power recovery, which keeps the spares' leakage at its lowest. A change on
+the design's tightest core_clk path (the ECC trees, about 110 ps of setup
+slack at SS) can still take two or three RVT gates of about 25 ps each. The
+gates are of the x1 size (x2 for the inverter), which drives a local net of
+a few loads at the speed of the logic they join. Every input is tied by the
+island's own tie cell, NAND inputs high and all others low, flop data, scan
+and clock pins included, so the flops hold their state with the clock low.
+Outputs are left open.
+
+An island holds 16 cells of 2.01 um2 in three rows of at most 3.3 um. There
+are 42 islands, 672 cells, 2.3% of the 28,698 cells placed in run R28, with
+84.5 um2 of cell area, 1.5% of that run's. A few percent of the cells is the
+usual share for a block that is expected to take small control fixes, and
+each island covers a change of some ten gates and two flops. The spares are
+counted apart: the placed cell count compared with the planned size leaves
+them out.
+
+Islands are placed by the stage ``3_spare_cells`` before global placement,
+at sites found by query from the floorplan, as listed in the following
+table. A site moves by at most 6 um to find free rows for the whole island.
+Rows are cut around every macro and its halo, so no island stands there,
+and sites under the macros are left out. No island stands within 4 um of
+the path of the core clock trunk (north from the core clock controller to
+mid-height, then east to the middle of the core) or within 8 um of a clock
+pin.
+
+============== ========= ==============================================================
+Region         Islands   Sites
+============== ========= ==============================================================
+dfi strip      16        Along the middle of the strip, every 12 um, for the sequencers,
+                         the issue control and the DFI output registers
+core           24        A square grid of 24 um over the core west of the strip
+cmd            1         10 um inside the core from the middle of the ``cmd_`` pins,
+                         for the command ingress and its counters
+reg            1         10 um inside the core from the middle of the ``reg_`` pins,
+                         for the register port
+============== ========= ==============================================================
+
+Islands are named ``spare_<region><number>``, for example ``spare_dfi03``,
+and their cells ``spare_<region><number>_<kind><n>``, so that reports,
+checks and a change list find them by name. Every register of run R30 lies
+within 24.0 um (Manhattan) of the middle of an island, half of them within
+11.0 um.
+
+The spares are placed fixed and marked dont_touch, the flops only once the
+clock trees are built, because the tree builder stops on a flop that it may
+not change. Scan stitching, the tie cell repair, timing and hold repair,
+power recovery and the hold cell removal leave them as placed, and filler
+cells are placed around them. They count in the leakage, the IR drop, DRC
+and LVS like any other cell.
+
 8 Clock trees
 =============
 

@@ -14,9 +14,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Electrical repair
 # ------------------------------------------------------------------------------
 
-# Each constant input gets a tie cell of its own next to it.
+# Each constant input gets a tie cell of its own next to it. The spare
+# islands keep their own ties.
 set ties {}
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst]} {
+    continue
+  }
   set cell [[$inst getMaster] getName]
   if {[string match TIEHI* $cell]} {
     lappend ties $cell/H

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 3_power_grid
+load_stage 3_spare_cells
 read_constraints $env(FLOW_SDC)
 check_constraints {*/SI}
 set_timing_context

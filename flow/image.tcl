@@ -144,6 +144,10 @@ foreach inst [$block getInsts] {
   if {$type ne "CORE"} {
     continue
   }
+  if {[string match spare_* $name]} {
+    set neutral($name) spare
+    continue
+  }
   set buffer [regexp {^(BUF|INV|HB)} [$master getName]]
   set output [output_net $inst]
   if {$buffer && $output ne "" && [$output getSigType] eq "CLOCK"} {
@@ -423,7 +427,7 @@ foreach entry $units {
 if {$trunk_buffers > 0} {
   lappend legend {#ffff00 "core clock trunk"}
 }
-lappend legend {#a0a0a0 "clock tree, buffers"}
+lappend legend {#a0a0a0 "clock tree, buffers"} {#ffffff "spare cell islands, outlined"}
 lappend legend {#ffffff "DFI write data pins"} {#ffa040 "scan and test pins"}
 set legend_rows [expr {([llength $legend] + 1) / 2}]
 set legend_top  [expr {$die_bottom - $margin(bottom)}]
@@ -522,7 +526,27 @@ dict for {edge pins} $pins_by_edge {
     incr bars
   }
 }
+
+# Spare islands, each outlined a little outside its cells
+set islands [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[a-z]+[0-9]+)_} [$inst getName] - island]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  if {[dict exists $islands $island]} {
+    lassign [dict get $islands $island] x0 y0 x1 y1
+    set corners [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+                      [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+  }
+  dict set islands $island $corners
+}
+dict for {island corners} $islands {
+  lassign $corners x0 y0 x1 y1
+  puts $draw "fill none stroke #ffffff stroke-width 3 rectangle [pixel [expr {$x0 - 0.8}] [expr {$y1 + 0.8}]] [pixel [expr {$x1 + 0.8}] [expr {$y0 - 0.8}]]"
+}
 close $draw
-puts "pins: $bars bars"
+puts "pins: $bars bars, spare islands: [dict size $islands]"
 
 save_picture [list $left $bottom $right $top] $resolution

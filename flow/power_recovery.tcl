@@ -148,7 +148,7 @@ set changed 0
 for {set pass 1} {$pass <= $recover_passes} {incr pass} {
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[dict exists $held [$inst getName]]} {
+    if {[dict exists $held [$inst getName]] || [is_spare $inst]} {
       continue
     }
     set pin [output_pin $inst]

@@ -7,6 +7,17 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 7_clock_tree
 set block [ord::get_db_block]
 
+# The spare flops were left free for the tree builder. From here on, like
+# the spare gates, they stay as placed.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops held: $spare_flops"
+
 # A hop from one flop to the next has no logic, so any skew between their
 # clock leaves must be padded for hold. Once the tree is built, each chain
 # keeps its flops, its first and its last, and visits its leaves one after

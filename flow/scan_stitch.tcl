@@ -25,7 +25,7 @@ foreach clock $scan_domains {
 
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [is_spare $inst]} {
     continue
   }
   set name [$inst getName]

@@ -96,6 +96,55 @@ set small_macro_pitch     2.70
 set m6_m7_cut_pitch       {0.34 0.08}
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Islands of spare cells for changes in metal alone, placed and fixed before
+# global placement. Each island is named spare_<region><number>, and its
+# cells spare_<region><number>_<kind><n>. The kit has no multiplexer cell,
+# so a two-input multiplexer is the AO22 with one of the inverters on its
+# select. NAND inputs are tied high and all others low, and the flop clocks
+# are tied low.
+set spare_prefix          spare
+set spare_island {
+  flop  SDFHx1_ASAP7_75t_R   2
+  inv   INVx2_ASAP7_75t_R    3
+  nand  NAND2x1_ASAP7_75t_R  2
+  nor   NOR2x1_ASAP7_75t_R   2
+  aoi   AOI22x1_ASAP7_75t_R  1
+  oai   OAI22x1_ASAP7_75t_R  1
+  xor   XOR2x1_ASAP7_75t_R   1
+  mux   AO22x1_ASAP7_75t_R   1
+  buf   BUFx2_ASAP7_75t_R    1
+}
+set spare_tie_low         TIELOx1_ASAP7_75t_R
+set spare_tie_high        TIEHIx1_ASAP7_75t_R
+set spare_tied_high       {nand}
+
+# Cells of an island stand in rows of at most this width (um), one row above
+# the other.
+set spare_row_width       3.3
+
+# Island sites: a square grid over the core, a closer pitch along the dfi
+# strip, and islands inside the core beside the control interfaces' pins
+# (um). A site moves at most spare_search um to find free rows.
+set spare_pitch           24.0
+set spare_strip_pitch     12.0
+set spare_port_groups {
+  cmd  {cmd_*}
+  reg  {reg_*}
+}
+set spare_port_inset      10.0
+set spare_search          6.0
+
+# No island within this distance (um) of the core clock trunk's path, from
+# the core_clk pin north to mid-height and east to the core's middle, or of
+# a clock pin.
+set spare_trunk_clearance 4.0
+set spare_trunk_pin       core_clk
+set spare_clock_pins      {core_clk dfi_clk cfg_clk shift_clk}
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

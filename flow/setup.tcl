@@ -85,6 +85,7 @@ proc check_constraints {{allowed {}}} {
   set text [sta::redirect_string_end]
   set faults 0
   set passed 0
+  set spares 0
   set bounded 0
   set direction ""
   foreach line [split $text "\n"] {
@@ -115,6 +116,11 @@ proc check_constraints {{allowed {}}} {
       incr passed
       continue
     }
+    # Spare flops have their clocks tied low until a change uses them.
+    if {[string match "${::spare_prefix}_*/*" $name]} {
+      incr spares
+      continue
+    }
     set objects {}
     if {$direction ne ""} {
       set objects [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
@@ -134,7 +140,7 @@ proc check_constraints {{allowed {}}} {
   if {$faults > 0} {
     error "timing setup is incomplete at $faults pins or ports"
   }
-  puts "constraints: every endpoint and port is constrained ($bounded by a path delay alone, $passed open scan pins passed over)"
+  puts "constraints: every endpoint and port is constrained ($bounded by a path delay alone, $passed open scan pins and $spares spare flop pins passed over)"
 }
 
 # ------------------------------------------------------------------------------
@@ -350,6 +356,16 @@ proc remove_unloaded {net} {
   foreach input [lsort -unique $inputs] {
     remove_unloaded $input
   }
+}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare cells are left alone by every later step: scan, repair, power
+# recovery and the hold cell removal.
+proc is_spare {inst} {
+  return [string match "${::spare_prefix}_*" [$inst getName]]
 }
 
 # ------------------------------------------------------------------------------

@@ -486,7 +486,8 @@ for {set index 0} {$index < $target_chains} {incr index} {
 
 set unchained 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $on_chain [$inst getName]] &&
+      ![string match "${spare_prefix}_*" [$inst getName]]} {
     incr unchained
   }
 }

@@ -150,12 +150,18 @@ proc pin_tree {pin} {
 # Cells
 # ------------------------------------------------------------------------------
 
-# Taps, fill and macros are not counted as placed cells.
+# Taps, fill and macros are not counted as placed cells, and the spare
+# cells are counted apart.
 set placed 0
+set spares 0
 set hold_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   incr placed
@@ -546,6 +552,7 @@ line [format "margin: %g ps, which the cells must give on top of their delay les
 line ""
 line [format "%-34s %7s %9s" "" cells "of placed"]
 line [format "%-34s %7d" "placed cells" $placed]
+line [format "%-34s %7d" "spare cells, apart" $spares]
 line [format "%-34s %7d %9s" "hold cells" $total [share $total]]
 foreach mode $modes {
   set count [count_of $counts $mode]
