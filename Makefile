@@ -235,15 +235,23 @@ place: $(LAYOUT)/6_detail_place.odb place-reports $(LAYOUT)/$(TOP).placed.png
 STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_EMPTY := fakeram7_.*
 
+# The technology file finds the LEFs from the folder of the DEF that it
+# streams, so each layout folder gets its own.
+# klayout_tech: layout folder
+klayout_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+               --output $@ --lef-files $(LEFS) --reference-dir $(1)
+
+# stream: DEF, technology file
+stream = env GDS_ALLOW_EMPTY='$(STREAM_EMPTY)' klayout -zz -rd design_name=$(TOP) \
+         -rd in_def=$(1) -rd in_files="$(STREAM_CELLS)" -rd seal_file="" -rd layer_map="" \
+         -rd out_file=$@ -rd tech_file=$(2) -r $(FLOW_HOME)/util/def2stream.py
+
 $(LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(LEFS) --reference-dir $(LAYOUT)
+	$(call klayout_tech,$(LAYOUT))
 
 $(FINAL_GDS): $(FINAL_DEF) $(LAYOUT)/klayout.lyt $(STREAM_CELLS)
-	$(call run,stream,env GDS_ALLOW_EMPTY='$(STREAM_EMPTY)' klayout -zz -rd design_name=$(TOP) \
-	  -rd in_def=$(FINAL_DEF) -rd in_files="$(STREAM_CELLS)" -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$@ -rd tech_file=$(LAYOUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	$(call run,stream,$(call stream,$(FINAL_DEF),$(LAYOUT)/klayout.lyt))
 
 # The shift mode is reported through the repair view, under which the timer
 # reaches the flops behind the clock gates.
@@ -457,3 +465,9 @@ clean:
 # ------------------------------------------------------------------------------
 
 -include signoff.mk
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO on the release database
+# ------------------------------------------------------------------------------
+
+-include eco.mk

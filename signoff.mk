@@ -303,7 +303,16 @@ PENDING := signoff/pending
 PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
                   clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
                   clock-controller-timed clock-controller-timed-bad power-breakdown power-breakdown-bad \
-                  idle-power idle-power-bad
+                  idle-power idle-power-bad spare-cells spare-cells-bad
+
+# The spare cells of the final layout: in place, fixed, every kind left in
+# every region, and within reach of every register. The bad case moves one.
+.PHONY: spare-cells spare-cells-bad
+spare-cells: $(FINAL_DEF)
+	@$(SIGNOFF_MAKE) spare-report SPARE_DEF=$(FINAL_DEF) SPARE_REPORT=$(CHECKS)/spare_report.rpt
+
+spare-cells-bad: $(FINAL_DEF)
+	@$(SIGNOFF_MAKE) spare-report-bad SPARE_DEF=$(FINAL_DEF)
 
 # The floorplan and scan targets, and the pin plan, on the final layout
 .PHONY: floorplan-final
@@ -485,6 +494,8 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -n 20 $(LOGS)/signoff.log; \
 	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
+	$(SIGNOFF_MAKE) eco-rehearsal || failed="$$failed eco-rehearsal"; \
+	$(SIGNOFF_MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	$(SIGNOFF_MAKE) views-readback-bad || failed="$$failed views-readback-bad"; \
 	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
 	echo "== signoff passed"
