@@ -289,6 +289,34 @@ foreach iterm $macro_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# dfi tree in the strip
+# ------------------------------------------------------------------------------
+
+# The strip keeps out every cell that is not a member, and the builder's
+# buffers are not, so legalization moved many of those above the
+# sequencers' registers 40 um west, behind SC0's macros (149 leaf buffers
+# in run R28, 67 in R30, where one gated branch made the dfi skew 80.5 ps).
+# They join the strip before they are legalized.
+set strip_region ""
+foreach region [$block getRegions] {
+  if {[$region getName] eq "dfi_strip"} {
+    set strip_region $region
+  }
+}
+if {$strip_region eq ""} {
+  error "the floorplan has no dfi_strip region"
+}
+set joined 0
+foreach net [nets_below [dict get $controller_nets u_dfi_clock] 1] {
+  set driver [net_driver $net]
+  if {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]] && [$driver getRegion] eq "NULL"} {
+    $strip_region addInst $driver
+    incr joined
+  }
+}
+puts "dfi tree: $joined buffers join the strip"
+
+# ------------------------------------------------------------------------------
 # Propagated clocks and legal placement
 # ------------------------------------------------------------------------------
 
