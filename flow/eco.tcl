@@ -29,7 +29,7 @@ source [file join $flow_dir eco_edits.tcl]
 # keeps the post-route margin without the cell's own delay.
 
 begin_edit
-remove_spare_hold_cells "hold cells"
+remove_spare_hold_cells "hold cells" $eco_hold_margin
 finish_edit "hold cells"
 
 # ------------------------------------------------------------------------------

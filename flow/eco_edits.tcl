@@ -147,8 +147,8 @@ proc hold_group {inst} {
 
 # Takes out spare hold cells in rounds. A cell that the repair cannot take
 # out, such as one that drives a port, is not chosen again.
-proc remove_spare_hold_cells {label} {
-  global hold_removal_rounds eco_hold_margin timing_corners hold_parent
+proc remove_spare_hold_cells {label margin} {
+  global hold_removal_rounds timing_corners hold_parent
   set block [ord::get_db_block]
   set removed_cells 0
   set kept_cells [dict create]
@@ -177,7 +177,7 @@ proc remove_spare_hold_cells {label} {
 
     set candidates {}
     foreach inst $cells {
-      if {[get_property [get_pins [$inst getName]/Y] slack_min] < $eco_hold_margin} {
+      if {[get_property [get_pins [$inst getName]/Y] slack_min] < $margin} {
         continue
       }
       set spare ""
@@ -190,7 +190,7 @@ proc remove_spare_hold_cells {label} {
         }
         lassign $through slack delay
         lappend delays $delay $slack
-        set left [expr {$slack - $delay - $eco_hold_margin}]
+        set left [expr {$slack - $delay - $margin}]
         if {$spare eq "" || $left < $spare} {
           set spare $left
         }
@@ -210,7 +210,7 @@ proc remove_spare_hold_cells {label} {
       foreach corner $timing_corners {
         lassign [lrange $delays [expr {2 * $index}] [expr {2 * $index + 1}]] delay slack
         set used [expr {[dict exists $spent $group $corner] ? [dict get $spent $group $corner] : 0.0}]
-        if {$slack - $used - $delay < $eco_hold_margin} {
+        if {$slack - $used - $delay < $margin} {
           set fits 0
         }
         incr index
@@ -228,7 +228,7 @@ proc remove_spare_hold_cells {label} {
       lappend chosen [$inst getName]
     }
     puts [format "hold cells, round %d: %d cells, %d spare by %.1f ps, %d removed" $round \
-      [llength $cells] [llength $candidates] $eco_hold_margin [llength $chosen]]
+      [llength $cells] [llength $candidates] $margin [llength $chosen]]
     if {[llength $chosen] == 0} {
       break
     }

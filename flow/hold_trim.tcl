@@ -22,7 +22,7 @@ report_scenes
 source [file join $flow_dir eco_edits.tcl]
 
 begin_edit
-remove_spare_hold_cells "spare hold cells"
+remove_spare_hold_cells "spare hold cells" $hold_trim_margin
 finish_edit "spare hold cells"
 check_antennas -report_file [file join $report_dir trim_antenna.rpt]
 

@@ -270,6 +270,12 @@ set known_risks {
 set eco_hold_margin       10
 set hold_removal_rounds   6
 
+# The trim of the cells that the routed repair left spare keeps more, since
+# rerouting after the trim moved the fast-corner hold slack by up to 4.9 ps
+# on the flow's own extraction (run R30: 9.76 ps before, 4.86 ps after, and
+# 0.7 ps at sign-off). At 15 ps run R32 kept +4.4 ps at sign-off.
+set hold_trim_margin      15
+
 # ------------------------------------------------------------------------------
 # Routing and fill
 # ------------------------------------------------------------------------------
