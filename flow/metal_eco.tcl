@@ -26,6 +26,23 @@ set terms_before [net_terms]
 # Edits
 # ------------------------------------------------------------------------------
 
+# The spares and their tie nets are dont_touch, which also holds their pins.
+# The hold is lifted for the edits and put back after them.
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[string match "${spare_prefix}_*" [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
+
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
 
@@ -36,6 +53,11 @@ foreach change $changes {
   }
   puts "edit $number, $verb: $done"
 }
+
+foreach object [concat $held_insts $held_nets] {
+  $object setDoNotTouch 1
+}
+puts "dont_touch lifted and put back on [llength $held_insts] spare cells and [llength $held_nets] tie nets"
 
 # Nets whose pins changed lose their wires, and so do the old tie nets,
 # whose wires still reach the pins that left them.
