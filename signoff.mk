@@ -198,6 +198,53 @@ clock-duty-bad: $(FINAL_DEF) $(FINAL_SPEF) $(DUTY_SOURCES) $(DUTY_SLOW_FALL)
 	@echo "== clock_duty_bad failed as expected"
 
 # ------------------------------------------------------------------------------
+# Clock duty cycle split
+# ------------------------------------------------------------------------------
+
+SPLIT_SOURCES      := scripts/clock_duty_split.tcl flow/settings.tcl $(SDC_FILES)
+SPLIT_MODES        := func capture
+SPLIT_CORNER       := SS
+SPLIT_SOURCE_FALL  := tests/cases/func_clock_late_source_fall.sdc
+
+# clock_duty_split: mode, constraints, report
+clock_duty_split = env SPLIT_MODE=$(1) SPLIT_CORNER=$(SPLIT_CORNER) SPLIT_SDC=$(2) SPLIT_REPORT=$(3) \
+                   SPLIT_DEF=$(FINAL_DEF) SPLIT_SPEF=$(FINAL_SPEF) SPLIT_LIBS="$(call corner_libs,$(SPLIT_CORNER))" \
+                   $(PNR_SIDE) scripts/clock_duty_split.tcl
+
+# The shortest low phases of core_clk and dfi_clk at the slow corner, split
+# into their parts along each register's clock path. A diagnosis, not a
+# target: it fails only where the parts cannot be read or do not add up.
+.PHONY: clock-duty-split clock-duty-split-bad
+clock-duty-split: $(FINAL_DEF) $(FINAL_SPEF) $(SPLIT_SOURCES)
+	@mkdir -p $(CHECKS)/clock_duty_split $(LOGS)
+	@failed=0; \
+	for mode in $(SPLIT_MODES); do \
+	  name=duty_split_$${mode}_$(SPLIT_CORNER); \
+	  echo "== $$name"; \
+	  if ! $(call clock_duty_split,$${mode},$(dir $(FLOW_SDC))$${mode}.sdc,$(CHECKS)/clock_duty_split/$${name}.rpt) \
+	      > $(LOGS)/$$name.log 2>&1; then \
+	    failed=$$((failed + 1)); \
+	    grep '^clock duty split' $(LOGS)/$$name.log || tail -n 5 $(LOGS)/$$name.log; \
+	  else \
+	    sed -n '/^Summary by part/,$$p' $(CHECKS)/clock_duty_split/$${name}.rpt; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "== clock duty split: $$failed sessions failed"; exit 1; fi
+
+# A late source latency on the fall of core_clk lies on no stage of the
+# tree, so the split must refuse it.
+clock-duty-split-bad: $(FINAL_DEF) $(FINAL_SPEF) $(SPLIT_SOURCES) $(SPLIT_SOURCE_FALL)
+	@echo "== clock_duty_split_bad"
+	@mkdir -p $(CHECKS)/clock_duty_split_bad $(LOGS)
+	@if $(call clock_duty_split,func,$(SPLIT_SOURCE_FALL),$(CHECKS)/clock_duty_split_bad/split.rpt) \
+	      > $(LOGS)/clock_duty_split_bad.log 2>&1; then \
+	  echo "== the duty split added up with a source latency on the fall"; exit 1; fi
+	@grep -q '^clock duty split func $(SPLIT_CORNER): FAIL, the clock port of .* 20.0 ps late fall' \
+	  $(LOGS)/clock_duty_split_bad.log
+	@grep '^clock duty split' $(LOGS)/clock_duty_split_bad.log
+	@echo "== clock_duty_split_bad failed as expected"
+
+# ------------------------------------------------------------------------------
 # Timed clock controllers
 # ------------------------------------------------------------------------------
 
@@ -303,7 +350,7 @@ PENDING := signoff/pending
 PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
                   clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
                   clock-controller-timed clock-controller-timed-bad power-breakdown power-breakdown-bad \
-                  idle-power idle-power-bad spare-cells spare-cells-bad
+                  idle-power idle-power-bad spare-cells spare-cells-bad clock-duty-split clock-duty-split-bad
 
 # The spare cells of the final layout: in place, fixed, every kind left in
 # every region, and within reach of every register. The bad case moves one.
