@@ -157,11 +157,11 @@ set spares 0
 set hold_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    continue
-  }
   if {[string match spare_* [$inst getName]]} {
     incr spares
+    continue
+  }
+  if {[$master getType] ne "CORE"} {
     continue
   }
   incr placed
