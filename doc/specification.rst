@@ -891,6 +891,40 @@ power recovery and the hold cell removal leave them as placed, and filler
 cells are placed around them. They count in the leakage, the IR drop, DRC
 and LVS like any other cell.
 
+7.6 Metal-only changes
+----------------------
+
+A change made after the base layers are fixed uses the spare cells and new
+wiring alone. It is written as a change list in ``eco/``, one edit a line,
+which names spare pins and nets, a net either by name or by a pin on it
+(``@INST/PIN``), so that a clock leaf can be named by a register on it. The
+edits are ``pair`` (an inverter pair inserted ahead of some or all loads of
+a net), ``connect``, ``disconnect``, ``tie`` (a spare input back onto its
+island's tie), ``move`` (loads from one net to another) and ``reroute``.
+Only spare pins may leave their ties, and no net may get a second driver.
+
+The stage ``12_metal_eco`` (``make eco``) applies the list to the final
+database, lifts the spares' dont_touch for the edits, takes the wires off
+every net whose pins changed and routes those nets again, by the router's
+incremental global route and its detailed route. Antennas are cured in metal
+alone, since a diode or a repeater would be a new cell. The stage fails if
+any cell was added, removed or resized, or changed its place, orientation or
+placement status. The flow places no metal fill, so none is redone, and the
+filler cells stay as they are. The stage writes the new database, DEF,
+netlist, GDS, parasitics, timing models and abstract to ``build/eco/``.
+
+A change is judged by the sign-off configuration
+``signoff/lugger_wdp_eco.toml``, which has the limits and modes of the block
+and a ``[frozen]`` table against the final DEF of the release. It keeps the
+base layers, the placement, the pins and their order, the outline, the
+ports, the logic and the clock tree, and excepts the spare cells, whose
+inputs leave their ties and whose outputs take loads. The equivalence checks
+compare the new netlist with the release RTL, which serves a change that
+keeps the function, such as the rehearsal. A change of the function would
+also bring its RTL as a patch in ``eco/``, applied to a copy for the
+equivalence checks; that step is not built. ``make spare-report`` counts the
+spares by region and kind, used and left, after a change.
+
 8 Clock trees
 =============
 
