@@ -289,6 +289,130 @@ foreach iterm $macro_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Tree polarity
+# ------------------------------------------------------------------------------
+
+# The kit's clock buffers pass a fall 2 to 3 ps later than a rise, so on a
+# path of ten of them the low phase at SS loses as much as the derates take.
+# Each controller's tree is therefore inverted at its first buffer, which
+# becomes an inverter, and restored by an inverter ahead of the last buffer
+# above every register, clock gate and macro. The buffers in between carry
+# the source's fall as their rise, so that their difference cancels that of
+# the cells above and below. The restoring inverters drive one buffer input
+# alone, which keeps the loads of the tree as the builder balanced them.
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc feeds_only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![is_buffer [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# An inverter placed at a buffer and driving its input alone
+proc invert_input {buffer} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set name [$buffer getName]_polarity
+  set inverter [odb::dbInst_create $::block $::polarity_master $name]
+  set inverted [odb::dbNet_create $::block $name.clock]
+  $inverted setSigType CLOCK
+  set kept [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  $input disconnect
+  [$inverter findITerm A] connect $net
+  [$inverter findITerm Y] connect $inverted
+  $input connect $inverted
+  $buffer setDoNotTouch $kept
+  lassign [$buffer getLocation] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+}
+
+# Buffers below an inverted net pass it on while their own net feeds only
+# buffers. The one whose net feeds anything else gets the restoring
+# inverter.
+proc restore_polarity {net} {
+  set restored 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+      error "[$inst getName] would take an inverted clock on [$net getName]"
+    }
+    set below [[$inst findITerm Y] getNet]
+    if {[feeds_only_buffers $below]} {
+      incr restored [restore_polarity $below]
+    } else {
+      invert_input $inst
+      incr restored
+    }
+  }
+  return $restored
+}
+
+set polarity_master [[ord::get_db] findMaster $clock_polarity_inverter]
+foreach entry $clock_controllers {
+  set controller [lindex $entry 0]
+  set or_net [[[$block findInst $controller.u_clock_or] findITerm Y] getNet]
+  foreach iterm [$or_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set first [$iterm getInst]
+    set below [[$first findITerm Y] getNet]
+    if {![is_buffer $first] || ![feeds_only_buffers $below]} {
+      error "the tree of $controller starts at [$first getName], which is no buffer ahead of buffers alone"
+    }
+    set restored [restore_polarity $below]
+    set kept [$first isDoNotTouch]
+    $first setDoNotTouch 0
+    replace_cell [$first getName] $clock_polarity_first
+    $first setDoNotTouch $kept
+    puts [format "polarity %-14s inverted at %s, restored ahead of %d buffers" $controller \
+      [$first getName] $restored]
+  }
+}
+
+# The builder delays the controllers' own registers by a chain of buffers
+# that each drive one buffer alone. The first half of each chain is
+# inverted in the same way, so that its two halves cancel.
+foreach entry $clock_controllers {
+  set links {}
+  set net [[$block findBTerm [lindex $entry 1]] getNet]
+  while {$net ne ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_buffer $inst]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      set loads [lmap load [$below getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+      if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        lappend links $inst
+        set next $below
+      } elseif {[llength $links] == 0} {
+        set next $below
+      }
+    }
+    set net $next
+  }
+  if {[llength $links] >= 2} {
+    invert_input [lindex $links 0]
+    invert_input [lindex $links [expr {[llength $links] / 2}]]
+  }
+  puts [format "delay chain of %-14s %d buffers, first %d inverted" [lindex $entry 0] [llength $links] \
+    [expr {[llength $links] / 2}]]
+}
+
+# ------------------------------------------------------------------------------
 # dfi tree in the strip
 # ------------------------------------------------------------------------------
 
