@@ -227,11 +227,6 @@ set clock_trunk_layers        M6-M7
 set clock_trunk_width         {M6:M7 0.16}
 set clock_trunk_spacing_rule  {M6:M7 *2}
 
-# Tree polarity: the inverter that takes the place of each tree's first
-# buffer, and the inverter that restores the polarity ahead of a buffer.
-set clock_polarity_first      INVx13_ASAP7_75t_SL
-set clock_polarity_inverter   INVx3_ASAP7_75t_SL
-
 # Port registers: clocks, ports with budgets, sign-off's share of the
 # period, share of that window a register may use at the tree stage, rounds
 set port_skew_clocks          {core_clk dfi_clk cfg_clk}
