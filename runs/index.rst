@@ -50,6 +50,10 @@ R26 ``6fd8699``  Routed              +115.1 (SS, flow)  0        +10.0 0        
 R27 ``6fd8699``  Whole sign-off      +110.4 (SS)        0        +7.9  0        0    5,590 um2 placed               ``r20_power_recovery.rst``
 R28 ``147bfac``  Sign-off, recorded  +110.4 (SS)        0        +4.0  0        0    5,519 um2 placed               ``r20_power_recovery.rst``
 R29 ``8a2bd75``  Release 1.2         +110.4 (SS)        0        +4.0  0        0    5,519 um2 placed               ``r29_release_1_2.rst``
+R30 ``82332f4``  Whole sign-off      +94.5 (SS)         0        +0.7  0        0    5,642 um2 placed, spares in    ``r30_spare_cells.rst``
+R31 ``5da6ba2``  Timing sign-off     +58.1 (SS)         0        +4.2  0        --   --                             ``r31_duty_split.rst``
+R32 ``bc1eea8``  Sign-off, recorded  +92.4 (SS)         0        +4.4  0        0    5,662 um2 placed, spares in    ``r30_spare_cells.rst``
+R33 ``b18845c``  ECO sign-off        +91.2 (SS)         0        +3.5  0        0    5,662 um2 placed, spares in    ``r30_spare_cells.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -66,4 +70,8 @@ working trees from commit ``6fd8699`` (the RTL of release 1.2) on the way
 to commit ``147bfac``, as their record says, and R28 ran the flow of that
 commit. Figures marked "flow" are the flow's own view after the ECO stage,
 not sign-off's. R29 rebuilt R28 from a clean checkout of the release
-commit.
+commit. R30 added the spare cells to that flow. R31 ran the third attempt
+on the duty cycle, whose commit ``addaae6`` takes back, with its timing
+checks only. R32 ran the flow of ``bc1eea8``, whose layout the later
+commits of release 1.3 leave as they are, and R33 the metal-only ECO
+rehearsal on R32's database.
