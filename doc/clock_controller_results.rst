@@ -24,8 +24,8 @@ commit ``5914b4f``, on the controllers' cells cut from the final netlist
 without delays, and on the same cells with the clock tree paths below them,
 timed with SDF at SS and at FF. The timer gives the duty cycle at every
 register clock pin in each mode at both corners. Every netlist, SDF and
-timer figure in this document comes from the layout of run R28 (the flow
-of commit ``147bfac``).
+timer figure in this document without a run named comes from the layout of
+run R32 (the flow of commit ``bc1eea8``, release 1.3).
 
 2 Method
 ========
@@ -94,9 +94,10 @@ path delays, so SDF annotates them as they are and the project keeps no
 timed models of its own. The simulator annotates the late delays of the
 file. It matched every cell of both cuts at both corners and applied every
 path and wire row, and a run in which a row is left over fails. The
-annotated delays agree with the timer. At SS the core controller output
-rises 83.0 ps after ``pll_clk``, and the timer's late arrival there is 87.2
-ps, which is the same delay with the 5% derate. Timing checks are off,
+annotated delays agreed with the timer where they were compared, on the
+layout of run R28. There the core controller output rose 83.0 ps after
+``pll_clk`` at SS, and the timer's late arrival was 87.2 ps, which is the
+same delay with the 5% derate. Timing checks are off,
 because the synchronizers sample pins that change at any time. The flops run
 without the 10 ps output delay that the untimed models add. The simulator's
 two-state mode, which the other runs use for a random start, does not take
@@ -188,11 +189,11 @@ every pulse of the run                   all       all --         12      --    
 3.2 Final netlist without delays
 --------------------------------
 
-``make clock-controller-netlist`` with the final netlist of R28 passed all
+``make clock-controller-netlist`` with the final netlist of R32 passed all
 12 runs of both controllers. The table printed by this run is identical to
 the one of section 3.1 in every row, because the runs use the same seeds and
 the cells run without delays. The cut held 14 cells of ``u_core_clock`` and
-32 cells in front of them, and 14 cells of ``u_dfi_clock`` and 55 in front
+33 cells in front of them, and 14 cells of ``u_dfi_clock`` and 55 in front
 of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
@@ -208,8 +209,8 @@ period apart, and every capture with the enable cleared gave none. The
 window tables of both corners match section 3.1 within the allowed counts.
 Some windows at a mode change hold one PLL pulse more or less than on the
 RTL, because the pulses leave the controller later than their clock edges.
-The cut held 12 tree cells to the two core registers at both corners, and
-7 to the two dfi registers at SS and 6 at FF.
+The cut held 11 tree cells to the two core registers at both corners, and
+9 to the two dfi registers at SS and 8 at FF.
 
 The following table gives the shortest phases at each probe point over the
 12 runs, apart for the windows of PLL pulses and of shift pulses. The
@@ -219,31 +220,32 @@ arrival is the late rise arrival of section 2.3 that chose the register.
 Controller Corner Probe    Clock pin                                                                    Arrival PLL          Shift
                                                                                                         ps      High % Low % High % Low %
 ========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
-core       SS     output   ``u_core_clock.u_clock_or/Y``                                                --      50.65  49.35 50.07  49.93
-core       SS     earliest ``u_packer_1.c5_entry[235]$_DFFE_PP_/CLK``                                   288.0   51.51  48.49 50.16  49.84
-core       SS     latest   ``u_ingress.gen_subchannel[1].gen_macro[0].buffer_data[201]$_DFFE_PP_/CLK``  326.7   51.40  48.60 50.14  49.86
-core       FF     output   ``u_core_clock.u_clock_or/Y``                                                --      50.13  49.87 50.02  49.98
-core       FF     earliest ``u_fifo_1.g_entry[3].storage[254]$_DFF_P_/CLK``                             180.3   50.61  49.39 50.07  49.93
-core       FF     latest   ``u_ingress.gen_subchannel[1].gen_macro[0].buffer_data[201]$_DFFE_PP_/CLK``  200.2   50.66  49.34 50.08  49.92
-dfi        SS     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.57  49.43 50.11  49.89
-dfi        SS     earliest ``u_sequencer_0.dfi_wrdata[30]$_SDFF_PP0_/CLK``                              197.7   51.05  48.95 50.16  49.84
-dfi        SS     latest   ``u_sequencer_0.burst_data[0][29]$_DFFE_PP_/CLK``                            254.2   51.15  48.85 50.17  49.83
-dfi        FF     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.14  49.86 50.03  49.97
-dfi        FF     earliest ``u_sequencer_0.dfi_wrdata[30]$_SDFF_PP0_/CLK``                              124.0   50.46  49.54 50.06  49.94
-dfi        FF     latest   ``u_sequencer_0.burst_data[0][285]$_DFFE_PP_/CLK``                           163.9   51.22  48.78 50.13  49.87
+core       SS     output   ``u_core_clock.u_clock_or/Y``                                                --      50.64  49.36 50.09  49.91
+core       SS     earliest ``u_fifo_0.g_entry[4].storage[100]$_DFF_P_/CLK``                             286.3   51.43  48.57 50.17  49.83
+core       SS     latest   ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_data[91]$_DFFE_PP_/CLK``   316.3   51.23  48.77 50.15  49.85
+core       FF     output   ``u_core_clock.u_clock_or/Y``                                                --      50.13  49.87 50.03  49.97
+core       FF     earliest ``u_ingress.gen_subchannel[1].gen_macro[0].buffer_data[51]$_DFFE_PP_/CLK``   177.5   50.60  49.40 50.07  49.93
+core       FF     latest   ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_data[133]$_DFFE_PP_/CLK``  197.5   50.66  49.34 50.08  49.92
+dfi        SS     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.58  49.42 50.11  49.89
+dfi        SS     earliest ``u_sequencer_0.burst_data[1][52]$_DFFE_PP_/CLK``                            192.0   51.19  48.81 50.17  49.83
+dfi        SS     latest   ``u_sequencer_0.burst_data[0][206]$_DFFE_PP_/CLK``                           231.1   51.27  48.73 50.17  49.83
+dfi        FF     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.13  49.87 50.03  49.97
+dfi        FF     earliest ``u_fifo_0.read_select[2]$_DFFE_PP_/CLK``                                    114.6   50.35  49.65 50.05  49.95
+dfi        FF     latest   ``u_sequencer_0.burst_data[0][206]$_DFFE_PP_/CLK``                           147.6   50.61  49.39 50.08  49.92
 ========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
 
 Every cell of the controller and the tree falls a little later than it
 rises, so each PLL pulse grows by its rise and fall difference on its way
 to the registers. The shortest phase is the low phase of the PLL pulses at
-the registers, 48.49% at SS and 48.78% at FF. The shift pulses, ten times
+the registers, 48.57% at SS and 49.34% at FF. The shift pulses, ten times
 longer, stay within 0.2% of half their period.
 
 A copy of the SS file in which both arcs of the dfi controller's OR gate
 fall in 150 ps failed all 12 dfi runs and none of the core runs
 (``make clock-controller-timed-bad``). Its first errors were a PLL pulse
-high for 0.601 ns of the 0.9375 ns period (64.1%) and a low phase of
-0.332 ns (35.4%) at the latest register.
+high for 0.6006 ns of the 0.9375 ns period (64.1%) at the controller output
+and for 0.6070 ns (64.7%) at the latest register, and a low phase of
+0.3305 ns (35.3%) there.
 
 3.4 Duty cycle from timing
 --------------------------
@@ -254,45 +256,47 @@ one with the shorter of the two phases.
 ======= ============= ====== ==== ====== ===== ============================================================================ ======
 Mode    Clock         Corner Pins High % Low % Worst pin                                                                    Result
 ======= ============= ====== ==== ====== ===== ============================================================================ ======
-func    ``core_clk``  SS     7768 46.31  43.18 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
-func    ``core_clk``  FF     7768 47.63  46.38 ``u_packer_0.c4_sector[79]$_DFFE_PP_``                                       pass
-func    ``dfi_clk``   SS     1643 47.08  43.99 ``u_sequencer_0.burst_data[0][285]$_DFFE_PP_``                               miss
-func    ``dfi_clk``   FF     1643 47.90  45.68 ``u_sequencer_0.burst_data[0][285]$_DFFE_PP_``                               pass
-shift   ``core_clk``  SS     9    49.95  43.18 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
-shift   ``core_clk``  FF     9    48.21  47.81 ``u_core_clock.scan_en_last$_DFF_P_``                                        pass
-shift   ``dfi_clk``   SS     9    49.49  45.09 ``u_dfi_clock.u_occ_enable_sync.stage_2$_DFF_P_``                            pass
-shift   ``dfi_clk``   FF     9    48.59  48.28 ``u_dfi_clock.u_test_mode_sync.stage_1$_DFF_P_``                             pass
-shift   ``shift_clk`` SS     9521 49.58  49.22 ``u_sequencer_0.burst_data[0][285]$_DFFE_PP_``                               pass
-shift   ``shift_clk`` FF     9521 49.72  49.48 ``u_sequencer_0.burst_data[0][285]$_DFFE_PP_``                               pass
-capture ``core_clk``  SS     7768 46.31  43.18 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
-capture ``core_clk``  FF     7768 47.63  46.38 ``u_packer_0.c4_sector[79]$_DFFE_PP_``                                       pass
-capture ``dfi_clk``   SS     1643 47.08  43.99 ``u_sequencer_0.burst_data[0][285]$_DFFE_PP_``                               miss
-capture ``dfi_clk``   FF     1643 47.90  45.68 ``u_sequencer_0.burst_data[0][285]$_DFFE_PP_``                               pass
-capture ``shift_clk`` SS     128  49.74  49.28 ``u_register_port.refused_count[3]$_DFFE_PP_``                               pass
-capture ``shift_clk`` FF     128  49.76  49.68 ``u_register_port.refused_count[3]$_DFFE_PP_``                               pass
+func    ``core_clk``  SS     7768 46.38  42.98 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
+func    ``core_clk``  FF     7768 47.61  46.18 ``u_packer_0.c5_entry[104]$_DFFE_PP_``                                       pass
+func    ``dfi_clk``   SS     1643 46.88  44.35 ``u_sequencer_1.burst_data[1][146]$_DFFE_PP_``                               miss
+func    ``dfi_clk``   FF     1643 47.88  46.82 ``u_sequencer_0.burst_data[0][95]$_DFFE_PP_``                                pass
+shift   ``core_clk``  SS     9    50.02  42.98 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
+shift   ``core_clk``  FF     9    48.17  47.79 ``u_core_clock.scan_en_last$_DFF_P_``                                        pass
+shift   ``dfi_clk``   SS     9    49.57  44.91 ``u_dfi_clock.u_occ_enable_sync.stage_2$_DFF_P_``                            miss
+shift   ``dfi_clk``   FF     9    48.54  48.28 ``u_dfi_clock.u_occ_enable_sync.stage_2$_DFF_P_``                            pass
+shift   ``shift_clk`` SS     9521 49.60  49.23 ``u_register_port.reg_rdata[23]$_DFFE_PP_``                                  pass
+shift   ``shift_clk`` FF     9521 49.72  49.56 ``u_packer_0.c5_entry[104]$_DFFE_PP_``                                       pass
+capture ``core_clk``  SS     7768 46.38  42.98 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
+capture ``core_clk``  FF     7768 47.61  46.18 ``u_packer_0.c5_entry[104]$_DFFE_PP_``                                       pass
+capture ``dfi_clk``   SS     1643 46.88  44.35 ``u_sequencer_1.burst_data[1][146]$_DFFE_PP_``                               miss
+capture ``dfi_clk``   FF     1643 47.88  46.82 ``u_sequencer_0.burst_data[0][95]$_DFFE_PP_``                                pass
+capture ``shift_clk`` SS     128  49.74  49.23 ``u_register_port.reg_rdata[23]$_DFFE_PP_``                                  pass
+capture ``shift_clk`` FF     128  49.75  49.66 ``u_register_port.reg_rdata[23]$_DFFE_PP_``                                  pass
 ======= ============= ====== ==== ====== ===== ============================================================================ ======
 
-The check fails at SS on ``core_clk`` in every mode and on ``dfi_clk`` in
-``func`` and ``capture``, passes at FF, and the miss stands in the project's
-pending list. The shortest ``core_clk`` phase lies at the flops of the core
-controller, which the tree builder balances against the registers through
-a chain of clock buffers, each with one load. Taking that chain out left
-those flops at 49.2% at SS (run R23) but clocked them some 250 ps ahead of
-the tree, which sign-off's skew figure then counted (255 ps, run R24), so
-the chain stays. On the
-latest ``dfi_clk`` branch, through the OR gate, the tree buffers and a
-functional clock gate, the fall arrives later than the rise at the
-register without derates (a low phase of 48.85% at the latest register in
-the timed run at SS), and the worse pairing of the 5% derates, a late rise
-against an early fall on the same cells, takes more from the low phase the
-longer the insertion delay. Section 8.4 of the LUGGER-WDP Write-Data Packer
+The check fails at SS on ``core_clk`` and ``dfi_clk`` in every mode, passes
+at FF, and the miss stands in the project's pending list. The shortest
+``core_clk`` phase lies at the flops of the core controller, which the tree
+builder balances against the registers through a chain of clock buffers,
+each with one load. Taking that chain out left those flops at 49.2% at SS
+(run R23) but clocked them some 250 ps ahead of the tree, which sign-off's
+skew figure then counted (255 ps, run R24), so the chain stays. On the worst
+``dfi_clk`` branch, through the OR gate, the tree buffers and a functional
+clock gate, the fall arrives later than the rise at the register without
+derates, as at both dfi registers of the timed run at SS (low phases of
+48.81% and 48.73%). The worse pairing of the 5% derates, a late rise against
+an early fall on the same cells, takes more from the low phase the longer
+the insertion delay. Section 8.4 of the LUGGER-WDP Write-Data Packer
 specification gives the cause and the tree of inverters that was tried. The
-timed runs of section 3.3 see the rise and fall difference without the
-derates, as the low phases of 48.5% to 49.0% at the SS registers.
+third attempt, the tree polarity inverted by script in run R31 (44.22% on
+``core_clk`` at SS, not kept because it cost 34 ps of setup slack), is
+recorded in the run record of R31. The timed runs of section 3.3 see the
+rise and fall difference without the derates, as the low phases of 48.6% to
+48.8% at the SS registers.
 
 A constraint added to ``func`` that makes the tree cell in front of the
 first ``u_sequencer_0`` register fall in 300 ps failed at FF on ``dfi_clk``
-alone, with a low phase of 16.05% (``make clock-duty-bad``). The case runs
+alone, with a low phase of 16.51% (``make clock-duty-bad``). The case runs
 at FF, because SS already fails as built.
 
 3.5 Against the limits
@@ -307,10 +311,10 @@ Full-rate pulses per capture with the enable set exactly 2     2 in all 192 capt
                                                                of each controller, one of each controller, one
                                                                period apart            period apart
 Pulses per capture with the enable cleared       0             0 in all 192 captures   0 in all 192 captures       --
-Shortest high phase at the controller outputs    45% of period 50.00%                  50.07% and 50.02%           --
-Shortest low phase at the controller outputs     45% of period 50.00%                  49.35% and 49.86%           --
-Shortest high phase at the register clock pins   45% of period --                      50.14% and 50.06%           46.31% and 47.63%
-Shortest low phase at the register clock pins    45% of period --                      48.49% and 48.78%           43.18% (missed) and 45.68%
+Shortest high phase at the controller outputs    45% of period 50.00%                  50.09% and 50.03%           --
+Shortest low phase at the controller outputs     45% of period 50.00%                  49.36% and 49.87%           --
+Shortest high phase at the register clock pins   45% of period --                      50.15% and 50.05%           46.38% and 47.61%
+Shortest low phase at the register clock pins    45% of period --                      48.57% and 49.34%           42.98% (missed) and 46.18%
 Runs without an error                            all           12 of 12 per controller 12 of 12 per controller at  --
                                                                                        each corner
 ================================================ ============= ======================= =========================== ==========================

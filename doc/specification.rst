@@ -342,7 +342,9 @@ brought the routed design to 39,497 placed cells, fill and taps aside (run
 R18). With a clock gate on each FIFO entry the enable multiplexers of the
 storage are gone, synthesis gives 23,791 cells (4,332 um2), and the routed
 design has 28,698 placed cells and 5,519 um2 of cell area (run R28), which
-is the corrected size.
+is the corrected size. Release 1.3 has 29,144 placed cells, the 672 spare
+cells of section 7.5 apart, and 5,662 um2 of cell area with the spares
+(run R32).
 
 3.6 Write sequencer and issue
 -----------------------------
@@ -673,6 +675,8 @@ core of 23,225 um2, or 120.47 x 192.78 um, in a die of 124.79 x 197.10 um
 outline stays frozen when the area falls, so that the macros and pins keep
 their places. With the clock-gated FIFO entries of run R21 the same core
 holds 50.5% at the floorplan, and the routed design fills 52.5% (run R28).
+The spare cells of release 1.3 are placed after the floorplan's utilization
+is taken and count apart.
 
 7.2 Macro columns
 -----------------
@@ -880,8 +884,9 @@ reg            1         10 um inside the core from the middle of the ``reg_`` p
 
 Islands are named ``spare_<region><number>``, for example ``spare_dfi03``,
 and their cells ``spare_<region><number>_<kind><n>``, so that reports,
-checks and a change list find them by name. Every register of run R30 lies
-within 24.0 um (Manhattan) of the middle of an island, half of them within
+checks and a change list find them by name. Every register of run R32
+lies within 23.8 um (Manhattan) of the middle of an island, and the spare
+check fails above 26 um. In run R30 half of the registers lay within
 11.0 um.
 
 The spares are placed fixed and marked dont_touch, the flops only once the
@@ -1070,6 +1075,24 @@ skew to 66.9 ps and cost setup slack, so the trees keep the four buffer
 sizes. Taking out the buffer chains ahead of the controllers' own registers
 (run R23) cleared those registers but not the tree registers, whose branches
 through the functional clock gates set the figure.
+
+``make clock-duty-split`` splits the shortfall at the worst registers into
+its parts along each clock path. In run R28 the worst ``core_clk``
+register, one of the controller's own behind the tree builder's chain of
+ten buffers, lost 35.4 ps of its 68.2 ps to the rise and fall difference of
+those buffers, and the tree registers lost some 19 ps to the derates, 12 ps
+to the rise and fall difference, 12 to 15 ps to the different slews of the
+early and late analyses and 11.8 ps to the controller. A third attempt
+(run R31) therefore inverted each tree at its first buffer and restored it
+ahead of the last buffer above every sink, so that the buffers' differences
+cancel in pairs. The shortest phase rose to 44.22% on ``core_clk`` and
+44.83% on ``dfi_clk``, but the deeper tree's derates and analyses grew as
+much as the difference fell, and the worst setup path lost 34 ps, so the
+trees keep their buffers. With no rise and fall difference at all, the
+derates, the analyses and the controller still take 54.6 ps of the 50 ps
+that 45% allows at the worst ``core_clk`` register. The release 1.3 layout
+(run R32) gives 42.98% on ``core_clk`` and 44.35% on ``dfi_clk`` at SS and
+46.18% at FF, and the item stays open.
 
 8.3 Shift clock distribution
 ----------------------------
