@@ -54,6 +54,7 @@ R30 ``82332f4``  Whole sign-off      +94.5 (SS)         0        +0.7  0        
 R31 ``5da6ba2``  Timing sign-off     +58.1 (SS)         0        +4.2  0        --   --                             ``r31_duty_split.rst``
 R32 ``bc1eea8``  Sign-off, recorded  +92.4 (SS)         0        +4.4  0        0    5,662 um2 placed, spares in    ``r30_spare_cells.rst``
 R33 ``b18845c``  ECO sign-off        +91.2 (SS)         0        +3.5  0        0    5,662 um2 placed, spares in    ``r30_spare_cells.rst``
+R34 ``690bffb``  Release 1.3         +92.4 (SS)         0        +4.4  0        0    5,662 um2 placed, spares in    ``r34_release_1_3.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -74,4 +75,5 @@ commit. R30 added the spare cells to that flow. R31 ran the third attempt
 on the duty cycle, whose commit ``addaae6`` takes back, with its timing
 checks only. R32 ran the flow of ``bc1eea8``, whose layout the later
 commits of release 1.3 leave as they are, and R33 the metal-only ECO
-rehearsal on R32's database.
+rehearsal on R32's database. R34 rebuilt R32 and R33 from a clean checkout
+of the release commit.
