@@ -27,5 +27,6 @@ if [ -n "$random_module" ]; then
   set -- --two-state=random:"$seed" --two-state-module "$random_module" "$@"
 fi
 
+# Runs side by side set SIMULATE_BUILD_THREADS to 1 to share the cores
 exec poppy sim -f "$filelist" --top "$top" --seed "$seed" \
-  --threads 1 --build-threads 2 --timescale 1ns/1ps "$@"
+  --threads 1 --build-threads "${SIMULATE_BUILD_THREADS:-2}" --timescale 1ns/1ps "$@"
