@@ -317,3 +317,34 @@ The following table lists the findings of a second reading of the plan.
        metadata waited behind such an entry.
      - ``test=conflicts`` and ``test=random`` (the latency check of the
        reference model)
+
+4 Findings on release 1.4
+=========================
+
+Release 1.4 changes the four status counters from wrapping at 2^16 to
+saturating at 0xFFFF, as a metal-only change on the spare cells of the
+release 1.3 layout. The following table lists the finding that the change
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - serious
+     - TAG_MISMATCH_COUNT, POISON_COUNT, REFUSED_COUNT and LOST_COUNT wrap
+       at 2^16. After 65,536 events software reads a small count and takes
+       it as few errors.
+     - Each counter adds the halves counted in a cycle, limits the sum to
+       0xFFFF and holds 0xFFFF until ``core_rst_n``, as section 4 of the
+       specification states. The snapshot and its refresh are unchanged.
+     - ``test=saturation`` with ``counter=mismatch``, ``counter=poison``,
+       ``counter=refused`` and ``counter=lost``, runs of the testbench
+       outside its sign-off runs, on the RTL (``make counter-saturation``)
+       and on the netlist of the changed layout
+       (``make counter-saturation-netlist``)

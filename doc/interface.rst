@@ -221,10 +221,13 @@ Address Register             Bits    Field        Type Reset   Meaning
                                                                pending or not yet acknowledged
 0x08    STATUS               1       efficiency   RO   0       Efficiency mode applied in the core
 0x08    STATUS               2       running      RO   0       Core running, ready outputs enabled
-0x0C    TAG_MISMATCH_COUNT   15:0    count        RO   0       Halves sent with a tag mismatch
-0x10    POISON_COUNT         15:0    count        RO   0       Halves sent poisoned
-0x14    REFUSED_COUNT        15:0    count        RO   0       Single commands refused in efficiency mode
-0x18    LOST_COUNT           15:0    count        RO   0       Halves discarded by a dfi reset
+0x0C    TAG_MISMATCH_COUNT   15:0    count        RO   0       Halves sent with a tag mismatch, saturating
+                                                               at 0xFFFF
+0x10    POISON_COUNT         15:0    count        RO   0       Halves sent poisoned, saturating at 0xFFFF
+0x14    REFUSED_COUNT        15:0    count        RO   0       Single commands refused in efficiency mode,
+                                                               saturating at 0xFFFF
+0x18    LOST_COUNT           15:0    count        RO   0       Halves discarded by a dfi reset, saturating
+                                                               at 0xFFFF
 ======= ==================== ======= ============ ==== ======= ============================================
 
 CONTROL and TIMING are held in the cfg domain and reset by ``cfg_rst_n``.
@@ -238,11 +241,18 @@ sides have applied a configuration, and it stays high during a mode change.
 
 STATUS and the counters are a snapshot of core-domain values that the
 register port refreshes continuously, so a read returns values at most
-about 8 ``cfg_clk`` cycles old. The counters are cleared by ``core_rst_n``
-and wrap at 2^16. A half with both a tag mismatch and poison adds one to
-each of the two counts. A refused half that a dfi reset discards counts as
-lost and not as refused. After ``cfg_rst_n`` the snapshot reads as 0 until
-the first refresh.
+about 8 ``cfg_clk`` cycles old. After ``cfg_rst_n`` the snapshot reads as 0
+until the first refresh.
+
+The counters are cleared by ``core_rst_n`` and saturate at 0xFFFF. In each
+cycle a counter takes the sum of its count and the halves counted in that
+cycle, limited to 0xFFFF. A count of 0xFFFE that takes both halves of a pair
+in one cycle therefore becomes 0xFFFF, and LOST_COUNT stops at 0xFFFF when
+the FIFO entries and halves in flight that one dfi reset discards would take
+it past. Once at 0xFFFF a counter holds that value until the next
+``core_rst_n``, and every later event is dropped. A half with both a tag
+mismatch and poison adds one to each of the two counts. A refused half that
+a dfi reset discards counts as lost and not as refused.
 
 5 Requests that meet
 ====================

@@ -541,15 +541,18 @@ Address Name                Type Reset      Fields
 0x00    CONTROL             RW   0x00000000 [0] efficiency mode
 0x04    TIMING              RW   0x00000203 [4:0] burst spacing (3 to 31), [10:8] tphy_wrlat (1 to 4)
 0x08    STATUS              RO   --         [0] update in progress, [1] efficiency mode applied in the core, [2] core running
-0x0C    TAG_MISMATCH_COUNT  RO   0          [15:0] halves sent with a tag mismatch
-0x10    POISON_COUNT        RO   0          [15:0] halves sent poisoned
-0x14    REFUSED_COUNT       RO   0          [15:0] single commands refused in efficiency mode
-0x18    LOST_COUNT          RO   0          [15:0] halves discarded by a dfi reset
+0x0C    TAG_MISMATCH_COUNT  RO   0          [15:0] halves sent with a tag mismatch, saturating
+0x10    POISON_COUNT        RO   0          [15:0] halves sent poisoned, saturating
+0x14    REFUSED_COUNT       RO   0          [15:0] single commands refused in efficiency mode, saturating
+0x18    LOST_COUNT          RO   0          [15:0] halves discarded by a dfi reset, saturating
 ======= =================== ==== ========== ==================================================
 
 A burst spacing written below 3 is stored as 3. A ``tphy_wrlat`` written as
-0 is stored as 1, and one above 4 is stored as 4. Counters wrap at 2^16 and
-are cleared by a core reset. The status registers are a snapshot that the
+0 is stored as 1, and one above 4 is stored as 4. The counters are cleared
+by a core reset and saturate at 0xFFFF. A counter adds the halves counted in
+one cycle to its count and limits the sum to 0xFFFF. Once at 0xFFFF it holds
+that value until the next core reset, so a count past 65,535 reads as 0xFFFF
+and not as a small number. The status registers are a snapshot that the
 register port refreshes continuously from the core domain by a four-phase
 handshake, so a read returns values at most about 8 cfg cycles old. The
 interface document gives the bit-level behaviour of every register.

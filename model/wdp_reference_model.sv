@@ -29,6 +29,7 @@ package wdp_reference_model_pkg;
   localparam int          COUNT_POISON     = 1;
   localparam int          COUNT_REFUSED    = 2;
   localparam int          COUNT_LOST       = 3;
+  localparam int          COUNT_LIMIT      = 16'hFFFF;
 
   typedef enum int {
     FATE_SEND,
@@ -172,7 +173,9 @@ package wdp_reference_model_pkg;
     // Slots the testbench may reuse, as {sub-channel, slot}
     logic [7:0]    released[$];
 
-    // Status counters as ranges
+    // Status counters as ranges of the unbounded sum of their steps. The
+    // block never steps a count down, so a count that stops at COUNT_LIMIT
+    // reads as that sum clamped to the limit.
     int            count_low[COUNTERS];
     int            count_high[COUNTERS];
     int            ambiguous;
@@ -261,15 +264,21 @@ package wdp_reference_model_pkg;
         REG_CONTROL:      value[0] = cfg_efficiency;
         REG_TIMING:       value = timing_word(cfg_spacing, cfg_wrlat);
         REG_STATUS:       value[2:0] = {1'b1, core_efficiency, 1'b0};
-        REG_TAG_MISMATCH: value[15:0] = count_low[COUNT_MISMATCH][15:0];
-        REG_POISON:       value[15:0] = count_low[COUNT_POISON][15:0];
-        REG_REFUSED:      value[15:0] = count_low[COUNT_REFUSED][15:0];
-        REG_LOST:         value[15:0] = count_low[COUNT_LOST][15:0];
+        REG_TAG_MISMATCH: value[15:0] = 16'(count_read(count_low[COUNT_MISMATCH]));
+        REG_POISON:       value[15:0] = 16'(count_read(count_low[COUNT_POISON]));
+        REG_REFUSED:      value[15:0] = 16'(count_read(count_low[COUNT_REFUSED]));
+        REG_LOST:         value[15:0] = 16'(count_read(count_low[COUNT_LOST]));
         default: ;
       endcase
       if (inject == "register" && address == REG_TIMING)
         value[0] = ~value[0];
       return value;
+    endfunction
+
+    // A count takes each step up to its limit and then holds there until a
+    // core reset
+    function int count_read(int sum);
+      return sum > COUNT_LIMIT ? COUNT_LIMIT : sum;
     endfunction
 
     function int counter_of(logic [7:0] address);
@@ -292,8 +301,8 @@ package wdp_reference_model_pkg;
       if (counter >= 0) begin
         int low;
         int high;
-        low = count_low[counter];
-        high = count_high[counter];
+        low = count_read(count_low[counter]);
+        high = count_read(count_high[counter]);
         if (inject == "counter") begin
           low++;
           high++;
@@ -316,7 +325,8 @@ package wdp_reference_model_pkg;
                        context_name, data, data[1], core_efficiency));
     endfunction
 
-    // Refused and lost halves are counted exactly once between them
+    // Refused and lost halves are counted exactly once between them. A count
+    // read at its limit only bounds its sum from below.
     function void check_refused_lost(logic [31:0] refused, logic [31:0] lost, string context_name);
       int sum;
       int low;
@@ -324,6 +334,8 @@ package wdp_reference_model_pkg;
       sum = int'(refused[15:0]) + int'(lost[15:0]);
       low = count_low[COUNT_REFUSED] + count_low[COUNT_LOST] + ambiguous;
       high = count_high[COUNT_REFUSED] + count_high[COUNT_LOST];
+      if (refused[15:0] == COUNT_LIMIT || lost[15:0] == COUNT_LIMIT)
+        low = sum;
       if (sum < low || sum > high)
         fail($sformatf("%s: refused + lost = %0d, expected %0d to %0d", context_name, sum, low, high));
     endfunction
@@ -542,7 +554,8 @@ package wdp_reference_model_pkg;
       return data_due[0].num() + data_due[1].num();
     endfunction
 
-    // Counters once read stand as exact values
+    // Counters once read stand as exact values, and one read at its limit
+    // stays there
     function void adopt_counts(logic [31:0] mismatch, logic [31:0] poison,
                                logic [31:0] refused, logic [31:0] lost);
       int value[COUNTERS];
