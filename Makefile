@@ -67,8 +67,8 @@ ORDER_FILE   := $(LAYOUT)/scan_order.txt
 # Mode files source the shared constraint files beside them.
 SDC_FILES    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/pin_plan.tcl flow/eco_edits.tcl $(SDC_FILES) flow/shift_repair.sdc
-FINAL_DEF    := $(LAYOUT)/$(TOP).final.def
-FINAL_GDS    := $(LAYOUT)/$(TOP).final.gds
+BASE_DEF     := $(LAYOUT)/$(TOP).final.def
+BASE_GDS     := $(LAYOUT)/$(TOP).final.gds
 FINAL_MODES  := func shift capture
 
 export TOP THREADS PLATFORM_DIR FLOW_SDC
@@ -107,10 +107,39 @@ endef
 FORCE:
 
 # ------------------------------------------------------------------------------
+# RTL of the base layers
+# ------------------------------------------------------------------------------
+
+# The shipped RTL is that of release 1.4, made in metal alone on the base
+# layers of release 1.3. The flow below builds those base layers from the
+# RTL of 1.3, which is the shipped RTL with the change undone, in a copy.
+RTL_CHANGE   := eco/counter_saturation.patch
+BASE_DIR     := $(BUILD)/base
+BASE_RTL     := $(addprefix $(BASE_DIR)/rtl/,$(notdir $(RTL)))
+
+$(STAMPS)/base_rtl: $(RTL) $(RTL_CHANGE) FORCE
+	$(call stamp,$(RTL) $(RTL_CHANGE),)
+
+# The change must also lead from the copy back to the shipped RTL.
+$(BASE_RTL) &: $(STAMPS)/base_rtl
+	@rm -rf $(BASE_DIR)/rtl $(BASE_DIR)/check
+	@mkdir -p $(BASE_DIR)/rtl $(BASE_DIR)/check/rtl
+	@cp $(RTL) $(BASE_DIR)/rtl/
+	patch --quiet --reverse --strip=1 --directory=$(BASE_DIR) < $(RTL_CHANGE)
+	@cp $(BASE_RTL) $(BASE_DIR)/check/rtl/
+	@patch --quiet --strip=1 --directory=$(BASE_DIR)/check < $(RTL_CHANGE)
+	@for file in $(RTL); do cmp -s $$file $(BASE_DIR)/check/$$file || \
+	  { echo "== $(RTL_CHANGE) does not lead back to $$file"; exit 1; }; done
+	@rm -rf $(BASE_DIR)/check
+
+.PHONY: base-rtl
+base-rtl: $(BASE_RTL)
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl
+SYNTH_INPUTS := $(BASE_RTL) $(SDC_FILES) tools/synth.tcl
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
@@ -118,7 +147,7 @@ $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
 $(NETLIST): $(STAMPS)/synth
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@mkdir -p $(SYNTH_DIR)
-	$(call run,synth,env SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
+	$(call run,synth,env SYNTH_SOURCES="$(BASE_RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	  SYNTH_SDC="$(FLOW_SDC)" SDC_HELPER_DIR="$(SDC_HELPER)" \
 	  SYNTH_STAGES="$(SYNTH_DIR)/stages" SYNTH_HINTS="$(SYNTH_DIR)/hints" \
@@ -184,7 +213,7 @@ $(LAYOUT)/10_eco.def: $(LAYOUT)/10_eco.odb
 	@test -f $@
 $(LAYOUT)/9_global_route.def: $(LAYOUT)/9_global_route.odb
 	@test -f $@
-$(FINAL_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
+$(BASE_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
 	@test -f $@
 
 # ------------------------------------------------------------------------------
@@ -250,8 +279,8 @@ $(LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	$(call klayout_tech,$(LAYOUT))
 
-$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT)/klayout.lyt $(STREAM_CELLS)
-	$(call run,stream,$(call stream,$(FINAL_DEF),$(LAYOUT)/klayout.lyt))
+$(BASE_GDS): $(BASE_DEF) $(LAYOUT)/klayout.lyt $(STREAM_CELLS)
+	$(call run,stream,$(call stream,$(BASE_DEF),$(LAYOUT)/klayout.lyt))
 
 # The shift mode is reported through the repair view, under which the timer
 # reaches the flops behind the clock gates.
@@ -270,11 +299,11 @@ $(eval $(call final_report,capture,constraints/capture.sdc))
 IMAGES         := $(LAYOUT)/$(TOP).cells.png $(LAYOUT)/$(TOP).routed.png $(LAYOUT)/$(TOP).congestion.png
 CONGESTION_MAP := $(LAYOUT)/9_global_route.congestion
 
-$(LAYOUT)/$(TOP).cells.png: $(FINAL_DEF) flow/image.tcl
-	$(call picture,image_cells,cells,$(FINAL_DEF),$(CELL_SCALING))
+$(LAYOUT)/$(TOP).cells.png: $(BASE_DEF) flow/image.tcl
+	$(call picture,image_cells,cells,$(BASE_DEF),$(CELL_SCALING))
 
-$(LAYOUT)/$(TOP).routed.png: $(FINAL_DEF) flow/image.tcl
-	$(call picture,image_routed,routed,$(FINAL_DEF))
+$(LAYOUT)/$(TOP).routed.png: $(BASE_DEF) flow/image.tcl
+	$(call picture,image_routed,routed,$(BASE_DEF))
 
 $(CONGESTION_MAP): $(LAYOUT)/9_global_route.odb flow/congestion.tcl
 	$(call run,congestion,env CONGESTION_DB=$< CONGESTION_FILE=$@ $(PNR_SIDE) flow/congestion.tcl)
@@ -287,7 +316,7 @@ cts: $(LAYOUT)/8_power_recovery.odb
 route: $(LAYOUT)/10_detail_route.odb
 final-reports: $(foreach mode,$(FINAL_MODES),$(REPORTS)/final_$(mode).rpt)
 images: $(IMAGES)
-final: $(LAYOUT)/11_final.odb $(FINAL_DEF) $(FINAL_GDS) final-reports $(IMAGES)
+final: $(LAYOUT)/11_final.odb $(BASE_DEF) $(BASE_GDS) final-reports $(IMAGES)
 	@for mode in $(FINAL_MODES); do sed -n '1,12p' $(REPORTS)/final_$$mode.rpt; done
 
 # ------------------------------------------------------------------------------
@@ -331,13 +360,13 @@ check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF) $(BAD_SETTINGS) $(PIN_OFF_PLAN)
 EQUIV_DIR := $(call EQUIV_REAL_DIR,$(BUILD))/equiv
 
 define equiv_job
-$(STAMPS)/equiv_$(1): $(2) $(RTL) $(EQUIV_JOB) FORCE
-	$$(call stamp,$(2) $(RTL) $(EQUIV_JOB),$(EQUIV_VERSION) $(SYNTH_VERSION) $(3))
+$(STAMPS)/equiv_$(1): $(2) $(BASE_RTL) $(EQUIV_JOB) FORCE
+	$$(call stamp,$(2) $(BASE_RTL) $(EQUIV_JOB),$(EQUIV_VERSION) $(SYNTH_VERSION) $(3))
 
 $(EQUIV_DIR)/$(1)/passed: $(STAMPS)/equiv_$(1)
 	@rm -rf $(EQUIV_DIR)/$(1)
 	@mkdir -p $(EQUIV_DIR)/$(1)/in
-	$$(call run,equiv_$(1)_reference,$(call SYNTH_REF,$(LIBS_SS),$(3),$(EQUIV_DIR)/$(1)/in/reference.v,$(RTL)))
+	$$(call run,equiv_$(1)_reference,$(call SYNTH_REF,$(LIBS_SS),$(3),$(EQUIV_DIR)/$(1)/in/reference.v,$(BASE_RTL)))
 	@cp $(2) $(EQUIV_DIR)/$(1)/in/netlist.v
 	@rm -rf $(EQUIV_DIR)/$(1)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/$(1)/in/hints
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(LIBS_SS)))|' \
@@ -418,7 +447,7 @@ ci-clock-controller:
 	 done
 
 # The same bench on the controllers' cells cut from the final netlist
-CONTROLLER_NETLIST ?= $(LAYOUT)/$(TOP).final.v
+CONTROLLER_NETLIST ?= $(FINAL_NETLIST)
 CONTROLLER_AND     := tests/cases/clock_controller_netlist_and.sed
 CONTROLLER_BAD     := $(BUILD)/clock-controller-netlist-bad
 
@@ -461,13 +490,20 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff-early
 
 # ------------------------------------------------------------------------------
+# Metal-only change on the base layers
+# ------------------------------------------------------------------------------
+
+# Ahead of the sign-off rules, whose targets name the changed layout's files
+-include eco.mk
+
+# ------------------------------------------------------------------------------
 # Hand-off views and own measurements
 # ------------------------------------------------------------------------------
 
 -include signoff.mk
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO on the release database
+# Status counter saturation
 # ------------------------------------------------------------------------------
 
--include eco.mk
+-include counters.mk

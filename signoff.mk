@@ -6,10 +6,11 @@
 # Final layout
 # ------------------------------------------------------------------------------
 
-FINAL_DB      ?= $(LAYOUT)/11_final.odb
-FINAL_DEF     ?= $(LAYOUT)/$(TOP).final.def
-FINAL_GDS     ?= $(LAYOUT)/$(TOP).final.gds
-FINAL_NETLIST ?= $(LAYOUT)/$(TOP).final.v
+# The release is the base layers with the metal-only change (eco.mk).
+FINAL_DB      ?= $(ECO_DB)
+FINAL_DEF     ?= $(ECO_DEF)
+FINAL_GDS     ?= $(ECO_GDS)
+FINAL_NETLIST ?= $(ECO_NETLIST)
 FINAL_SPEF    ?= $(BUILD)/parasitics/$(TOP).spef
 FINAL_CHAINS  ?= $(ORDER_FILE)
 
@@ -350,7 +351,9 @@ PENDING := signoff/pending
 PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
                   clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
                   clock-controller-timed clock-controller-timed-bad power-breakdown power-breakdown-bad \
-                  idle-power idle-power-bad spare-cells spare-cells-bad clock-duty-split clock-duty-split-bad
+                  idle-power idle-power-bad spare-cells spare-cells-bad clock-duty-split clock-duty-split-bad \
+                  base-digest base-digest-bad eco-digest eco-patch eco-patch-check eco-patch-check-bad \
+                  counter-saturation counter-saturation-netlist counter-mutants
 
 # The spare cells of the final layout: in place, fixed, every kind left in
 # every region, and within reach of every register. The bad case moves one.
@@ -533,7 +536,7 @@ release-lef: $(VIEWS)/$(TOP).lef
 # The sign-off command and the project's checks all run, and the target then
 # fails if any of them failed.
 .PHONY: signoff clean-signoff
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
+signoff: $(ECO_SYNTH) $(BASE_DEF) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
@@ -541,8 +544,6 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -n 20 $(LOGS)/signoff.log; \
 	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
-	$(SIGNOFF_MAKE) eco-rehearsal || failed="$$failed eco-rehearsal"; \
-	$(SIGNOFF_MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	$(SIGNOFF_MAKE) views-readback-bad || failed="$$failed views-readback-bad"; \
 	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
 	echo "== signoff passed"

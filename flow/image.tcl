@@ -419,6 +419,30 @@ foreach entry $pin_labels {
   }
 }
 
+# Spares that a change has taken: an input off the island's ties, or an
+# output with a net
+set used_spares {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[a-z]+[0-9]+_[a-z]+[0-9]*$} [$inst getName]] || [string match *_tie* [$inst getName]]} {
+    continue
+  }
+  set taken 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] || ![string match spare_*_tie_* [$net getName]]} {
+      set taken 1
+    }
+  }
+  if {$taken} {
+    set box [$inst getBBox]
+    lappend used_spares [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}] \
+                              [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]]
+  }
+}
+
 # Legend in two columns below the pin labels
 set legend {}
 foreach entry $units {
@@ -428,6 +452,9 @@ if {$trunk_buffers > 0} {
   lappend legend {#ffff00 "core clock trunk"}
 }
 lappend legend {#a0a0a0 "clock tree, buffers"} {#ffffff "spare cell islands, outlined"}
+if {[llength $used_spares] > 0} {
+  lappend legend {#ff2020 "spare cells used by the change"}
+}
 lappend legend {#ffffff "DFI write data pins"} {#ffa040 "scan and test pins"}
 set legend_rows [expr {([llength $legend] + 1) / 2}]
 set legend_top  [expr {$die_bottom - $margin(bottom)}]
@@ -546,7 +573,13 @@ dict for {island corners} $islands {
   lassign $corners x0 y0 x1 y1
   puts $draw "fill none stroke #ffffff stroke-width 3 rectangle [pixel [expr {$x0 - 0.8}] [expr {$y1 + 0.8}]] [pixel [expr {$x1 + 0.8}] [expr {$y0 - 0.8}]]"
 }
+
+# Spares that a change has taken, each a square around its middle
+foreach middle $used_spares {
+  lassign $middle x y
+  puts $draw "fill #ff2020 stroke #ffffff stroke-width 1 rectangle [pixel [expr {$x - 0.9}] [expr {$y + 0.9}]] [pixel [expr {$x + 0.9}] [expr {$y - 0.9}]]"
+}
 close $draw
-puts "pins: $bars bars, spare islands: [dict size $islands]"
+puts "pins: $bars bars, spare islands: [dict size $islands], spare cells used: [llength $used_spares]"
 
 save_picture [list $left $bottom $right $top] $resolution

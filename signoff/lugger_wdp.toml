@@ -5,14 +5,31 @@
 include = "signoff/lugger_wdp.limits.toml"
 design  = "design.json"
 
+# The release is the base layers of release 1.3 with the status counter
+# change made in metal alone. The base layers are built from the RTL of 1.3,
+# and the shipped RTL is synthesized beside them for equivalence.
+[vars]
+base = "build/layout/lugger_wdp.final.def"
+eco  = "build/eco"
+
 [files]
-synth = "build/synth/lugger_wdp.v"
-def   = "build/layout/lugger_wdp.final.def"
-gds   = "build/layout/lugger_wdp.final.gds"
+synth = "$eco/synth/lugger_wdp.v"
+def   = "$eco/lugger_wdp.final.def"
+gds   = "$eco/lugger_wdp.final.gds"
 
 # Longest bound in the constraints: cfg_rst_n and the idle ports
 [timing]
 max_delay_ns = 5.0
+
+# ------------------------------------------------------------------------------
+# Frozen base layers
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$base"
+keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["spare_*"]
+reason = "The status counter change rewires spare cells in metal: their inputs leave the island ties and their outputs take loads"
 
 # ------------------------------------------------------------------------------
 # Modes
