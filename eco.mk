@@ -177,6 +177,29 @@ $(ECO_IMAGE): $(ECO_DEF) flow/image.tcl
 	$(call picture,image_eco_cells,cells,$(ECO_DEF),$(CELL_SCALING))
 
 # ------------------------------------------------------------------------------
+# Slack of the edited paths
+# ------------------------------------------------------------------------------
+
+# Into the count registers whose inputs the change rewired, each mode and
+# corner on sign-off's parasitics. A figure for the records, not a check.
+ECO_SLACK_PINS   := u_cmd_ingress.*_count*/D
+ECO_SLACK_REPORT ?= $(ECO_DIR)/reports/eco_slack.rpt
+
+.PHONY: eco-slack
+eco-slack: $(ECO_DEF) scripts/eco_slack.tcl $(SDC_FILES)
+	@mkdir -p $(dir $(ECO_SLACK_REPORT))
+	@echo "Slack into the count registers, sign-off parasitics" > $(ECO_SLACK_REPORT)
+	@for corner in SS FF; do for mode in $(MODES); do \
+	  test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "== $(SIGNOFF_OUT)/parasitics/$$corner.spef is missing"; exit 1; }; \
+	  env ECO_SLACK_MODE=$$mode ECO_SLACK_CORNER=$$corner ECO_SLACK_LIBS="$$(echo '$(LIBS_SS)' | sed "s/_SS_/_$${corner}_/g")" \
+	    ECO_SLACK_DEF=$(ECO_DEF) ECO_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    ECO_SLACK_SDC=$(dir $(FLOW_SDC))$$mode.sdc ECO_SLACK_PINS='$(ECO_SLACK_PINS)' \
+	    ECO_SLACK_REPORT=$(ECO_SLACK_REPORT) $(PNR_SIDE) scripts/eco_slack.tcl > $(LOGS)/eco_slack_$${mode}_$${corner}.log 2>&1 || \
+	    { tail -n 5 $(LOGS)/eco_slack_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	@cat $(ECO_SLACK_REPORT)
+
+# ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 

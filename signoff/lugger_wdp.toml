@@ -25,11 +25,12 @@ max_delay_ns = 5.0
 # Frozen base layers
 # ------------------------------------------------------------------------------
 
+# The change takes spare cells in metal alone. They keep their places and
+# masters, so no kept item changes for them and none needs an exception.
+# The logic changes with the function and is not kept.
 [frozen]
 start  = "$base"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_*"]
-reason = "The status counter change rewires spare cells in metal: their inputs leave the island ties and their outputs take loads"
 
 # ------------------------------------------------------------------------------
 # Modes
