@@ -55,6 +55,8 @@ R31 ``5da6ba2``  Timing sign-off     +58.1 (SS)         0        +4.2  0        
 R32 ``bc1eea8``  Sign-off, recorded  +92.4 (SS)         0        +4.4  0        0    5,662 um2 placed, spares in    ``r30_spare_cells.rst``
 R33 ``b18845c``  ECO sign-off        +91.2 (SS)         0        +3.5  0        0    5,662 um2 placed, spares in    ``r30_spare_cells.rst``
 R34 ``690bffb``  Release 1.3         +92.4 (SS)         0        +4.4  0        0    5,662 um2 placed, spares in    ``r34_release_1_3.rst``
+R35 ``773e79b``  ECO trials          +10 (SS, flow)     0        --    0        --   5,662 um2 placed, spares in    ``r35_counter_eco.rst``
+R36 ``3189c5d``  Whole sign-off      +24.5 (SS)         0        +3.7  0        0    5,662 um2 placed, spares in    ``r36_release_1_4.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -76,4 +78,8 @@ on the duty cycle, whose commit ``addaae6`` takes back, with its timing
 checks only. R32 ran the flow of ``bc1eea8``, whose layout the later
 commits of release 1.3 leave as they are, and R33 the metal-only ECO
 rehearsal on R32's database. R34 rebuilt R32 and R33 from a clean checkout
-of the release commit.
+of the release commit. R35 is the search for the counter change of release
+1.4, trials of change lists on R32's database on working trees on the way
+to ``773e79b``, timed on the flow's extraction; the figure is that of the
+trial kept. R36 built the base layers and the change in the work tree on
+the way to ``3189c5d`` and ran the whole sign-off on the changed layout.
