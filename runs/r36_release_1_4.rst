@@ -11,7 +11,8 @@ R36 built the design in the work tree on the way to commit ``3189c5d``,
 in an empty build folder with 8 threads: the base layers from the RTL of
 release 1.3, then the counter change in metal alone (``make eco``), the
 views, the whole sign-off and the project's own checks (``make signoff``).
-R37 rebuilt it from a clean checkout of the release commit (record below).
+R37 rebuilt it from a clean checkout of the release commit, as the last
+section gives.
 
 Base layers
 ===========
@@ -200,3 +201,32 @@ lands; the counts that they read agree with the model. The lost count's
 run assumes ``FIFO_DEPTH`` 6. ``make eco-slack`` times the edited paths on
 sign-off's parasitics with the router's timer, not with the sign-off
 command itself.
+
+R37 Clean rebuild and release 1.4
+=================================
+
+Commit ``3189c5d`` was cloned into a new folder outside the work tree, with
+``build/`` a link to an empty folder, and ``make signoff`` built the base
+layers from the RTL with the change undone (synthesis and layout stages
+499 s), applied the change, wrote the views and ran the whole sign-off and
+the project's own checks, in 3,133 s. The base layers' digest equals
+release 1.3's (``15dea5fc...``), and the changed DEF equals that of R36 in
+every record but its date. The lock has no locked copy beside that
+folder, so sign-off took it as not applicable there. The sign-off command
+ended::
+
+    PASS  frozen       7 of 7 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 1640 s
+    PASS  rtl          7 of 7 items passed, 1643 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS lugger_wdp: 30 passed; not applicable: lock, antenna, levels, faults
+
+The project's own checks ended with ``signoff-scripts: 29 passed, 1 open,
+0 failed``, the open check being ``clock-duty``, and the make target with
+``== signoff passed``. ``signoff run signoff/lugger_wdp.toml --release``
+on that build then gave ``SIGNOFF PASS lugger_wdp: 30 passed`` (lock not
+applicable, 1,272 s), and in the work tree, where the lock is compared
+too, ``SIGNOFF PASS lugger_wdp: 31 passed``. ``signoff lock`` gave
+``LOCK PASS``. The landing checks (``.ci/run``, with an empty home
+folder, on a clone of ``61c2131``) passed (``ci: 7 passed, 0 failed``) in
+28 minutes, while the clean rebuild ran beside them on the same machine.

@@ -16,8 +16,8 @@ lugger_wdp,exceptions,34
 lugger_wdp,hold_slack_ns,0.003663
 lugger_wdp,max_delays_ns,6.9375
 lugger_wdp,period_ns,1
-lugger_wdp,power_mw,67.289
+lugger_wdp,power_mw,67.2937
 lugger_wdp,setup_slack_ns,0.024476
-lugger_wdp,synth_cells,23791
+lugger_wdp,synth_cells,23836
 lugger_wdp,timed_endpoints,62398
-lugger_wdp,wire_length_um,355307
+lugger_wdp,wire_length_um,360577
