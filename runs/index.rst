@@ -58,6 +58,7 @@ R34 ``690bffb``  Release 1.3         +92.4 (SS)         0        +4.4  0        
 R35 ``773e79b``  ECO trials          +10 (SS, flow)     0        --    0        --   5,662 um2 placed, spares in    ``r35_counter_eco.rst``
 R36 ``3189c5d``  Whole sign-off      +24.5 (SS)         0        +3.7  0        0    5,662 um2 placed, spares in    ``r36_release_1_4.rst``
 R37 ``3189c5d``  Release 1.4         +24.5 (SS)         0        +3.7  0        0    5,662 um2 placed, spares in    ``r36_release_1_4.rst``
+R38 ``b1ce0cd``  Function sign-off   --                 --       --    --       --   --                             ``r36_release_1_4.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -84,4 +85,5 @@ of the release commit. R35 is the search for the counter change of release
 to ``773e79b``, timed on the flow's extraction; the figure is that of the
 trial kept. R36 built the base layers and the change in the work tree on
 the way to ``3189c5d`` and ran the whole sign-off on the changed layout,
-and R37 rebuilt it from a clean checkout of that release commit.
+and R37 rebuilt it from a clean checkout of that release commit. R38 ran
+the function checks of sign-off again on the testbench of ``b1ce0cd``.

@@ -230,3 +230,24 @@ too, ``SIGNOFF PASS lugger_wdp: 31 passed``. ``signoff lock`` gave
 ``LOCK PASS``. The landing checks (``.ci/run``, with an empty home
 folder, on a clone of ``61c2131``) passed (``ci: 7 passed, 0 failed``) in
 28 minutes, while the clean rebuild ran beside them on the same machine.
+
+R38 Testbench build after the release
+=====================================
+
+The landing checks of ``61c2131`` took 28 minutes, against about 7 for
+release 1.3. The simulator inlines every task that a process calls, and
+the saturation runs had grown the main process of the testbench from about
+129,000 to 197,000 lines of generated code, whose build took 8 minutes
+against 3 for release 1.3's (both measured with the sign-off command's
+options on this machine). Commit ``b1ce0cd`` starts the saturation runs in
+a process of their own and judges the ready outputs after a reset in one
+process of their own, in place of a fork inside the reset task. The main
+process is then 133,000 lines and the build 3.7 minutes. The runs and
+their checks are unchanged. ``signoff run --only
+design,bench,coverage,mutants,gatesim`` on the work tree passed in 4
+minutes (mutants 100% and 100% by the design's own bench, coverage 100.0%
+and 98.0%), the saturation runs passed on the RTL and on the changed
+netlist, the eight counter mutants were caught, and the Gray pointer check
+passed its 21 runs. The landing checks (``.ci/run`` on a clone of
+``b1ce0cd``, empty home folder, nothing else running) then passed in 6.2
+minutes. The layout and every other check are those of R37.
