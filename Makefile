@@ -52,8 +52,11 @@ LEFS         := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # ------------------------------------------------------------------------------
 
 RTL          ?= $(sort $(wildcard rtl/*.sv))
+
+# The layout is built at the 1,200 MHz grade and signed off at both grades.
+CORE_PERIOD_PS ?= 833.3
 FLOW_SDC     ?= constraints/func.sdc
-REPORT_MODES ?= func capture
+REPORT_MODES ?= func shift capture
 SDC_HELPER   := /opt/signoff
 SIGNOFF_TOML := signoff/$(TOP).toml
 
@@ -71,7 +74,7 @@ BASE_DEF     := $(LAYOUT)/$(TOP).final.def
 BASE_GDS     := $(LAYOUT)/$(TOP).final.gds
 FINAL_MODES  := func shift capture
 
-export TOP THREADS PLATFORM_DIR FLOW_SDC
+export TOP THREADS PLATFORM_DIR FLOW_SDC CORE_PERIOD_PS
 export LIB_FILES     := $(strip $(LIBS_SS))
 export LIB_FILES_SS  := $(strip $(LIBS_SS))
 export LIB_FILES_FF  := $(strip $(LIBS_FF))
@@ -107,47 +110,18 @@ endef
 FORCE:
 
 # ------------------------------------------------------------------------------
-# RTL of the base layers
-# ------------------------------------------------------------------------------
-
-# The shipped RTL is that of release 1.4, made in metal alone on the base
-# layers of release 1.3. The flow below builds those base layers from the
-# RTL of 1.3, which is the shipped RTL with the change undone, in a copy.
-RTL_CHANGE   := eco/counter_saturation.patch
-BASE_DIR     := $(BUILD)/base
-BASE_RTL     := $(addprefix $(BASE_DIR)/rtl/,$(notdir $(RTL)))
-
-$(STAMPS)/base_rtl: $(RTL) $(RTL_CHANGE) FORCE
-	$(call stamp,$(RTL) $(RTL_CHANGE),)
-
-# The change must also lead from the copy back to the shipped RTL.
-$(BASE_RTL) &: $(STAMPS)/base_rtl
-	@rm -rf $(BASE_DIR)/rtl $(BASE_DIR)/check
-	@mkdir -p $(BASE_DIR)/rtl $(BASE_DIR)/check/rtl
-	@cp $(RTL) $(BASE_DIR)/rtl/
-	patch --quiet --reverse --strip=1 --directory=$(BASE_DIR) < $(RTL_CHANGE)
-	@cp $(BASE_RTL) $(BASE_DIR)/check/rtl/
-	@patch --quiet --strip=1 --directory=$(BASE_DIR)/check < $(RTL_CHANGE)
-	@for file in $(RTL); do cmp -s $$file $(BASE_DIR)/check/$$file || \
-	  { echo "== $(RTL_CHANGE) does not lead back to $$file"; exit 1; }; done
-	@rm -rf $(BASE_DIR)/check
-
-.PHONY: base-rtl
-base-rtl: $(BASE_RTL)
-
-# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_INPUTS := $(BASE_RTL) $(SDC_FILES) tools/synth.tcl
+SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(CORE_PERIOD_PS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
 
 $(NETLIST): $(STAMPS)/synth
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@mkdir -p $(SYNTH_DIR)
-	$(call run,synth,env SYNTH_SOURCES="$(BASE_RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
+	$(call run,synth,env SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	  SYNTH_SDC="$(FLOW_SDC)" SDC_HELPER_DIR="$(SDC_HELPER)" \
 	  SYNTH_STAGES="$(SYNTH_DIR)/stages" SYNTH_HINTS="$(SYNTH_DIR)/hints" \
@@ -164,7 +138,7 @@ synth: $(NETLIST)
 # stage: name, script, input, output
 define stage
 $(STAMPS)/$(1): $(3) $(FLOW_COMMON) flow/$(2) FORCE
-	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(LIBS_SS) $(LIBS_FF) $(LEFS))
+	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(CORE_PERIOD_PS) $(LIBS_SS) $(LIBS_FF) $(LEFS))
 
 $(4): $(STAMPS)/$(1)
 	$$(call run,$(1),$(PNR) flow/$(2))
@@ -223,7 +197,7 @@ $(BASE_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
 # Each mode is timed in a session of its own.
 define mode_report
 $(STAMPS)/report_$(1): $(LAYOUT)/6_detail_place.odb $(FLOW_COMMON) flow/report_place.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(CORE_PERIOD_PS))
 
 $(REPORTS)/place_$(1).rpt: $(STAMPS)/report_$(1)
 	$$(call run,report_$(1),env MODE=$(1) MODE_SDC=$(dir $(FLOW_SDC))$(1).sdc $(PNR_SIDE) flow/report_place.tcl)
@@ -286,7 +260,7 @@ $(BASE_GDS): $(BASE_DEF) $(LAYOUT)/klayout.lyt $(STREAM_CELLS)
 # reaches the flops behind the clock gates.
 define final_report
 $(STAMPS)/final_$(1): $(LAYOUT)/11_final.odb $(FLOW_COMMON) flow/report_final.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(CORE_PERIOD_PS))
 
 $(REPORTS)/final_$(1).rpt: $(STAMPS)/final_$(1)
 	$$(call run,final_$(1),env MODE=$(1) MODE_SDC=$(2) $(PNR) flow/report_final.tcl)
@@ -360,13 +334,13 @@ check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF) $(BAD_SETTINGS) $(PIN_OFF_PLAN)
 EQUIV_DIR := $(call EQUIV_REAL_DIR,$(BUILD))/equiv
 
 define equiv_job
-$(STAMPS)/equiv_$(1): $(2) $(BASE_RTL) $(EQUIV_JOB) FORCE
-	$$(call stamp,$(2) $(BASE_RTL) $(EQUIV_JOB),$(EQUIV_VERSION) $(SYNTH_VERSION) $(3))
+$(STAMPS)/equiv_$(1): $(2) $(RTL) $(EQUIV_JOB) FORCE
+	$$(call stamp,$(2) $(RTL) $(EQUIV_JOB),$(EQUIV_VERSION) $(SYNTH_VERSION) $(3))
 
 $(EQUIV_DIR)/$(1)/passed: $(STAMPS)/equiv_$(1)
 	@rm -rf $(EQUIV_DIR)/$(1)
 	@mkdir -p $(EQUIV_DIR)/$(1)/in
-	$$(call run,equiv_$(1)_reference,$(call SYNTH_REF,$(LIBS_SS),$(3),$(EQUIV_DIR)/$(1)/in/reference.v,$(BASE_RTL)))
+	$$(call run,equiv_$(1)_reference,$(call SYNTH_REF,$(LIBS_SS),$(3),$(EQUIV_DIR)/$(1)/in/reference.v,$(RTL)))
 	@cp $(2) $(EQUIV_DIR)/$(1)/in/netlist.v
 	@rm -rf $(EQUIV_DIR)/$(1)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/$(1)/in/hints
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(LIBS_SS)))|' \

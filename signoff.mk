@@ -6,11 +6,10 @@
 # Final layout
 # ------------------------------------------------------------------------------
 
-# The release is the base layers with the metal-only change (eco.mk).
-FINAL_DB      ?= $(ECO_DB)
-FINAL_DEF     ?= $(ECO_DEF)
-FINAL_GDS     ?= $(ECO_GDS)
-FINAL_NETLIST ?= $(ECO_NETLIST)
+FINAL_DB      ?= $(LAYOUT)/11_final.odb
+FINAL_DEF     ?= $(BASE_DEF)
+FINAL_GDS     ?= $(BASE_GDS)
+FINAL_NETLIST ?= $(LAYOUT)/$(TOP).final.v
 FINAL_SPEF    ?= $(BUILD)/parasitics/$(TOP).spef
 FINAL_CHAINS  ?= $(ORDER_FILE)
 
@@ -352,7 +351,6 @@ PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad 
                   clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
                   clock-controller-timed clock-controller-timed-bad power-breakdown power-breakdown-bad \
                   idle-power idle-power-bad spare-cells spare-cells-bad clock-duty-split clock-duty-split-bad \
-                  base-digest base-digest-bad eco-digest eco-patch eco-patch-check eco-patch-check-bad \
                   counter-saturation counter-saturation-netlist counter-mutants
 
 # The spare cells of the final layout: in place, fixed, every kind left in
@@ -536,7 +534,7 @@ release-lef: $(VIEWS)/$(TOP).lef
 # The sign-off command and the project's checks all run, and the target then
 # fails if any of them failed.
 .PHONY: signoff clean-signoff
-signoff: $(ECO_SYNTH) $(BASE_DEF) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
+signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \

@@ -6,10 +6,16 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk  -period 1000.0  [get_ports core_clk]
+# The core_clk period is that of the speed grade: 1000 ps, or 833.3 ps for
+# the 1,200 MHz grade. Every other clock is the same in both grades.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk  -period $core_period [get_ports core_clk]
 create_clock -name dfi_clk   -period 937.5   [get_ports dfi_clk]
 create_clock -name cfg_clk   -period 5000.0  [get_ports cfg_clk]
 create_clock -name shift_clk -period 10000.0 [get_ports shift_clk]
+
+# Crossing bounds take one period of the faster of core_clk and dfi_clk.
+set fast_period [expr {min($core_period, 937.5)}]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]

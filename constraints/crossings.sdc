@@ -12,13 +12,13 @@
 # ------------------------------------------------------------------------------
 
 # FIFO write pointers, FIFO words, core_up and the apply request and settings
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfi_clk]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfi_clk]
 
 # Asynchronous clocks, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfi_clk]
 
 # FIFO read pointers, dfi_up and the apply acknowledge
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks core_clk]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks core_clk]
 
 # Asynchronous clocks, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks core_clk]
@@ -31,25 +31,25 @@ set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks core_clk]
 # capture, so both pairs are bounded alike.
 
 # Status snapshot handshake and the configuration acknowledge
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # Asynchronous clocks, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # Configuration handshake and the snapshot request
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # Asynchronous clocks, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # Status snapshot handshake in capture
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks shift_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks shift_clk]
 
 # Asynchronous clocks, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks shift_clk]
 
 # Configuration handshake in capture
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks shift_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks shift_clk] -to [get_clocks core_clk]
 
 # Asynchronous clocks, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks shift_clk] -to [get_clocks core_clk]

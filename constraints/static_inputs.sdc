@@ -9,7 +9,7 @@
 # Each reset asserts asynchronously and is released through its synchronizer,
 # or drives the domain directly in test mode. The bound is one period of the
 # reset's own domain.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 
 # Asynchronous pin, so hold is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -33,7 +33,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # test_occ_core and test_occ_dfi are set before capture and enter the clock
 # controllers through synchronizers. Each is bounded to one period of the
 # controller's clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports test_occ_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports test_occ_core]
 
 # Static pin, so hold is not checked.
 set_false_path -hold -from [get_ports test_occ_core]

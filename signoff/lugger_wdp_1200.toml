@@ -1,0 +1,26 @@
+# ==============================================================================
+# lugger_wdp_1200.toml -- LUGGER-WDP sign-off, 1,200 MHz core grade
+# ==============================================================================
+
+include = ["signoff/lugger_wdp_1200.limits.toml", "signoff/lugger_wdp_common.toml"]
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The constraints of both grades differ in the core_clk period alone.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
