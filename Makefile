@@ -229,6 +229,17 @@ place-reports: $(foreach mode,$(REPORT_MODES),$(REPORTS)/place_$(mode).rpt)
 place: $(LAYOUT)/6_detail_place.odb place-reports $(LAYOUT)/$(TOP).placed.png
 	@for mode in $(REPORT_MODES); do sed -n '1,25p' $(REPORTS)/place_$$mode.rpt; done
 
+# Failing setup endpoints of a stage by path class, every mode at the slow
+# corner. A figure for the records, not a check.
+CLASSES_STAGE  ?= 7_scan_order
+CLASSES_MARGIN ?= 0
+
+.PHONY: timing-classes
+timing-classes: $(LAYOUT)/$(CLASSES_STAGE).odb scripts/timing_classes.tcl $(FLOW_COMMON)
+	$(call run,classes_$(CLASSES_STAGE),env CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_MODES="$(FINAL_MODES)" \
+	  CLASSES_MARGIN_PS=$(CLASSES_MARGIN) CLASSES_REPORT=$(REPORTS)/classes_$(CLASSES_STAGE).rpt \
+	  $(PNR_SIDE) scripts/timing_classes.tcl)
+
 # ------------------------------------------------------------------------------
 # Stream, routed reports and pictures
 # ------------------------------------------------------------------------------

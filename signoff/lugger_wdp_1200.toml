@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/lugger_wdp_1200.limits.toml", "signoff/lugger_wdp_common.toml"]
-design  = "design.json"
+design  = "design_1200.json"
 
 # ------------------------------------------------------------------------------
 # Modes
