@@ -58,7 +58,7 @@ CORE_PERIOD_PS ?= 833.3
 FLOW_SDC     ?= constraints/func.sdc
 REPORT_MODES ?= func shift capture
 SDC_HELPER   := /opt/signoff
-SIGNOFF_TOML := signoff/$(TOP).toml
+SIGNOFF_TOML := signoff/$(TOP)_1200.toml
 
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF   := $(LAYOUT)/$(TOP).placed.def
@@ -415,8 +415,10 @@ ci: ci-function ci-clock-controller ci-gray-pointer
 	@$(MAKE) --no-print-directory early EARLY_DEF=$(STITCHED_DEF)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
+# The bench runs at both grades; coverage and mutants at the 1,000 MHz grade.
 ci-function:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench --out $(BUILD)/signoff-function-1200
 
 # Every broken copy must fail, or the bench has lost its teeth.
 CONTROLLER_CASES := $(sort $(wildcard tests/cases/clock_controller_*.sv))

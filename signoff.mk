@@ -15,7 +15,7 @@ FINAL_CHAINS  ?= $(ORDER_FILE)
 
 CHECKS        ?= $(BUILD)/checks
 VIEWS         ?= $(BUILD)/views
-SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)_1200
 
 # Sub-makes read the same files as this one.
 SIGNOFF_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -23,6 +23,13 @@ SIGNOFF_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CORNERS       := SS TT FF
 CHECK_CORNERS := SS FF
 MODES         := func shift capture
+
+# Speed grades, by core_clk frequency in MHz. One layout serves both, and
+# each has its own sign-off configuration and core_clk period.
+GRADES        := 1000 1200
+grade_period   = $(if $(filter 1200,$(1)),833.3,1000.0)
+grade_name     = $(TOP)$(if $(filter 1200,$(1)),_1200)
+grade_toml     = signoff/$(call grade_name,$(1)).toml
 
 # Libraries of one corner, in the order of the slow corner's list
 corner_libs    = $(subst _SS_,_$(1)_,$(LIBS_SS))
@@ -347,11 +354,22 @@ pin-table: $(FINAL_DEF) scripts/pin_table.tcl flow/pin_plan.tcl flow/settings.tc
 # as the sign-off command counts its own items, and a listed check that
 # passes fails the target until its row is removed.
 PENDING := signoff/pending
-PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad clock-trees clock-trees-bad \
-                  clock-duty clock-duty-bad clock-controller-netlist clock-controller-netlist-bad \
-                  clock-controller-timed clock-controller-timed-bad power-breakdown power-breakdown-bad \
-                  idle-power idle-power-bad spare-cells spare-cells-bad clock-duty-split clock-duty-split-bad \
-                  counter-saturation counter-saturation-netlist counter-mutants
+
+# Checks of the layout, and checks that read the constraints or a sign-off
+# run, which run once for each grade (CHECK@GRADE). A pending row names the
+# check alone and covers both grades.
+PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad \
+                  clock-controller-netlist clock-controller-netlist-bad \
+                  clock-controller-timed clock-controller-timed-bad spare-cells spare-cells-bad \
+                  counter-saturation counter-saturation-netlist counter-mutants \
+                  idle-power@1000 idle-power-bad@1000 \
+                  $(foreach grade,$(GRADES),clock-trees@$(grade) clock-trees-bad@$(grade) \
+                    clock-duty@$(grade) clock-duty-bad@$(grade) clock-duty-split@$(grade) clock-duty-split-bad@$(grade) \
+                    power-breakdown@$(grade) power-breakdown-bad@$(grade))
+
+# The settings under which a check runs at one grade
+grade_vars = CORE_PERIOD_PS=$(call grade_period,$(1)) SIGNOFF_OUT=$(BUILD)/signoff/$(call grade_name,$(1)) \
+             CHECKS=$(BUILD)/checks/$(1) POWER_LIMITS=signoff/$(call grade_name,$(1)).limits.toml
 
 # The spare cells of the final layout: in place, fixed, every kind left in
 # every region, and within reach of every register. The bad case moves one.
@@ -370,14 +388,19 @@ floorplan-final: $(FINAL_DEF) $(FLOOR_DEF)
 .PHONY: signoff-scripts signoff-scripts-placed
 signoff-scripts:
 	@failed=""; open=""; stale=""; \
-	for check in $(PROJECT_CHECKS); do \
+	for entry in $(PROJECT_CHECKS); do \
+	  check=$${entry%@*}; settings=""; \
+	  case $$entry in \
+	    *@1000) settings="$(call grade_vars,1000)";; \
+	    *@1200) settings="$(call grade_vars,1200)";; \
+	  esac; \
 	  listed=$$(grep -c "^$$check[[:space:]]" $(PENDING) 2>/dev/null); \
-	  if $(SIGNOFF_MAKE) $$check; then \
-	    if [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then stale="$$stale $$check"; fi; \
+	  if $(SIGNOFF_MAKE) $$check $$settings; then \
+	    if [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then stale="$$stale $$entry"; fi; \
 	  elif [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then \
-	    open="$$open $$check"; \
+	    open="$$open $$entry"; \
 	  else \
-	    failed="$$failed $$check"; \
+	    failed="$$failed $$entry"; \
 	  fi; \
 	done; \
 	count() { echo $$1 | wc -w; }; \
@@ -473,33 +496,35 @@ readback = env READBACK_SDC=$(1) READBACK_LIBS="$(call corner_libs,$(2))" READBA
 # port budgets turned into numbers on the final layout and every sourced file
 # in place.
 define resolved_constraints
-$(VIEWS)/$(TOP)_$(1)_$(2).sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/resolve_constraints.tcl
+$(VIEWS)/$(TOP)_$(3)_$(1)_$(2).sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/resolve_constraints.tcl
 	@mkdir -p $(VIEWS)
-	$$(call run,resolve_$(1)_$(2),env RESOLVE_CORNER=$(2) RESOLVE_LIBS="$$(call corner_libs,$(2))" \
-	  RESOLVE_DEF=$(FINAL_DEF) RESOLVE_SPEF=$(FINAL_SPEF) RESOLVE_SDC=$(dir $(FLOW_SDC))$(1).sdc \
-	  RESOLVE_HELPER=$(SDC_HELPER) RESOLVE_OUT=$$@ $(PNR_SIDE) scripts/resolve_constraints.tcl)
-	@grep '^resolved' $(LOGS)/resolve_$(1)_$(2).log
+	$$(call run,resolve_$(3)_$(1)_$(2),env CORE_PERIOD_PS=$(call grade_period,$(3)) RESOLVE_CORNER=$(2) \
+	  RESOLVE_LIBS="$$(call corner_libs,$(2))" RESOLVE_DEF=$(FINAL_DEF) RESOLVE_SPEF=$(FINAL_SPEF) \
+	  RESOLVE_SDC=$(dir $(FLOW_SDC))$(1).sdc RESOLVE_HELPER=$(SDC_HELPER) RESOLVE_OUT=$$@ $(PNR_SIDE) \
+	  scripts/resolve_constraints.tcl)
+	@grep '^resolved' $(LOGS)/resolve_$(3)_$(1)_$(2).log
 
-$(CHECKS)/readback/$(1)_$(2).passed: $(VIEWS)/$(TOP)_$(1)_$(2).sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(2).spef \
-                                     scripts/readback_constraints.tcl
+$(CHECKS)/readback/$(3)_$(1)_$(2).passed: $(VIEWS)/$(TOP)_$(3)_$(1)_$(2).sdc $(VIEWS)/$(TOP).v \
+                                          $(VIEWS)/$(TOP)_$(2).spef scripts/readback_constraints.tcl
 	@mkdir -p $$(@D)
-	$$(call run,readback_$(1)_$(2),$$(call readback,$(VIEWS)/$(TOP)_$(1)_$(2).sdc,$(2)))
-	@grep -E '^(ok|FAIL|worst)' $(LOGS)/readback_$(1)_$(2).log
+	$$(call run,readback_$(3)_$(1)_$(2),$$(call readback,$(VIEWS)/$(TOP)_$(3)_$(1)_$(2).sdc,$(2)))
+	@grep -E '^(ok|FAIL|worst)' $(LOGS)/readback_$(3)_$(1)_$(2).log
 	@touch $$@
 endef
-$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call resolved_constraints,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(call resolved_constraints,$(mode),$(corner),$(grade))))))
 
 READBACK_BAD := tests/cases/readback_missing_pin.sdc
 
 # The functional set with one more exception, on a pin that the netlist does
 # not have, must fail the read-back.
 .PHONY: views-readback-bad
-views-readback-bad: $(VIEWS)/$(TOP)_func_SS.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_SS.spef \
+views-readback-bad: $(VIEWS)/$(TOP)_1200_func_SS.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_SS.spef \
                     scripts/readback_constraints.tcl $(READBACK_BAD)
 	@echo "== readback_bad"
 	@mkdir -p $(CHECKS)/readback_bad $(LOGS)
-	@cat $(VIEWS)/$(TOP)_func_SS.sdc $(READBACK_BAD) > $(CHECKS)/readback_bad/$(TOP)_func_SS.sdc
-	@if $(call readback,$(CHECKS)/readback_bad/$(TOP)_func_SS.sdc,SS) > $(LOGS)/readback_bad.log 2>&1; then \
+	@cat $(VIEWS)/$(TOP)_1200_func_SS.sdc $(READBACK_BAD) > $(CHECKS)/readback_bad/$(TOP)_1200_func_SS.sdc
+	@if $(call readback,$(CHECKS)/readback_bad/$(TOP)_1200_func_SS.sdc,SS) > $(LOGS)/readback_bad.log 2>&1; then \
 	  echo "== the read-back passed an exception on a missing pin"; exit 1; fi
 	@grep -q '^FAIL .*u_core_clock.u_pll_gate.u_icg/ENB' $(LOGS)/readback_bad.log
 	@grep '^FAIL' $(LOGS)/readback_bad.log
@@ -512,9 +537,11 @@ views-readback-bad: $(VIEWS)/$(TOP)_func_SS.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).odb \
               $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
               $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(corner).sdf) \
-              $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+              $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),\
+                $(VIEWS)/$(TOP)_$(grade)_$(mode)_$(corner).sdc)))
 
-READBACKS  := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/readback/$(mode)_$(corner).passed))
+READBACKS  := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),\
+                $(CHECKS)/readback/$(grade)_$(mode)_$(corner).passed)))
 
 .PHONY: views
 views: $(VIEW_FILES) $(READBACKS)
@@ -538,16 +565,22 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
-	echo "== signoff run"; \
-	signoff run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
-	tail -n 20 $(LOGS)/signoff.log; \
+	for grade in $(GRADES); do \
+	  case $$grade in \
+	    1000) toml=$(call grade_toml,1000); out=$(BUILD)/signoff/$(call grade_name,1000);; \
+	    1200) toml=$(call grade_toml,1200); out=$(BUILD)/signoff/$(call grade_name,1200);; \
+	  esac; \
+	  echo "== signoff run $$toml"; \
+	  signoff run $$toml --out $$out > $(LOGS)/signoff_$$grade.log 2>&1 || failed="$$failed signoff@$$grade"; \
+	  tail -n 20 $(LOGS)/signoff_$$grade.log; \
+	done; \
 	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
 	$(SIGNOFF_MAKE) views-readback-bad || failed="$$failed views-readback-bad"; \
 	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
 	echo "== signoff passed"
 
 clean-signoff:
-	rm -rf $(CHECKS) $(BUILD)/checks-placed $(VIEWS) $(MODEL_SDC_DIR) $(BUILD)/parasitics $(SIGNOFF_OUT)
+	rm -rf $(CHECKS) $(BUILD)/checks-placed $(VIEWS) $(MODEL_SDC_DIR) $(BUILD)/parasitics $(BUILD)/signoff
 
 # ------------------------------------------------------------------------------
 # Idle power

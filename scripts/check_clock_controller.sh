@@ -58,7 +58,9 @@ fail() {
 # Sources
 # ----------------------------------------------------------------------------
 
-# Controller name, clock period in fs, file list
+# Controller name, clock period in fs, file list. The core controller runs at
+# the PLL periods of both speed grades, and each controller also at those of
+# the other, so that both periods are covered on every cut.
 controllers=
 if [ -z "$netlist" ]; then
   cat > "$out/rtl.f" <<LIST
@@ -69,7 +71,7 @@ $root/rtl/wdp_clock_gate.sv
 $controller
 $root/tb/wdp_clock_controller_tb.sv
 LIST
-  controllers="core:1000000:$out/rtl.f dfi:937500:$out/rtl.f"
+  controllers="core:833300:$out/rtl.f core:1000000:$out/rtl.f dfi:833300:$out/rtl.f dfi:937500:$out/rtl.f dfi:1000000:$out/rtl.f"
   source_name=$controller
 else
   [ -f "$netlist" ] || fail "$netlist is missing"
@@ -104,7 +106,7 @@ else
       echo "$root/tb/wdp_clock_controller_tb.sv"
     } > "$out/$name.f"
   done
-  controllers="core:1000000:$out/core.f dfi:937500:$out/dfi.f"
+  controllers="core:833300:$out/core.f core:1000000:$out/core.f dfi:833300:$out/dfi.f dfi:937500:$out/dfi.f dfi:1000000:$out/dfi.f"
   source_name=$netlist
 
   # Both cuts take their delays from one pass over the block's SDF.
@@ -141,7 +143,7 @@ for entry in $controllers; do
       if [ -n "$sdf" ]; then
         timing="$out/$name.sdf wdp_clock_controller_tb.u_dut"
       fi
-      log=$out/${name}_${start}_${run}.log
+      log=$out/${name}_${period_fs}_${start}_${run}.log
       "$simulate" $timing $random wdp_clock_controller_tb "$run_seed" "$filelist" \
         +pll_period_fs=$period_fs +start=$start +seed=$run_seed > "$log" 2>&1
       status=$?
@@ -166,8 +168,12 @@ done
 # shift_clk style and capture enable. Power-up cases go last.
 for entry in $controllers; do
   name=${entry%%:*}
-  cat "$out/${name}"_func_*.log "$out/${name}"_shift_*.log "$out/${name}"_capture_*.log |
-    sed -n "s/^\\(WINDOW\\|RUN\\) /$name \\1 /p"
+  rest=${entry#*:}
+  period_fs=${rest%%:*}
+  unit="$name/$(awk -v fs="$period_fs" 'BEGIN { printf "%g", fs / 1000 }')ps"
+  cat "$out/${name}_${period_fs}"_func_*.log "$out/${name}_${period_fs}"_shift_*.log \
+      "$out/${name}_${period_fs}"_capture_*.log |
+    sed -n "s#^\\(WINDOW\\|RUN\\) #$unit \\1 #p"
 done > "$out/windows.txt"
 
 awk '
@@ -241,7 +247,7 @@ awk '
 
 # A window line that the table did not take, or a run without its RUN line,
 # leaves the table incomplete.
-runs=$(grep -c '^[a-z]* RUN ' "$out/windows.txt")
+runs=$(grep -c '^[^ ]* RUN ' "$out/windows.txt")
 expected_runs=$(( $(echo $controllers | wc -w) * 12 ))
 if [ "$runs" -ne "$expected_runs" ]; then
   echo "FAIL  $runs of $expected_runs runs reported their pulses"
