@@ -24,3 +24,13 @@ vars = { CORE_PERIOD_PS = "1000.0" }
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 vars = { CORE_PERIOD_PS = "1000.0" }
+
+# ------------------------------------------------------------------------------
+# Figures of the grade
+# ------------------------------------------------------------------------------
+
+# Standard-cell power of the workload at TT, macros apart, recorded against
+# the 14.53 mW of release 1.4
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"

@@ -24,3 +24,15 @@ vars = { CORE_PERIOD_PS = "833.3" }
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 vars = { CORE_PERIOD_PS = "833.3" }
+
+# ------------------------------------------------------------------------------
+# Goals of the grade
+# ------------------------------------------------------------------------------
+
+# Standard-cell power of the workload at TT, macros apart. The core clock
+# tree and register clock pins scale with the clock, and the data activity
+# is set by the DFI rate.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 16.0
