@@ -59,6 +59,7 @@ R35 ``773e79b``  ECO trials          +10 (SS, flow)     0        --    0        
 R36 ``3189c5d``  Whole sign-off      +24.5 (SS)         0        +3.7  0        0    5,662 um2 placed, spares in    ``r36_release_1_4.rst``
 R37 ``3189c5d``  Release 1.4         +24.5 (SS)         0        +3.7  0        0    5,662 um2 placed, spares in    ``r36_release_1_4.rst``
 R38 ``b1ce0cd``  Function sign-off   --                 --       --    --       --   --                             ``r36_release_1_4.rst``
+R40 ``901bec3``  Whole sign-off      +32.0 (SS, 833 ps) 0        +8.1  0        0    5,651 um2 placed, spares in    ``r40_grade_1200_baseline.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -87,3 +88,6 @@ trial kept. R36 built the base layers and the change in the work tree on
 the way to ``3189c5d`` and ran the whole sign-off on the changed layout,
 and R37 rebuilt it from a clean checkout of that release commit. R38 ran
 the function checks of sign-off again on the testbench of ``b1ce0cd``.
+R40 timed the shipped RTL at the 1,200 MHz grade with the flow of
+``901bec3`` and ran the whole sign-off of that grade on it; its setup
+figure is at 833.3 ps.
