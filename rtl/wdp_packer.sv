@@ -70,7 +70,18 @@ module wdp_packer (
   logic         c5_refused;
   logic         c5_mismatch;
   logic         c5_poison;
-  logic [305:0] c5_entry;
+  logic [17:0]  c5_fields;
+  logic [255:0] c5_sector;
+  logic [21:0]  c5_meta;
+  logic [9:0]   c5_partial_low;
+  logic [9:0]   c5_partial_high;
+
+  logic         c6_valid;
+  logic         c6_lost;
+  logic         c6_refused;
+  logic         c6_mismatch;
+  logic         c6_poison;
+  logic [305:0] c6_entry;
 
   logic         started_last;
 
@@ -78,10 +89,10 @@ module wdp_packer (
   // C2 head check
   // --------------------------------------------------------------------------
 
-  // C3 is always empty when a start is allowed, and a full read register
-  // behind a full packer register is the only place a new half could stall.
-  // Requiring one of them free keeps C3 moving, because the macro output is
-  // valid for one cycle only.
+  // C3 is always empty when a start is allowed, and the read register can
+  // only stall behind a full syndrome register and a full packer register.
+  // Requiring one of the three free keeps C3 moving, because the macro output
+  // is valid for one cycle only.
   logic start;
 
   assign read_valid = ~reset
@@ -89,7 +100,7 @@ module wdp_packer (
                     & slot_valid[read_slot]
                     & meta_present
                     & ~started_last
-                    & ~(c4_valid & c5_valid);
+                    & ~(c4_valid & c5_valid & c6_valid);
   assign start      = read_valid & read_grant;
   assign head_pop   = start;
   assign meta_pop   = start;
@@ -127,10 +138,12 @@ module wdp_packer (
   // C4 read register
   // --------------------------------------------------------------------------
 
-  logic c5_retire;
+  logic c6_retire;
+  logic c5_advance;
   logic c4_advance;
 
-  assign c4_advance = ~c5_valid | c5_retire;
+  assign c5_advance = ~c6_valid | c6_retire;
+  assign c4_advance = ~c5_valid | c5_advance;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -157,29 +170,23 @@ module wdp_packer (
   end
 
   // --------------------------------------------------------------------------
-  // C4 tag compare and encode
+  // C4 tag compare and partial check bits
   // --------------------------------------------------------------------------
 
-  logic [277:0] code_data;
-  logic [9:0]   code_check;
-  logic         tag_mismatch;
-  logic         uncorrectable;
-
-  assign code_data     = {c4_meta[21:0], c4_sector};
-  assign tag_mismatch  = c4_tag != c4_meta[27:22];
-  assign uncorrectable = tag_mismatch | c4_poison;
+  logic [9:0] partial_low;
+  logic [9:0] partial_high;
 
   wdp_secded_encoder u_encoder (
-    .data  (code_data),
-    .check (code_check)
+    .data         ({c4_meta[21:0], c4_sector}),
+    .partial_low  (partial_low),
+    .partial_high (partial_high)
   );
 
   // --------------------------------------------------------------------------
-  // C5 packer register
+  // C5 syndrome register
   // --------------------------------------------------------------------------
 
   logic c5_load;
-  logic c5_discard;
 
   assign c5_load = c4_valid & c4_advance;
 
@@ -188,41 +195,80 @@ module wdp_packer (
       c5_valid <= 1'b0;
     end else if (c5_load) begin
       c5_valid <= 1'b1;
-    end else if (c5_retire) begin
+    end else if (c5_advance) begin
       c5_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c5_load) begin
+      c5_lost         <= c4_lost | discard_all;
+      c5_refused      <= c4_refused;
+      c5_mismatch     <= c4_tag != c4_meta[27:22];
+      c5_poison       <= c4_poison;
+      c5_fields       <= c4_fields;
+      c5_sector       <= c4_sector;
+      c5_meta         <= c4_meta[21:0];
+      c5_partial_low  <= partial_low;
+      c5_partial_high <= partial_high;
+    end else begin
+      c5_lost         <= c5_lost | discard_all;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // C5 check bits into the packer register
+  // --------------------------------------------------------------------------
+
+  logic [9:0] code_check;
+  logic       uncorrectable;
+  logic       c6_load;
+  logic       c6_discard;
+
+  assign code_check    = c5_partial_low ^ c5_partial_high;
+  assign uncorrectable = c5_mismatch | c5_poison;
+  assign c6_load       = c5_valid & c5_advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c6_valid <= 1'b0;
+    end else if (c6_load) begin
+      c6_valid <= 1'b1;
+    end else if (c6_retire) begin
+      c6_valid <= 1'b0;
     end
   end
 
   // Inverting check bits 1 and 0 gives a syndrome of weight 2, which every
   // decoder of the code reports as uncorrectable.
   always_ff @(posedge clk) begin
-    if (c5_load) begin
-      c5_lost     <= c4_lost | discard_all;
-      c5_refused  <= c4_refused;
-      c5_mismatch <= tag_mismatch;
-      c5_poison   <= c4_poison;
-      c5_entry    <= {c4_fields,
+    if (c6_load) begin
+      c6_lost     <= c5_lost | discard_all;
+      c6_refused  <= c5_refused;
+      c6_mismatch <= c5_mismatch;
+      c6_poison   <= c5_poison;
+      c6_entry    <= {c5_fields,
                       code_check ^ {8'd0, uncorrectable, uncorrectable},
-                      c4_meta[21:0],
-                      c4_sector};
+                      c5_meta,
+                      c5_sector};
     end
   end
 
   // --------------------------------------------------------------------------
-  // C5 FIFO write and outcome
+  // C6 FIFO write and outcome
   // --------------------------------------------------------------------------
 
-  assign c5_discard = c5_lost | c5_refused | discard_all;
-  assign fifo_write = c5_valid & ~c5_discard & fifo_write_enable & ~fifo_full;
-  assign c5_retire  = fifo_write | (c5_valid & c5_discard);
-  assign fifo_data  = c5_entry;
+  assign c6_discard = c6_lost | c6_refused | discard_all;
+  assign fifo_write = c6_valid & ~c6_discard & fifo_write_enable & ~fifo_full;
+  assign c6_retire  = fifo_write | (c6_valid & c6_discard);
+  assign fifo_data  = c6_entry;
 
   // A half marked lost is counted as lost even when it was also refused.
-  assign events[3] = c5_valid & (c5_lost | discard_all);
-  assign events[2] = c5_valid & c5_refused & ~c5_lost & ~discard_all;
-  assign events[1] = fifo_write & c5_poison;
-  assign events[0] = fifo_write & c5_mismatch;
+  assign events[3] = c6_valid & (c6_lost | discard_all);
+  assign events[2] = c6_valid & c6_refused & ~c6_lost & ~discard_all;
+  assign events[1] = fifo_write & c6_poison;
+  assign events[0] = fifo_write & c6_mismatch;
 
-  assign idle = ~(head_valid | c3_valid | c4_valid | c5_valid);
+  assign idle = ~(head_valid | c3_valid | c4_valid | c5_valid | c6_valid);
 
 endmodule

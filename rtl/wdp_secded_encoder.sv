@@ -1,10 +1,11 @@
 // ============================================================================
-// wdp_secded_encoder.sv      Hsiao (288,278) check bit encoder
+// wdp_secded_encoder.sv      Hsiao (288,278) partial check bits
 // ============================================================================
 
 module wdp_secded_encoder (
   input  logic [277:0] data,
-  output logic [9:0]   check
+  output logic [9:0]   partial_low,
+  output logic [9:0]   partial_high
 );
 
   // --------------------------------------------------------------------------
@@ -32,13 +33,32 @@ module wdp_secded_encoder (
     return mask;
   endfunction
 
+  // The lower half of a row holds its first half of set bits, counted from
+  // data bit 0, so that no partial tree takes more than 63 inputs.
+  function automatic logic [277:0] lower_half(input logic [277:0] mask);
+    logic [277:0] lower;
+    int           taken;
+    lower = '0;
+    taken = 0;
+    for (int bit_index = 0; bit_index < 278; bit_index++) begin
+      if (mask[bit_index] && 2 * taken < $countones(mask)) begin
+        lower[bit_index] = 1'b1;
+        taken++;
+      end
+    end
+    return lower;
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Check bits
+  // Partial check bits
   // --------------------------------------------------------------------------
 
   for (genvar row = 0; row < 10; row++) begin : g_check
-    localparam logic [277:0] MASK = row_mask(4'(row));
-    assign check[row] = ^(data & MASK);
+    localparam logic [277:0] MASK      = row_mask(4'(row));
+    localparam logic [277:0] MASK_LOW  = lower_half(MASK);
+    localparam logic [277:0] MASK_HIGH = MASK & ~MASK_LOW;
+    assign partial_low[row]  = ^(data & MASK_LOW);
+    assign partial_high[row] = ^(data & MASK_HIGH);
   end
 
 endmodule
