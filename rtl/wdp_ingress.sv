@@ -26,54 +26,78 @@ module wdp_ingress (
 );
 
   // --------------------------------------------------------------------------
-  // Input and skid registers
+  // Skid register
   // --------------------------------------------------------------------------
 
+  // Every sector enters the skid register first, with its index predecoded
+  // into a slot group and a slot within the group, so the sec_index pins
+  // drive a decoder and flops only.
   logic         sector_accept;
+  logic         skid_valid;
+  logic [7:0]   skid_index;
+  logic [15:0]  skid_group;
+  logic [15:0]  skid_member;
+  logic [255:0] skid_data;
+  logic         skid_valid_next;
+
   logic         input_valid;
   logic [7:0]   input_index;
   logic [255:0] input_data;
   logic         input_load;
   logic         input_drain;
-  logic         skid_valid;
-  logic [7:0]   skid_index;
-  logic [255:0] skid_data;
-  logic         skid_valid_next;
+  logic         input_valid_next;
   logic         slot_busy;
-  logic [7:0]   next_index;
+  logic         slot_busy_next;
   logic [3:0]   write_block;
+  logic [3:0]   write_block_next;
+  logic         block_next;
 
   assign sector_accept   = sec_valid & sec_ready_q;
-  assign input_drain     = input_valid & ~slot_busy & ~write_block[{input_index[7], input_index[0]}];
-  assign input_load      = ~input_valid | input_drain;
-  assign skid_valid_next = input_valid & ~input_drain & (skid_valid | sector_accept);
+  assign skid_valid_next = sector_accept | (skid_valid & ~input_load);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      input_valid <= 1'b0;
-      skid_valid  <= 1'b0;
-      sec_ready_q <= 1'b0;
-    end else begin
-      if (input_load) begin
-        input_valid <= skid_valid | sector_accept;
-      end
-      skid_valid  <= skid_valid_next;
-      sec_ready_q <= enable & ~skid_valid_next;
+    if (sector_accept) begin
+      skid_index  <= sec_index;
+      skid_group  <= 16'(1) << sec_index[7:4];
+      skid_member <= 16'(1) << sec_index[3:0];
+      skid_data   <= sec_data;
     end
   end
 
-  assign next_index = ~input_load ? input_index
-                    : skid_valid  ? skid_index
-                    :               sec_index;
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  // The input register holds the sector being written. It drains when its
+  // slot is free and its macro takes a write.
+  assign input_drain      = input_valid & ~slot_busy & ~write_block[{input_index[7], input_index[0]}];
+  assign input_load       = ~input_valid | input_drain;
+  assign input_valid_next = skid_valid | (input_valid & ~input_drain);
 
   always_ff @(posedge clk) begin
-    input_index <= next_index;
-    if (input_load) begin
-      input_data <= skid_valid ? skid_data : sec_data;
+    if (input_load && skid_valid) begin
+      input_index <= skid_index;
+      input_data  <= skid_data;
     end
-    if (!skid_valid) begin
-      skid_index <= sec_index;
-      skid_data  <= sec_data;
+  end
+
+  // sec_ready is registered, so it falls one cycle ahead of a full skid
+  // register behind a sector that waits, taken from the next state of the
+  // slot lookup and of the macro arbitration.
+  assign block_next = write_block_next[input_load ? {skid_index[7], skid_index[0]}
+                                                  : {input_index[7], input_index[0]}];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid  <= 1'b0;
+      input_valid <= 1'b0;
+      slot_busy   <= 1'b0;
+      sec_ready_q <= 1'b0;
+    end else begin
+      skid_valid  <= skid_valid_next;
+      input_valid <= input_valid_next;
+      slot_busy   <= slot_busy_next;
+      sec_ready_q <= enable & ~(skid_valid_next & input_valid_next & (slot_busy_next | block_next));
     end
   end
 
@@ -106,57 +130,37 @@ module wdp_ingress (
     end
   end
 
-  // The lookup is split over two cycles. The cycle before the sector reaches
-  // the head selects the 16 slots that share index bits 7:4, and the head
-  // cycle picks one of them. The table changes at the edge between, so a slot
-  // set by the sector draining then, or freed by a read granted then, is
-  // taken from those events instead.
-  logic [255:0] slot_table;
-  logic [7:0]   held_index;
-  logic         port_selected;
-  logic [15:0]  group_port;
-  logic [15:0]  group_held;
-  logic [15:0]  busy_group;
-  logic [1:0]   freed_port;
-  logic [1:0]   freed_held;
-  logic         set_port;
-  logic         set_held;
-  logic         cleared_port;
-  logic         cleared_held;
-  logic         busy_set;
-  logic         busy_cleared;
+  // --------------------------------------------------------------------------
+  // Slot lookup
+  // --------------------------------------------------------------------------
 
-  // The port index gets a lookup of its own, to keep the input mux out of the
-  // paths from the sec_index pins.
-  assign slot_table    = {slot_valid[1], slot_valid[0]};
-  assign held_index    = input_load ? skid_index : input_index;
-  assign port_selected = input_load & ~skid_valid;
-  assign group_port    = slot_table[{sec_index[7:4], 4'b0000} +: 16];
-  assign group_held    = slot_table[{held_index[7:4], 4'b0000} +: 16];
+  // The skid sector is looked up in the cycle before it reaches the input
+  // register. The table changes at the edge between, so a slot set by the
+  // sector draining then, or freed by a read granted then, is taken from
+  // those events instead. A waiting sector only sees its slot freed.
+  logic [255:0] slot_table;
+  logic [15:0]  group_busy;
+  logic         skid_busy;
+  logic [1:0]   freed_skid;
+  logic [1:0]   freed_input;
+  logic         set_skid;
+
+  assign slot_table = {slot_valid[1], slot_valid[0]};
+
+  for (genvar g = 0; g < 16; g++) begin : gen_group
+    assign group_busy[g] = |(slot_table[16 * g +: 16] & skid_member);
+  end
+
+  assign skid_busy = |(group_busy & skid_group);
 
   for (genvar s = 0; s < 2; s++) begin : gen_freed
-    assign freed_port[s] = read_grant[s] & (read_slot[s] == sec_index[6:0]);
-    assign freed_held[s] = read_grant[s] & (read_slot[s] == held_index[6:0]);
+    assign freed_skid[s]  = read_grant[s] & (read_slot[s] == skid_index[6:0]);
+    assign freed_input[s] = read_grant[s] & (read_slot[s] == input_index[6:0]);
   end
 
-  assign set_port     = input_drain & (input_index == sec_index);
-  assign set_held     = input_drain & (input_index == held_index);
-  assign cleared_port = freed_port[sec_index[7]];
-  assign cleared_held = freed_held[held_index[7]];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      busy_group   <= '0;
-      busy_set     <= 1'b0;
-      busy_cleared <= 1'b0;
-    end else begin
-      busy_group   <= port_selected ? group_port : group_held;
-      busy_set     <= port_selected ? set_port : set_held;
-      busy_cleared <= port_selected ? cleared_port : cleared_held;
-    end
-  end
-
-  assign slot_busy = (busy_group[input_index[3:0]] & ~busy_cleared) | busy_set;
+  assign set_skid       = input_drain & (input_index == skid_index);
+  assign slot_busy_next = input_load ? skid_valid & ((skid_busy & ~freed_skid[skid_index[7]]) | set_skid)
+                                     : slot_busy & ~freed_input[input_index[7]];
 
   assign slot_valid_0 = slot_valid[0];
   assign slot_valid_1 = slot_valid[1];
@@ -184,6 +188,8 @@ module wdp_ingress (
       logic         buffer_drain;
       logic         buffer_load;
       logic         direct_write;
+      logic         buffer_valid_next;
+      logic         read_waited_next;
 
       assign read_request = read_valid[s] & (read_slot[s][0] == m);
       assign new_write    = input_drain & (input_index[7] == s) & (input_index[0] == m);
@@ -198,15 +204,19 @@ module wdp_ingress (
       assign direct_write      = new_write & ~buffer_valid & ~read_request;
       assign buffer_load       = new_write & (buffer_valid | read_request);
 
-      assign write_block[{s[0], m[0]}] = buffer_valid & read_waited;
+      assign buffer_valid_next = buffer_load | (buffer_valid & ~buffer_drain);
+      assign read_waited_next  = read_request & ~macro_grant[s][m];
+
+      assign write_block[{s[0], m[0]}]      = buffer_valid & read_waited;
+      assign write_block_next[{s[0], m[0]}] = buffer_valid_next & read_waited_next;
 
       always_ff @(posedge clk) begin
         if (reset) begin
           buffer_valid <= 1'b0;
           read_waited  <= 1'b0;
         end else begin
-          buffer_valid <= buffer_load | (buffer_valid & ~buffer_drain);
-          read_waited  <= read_request & ~macro_grant[s][m];
+          buffer_valid <= buffer_valid_next;
+          read_waited  <= read_waited_next;
         end
       end
 
