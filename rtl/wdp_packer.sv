@@ -211,8 +211,6 @@ module wdp_packer (
       c5_meta         <= c4_meta[21:0];
       c5_partial_low  <= partial_low;
       c5_partial_high <= partial_high;
-    end else begin
-      c5_lost         <= c5_lost | discard_all;
     end
   end
 
