@@ -55,8 +55,10 @@ module wdp_ingress (
   assign sector_accept   = sec_valid & sec_ready_q;
   assign skid_valid_next = sector_accept | (skid_valid & ~input_load);
 
+  // The skid register takes the pins in every cycle with sec_ready high,
+  // when it is empty or moving on, to keep sec_valid off its load enables.
   always_ff @(posedge clk) begin
-    if (sector_accept) begin
+    if (sec_ready_q) begin
       skid_index  <= sec_index;
       skid_group  <= 16'(1) << sec_index[7:4];
       skid_member <= 16'(1) << sec_index[3:0];
