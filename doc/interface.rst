@@ -122,11 +122,12 @@ depend on valid in the same cycle, gated by the core reset so that it falls
 in the cycle the reset asserts. While valid is high and ready is low, the
 sender must hold valid and the data unchanged.
 
-``sec_ready`` is low only while the sector skid register is full, or the core
-is in reset or not yet restarted. It does not depend on slot occupancy of
-the offered index. The skid register fills when a sector waits in the input
-register for its slot or for its macro (section 5.1). ``meta_ready`` is low only while the metadata skid
-register is full, or the core is in reset or not yet restarted.
+``sec_ready`` is low only while a sector waits in the input register for its
+slot or for its macro (section 5.1) with the next sector in the skid register
+behind it, or while the core is in reset or not yet restarted. It does not
+depend on slot occupancy of the offered index. ``meta_ready`` is low only
+while the metadata skid register is full, or the core is in reset or not yet
+restarted.
 ``cmd_ready`` is high only while each command queue has at least two free
 entries, the core is running and no mode change is in progress.
 
@@ -200,6 +201,24 @@ Leave test mode      ``test_mode`` and          Both fall together from shift. A
 ``scan_en`` falls and are held until the capture has ended. While
 ``test_mode`` is high the register port runs on ``shift_clk``, with its reset
 synchronizer bypassed.
+
+3.5 Latency
+-----------
+
+The following table gives the latencies that the controller counts, in
+``core_clk`` cycles. The write latency assumes the conditions of section 7.2.
+
+=================================================== =========================================
+Path                                                Core cycles
+=================================================== =========================================
+Accepted sector to its slot valid for a command     2, and 1 more for each cycle that it waits
+Registered command to its burst in the FIFO         6, or 7 when its read waits for the macro
+Accepted command to its command phase on the DFI    at most 8, and 7 DFI cycles for the
+                                                    crossing
+=================================================== =========================================
+
+The controller's budget from the registered command to the FIFO is 8 core
+cycles, of which the pipeline uses 7 in the worst case.
 
 4 Registers
 ===========

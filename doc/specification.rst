@@ -146,16 +146,25 @@ C0    Command input register at the west edge
 C1    Sub-channel split, refusal decision, command queue write
 C2    Queue head check (slot valid, metadata present), SRAM read request
 C3    SRAM access, read register at the macro pins (sector, metadata, poison)
-C4    Tag compare and ECC encode into the packer register
-C5    FIFO entry write and write pointer update
+C4    Tag compare and partial check bits into the syndrome register
+C5    Partial check bits combined into the packer register
+C6    FIFO entry write and write pointer update
 ===== ==========================================================================
+
+Each check bit of section 2.5 is formed in two steps. In C4 its data bits
+are split into two halves in index order (the first half takes the extra bit
+of an odd count), and each half is reduced to a partial check bit, so that no
+tree has more than 63 inputs. The syndrome register holds both partial check
+bits with the sector, the metadata and the tag compare. In C5 the two are
+combined and the uncorrectable pattern is applied. The syndrome register
+loads only when a half moves into it.
 
 The packer of a sub-channel starts at most one command every two core cycles.
 A finished burst waits in the packer register until its crossing FIFO has a
-free entry. FIFO space is checked at C5.
+free entry. FIFO space is checked at C6.
 
 The write latency from the registered command (C0) to its burst in the
-crossing FIFO (C5) is 5 core cycles when the sector and metadata are present,
+crossing FIFO (C6) is 6 core cycles when the sector and metadata are present,
 the FIFO has space and the macro is free. The controller's budget is 8. The
 figure also assumes that the command finds its queue empty and its packer
 free at C2. A command that arrives behind others of the same sub-channel
@@ -166,15 +175,15 @@ A read waits at most one cycle for its macro. It waits when the macro's
 write buffer holds the read's row, or when the buffer is full and a sector
 for the same macro arrives in that cycle. In the next cycle it takes the
 macro whatever else arrives (section 3.2). The write latency is therefore at
-most 6 core cycles for every command that finds its sector and metadata
+most 7 core cycles for every command that finds its sector and metadata
 present, its queue empty and its packer free at C2 and space in its FIFO at
-C5, whatever the order of the sectors. The packer is free when it started no
-command in the cycle before and its read register and packer register are
-not both full. The budget of 8 leaves 2 cycles to spare. A command that
-arrives 3 or more core cycles after the previous command of its sub-channel,
-which met these conditions itself, finds its queue and packer free. Its FIFO
-has space as long as the sub-channel's commands arrive no faster than the
-DFI side issues them.
+C6, whatever the order of the sectors. The packer is free when it started no
+command in the cycle before and its read register, syndrome register and
+packer register are not all three full. The budget of 8 leaves 1 cycle to
+spare. A command that arrives 3 or more core cycles after the previous
+command of its sub-channel, which met these conditions itself, finds its
+queue and packer free. Its FIFO has space as long as the sub-channel's
+commands arrive no faster than the DFI side issues them.
 
 The bound is checked at the ports. From the edge that accepts the command
 to its command phase on the DFI, a command that meets the conditions takes
@@ -194,13 +203,25 @@ workload's random slot order gives none of them (``FIGURE ingress_waits``).
 3.2 Ingress and staging
 -----------------------
 
-The sector input register is followed by a skid register, because
-``sec_ready`` is registered. A sector waits in the input register while its
-slot still holds a sector that has not been read, or for one cycle while its
-macro's buffer is full behind a waiting read (below). ``sec_ready`` is low in
-a cycle only when the skid register is full, or the core domain is in reset
-or not yet restarted. Sectors are written in the order received, so a sector
-that waits for its slot also holds every sector behind it.
+Every sector is taken into the skid register at the west edge, which holds
+its index predecoded into one of 16 slot groups and one of 16 slots within
+the group. The ``sec_index`` pins therefore drive only the decoder and the
+skid register. The slot of the skid sector is looked up in the slot valid
+table in that cycle, and the result is registered as the sector moves on to
+the input register, from which it is written. A sector waits in the input
+register while its slot still holds a sector that has not been read, or for
+one cycle while its macro's buffer is full behind a waiting read (below). A
+sector thus enters its macro or write buffer at the second edge after the
+one that accepts it, unless it waits. Sectors are written in the order
+received, so a sector that waits for its slot also holds every sector behind
+it.
+
+``sec_ready`` is registered and is computed one cycle ahead from the next
+state of the slot lookup and of the macro arbitration. It is low in a cycle
+only when a sector waits in the input register in that cycle and the skid
+register is full behind it, or the core domain is in reset or not yet
+restarted. The skid register takes the pins in every cycle in which
+``sec_ready`` is high, and keeps a sector only when ``sec_valid`` is high.
 
 Each 64x256 macro has a one-entry write buffer. In each cycle the macro is
 given to one access, as the following table shows. A read is "waiting" in
@@ -316,7 +337,7 @@ Head register and head-valid flag loaded                    1
 Issue decision registered                                   1
 Burst copied, read pointer advanced                         1
 Read pointer through the core synchronizer (2 to 3 core)    2.1 to 3.2
-Space check and next write at C5 (1 core)                   1.1
+Space check and next write at C6 (1 core)                   1.1
 Round trip                                                  8.2 to 10.3
 =========================================================== ==================
 
@@ -415,7 +436,7 @@ that arrives after the apply request starts another change when the first
 completes.
 
 The drain is needed in both directions. A single command still in a queue
-or in C1 to C5 when efficiency mode is set could never pair, and a pair half
+or in C1 to C6 when efficiency mode is set could never pair, and a pair half
 left in one FIFO would meet the other half of the next pair. The dfi side
 waits for its burst registers so that no burst starts under one
 ``tphy_wrlat`` and ends under another.
@@ -636,8 +657,8 @@ clocks and resets  As below                           none
 
 Every output comes from a register next to its pin. The west inputs leave
 1000 - 450 - 30 = 520 ps inside the block before derate and setup. The
-binding input path is ``sec_index`` through the slot valid lookup to the
-``sec_ready`` register, which is allowed 461 ps after derate and setup.
+``sec_index`` pins feed only the slot group decoder in front of the skid
+register (section 3.2), so the slot valid lookup lies between registers.
 
 The DFI output path is ``dfi_clk`` insertion plus clock-to-output plus the
 output wire. It must fit in 937.5 - 380 - 30 = 527.5 ps less 5% derate, which
@@ -738,7 +759,9 @@ The SC1 region is as wide as SC0's column above it, 33.25 um plus halos,
 about 33 um, and about 93 um tall. It holds about 2,340 flops at depth 4
 (write buffers, read registers, packer register and 1,224 FIFO flops) and an
 encoder of about 1,140 two-input XOR gates, some 1,150 um2, or about 37% of
-the region. Depth 6 adds 612 flops and raises this to about 46%. The region's
+the region. Depth 6 adds 612 flops and raises this to about 46%, and the
+syndrome register of section 3.1 adds 321 flops (117 um2) and about 4% more.
+The region's
 density was read at the first placements. With a gap of only the two halos
 between the columns, the columns split the rows and the supply grid into a
 north-west and a south-east part (run R4). The gap between the columns is
@@ -787,9 +810,8 @@ South, middle east edge of SC1's pair plus the  113      0.576   east from ``tes
 The order follows the data flow. On the west edge the streams come in the
 order in which a write uses them. The sector stream is the widest and feeds
 both macro pairs, so it takes the southern part of the segment, at the
-height between the two pairs. Its index lies beside ``sec_ready``, which
-keeps the binding input path (``sec_index`` through the slot valid lookup to
-the ``sec_ready`` register) short. The metadata pins face SC0's metadata pair
+height between the two pairs. Its index and valid lie beside ``sec_ready``,
+next to the skid register and the slot valid table. The metadata pins face SC0's metadata pair
 in the north-west corner, and the command pins take the north end.
 
 On the east edge each sub-channel's group faces the sequencer that drives
@@ -1230,11 +1252,11 @@ records.
 Path                                                                         Clock Estimate
 ============================================================================ ===== ==============
 SRAM clock to read register (218 ps access plus 10% for a typical-only view) core  0.35 ns
-Read register through the 278-bit ECC trees to the packer register           core  0.45 ns
+Read register through a partial ECC tree to the syndrome register            core  below 0.45 ns
 Issue decision from registered flags to issue and pop registers              dfi   0.30 ns
 Issue pointer to FIFO read mux and back to a burst register across a column  dfi   0.40 ns
 DFI output from the ``dfi_clk`` pin, insertion included, SLVT clock cells    dfi   0.42 of 0.50
-``sec_index`` through the slot valid lookup to the ``sec_ready`` register    core  0.35 of 0.46
+Skid register through the slot lookup to ``slot_busy`` and ``sec_ready``     core  below 0.35 ns
 ============================================================================ ===== ==============
 
 12 Hold repair and power recovery
@@ -1285,7 +1307,7 @@ the first percentile), so 80 ps leaves a path that the estimate shows at the
 guard band above zero at sign-off. Registers, clock gates, clock cells,
 hold cells and the port buffers are left as they are. The fan-in of the
 registers of the two known risks is held as timing repair left it: the
-278-bit ECC trees into the packer's C5 register and the efficiency-mode
+partial ECC trees into the packer's syndrome register (C5) and the efficiency-mode
 issue decision into the issue registers. The router's own power recovery
 took back every move it tried on this design (run R21) and is not used.
 
