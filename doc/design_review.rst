@@ -348,3 +348,82 @@ fixes.
        outside its sign-off runs, on the RTL (``make counter-saturation``)
        and on the netlist of the changed layout
        (``make counter-saturation-netlist``)
+
+5 Findings on the 1,200 MHz grade
+=================================
+
+The 1,200 MHz grade runs ``core_clk`` at 0.8333 ns, and one RTL and one
+layout must sign off at both grades. Its plan and limits were read against
+the requirements and the measured figures of release 1.4. The following
+table lists the two findings of that reading, SG-01 and SG-02, and the two
+RTL changes that the grade needs, DR-27 and DR-28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - serious
+     - The 278-bit ECC trees from the read register to the packer register
+       had 110 to 136 ps of setup slack at 1,000 MHz in release 1.4. At
+       0.8333 ns the placement showed -9.2 ps with 15 endpoints under
+       +80 ps, and sign-off extraction is expected to miss by 31 to 57 ps.
+     - Each check bit is split into two partial trees over the halves of its
+       data bits, 63 inputs at most, registered in a new syndrome register
+       (C5) and combined into the packer register in the next cycle. The
+       write latency becomes 6 core cycles, and 7 when a read waits for its
+       macro, against the budget of 8. The packer still starts one command
+       every two core cycles, and the syndrome register loads only when a
+       half advances into it.
+     - Placed timing of the ECC class at 0.8333 ns
+       (``make timing-classes``), equivalence of the synthesized netlist,
+       ``test=conflicts`` (latency bound on isolated writes and on reads
+       during sector runs) and ``test=workload`` (write throughput) at both
+       grades
+   * - DR-28
+     - serious
+     - The input path from ``sec_index`` through the group multiplexer of
+       the slot valid table to ``busy_group`` had +92.4 ps at 1,000 MHz. At
+       0.8333 ns with the 450 ps budget it showed +5.9 ps at placement and
+       is expected to miss by about 74 ps at sign-off. The same lookup
+       ended in the drain decision in front of the macro address pins,
+       -10.4 ps at placement.
+     - Every sector enters the skid register first, with its index
+       predecoded into a slot group and a slot. The lookup runs there, and
+       its result is one register, ``slot_busy``, beside the input register.
+       ``sec_ready`` stays registered and is computed from the next state of
+       the lookup and of the macro arbitration, so the ports behave as
+       section 3.1 of the interface states. A sector reaches staging one
+       cycle later, at the second edge after its transfer.
+     - Placed timing of the west input, slot valid lookup and SRAM classes
+       at 0.8333 ns (``make timing-classes``), ``test=conflicts`` (held slot
+       wait and sweeps, ingress waits during sector runs),
+       ``test=test_mode`` (core capture into the skid register) and
+       ``test=workload`` (``FIGURE ingress_sectors_per_cycle``) at both
+       grades
+   * - SG-01
+     - serious
+     - Static IR drop was 16.1 mV (2.29%) at the 64x28 macros in release
+       1.4. With macro powers of 7.2 and 1.8 mW at 1,200 MHz the same grid
+       gives about 19.3 mV (2.76%), over the limit of 2.5%.
+     - The grid is strengthened below the fixed M7 supply pins, with M5 and
+       M6 straps and vias at the 64x28 macros and along the 64x256 pairs,
+       aiming at about 14.5 mV at the 1,000 MHz powers.
+     - Sign-off IR drop at the 1,200 MHz grade, and the project's grid
+       report at both grades
+   * - SG-02
+     - serious
+     - The first limits of the grade scaled the west stream budgets to
+       375 ps, 45% of 0.8333 ns, a budget that the requirements do not give,
+       since the scheduler's 450 ps does not shrink with the period. At
+       450 ps the ``sec_index`` input path of DR-28 misses by about 74 ps.
+     - The limits keep 450 ps in and out for ``sec_``, ``meta_`` and
+       ``cmd_``. The slot lookup is restructured (DR-28) and the ECC trees
+       are split (DR-27).
+     - Placed and sign-off timing of the input paths at 0.8333 ns, and the
+       locked limits
