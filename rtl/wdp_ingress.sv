@@ -49,7 +49,8 @@ module wdp_ingress (
   logic         slot_busy;
   logic         slot_busy_next;
   logic [3:0]   write_block;
-  logic [3:0]   write_block_next;
+  logic [3:0]   read_conflict;
+  logic         same_macro;
   logic         block_next;
 
   assign sector_accept   = sec_valid & sec_ready_q;
@@ -70,8 +71,7 @@ module wdp_ingress (
   // Input register
   // --------------------------------------------------------------------------
 
-  // The input register holds the sector being written. It drains when its
-  // slot is free and its macro takes a write.
+  // Drain when the slot is free and the macro takes a write
   assign input_drain      = input_valid & ~slot_busy & ~write_block[{input_index[7], input_index[0]}];
   assign input_load       = ~input_valid | input_drain;
   assign input_valid_next = skid_valid | (input_valid & ~input_drain);
@@ -83,11 +83,14 @@ module wdp_ingress (
     end
   end
 
-  // sec_ready is registered, so it falls one cycle ahead of a full skid
-  // register behind a sector that waits, taken from the next state of the
-  // slot lookup and of the macro arbitration.
-  assign block_next = write_block_next[input_load ? {skid_index[7], skid_index[0]}
-                                                  : {input_index[7], input_index[0]}];
+  // sec_ready is registered, so it is taken from the next state of the slot
+  // lookup and of the macro arbitration. It is low in a cycle in which a
+  // sector waits in the input register with the skid register full behind it.
+  // A macro blocks the next sector only after a drain to it met a new read
+  // and a full buffer, so that case stands for write_block one cycle ahead
+  // and keeps the grant out of this path.
+  assign same_macro = {skid_index[7], skid_index[0]} == {input_index[7], input_index[0]};
+  assign block_next = input_drain & same_macro & read_conflict[{input_index[7], input_index[0]}];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -190,8 +193,6 @@ module wdp_ingress (
       logic         buffer_drain;
       logic         buffer_load;
       logic         direct_write;
-      logic         buffer_valid_next;
-      logic         read_waited_next;
 
       assign read_request = read_valid[s] & (read_slot[s][0] == m);
       assign new_write    = input_drain & (input_index[7] == s) & (input_index[0] == m);
@@ -206,19 +207,16 @@ module wdp_ingress (
       assign direct_write      = new_write & ~buffer_valid & ~read_request;
       assign buffer_load       = new_write & (buffer_valid | read_request);
 
-      assign buffer_valid_next = buffer_load | (buffer_valid & ~buffer_drain);
-      assign read_waited_next  = read_request & ~macro_grant[s][m];
-
-      assign write_block[{s[0], m[0]}]      = buffer_valid & read_waited;
-      assign write_block_next[{s[0], m[0]}] = buffer_valid_next & read_waited_next;
+      assign write_block[{s[0], m[0]}]   = buffer_valid & read_waited;
+      assign read_conflict[{s[0], m[0]}] = read_request & ~read_waited & buffer_valid;
 
       always_ff @(posedge clk) begin
         if (reset) begin
           buffer_valid <= 1'b0;
           read_waited  <= 1'b0;
         end else begin
-          buffer_valid <= buffer_valid_next;
-          read_waited  <= read_waited_next;
+          buffer_valid <= buffer_load | (buffer_valid & ~buffer_drain);
+          read_waited  <= read_request & ~macro_grant[s][m];
         end
       end
 
