@@ -258,7 +258,8 @@ set recover_setup_margin  80
 set recover_batch         1000
 set recover_passes        2
 set known_risks {
-  ecc_trees       {u_packer_*.c5_entry*/D}
+  ecc_trees       {u_packer_*.c5_partial_*/D}
+  slot_lookup     {u_ingress.slot_busy*/D u_ingress.sec_ready_q*/D}
   issue_decision  {u_issue_control.issue_*/D u_issue_control.shared*/D}
 }
 

@@ -26,10 +26,11 @@ set classes {
   {clock controller and trunk}  {{*u_*_clock.* -> *} {* -> *u_*_clock.*}}
   {resets}                      {{core_rst_n -> *} {dfi_rst_n -> *} {cfg_rst_n -> *} {*u_*reset_sync.* -> *}}
   {status counters}             {{* -> *u_cmd_ingress.*_count*}}
-  {slot valid lookup}           {{* -> *u_ingress.busy_group*} {* -> *u_ingress.sec_ready*} {* -> *u_ingress.slot_*}}
+  {slot valid lookup}           {{* -> *u_ingress.busy_group*} {* -> *u_ingress.slot_busy*} {* -> *u_ingress.sec_ready*}
+                                 {* -> *u_ingress.slot_*}}
   {west input and output paths} {{sec_* -> *} {meta_* -> *} {cmd_* -> *} {* -> sec_*} {* -> meta_*} {* -> cmd_*}}
   {SRAM paths}                  {{*u_*sram*/* -> *} {* -> *u_*sram*/*}}
-  {ECC trees}                   {{*u_packer_*.c4_* -> *u_packer_*.c5_*}}
+  {ECC trees}                   {{*u_packer_*.c4_* -> *u_packer_*.c5_*} {*u_packer_*.c5_* -> *u_packer_*.c6_*}}
   {packer and FIFO write}       {{*u_packer_* -> *u_fifo_*} {* -> *u_packer_*} {* -> *u_fifo_*}}
 }
 
