@@ -1186,18 +1186,70 @@ top-level grid connects. Each macro's M4 supply pins are strapped from M5.
 M5 and M7 run vertically, so east-west signal crossings over the macros use
 M6, and M6 straps over the macros are kept sparse.
 
-The static IR drop limit is 2.5% per rail at the typical corner, 17.5 mV of
-the 0.7 V supply on each of VDD and VSS. The macros are taken at 6 mW per
-64x256 and 1.5 mW per 64x28 macro, 4 x 6 + 4 x 1.5 = 30 mW, or 43 mA. The
-standard-cell power comes from the activity of the workload run.
+The following table gives the straps of each grid. Each pitch is that of
+one supply, and the VDD and VSS straps run side by side at the spacing of
+their layer.
 
-The 64x28 macros are only 6 um tall, so they have a grid of their own with
-M5 and M6 straps every 2.7 um, which puts at least two of each over every
-one of them. On the sparse grid of the 64x256 macros they dropped 37 mV
-(run R6). With their own grid the worst drop is 16.1 mV, 2.29% of the
-supply, at 76.4 mW of workload power at TT (run R18), and again 16.1 mV at
-67.3 mW (run R28), since the worst drop lies at the macros, whose power is
-stated.
+================ ===== ========== ========== =====================================
+Grid             Layer Width (um) Pitch (um) Spacing of the pair (um)
+================ ===== ========== ========== =====================================
+Core             M5    0.120      5.40       0.072
+Core             M6    0.288      5.40       0.096
+Core, pins       M7    0.544      10.80      0.096
+64x256 macros    M5    0.120      5.40       0.072
+64x256 macros    M6    0.544      16.20      0.096
+64x28 macros     M5    0.120      1.35       0.072
+64x28 macros     M6    0.544      2.70       0.096
+================ ===== ========== ========== =====================================
+
+The V6 cuts between M6 and M7 are set at a pitch of 0.34 by 0.08 um,
+because the generator's own array places them closer than the 45 nm
+spacing of the kit's rules.
+
+The static IR drop limit is 2.5% per rail at the typical corner, 17.5 mV of
+the 0.7 V supply on each of VDD and VSS. At the 1,000 MHz grade the macros
+are taken at 6 mW per 64x256 and 1.5 mW per 64x28 macro, 4 x 6 + 4 x 1.5 =
+30 mW, or 43 mA. At the 1,200 MHz grade they are taken at 7.2 and 1.8 mW,
+36 mW in all. Sign-off adds these figures to each macro's own power from its
+Liberty view (2.8 mW), so a 64x28 macro draws 4.3 or 4.6 mW from a grid
+under 15 um wide. The standard-cell power comes from the activity of the
+workload run.
+
+Nearly all of the drop lies between the M7 pins and the macros' M4 rails,
+since each macro draws its whole current through the few straps and via
+arrays above it. The 64x28 macros are only 6 um tall, so they have a grid of
+their own. On the sparse grid of the 64x256 macros they dropped 37 mV (run
+R6). With M5 and M6 every 2.7 um and 0.288 um M6 straps the worst drop was
+16.1 mV (2.29%) at the 1,000 MHz grade and 17.2 mV (2.45%) at the 1,200 MHz
+grade, on the 64x28 macros at both.
+
+Two changes below the fixed M7 pins lower it. The M6 straps over every macro
+are as wide as the M7 pins, 0.544 um in place of 0.288 um. Each M6 to M7
+crossing then holds 14 V6 cuts in place of 6, and each M5 to M6 crossing an
+array of 16 V5 cuts, while the number of M6 straps over the 64x256 macros,
+and so the room left to the data crossing them on M6, stays as it was. The
+wider straps take about 8 of the 250 M6 tracks in every 16.2 um over those
+macros. Over
+the 64x28 macros M5 runs every 1.35 um, which doubles the straps that cross
+each of their M4 supply rails. M5 runs north to south, so it takes nothing
+from the crossings.
+
+The following table gives the worst static drop of each rail on the routed
+layout of the 1,200 MHz grade, at both grades' macro powers.
+
+=========== ===== ============================= =============================== ===========================
+Grade       Rail  Earlier grid                  This grid                       Place of the worst drop
+=========== ===== ============================= =============================== ===========================
+1,000 MHz   VDD   16.06 mV, 2.29%               8.44 mV, 1.21%                  ``u_meta_queue.u_sram_0_0``
+1,000 MHz   VSS   16.04 mV, 2.29%               9.08 mV, 1.30%                  ``u_meta_queue.u_sram_1_0``
+1,200 MHz   VDD   17.17 mV, 2.45%               9.03 mV, 1.29%                  ``u_meta_queue.u_sram_0_0``
+1,200 MHz   VSS   17.15 mV, 2.45%               9.71 mV, 1.39%                  ``u_meta_queue.u_sram_1_0``
+=========== ===== ============================= =============================== ===========================
+
+The worst drop still lies at the 64x28 macros, now within 1.2 mV of the
+64x256 macros (8.5 mV at 1,200 MHz). The standard cells drop at most 6.5 mV,
+in the north half of the dfi strip. ``make ir-map`` draws both rails from the
+``ir`` folder of a sign-off run at the 1,200 MHz grade.
 
 10 Scan
 =======

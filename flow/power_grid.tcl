@@ -39,13 +39,14 @@ set m5 [lsearch -inline -index 0 $strap_plan M5]
 set m6 [lsearch -inline -index 0 $strap_plan M6]
 
 # The 64x28 macros are only 6 um tall, so the sparse M6 pitch left them on
-# one distant strap and 37 mV of static drop. Their grid runs M5 and M6 at a
-# pitch that puts at least two straps of each over every one of them.
+# one distant strap and 37 mV of static drop. Their grid runs M6 at a pitch
+# that puts at least two straps of each supply over every one of them, and
+# M5 at a closer pitch still.
 define_pdn_grid -name metadata_macros -voltage_domains CORE -macro -cells $small_macro -halo $macro_halo
 add_pdn_stripe -grid metadata_macros -layer M5 -width [lindex $m5 1] -spacing [lindex $m5 2] \
-  -pitch $small_macro_pitch -offset [lindex $m5 4]
-add_pdn_stripe -grid metadata_macros -layer M6 -width [lindex $m6 1] -spacing [lindex $m6 2] \
-  -pitch $small_macro_pitch -offset [lindex $m6 4]
+  -pitch $small_macro_m5_pitch -offset [lindex $m5 4]
+add_pdn_stripe -grid metadata_macros -layer M6 -width $macro_m6_width -spacing [lindex $m6 2] \
+  -pitch $small_macro_m6_pitch -offset [lindex $m6 4]
 add_pdn_connect -grid metadata_macros -layers {M4 M5}
 add_pdn_connect -grid metadata_macros -layers {M5 M6}
 add_pdn_connect -grid metadata_macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
@@ -53,7 +54,7 @@ add_pdn_connect -grid metadata_macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitc
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_stripe -grid macros -layer M5 -width [lindex $m5 1] -spacing [lindex $m5 2] \
   -pitch $macro_m5_pitch -offset [lindex $m5 4]
-add_pdn_stripe -grid macros -layer M6 -width [lindex $m6 1] -spacing [lindex $m6 2] \
+add_pdn_stripe -grid macros -layer M6 -width $macro_m6_width -spacing [lindex $m6 2] \
   -pitch $macro_m6_pitch -offset [lindex $m6 4]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -85,11 +85,18 @@ set strap_plan {
 }
 
 # Over the macros M6 runs at three times its core pitch, to leave room for
-# the east-west data crossings.
+# the east-west data crossings. The straps there are as wide as the M7 pins,
+# which takes a few more tracks but doubles the V6 cuts at every crossing.
 set macro_m6_pitch        16.20
+set macro_m6_width        0.544
 set macro_m5_pitch        5.40
+
+# The 64x28 macros carry the highest current per area under the grid. Their
+# M5 straps run at a quarter of the core pitch, so that more of them cross
+# every M4 supply rail of the macro.
 set small_macro           fakeram7_64x28
-set small_macro_pitch     2.70
+set small_macro_m5_pitch  1.35
+set small_macro_m6_pitch  2.70
 
 # V6 cuts between M6 and M7 straps need 45 nm spacing. The generator's default
 # array places them 34 nm apart, so the cut pitch is set by hand.
