@@ -605,6 +605,23 @@ idle-power-bad: idle-power $(IDLE_RENAMED)
 	@echo "== idle_power_bad failed as expected"
 
 # ------------------------------------------------------------------------------
+# IR drop map
+# ------------------------------------------------------------------------------
+
+# The static drop of both rails at the 1,200 MHz grade, drawn from the ir
+# folder of a finished sign-off run over the layout that it judged
+IR_SIGNOFF    ?= $(BUILD)/signoff/$(TOP)_1200
+IR_LIMITS     ?= signoff/$(TOP)_1200.limits.toml
+IR_MAP        ?= $(LAYOUT)/$(TOP).ir.png
+
+.PHONY: ir-map
+ir-map: $(FINAL_DEF) $(IR_LIMITS) scripts/ir_map.py
+	@test -f $(IR_SIGNOFF)/ir/VDD.voltage.csv || { echo "== no sign-off ir results in $(IR_SIGNOFF)"; exit 1; }
+	$(call run,ir_map,python3 scripts/ir_map.py --ir $(IR_SIGNOFF)/ir --def $(FINAL_DEF) \
+	  --lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) --limits $(IR_LIMITS) --out $(IR_MAP))
+	@grep -E '^(VDD|VSS|wrote)' $(LOGS)/ir_map.log
+
+# ------------------------------------------------------------------------------
 # Power breakdown
 # ------------------------------------------------------------------------------
 
