@@ -585,14 +585,41 @@ interface document gives the bit-level behaviour of every register.
 The block has four mutually asynchronous clocks, listed in the following
 table. The clock names in the constraints are the port names.
 
-=============== ============================ ========= =====================================
-Clock           Source and pin               Period    Domain
-=============== ============================ ========= =====================================
-``core_clk``    SoC fabric PLL, southwest    1.000 ns  Ingress, queues, packers, FIFO write
-``dfi_clk``     PHY PLL, east edge centre    0.9375 ns FIFO read, sequencers, DFI outputs
-``cfg_clk``     Always-on clock, south edge  5.000 ns  Register port
-``shift_clk``   Test controller, southwest   10.000 ns Scan shift, cfg domain in capture
-=============== ============================ ========= =====================================
+=============== ============================ ============ =====================================
+Clock           Source and pin               Period       Domain
+=============== ============================ ============ =====================================
+``core_clk``    SoC fabric PLL, southwest    1.000 ns or  Ingress, queues, packers, FIFO write
+                                             0.8333 ns
+``dfi_clk``     PHY PLL, east edge centre    0.9375 ns    FIFO read, sequencers, DFI outputs
+``cfg_clk``     Always-on clock, south edge  5.000 ns     Register port
+``shift_clk``   Test controller, southwest   10.000 ns    Scan shift, cfg domain in capture
+=============== ============================ ============ =====================================
+
+The block comes in two speed grades, which differ in the ``core_clk``
+period alone: 1,000 MHz, and 1,200 MHz for the faster fabric bin of the
+SoC. One layout serves both, built at 0.8333 ns, and the constraints take
+the period of the grade (``CORE_PERIOD_PS``, 1000.0 or 833.3). The
+following table gives what the grade changes.
+
+================================== ====================== ======================
+Item                               1,000 MHz grade        1,200 MHz grade
+================================== ====================== ======================
+``core_clk`` period                1.000 ns               0.8333 ns
+West stream budgets, in and out    450 ps                 450 ps
+Cycle left to the block, before    520 ps                 353 ps
+derate (less 30 ps uncertainty)
+Crossing bound, core and dfi       0.9375 ns              0.8333 ns
+Crossing and reset bound, core     1.000 ns               0.8333 ns
+Macro power for static IR drop     6.0 and 1.5 mW         7.2 and 1.8 mW
+Write latency, command to FIFO     6 or 7 of 8 cycles     6 or 7 of 8 cycles
+Write throughput                   22.7 GB/s              22.7 GB/s
+================================== ====================== ======================
+
+The scheduler's side of the west budgets does not shrink with the period,
+so at 1,200 MHz the block keeps the rest of the shorter cycle. Crossing
+bounds are one period of the faster clock of the pair, which is
+``core_clk`` at 1,200 MHz. The write latency in core cycles is the same at
+both grades, and the DFI rate sets the throughput.
 
 Each fast domain has an on-chip clock controller with two legs joined by an
 OR gate. The shift leg is a clock gate on ``shift_clk`` enabled by
