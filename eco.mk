@@ -61,6 +61,7 @@ SPARE_DEF    ?= $(BASE_DEF)
 SPARE_PLAN   ?= flow/spare_plan.tcl
 SPARE_REPORT ?= $(ECO_DIR)/spare_report.rpt
 SPARE_MOVED  := tests/cases/spare_moved.awk
+SPARE_FAR    := tests/cases/spare_counter_far.awk
 
 # spare_report: layout, report
 spare_report = env SPARE_DEF=$(1) SPARE_START=$(ECO_START_DEF) SPARE_PLAN=$(SPARE_PLAN) SPARE_REPORT=$(2) \
@@ -73,8 +74,10 @@ spare-report: $(SPARE_DEF) $(SPARE_PLAN) scripts/spare_report.tcl flow/eco_chang
 	@cat $(SPARE_REPORT)
 
 # A copy in which one spare inverter stands a site off its place and one
-# spare NOR is no longer fixed must fail on both.
-spare-report-bad: $(SPARE_DEF) $(SPARE_PLAN) scripts/spare_report.tcl flow/eco_changes.tcl $(SPARE_MOVED)
+# spare NOR is no longer fixed must fail on both, and so must a copy with a
+# counter register 30 um from its island and an ingress island short of an
+# AO22.
+spare-report-bad: $(SPARE_DEF) $(SPARE_PLAN) scripts/spare_report.tcl flow/eco_changes.tcl $(SPARE_MOVED) $(SPARE_FAR)
 	@echo "== spare_report_bad"
 	@mkdir -p $(ECO_DIR)/spare_bad $(LOGS)
 	@awk -f $(SPARE_MOVED) $(SPARE_DEF) > $(ECO_DIR)/spare_bad/moved.def
@@ -85,6 +88,14 @@ spare-report-bad: $(SPARE_DEF) $(SPARE_PLAN) scripts/spare_report.tcl flow/eco_c
 	@grep -q '^MISS  spare_[^ ]*_inv[0-9]* moved' $(ECO_DIR)/spare_bad/spare_report.rpt
 	@grep -q '^MISS  spare_[^ ]*_nor[0-9]* is PLACED' $(ECO_DIR)/spare_bad/spare_report.rpt
 	@grep '^MISS' $(ECO_DIR)/spare_bad/spare_report.rpt
+	@awk -f $(SPARE_FAR) $(SPARE_DEF) > $(ECO_DIR)/spare_bad/far.def
+	@if cmp -s $(SPARE_DEF) $(ECO_DIR)/spare_bad/far.def; then echo "== the counter edit matched nothing"; exit 1; fi
+	@if $(call spare_report,$(ECO_DIR)/spare_bad/far.def,$(ECO_DIR)/spare_bad/far_report.rpt) \
+	      > $(LOGS)/spare_report_far.log 2>&1; then \
+	  echo "== the spare report passed a counter register far from its island"; exit 1; fi
+	@grep -q '^MISS  u_cmd_ingress.mismatch_count.* from its counter island count00' $(ECO_DIR)/spare_bad/far_report.rpt
+	@grep -q '^MISS  ingress island core21 holds only 1 mux' $(ECO_DIR)/spare_bad/far_report.rpt
+	@grep '^MISS' $(ECO_DIR)/spare_bad/far_report.rpt
 	@echo "== spare_report_bad failed as expected"
 
 # ------------------------------------------------------------------------------

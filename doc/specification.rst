@@ -856,20 +856,27 @@ island's own tie cell, NAND inputs high and all others low, flop data, scan
 and clock pins included, so the flops hold their state with the clock low.
 Outputs are left open.
 
-An island holds 16 cells of 2.01 um2 in three rows of at most 3.3 um. There
-are 42 islands, 672 cells, 2.3% of the 28,698 cells placed in run R28, with
-84.5 um2 of cell area, 1.5% of that run's. A few percent of the cells is the
-usual share for a block that is expected to take small control fixes, and
-each island covers a change of some ten gates and two flops. The spares are
-counted apart: the placed cell count compared with the planned size leaves
-them out.
+An island holds 16 cells of 2.01 um2 in three rows of at most 3.3 um. The
+grid islands beside the command ingress hold one more NOR2 and one more
+AO22, 18 cells of 2.23 um2 in the same three rows, because the counter
+change of release 1.4 (section 7.6) used up those two kinds first. There
+are 46 islands and 742 cells, with 93.2 um2 of cell area. A few percent of
+the cells is the usual share for a block that is expected to take small
+control fixes, and each island covers a change of some ten gates and two
+flops. The spares are counted apart: the placed cell count compared with
+the planned size leaves them out.
 
 Islands are placed by the stage ``3_spare_cells`` before global placement,
 at sites found by query from the floorplan, as listed in the following
-table. A site moves by at most 6 um to find free rows for the whole island.
-Rows are cut around every macro and its halo, so no island stands there,
-and sites under the macros are left out. No island stands within 4 um of
-the path of the core clock trunk (north from the core clock controller to
+table. The islands of the status counters are the exception. The counters
+are placed by their logic, and a few fixed cells moved them by some 50 um
+from one run to the next, so their islands are placed by the stage
+``4_global_place`` at the middle of each counter group, found by query once
+global placement has placed the group, and before the cells are legalized.
+A site moves by at most 6 um to find free rows for the whole island. Rows
+are cut around every macro and its halo, so no island stands there, and
+sites under the macros are left out. No island stands within 4 um of the
+path of the core clock trunk (north from the core clock controller to
 mid-height, then east to the middle of the core) or within 8 um of a clock
 pin.
 
@@ -878,11 +885,15 @@ Region         Islands   Sites
 ============== ========= ==============================================================
 dfi strip      16        Along the middle of the strip, every 12 um, for the sequencers,
                          the issue control and the DFI output registers
-core           24        A square grid of 24 um over the core west of the strip
+core           24        A square grid of 24 um over the core west of the strip. The
+                         three sites within 30 um (Manhattan) of the ``cmd`` site hold
+                         the larger island (``core18``, ``core21``, ``core22``)
 cmd            1         10 um inside the core from the middle of the ``cmd_`` pins,
-                         for the command ingress and its counters
+                         for the command ingress
 reg            1         10 um inside the core from the middle of the ``reg_`` pins,
                          for the register port
+count          4         The middle of each status counter group, in the order
+                         TAG_MISMATCH_COUNT, POISON_COUNT, REFUSED_COUNT, LOST_COUNT
 ============== ========= ==============================================================
 
 Islands are named ``spare_<region><number>``, for example ``spare_dfi03``,
@@ -890,11 +901,15 @@ and their cells ``spare_<region><number>_<kind><n>``, so that reports,
 checks and a change list find them by name. Every register of run R32
 lies within 23.8 um (Manhattan) of the middle of an island, and the spare
 check fails above 26 um. In run R30 half of the registers lay within
-11.0 um.
+11.0 um. The check also fails where a register of a status counter lies
+more than 12 um from the middle of its own island, or where ``core18``,
+``core21`` or ``core22`` holds fewer than three NOR2 or two AO22.
 
-Release 1.4 takes 85 of the spares, in 15 islands around the command
-ingress, for the counter change of section 7.6 (run R36). Every region
-still keeps one spare of each kind.
+Release 1.4 took 85 of the spares, in 15 islands around the command
+ingress, for the counter change of section 7.6 (run R36), and left only one
+NOR2 and one AO22 in each southern region of the core grid. The layout of
+release 2.0 is built from RTL that holds that change, so all of its spares
+are free.
 
 The spares are placed fixed and marked dont_touch, the flops only once the
 clock trees are built, because the tree builder stops on a flop that it may

@@ -12,5 +12,33 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 global_placement -timing_driven -density $place_density
 
+# ------------------------------------------------------------------------------
+# Status counter islands
+# ------------------------------------------------------------------------------
+
+# One island at the middle of each counter group, fixed before the cells are
+# legalized around it
+source [file join $flow_dir spare_islands.tcl]
+set sites {}
+foreach pattern $spare_counter_groups {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register matches the counter group $pattern"
+  }
+  puts [format "counter group %-32s %2d registers" $pattern $count]
+  lappend sites [list $spare_counter_region [expr {$sum_x / $count}] [expr {$sum_y / $count}] $plain_island]
+}
+place_islands $sites
+
 check_macros
 save_stage 4_global_place

@@ -144,6 +144,28 @@ set spare_port_groups {
 set spare_port_inset      10.0
 set spare_search          6.0
 
+# Grid islands within this distance (um, Manhattan) of the cmd site hold one
+# more NOR2 and AO22, the kinds that the counter change of release 1.4 ran
+# short of.
+set spare_ingress_group   cmd
+set spare_ingress_reach   30.0
+set spare_ingress_extra {
+  nor   NOR2x1_ASAP7_75t_R   1
+  mux   AO22x1_ASAP7_75t_R   1
+}
+
+# One island beside each group of status counter registers. The counters
+# are placed by their logic, not by the floorplan, and a few fixed cells
+# moved them by 50 um between runs, so these islands are placed once global
+# placement has put the counters in their place.
+set spare_counter_region  count
+set spare_counter_groups {
+  u_cmd_ingress.mismatch_count*
+  u_cmd_ingress.poison_count*
+  u_cmd_ingress.refused_count*
+  u_cmd_ingress.lost_count*
+}
+
 # No island within this distance (um) of the core clock trunk's path, from
 # the core_clk pin north to mid-height and east to the core's middle, or of
 # a clock pin.

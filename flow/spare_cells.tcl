@@ -5,104 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_power_grid
-
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
-proc to_dbu {value} {
-  return [expr {round($value * $::dbu)}]
-}
-
-# ------------------------------------------------------------------------------
-# Free row space
-# ------------------------------------------------------------------------------
-
-# Row pieces by their y, each with its span and orientation. Rows are cut
-# around the macros and their halos, so an island on a row is clear of both.
-set rows [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
-}
-set row_ys    [lsort -integer [dict keys $rows]]
-set row_pitch [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
-
-# Spans taken in each row: taps now, and each island once it is placed
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach y $row_ys {
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-      dict lappend taken $y [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-
-# The row piece at y that holds the span, or nothing
-proc row_piece {y x0 x1} {
-  global rows taken
-  if {![dict exists $rows $y]} {
-    return ""
-  }
-  set found ""
-  foreach piece [dict get $rows $y] {
-    lassign $piece left right
-    if {$x0 >= $left && $x1 <= $right} {
-      set found $piece
-    }
-  }
-  if {$found eq "" || ![dict exists $taken $y]} {
-    return $found
-  }
-  foreach span [dict get $taken $y] {
-    lassign $span left right
-    if {$x0 < $right && $x1 > $left} {
-      return ""
-    }
-  }
-  return $found
-}
-
-# ------------------------------------------------------------------------------
-# Island plan
-# ------------------------------------------------------------------------------
-
-# Cells of one island, row by row: {kind index master} each
-set island_cells {}
-foreach {kind master count} $spare_island {
-  for {set index 0} {$index < $count} {incr index} {
-    lappend island_cells [list $kind $index $master]
-  }
-}
-lappend island_cells [list tielo "" $spare_tie_low] [list tiehi "" $spare_tie_high]
-
-set island_rows {}
-set line {}
-set line_width 0
-foreach cell $island_cells {
-  set width [[[ord::get_db] findMaster [lindex $cell 2]] getWidth]
-  if {$line_width + $width > [to_dbu $spare_row_width] && [llength $line] > 0} {
-    lappend island_rows [list $line_width $line]
-    set line {}
-    set line_width 0
-  }
-  lappend line $cell
-  incr line_width $width
-}
-lappend island_rows [list $line_width $line]
-set island_width 0
-foreach island_row $island_rows {
-  set island_width [expr {max($island_width, [lindex $island_row 0])}]
-}
-puts [format "island: %d cells in %d rows, %.2f um wide" [llength $island_cells] [llength $island_rows] [um $island_width]]
+source [file join $flow_dir spare_islands.tcl]
 
 # ------------------------------------------------------------------------------
 # Sites
@@ -119,30 +22,11 @@ if {$strip_box eq ""} {
   error "the floorplan has no dfi_strip region"
 }
 
-proc pin_centre {name} {
-  set box [[$::block findBTerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set sites {}
-
-# Along the strip's middle
-set strip_x [expr {([$strip_box xMin] + [$strip_box xMax]) / 2}]
-set strip_pitch [to_dbu $spare_strip_pitch]
-for {set y [expr {[$core yMin] + $strip_pitch / 2}]} {$y < [$core yMax]} {incr y $strip_pitch} {
-  lappend sites [list dfi $strip_x $y]
-}
-
-# A grid over the rest of the core
-set pitch [to_dbu $spare_pitch]
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$strip_box xMin]} {incr x $pitch} {
-    lappend sites [list core $x $y]
-  }
-}
 
 # Beside each control interface, inward from the middle of its pins
 set inset [to_dbu $spare_port_inset]
+set port_sites [dict create]
 foreach {group patterns} $spare_port_groups {
   set sum_x 0
   set sum_y 0
@@ -164,185 +48,35 @@ foreach {group patterns} $spare_port_groups {
   set y [expr {$sum_y / $count}]
   set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
   set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
-  lappend sites [list $group $x $y]
+  dict set port_sites $group [list $x $y]
 }
 
-# Keep-outs: the trunk's path and the clock pins. The trunk starts at the
-# core clock controller, which stands beside its pin, east of any macro
-# that shades the pin.
-lassign [pin_centre $spare_trunk_pin] trunk_x -
-set halo [to_dbu $macro_halo]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    if {$trunk_x >= [$box xMin] - $halo && $trunk_x <= [$box xMax] + $halo && [$box yMin] - $halo <= [$core yMin]} {
-      set trunk_x [expr {[$box xMax] + $halo}]
+# Along the strip's middle
+set strip_x [expr {([$strip_box xMin] + [$strip_box xMax]) / 2}]
+set strip_pitch [to_dbu $spare_strip_pitch]
+for {set y [expr {[$core yMin] + $strip_pitch / 2}]} {$y < [$core yMax]} {incr y $strip_pitch} {
+  lappend sites [list dfi $strip_x $y $plain_island]
+}
+
+# A grid over the rest of the core. Grid sites near the command ingress get
+# the larger island.
+lassign [dict get $port_sites $spare_ingress_group] ingress_x ingress_y
+set ingress_reach [to_dbu $spare_ingress_reach]
+set pitch [to_dbu $spare_pitch]
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$strip_box xMin]} {incr x $pitch} {
+    if {abs($x - $ingress_x) + abs($y - $ingress_y) <= $ingress_reach} {
+      lappend sites [list core $x $y $ingress_island]
+    } else {
+      lappend sites [list core $x $y $plain_island]
     }
   }
 }
-puts [format "trunk kept clear at x %.2f um and y %.2f um" [um $trunk_x] [um [expr {([$core yMin] + [$core yMax]) / 2}]]]
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set clearance [to_dbu $spare_trunk_clearance]
-proc clear_of_clocks {x0 y0 x1 y1} {
-  global trunk_x middle_x middle_y clearance core spare_clock_pins
-  if {$x1 > $trunk_x - $clearance && $x0 < $trunk_x + $clearance && $y0 < $middle_y + $clearance} {
-    return 0
-  }
-  if {$y1 > $middle_y - $clearance && $y0 < $middle_y + $clearance &&
-      $x1 > min($trunk_x, $middle_x) - $clearance && $x0 < max($trunk_x, $middle_x) + $clearance} {
-    return 0
-  }
-  foreach pin $spare_clock_pins {
-    lassign [pin_centre $pin] x y
-    if {$x1 > $x - 2 * $clearance && $x0 < $x + 2 * $clearance && $y1 > $y - 2 * $clearance && $y0 < $y + 2 * $clearance} {
-      return 0
-    }
-  }
-  return 1
+
+dict for {group site} $port_sites {
+  lappend sites [list $group {*}$site $plain_island]
 }
 
-# ------------------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------------------
-
-# The nearest origin to a site where every row of the island finds free
-# space, searched outwards row by row and site by site, or nothing
-proc find_origin {site_x site_y} {
-  global row_ys row_pitch island_rows island_width spare_search
-  set reach [to_dbu $spare_search]
-  set height [expr {[llength $island_rows] * $row_pitch}]
-  set best ""
-  set best_distance 1e18
-  foreach y $row_ys {
-    set dy [expr {abs($y + $height / 2 - $site_y)}]
-    if {$dy > $reach || $dy >= $best_distance} {
-      continue
-    }
-    foreach piece [dict get $::rows $y] {
-      lassign $piece left right orient step
-      set x [expr {$site_x - $island_width / 2}]
-      set x [expr {$left + $step * round(($x - $left) / double($step))}]
-      for {set shift 0} {$shift <= $reach} {incr shift $step} {
-        foreach x_try [list [expr {$x - $shift}] [expr {$x + $shift}]] {
-          set distance [expr {$dy + $shift}]
-          if {$distance >= $best_distance} {
-            continue
-          }
-          if {![clear_of_clocks $x_try $y [expr {$x_try + $island_width}] [expr {$y + $height}]]} {
-            continue
-          }
-          set fits 1
-          set line 0
-          foreach island_row $island_rows {
-            set row_y [expr {$y + $line * $row_pitch}]
-            if {[row_piece $row_y $x_try [expr {$x_try + [lindex $island_row 0]}]] eq ""} {
-              set fits 0
-              break
-            }
-            incr line
-          }
-          if {$fits} {
-            set best [list $x_try $y]
-            set best_distance $distance
-          }
-        }
-      }
-    }
-  }
-  return $best
-}
-
-proc cell_orient {y x} {
-  foreach piece [dict get $::rows $y] {
-    lassign $piece left right orient
-    if {$x >= $left && $x < $right} {
-      return $orient
-    }
-  }
-  error "no row at [um $x] [um $y]"
-}
-
-# Creates one island at its origin and ties its inputs
-proc build_island {name x y} {
-  global block island_rows row_pitch spare_tied_high
-  set made [dict create]
-  set line 0
-  foreach island_row $island_rows {
-    set row_y [expr {$y + $line * $row_pitch}]
-    set cell_x $x
-    foreach cell [lindex $island_row 1] {
-      lassign $cell kind index master_name
-      set master [[ord::get_db] findMaster $master_name]
-      set inst [odb::dbInst_create $block $master ${name}_$kind$index]
-      $inst setOrient [cell_orient $row_y $cell_x]
-      $inst setLocation $cell_x $row_y
-      # FIRM is written as FIXED in DEF
-      $inst setPlacementStatus FIRM
-      dict set made $kind$index $inst
-      dict lappend ::taken $row_y [list $cell_x [expr {$cell_x + [$master getWidth]}]]
-      incr cell_x [$master getWidth]
-    }
-    incr line
-  }
-
-  set low  [odb::dbNet_create $block ${name}_tie_low]
-  set high [odb::dbNet_create $block ${name}_tie_high]
-  [[dict get $made tielo] findITerm L] connect $low
-  [[dict get $made tiehi] findITerm H] connect $high
-  dict for {label inst} $made {
-    if {[string match tie* $label]} {
-      continue
-    }
-    regexp {^[a-z]+} $label kind
-    set net [expr {$kind in $spare_tied_high ? $high : $low}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $net
-      }
-    }
-  }
-  $low setDoNotTouch 1
-  $high setDoNotTouch 1
-  return [dict size $made]
-}
-
-set placed [dict create]
-set dropped {}
-set cells 0
-foreach site $sites {
-  lassign $site region x y
-  set origin [find_origin $x $y]
-  if {$origin eq ""} {
-    lappend dropped [format "%s at %.1f %.1f" $region [um $x] [um $y]]
-    continue
-  }
-  dict incr placed $region
-  set name [format "%s_%s%02d" $spare_prefix $region [expr {[dict get $placed $region] - 1}]]
-  lassign $origin origin_x origin_y
-  incr cells [build_island $name $origin_x $origin_y]
-  puts [format "  %-14s %7.2f %7.2f" $name [um $origin_x] [um $origin_y]]
-}
-
-# The gates stay as placed through every later repair. The flops are left
-# free until the clock trees are built, because the tree builder stops on a
-# flop that it may not touch.
-foreach inst [$block getInsts] {
-  if {[is_spare $inst] && ![[$inst getMaster] isSequential]} {
-    $inst setDoNotTouch 1
-  }
-}
-
-connect_supplies
-
-puts "spare islands by region:"
-dict for {region count} $placed {
-  puts [format "  %-6s %3d" $region $count]
-}
-puts [format "spare cells: %d in %d islands" $cells [expr {[tcl::mathop::+ {*}[dict values $placed]]}]]
-puts "sites without room, left out: [llength $dropped]"
-foreach site $dropped {
-  puts "  $site"
-}
+place_islands $sites
 
 save_stage 3_spare_cells

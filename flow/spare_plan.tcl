@@ -15,3 +15,18 @@ set spare_plan {
 # Farthest a register may lie from the middle of an island (um, Manhattan).
 # Run R30 placed every register within 24.0 um.
 set spare_reach           26.0
+
+# Each status counter group has an island of its own, and every register of
+# the group lies within this distance (um, Manhattan) of that island's middle.
+set spare_counter_islands {
+  count00  u_cmd_ingress.mismatch_count*
+  count01  u_cmd_ingress.poison_count*
+  count02  u_cmd_ingress.refused_count*
+  count03  u_cmd_ingress.lost_count*
+}
+set spare_counter_reach   12.0
+
+# Grid islands beside the command ingress, and the least count of each kind
+# that they hold beyond the plain island's
+set spare_ingress_islands {core18 core21 core22}
+set spare_ingress_kinds   {nor 3 mux 2}

@@ -117,6 +117,7 @@ proc spare_used {inst island} {
 # ------------------------------------------------------------------------------
 
 set counts [dict create]
+set island_kinds [dict create]
 set islands [dict create]
 set seen [dict create]
 set spares 0
@@ -146,6 +147,7 @@ foreach inst [$block getInsts] {
   set region [region_of $island]
   dict set islands $island [list $region]
   dict incr counts "$region $kind placed"
+  dict incr island_kinds "$island $kind"
   if {[spare_used $inst $island]} {
     dict incr counts "$region $kind used"
   }
@@ -236,6 +238,54 @@ if {$registers == 0 || [llength $centres] == 0} {
 } else {
   pass [format "%d islands, every one of %d registers within %.1f um of one (farthest %s at %.1f um)" \
     [dict size $island_boxes] $registers $spare_reach $farthest_name $farthest]
+}
+
+# ------------------------------------------------------------------------------
+# Counter and ingress islands
+# ------------------------------------------------------------------------------
+
+foreach {island pattern} $spare_counter_islands {
+  if {![dict exists $island_boxes $island]} {
+    miss "the counter group $pattern has no island $island"
+    continue
+  }
+  lassign [island_middle $island] centre_x centre_y
+  set farthest -1
+  set farthest_name ""
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name [$inst getName]
+    }
+  }
+  set farthest [expr {$farthest / double($dbu)}]
+  if {$farthest_name eq ""} {
+    miss "no register matches the counter group $pattern"
+  } elseif {$farthest > $spare_counter_reach} {
+    miss [format "%s lies %.1f um from its counter island %s, over %.1f um" $farthest_name $farthest $island $spare_counter_reach]
+  } else {
+    pass [format "%s within %.1f um of %s (farthest %s at %.1f um)" $pattern $spare_counter_reach $island $farthest_name $farthest]
+  }
+}
+
+foreach island $spare_ingress_islands {
+  set short {}
+  foreach {kind least} $spare_ingress_kinds {
+    set held [expr {[dict exists $island_kinds "$island $kind"] ? [dict get $island_kinds "$island $kind"] : 0}]
+    if {$held < $least} {
+      lappend short "$held $kind"
+    }
+  }
+  if {[llength $short] > 0} {
+    miss "ingress island $island holds only [join $short {, }]"
+  } else {
+    pass "ingress island $island holds at least $spare_ingress_kinds"
+  }
 }
 
 # ------------------------------------------------------------------------------
