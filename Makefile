@@ -54,7 +54,11 @@ LEFS         := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 RTL          ?= $(sort $(wildcard rtl/*.sv))
 
 # The layout is built at the 1,200 MHz grade and signed off at both grades.
-CORE_PERIOD_PS ?= 833.3
+# The flow's stages always run at FLOW_PERIOD_PS; CORE_PERIOD_PS is the
+# period under which reports and checks read the constraints, and a check of
+# the other grade sets it without touching the layout.
+FLOW_PERIOD_PS := 833.3
+CORE_PERIOD_PS ?= $(FLOW_PERIOD_PS)
 FLOW_SDC     ?= constraints/func.sdc
 REPORT_MODES ?= func shift capture
 SDC_HELPER   := /opt/signoff
@@ -116,12 +120,12 @@ FORCE:
 SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(CORE_PERIOD_PS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(FLOW_PERIOD_PS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
 
 $(NETLIST): $(STAMPS)/synth
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@mkdir -p $(SYNTH_DIR)
-	$(call run,synth,env SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
+	$(call run,synth,env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	  SYNTH_SDC="$(FLOW_SDC)" SDC_HELPER_DIR="$(SDC_HELPER)" \
 	  SYNTH_STAGES="$(SYNTH_DIR)/stages" SYNTH_HINTS="$(SYNTH_DIR)/hints" \
@@ -138,10 +142,10 @@ synth: $(NETLIST)
 # stage: name, script, input, output
 define stage
 $(STAMPS)/$(1): $(3) $(FLOW_COMMON) flow/$(2) FORCE
-	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(CORE_PERIOD_PS) $(LIBS_SS) $(LIBS_FF) $(LEFS))
+	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(FLOW_PERIOD_PS) $(LIBS_SS) $(LIBS_FF) $(LEFS))
 
 $(4): $(STAMPS)/$(1)
-	$$(call run,$(1),$(PNR) flow/$(2))
+	$$(call run,$(1),env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(PNR) flow/$(2))
 endef
 
 $(eval $(call stage,1_floorplan,floorplan.tcl,$(NETLIST),$(LAYOUT)/1_floorplan.odb))
@@ -197,10 +201,10 @@ $(BASE_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
 # Each mode is timed in a session of its own.
 define mode_report
 $(STAMPS)/report_$(1): $(LAYOUT)/6_detail_place.odb $(FLOW_COMMON) flow/report_place.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(CORE_PERIOD_PS))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(FLOW_PERIOD_PS))
 
 $(REPORTS)/place_$(1).rpt: $(STAMPS)/report_$(1)
-	$$(call run,report_$(1),env MODE=$(1) MODE_SDC=$(dir $(FLOW_SDC))$(1).sdc $(PNR_SIDE) flow/report_place.tcl)
+	$$(call run,report_$(1),env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) MODE=$(1) MODE_SDC=$(dir $(FLOW_SDC))$(1).sdc $(PNR_SIDE) flow/report_place.tcl)
 endef
 $(foreach mode,$(REPORT_MODES),$(eval $(call mode_report,$(mode))))
 
@@ -271,10 +275,10 @@ $(BASE_GDS): $(BASE_DEF) $(LAYOUT)/klayout.lyt $(STREAM_CELLS)
 # reaches the flops behind the clock gates.
 define final_report
 $(STAMPS)/final_$(1): $(LAYOUT)/11_final.odb $(FLOW_COMMON) flow/report_final.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(CORE_PERIOD_PS))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(FLOW_PERIOD_PS))
 
 $(REPORTS)/final_$(1).rpt: $(STAMPS)/final_$(1)
-	$$(call run,final_$(1),env MODE=$(1) MODE_SDC=$(2) $(PNR) flow/report_final.tcl)
+	$$(call run,final_$(1),env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) MODE=$(1) MODE_SDC=$(2) $(PNR) flow/report_final.tcl)
 endef
 $(eval $(call final_report,func,constraints/func.sdc))
 $(eval $(call final_report,shift,flow/shift_repair.sdc))
