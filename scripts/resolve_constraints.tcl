@@ -79,6 +79,13 @@ proc flatten {path {titled 1}} {
       continue
     }
 
+    # The speed grade's period is written as a number, so that the file
+    # stands without the flow's environment.
+    if {[regexp {^set (\w+) \$::env\((\w+)\)$} $line -> variable name]} {
+      lappend output "set $variable $::env($name)"
+      continue
+    }
+
     if {[regexp {^set (\w+) +\[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
       dict set ::arrival_of $variable $clock
       continue
@@ -162,7 +169,7 @@ foreach line $lines {
   append text $line \n
 }
 
-foreach word [list at_mean_arrival mean_clock_arrival clock_tree_built "info script" $helper "\{*\}"] {
+foreach word [list at_mean_arrival mean_clock_arrival clock_tree_built "info script" "::env" $helper "\{*\}"] {
   if {[string first $word $text] >= 0} {
     stop "$word is left in $name"
   }
