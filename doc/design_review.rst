@@ -370,9 +370,11 @@ RTL changes that the grade needs, DR-27 and DR-28.
    * - DR-27
      - serious
      - The 278-bit ECC trees from the read register to the packer register
-       had 110 to 136 ps of setup slack at 1,000 MHz in release 1.4. At
-       0.8333 ns the placement showed -9.2 ps with 15 endpoints under
-       +80 ps, and sign-off extraction is expected to miss by 31 to 57 ps.
+       had 110 to 136 ps of setup slack at 1,000 MHz in release 1.4, which
+       shifted by 166.7 ps gives -31 to -57 ps at 0.8333 ns. Run R40, the
+       shipped RTL built at 0.8333 ns, showed -9.2 ps with the tree built
+       and before repair, 15 endpoints under +80 ps, which repair then
+       mended by cell sizing.
      - Each check bit is split into two partial trees over the halves of its
        data bits, 63 inputs at most, registered in a new syndrome register
        (C5) and combined into the packer register in the next cycle. The
@@ -388,11 +390,12 @@ RTL changes that the grade needs, DR-27 and DR-28.
    * - DR-28
      - serious
      - The input path from ``sec_index`` through the group multiplexer of
-       the slot valid table to ``busy_group`` had +92.4 ps at 1,000 MHz. At
-       0.8333 ns with the 450 ps budget it showed +5.9 ps at placement and
-       is expected to miss by about 74 ps at sign-off. The same lookup
-       ended in the drain decision in front of the macro address pins,
-       -10.4 ps at placement.
+       the slot valid table to ``busy_group`` had +92.4 ps at 1,000 MHz,
+       which shifted by 166.7 ps gives about -74 ps at 0.8333 ns. In run
+       R40 it showed +5.9 ps with the tree built and before repair, and it
+       was the worst path of the grade at sign-off, +32.0 ps. The same
+       lookup ended in the drain decision in front of the macro address
+       pins, -10.4 ps before repair.
      - Every sector enters the skid register first, with its index
        predecoded into a slot group and a slot. The lookup runs there, and
        its result is one register, ``slot_busy``, beside the input register.

@@ -1284,8 +1284,8 @@ since each macro draws its whole current through the few straps and via
 arrays above it. The 64x28 macros are only 6 um tall, so they have a grid of
 their own. On the sparse grid of the 64x256 macros they dropped 37 mV (run
 R6). With M5 and M6 every 2.7 um and 0.288 um M6 straps the worst drop was
-16.1 mV (2.29%) at the 1,000 MHz grade and 17.2 mV (2.45%) at the 1,200 MHz
-grade, on the 64x28 macros at both.
+16.1 mV (2.29%) at the 1,000 MHz grade (run R36) and 19.2 mV (2.74%) at
+the 1,200 MHz grade (run R40), on the 64x28 macros at both.
 
 Two changes below the fixed M7 pins lower it. The M6 straps over every macro
 are as wide as the M7 pins, 0.544 um in place of 0.288 um. Each M6 to M7
@@ -1293,27 +1293,28 @@ crossing then holds 14 V6 cuts in place of 6, and each M5 to M6 crossing an
 array of 16 V5 cuts, while the number of M6 straps over the 64x256 macros,
 and so the room left to the data crossing them on M6, stays as it was. The
 wider straps take about 8 of the 250 M6 tracks in every 16.2 um over those
-macros. Over
-the 64x28 macros M5 runs every 1.35 um, which doubles the straps that cross
+macros. Over the 64x28 macros M5 runs every 1.35 um, which doubles the straps that cross
 each of their M4 supply rails. M5 runs north to south, so it takes nothing
 from the crossings.
 
-The following table gives the worst static drop of each rail on the routed
-layout of the 1,200 MHz grade, at both grades' macro powers.
+The following table gives the worst static drop of each rail at both
+grades' macro powers: with the grid of release 1.4, at 1,000 MHz in run R36
+and at 1,200 MHz in run R40, and with this grid in run R43. Both grades of
+R43 judge the one layout.
 
 =========== ===== ============================= =============================== ===========================
-Grade       Rail  Earlier grid                  This grid                       Place of the worst drop
+Grade       Rail  Release 1.4 grid              This grid                       Place of the worst drop
 =========== ===== ============================= =============================== ===========================
-1,000 MHz   VDD   16.06 mV, 2.29%               8.44 mV, 1.21%                  ``u_meta_queue.u_sram_0_0``
-1,000 MHz   VSS   16.04 mV, 2.29%               9.08 mV, 1.30%                  ``u_meta_queue.u_sram_1_0``
-1,200 MHz   VDD   17.17 mV, 2.45%               9.03 mV, 1.29%                  ``u_meta_queue.u_sram_0_0``
-1,200 MHz   VSS   17.15 mV, 2.45%               9.71 mV, 1.39%                  ``u_meta_queue.u_sram_1_0``
+1,000 MHz   VDD   16.06 mV, 2.29% (R36)         8.44 mV, 1.21%                  ``u_meta_queue.u_sram_0_0``
+1,000 MHz   VSS   16.04 mV, 2.29% (R36)         9.08 mV, 1.30%                  ``u_meta_queue.u_sram_1_0``
+1,200 MHz   VDD   19.2 mV, 2.74% (R40)          10.1 mV, 1.44%                  ``u_meta_queue.u_sram_0_0``
+1,200 MHz   VSS   19.1 mV, 2.73% (R40)          10.8 mV, 1.55%                  ``u_meta_queue.u_sram_1_0``
 =========== ===== ============================= =============================== ===========================
 
-The worst drop still lies at the 64x28 macros, now within 1.2 mV of the
-64x256 macros (8.5 mV at 1,200 MHz). The standard cells drop at most 6.5 mV,
-in the north half of the dfi strip. ``make ir-map`` draws both rails from the
-``ir`` folder of a sign-off run at the 1,200 MHz grade.
+The worst drop still lies at the 64x28 macros, at (44.0, 192.0) um for
+VDD in the north and (97.3, 45.7) um for VSS in the south. ``make ir-map``
+draws both rails from the ``ir`` folder of a sign-off run at the 1,200 MHz
+grade (``runs/r43_ir_map.png``).
 
 10 Scan
 =======
@@ -1541,6 +1542,20 @@ nothing to the FIFOs.
 
 The clock controllers have their own testbench, which checks two full-rate
 pulses per capture and no pulse under 45% of the period across every mode
-change, with ``shift_clk`` running and stopped. It runs on the RTL and on the
-controllers' cells cut from the final netlist, and its results are given in
-the LUGGER-WDP Clock Controller Results.
+change, with ``shift_clk`` running and stopped. It runs on the RTL, on the
+controllers' cells cut from the final netlist and on those cells with the
+delays of each corner, each controller at PLL periods of 833.3 and
+1,000 ps, and the dfi controller also at 937.5 ps. Its results are given
+in the LUGGER-WDP Clock Controller Results.
+
+Every run above, the extra benches included, is made at both speed
+grades, with the ``core_clk`` period of the grade. Some runs place their
+stimulus by delays in ns rather than in core cycles, so at 0.8333 ns they
+meet the design at other phases of its cycle. In ``test=conflicts`` the
+reads of the run of 42 sectors then come 3.6 core cycles apart where they
+come 3 apart at 1 ns. With the registered slot lookup one read of that run
+meets a full write buffer with a sector for the same macro behind it, and
+ingress waits once, so the run reaches its case. With the slot lookup of
+release 1.4 no read did, and the run failed its own check that the case was
+reached. The reach of that case at 0.8333 ns therefore rests on the
+pipeline's timing and not on the stimulus.
