@@ -3,21 +3,45 @@ lugger_wdp,bench_ingress_sectors_per_cycle,1
 lugger_wdp,bench_ingress_waits,0
 lugger_wdp,bench_write_gbps,22.756
 lugger_wdp,bench_write_gbps_efficiency,22.756
-lugger_wdp,bench_write_gbps_normal,22.756
+lugger_wdp,bench_write_gbps_normal,22.76
 lugger_wdp,bench_write_latency_bound_checks,2
-lugger_wdp,bench_write_latency_conflict_ns,11.551
-lugger_wdp,bench_write_latency_isolated_ns,10.489
-lugger_wdp,bench_write_latency_max_ns,29.676
-lugger_wdp,cell_area_um2,5662.3
+lugger_wdp,bench_write_latency_conflict_ns,12.614
+lugger_wdp,bench_write_latency_isolated_ns,11.551
+lugger_wdp,bench_write_latency_max_ns,32.489
+lugger_wdp,cell_area_um2,5876.1
+lugger_wdp,cell_power_mw,14.6754
 lugger_wdp,core_area_um2,23225
 lugger_wdp,die_area_um2,24596.9
-lugger_wdp,excepted_endpoints,13406
+lugger_wdp,excepted_endpoints,12844
 lugger_wdp,exceptions,34
-lugger_wdp,hold_slack_ns,0.003663
+lugger_wdp,hold_slack_ns,0.010249
 lugger_wdp,max_delays_ns,6.9375
 lugger_wdp,period_ns,1
-lugger_wdp,power_mw,67.2937
-lugger_wdp,setup_slack_ns,0.024476
-lugger_wdp,synth_cells,23836
-lugger_wdp,timed_endpoints,62398
-lugger_wdp,wire_length_um,360577
+lugger_wdp,power_mw,67.4317
+lugger_wdp,setup_slack_ns,0.115279
+lugger_wdp,synth_cells,24916
+lugger_wdp,timed_endpoints,66466
+lugger_wdp,wire_length_um,339606
+lugger_wdp_1200,bench_ingress_sectors_per_cycle,1
+lugger_wdp_1200,bench_ingress_waits,0
+lugger_wdp_1200,bench_write_gbps,22.756
+lugger_wdp_1200,bench_write_gbps_efficiency,22.756
+lugger_wdp_1200,bench_write_gbps_normal,22.756
+lugger_wdp_1200,bench_write_latency_bound_checks,1
+lugger_wdp_1200,bench_write_latency_conflict_ns,11.416
+lugger_wdp_1200,bench_write_latency_isolated_ns,10.604
+lugger_wdp_1200,bench_write_latency_max_ns,33.325
+lugger_wdp_1200,cell_area_um2,5876.1
+lugger_wdp_1200,cell_power_mw,15.6037
+lugger_wdp_1200,core_area_um2,23225
+lugger_wdp_1200,die_area_um2,24596.9
+lugger_wdp_1200,excepted_endpoints,12844
+lugger_wdp_1200,exceptions,34
+lugger_wdp_1200,hold_slack_ns,0.010249
+lugger_wdp_1200,max_delays_ns,6.7708
+lugger_wdp_1200,period_ns,0.8333
+lugger_wdp_1200,power_mw,78.6501
+lugger_wdp_1200,setup_slack_ns,0.056086
+lugger_wdp_1200,synth_cells,24916
+lugger_wdp_1200,timed_endpoints,66466
+lugger_wdp_1200,wire_length_um,339606
