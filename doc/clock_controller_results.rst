@@ -25,7 +25,9 @@ without delays, and on the same cells with the clock tree paths below them,
 timed with SDF at SS and at FF. The timer gives the duty cycle at every
 register clock pin in each mode at both corners. Every netlist, SDF and
 timer figure in this document without a run named comes from the layout of
-run R32 (the flow of commit ``bc1eea8``, release 1.3).
+run R43, release 2.0, which serves the 1,000 MHz and the 1,200 MHz grade
+of ``core_clk`` on one layout. Every run of the testbench is made at the
+PLL periods of both grades.
 
 2 Method
 ========
@@ -140,9 +142,16 @@ reaches no register.
 3.1 RTL
 -------
 
-The following table was printed by ``make ci-clock-controller`` on the RTL.
-Both controllers passed all 12 runs, and the two broken copies of the
-controller that the project keeps as test cases failed.
+``make ci-clock-controller`` runs each controller at PLL periods of 833.3
+and 1,000 ps, and the dfi controller also at its own 937.5 ps, 12 runs at
+each, 60 in all. All 60 passed on the RTL, and the two broken copies of the
+controller that the project keeps as test cases failed. The following table
+gives the columns of the core controller at 1,000 ps and the dfi controller
+at 937.5 ps. At the other periods every row is the same but for the pulse
+counts of three windows at a mode change, all within their allowed ranges:
+shift to func with the enable set, 2 to 3 PLL pulses at 833.3 ps where the
+core controller had 3 at 1,000 ps, and func after shift and after capture
+from power-up, 20 where the table gives 20 to 21.
 
 ======================================== ========= === ========== ======= =========== ====== ====== ======= =========== ====== ====== ====== ======
 Case                                     shift_clk occ Allowed    Windows core pulses High % Low %  Windows dfi pulses  High % Low %  Shift  Errors
@@ -189,56 +198,49 @@ every pulse of the run                   all       all --         12      --    
 3.2 Final netlist without delays
 --------------------------------
 
-``make clock-controller-netlist`` with the final netlist of R32 passed all
-12 runs of both controllers. The table printed by this run is identical to
-the one of section 3.1 in every row, because the runs use the same seeds and
-the cells run without delays. The cut held 14 cells of ``u_core_clock`` and
-33 cells in front of them, and 14 cells of ``u_dfi_clock`` and 55 in front
-of them.
+``make clock-controller-netlist`` with the final netlist of R43 passed all
+60 runs. The table printed by this run is identical to that of the RTL in
+every row and column, because the runs use the same seeds and the cells run
+without delays. The cut held 14 cells of ``u_core_clock`` and 34 cells in
+front of them, and 14 cells of ``u_dfi_clock`` and 57 in front of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
-AND gate failed all 12 dfi runs and none of the core runs
+AND gate failed all 36 dfi runs and none of the core runs
 (``make clock-controller-netlist-bad``).
 
 3.3 Final netlist with SDF
 --------------------------
 
-``make clock-controller-timed`` passed all 12 runs of both controllers at SS
-and at FF. Every capture with the enable set gave exactly two PLL pulses one
-period apart, and every capture with the enable cleared gave none. The
-window tables of both corners match section 3.1 within the allowed counts.
-Some windows at a mode change hold one PLL pulse more or less than on the
-RTL, because the pulses leave the controller later than their clock edges.
-The cut held 11 tree cells to the two core registers at both corners, and
-9 to the two dfi registers at SS and 8 at FF.
+``make clock-controller-timed`` passed all 60 runs at SS and at FF, on the
+cells of R43 with the tree paths to the earliest and the latest register of
+each controller. Every capture with the enable set gave exactly two PLL
+pulses one period apart, and every capture with the enable cleared gave
+none. Some windows at a mode change hold one PLL pulse more or less than on
+the RTL, because the pulses leave the controller later than their clock
+edges. The probe registers at SS were ``u_packer_1.c5_meta[0]`` (289.1 ps)
+and ``u_packer_0.c5_partial_low[3]`` (324.6 ps) below the core controller,
+and ``u_sequencer_0.dfi_wrdata[67]`` (189.9 ps) and
+``u_sequencer_0.burst_data[0][277]`` (228.7 ps) below the dfi controller.
 
-The following table gives the shortest phases at each probe point over the
-12 runs, apart for the windows of PLL pulses and of shift pulses. The
-arrival is the late rise arrival of section 2.3 that chose the register.
+The following table gives the shortest phases over every pulse of the 12
+runs of each controller and PLL period, at both corners.
 
-========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
-Controller Corner Probe    Clock pin                                                                    Arrival PLL          Shift
-                                                                                                        ps      High % Low % High % Low %
-========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
-core       SS     output   ``u_core_clock.u_clock_or/Y``                                                --      50.64  49.36 50.09  49.91
-core       SS     earliest ``u_fifo_0.g_entry[4].storage[100]$_DFF_P_/CLK``                             286.3   51.43  48.57 50.17  49.83
-core       SS     latest   ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_data[91]$_DFFE_PP_/CLK``   316.3   51.23  48.77 50.15  49.85
-core       FF     output   ``u_core_clock.u_clock_or/Y``                                                --      50.13  49.87 50.03  49.97
-core       FF     earliest ``u_ingress.gen_subchannel[1].gen_macro[0].buffer_data[51]$_DFFE_PP_/CLK``   177.5   50.60  49.40 50.07  49.93
-core       FF     latest   ``u_ingress.gen_subchannel[0].gen_macro[1].buffer_data[133]$_DFFE_PP_/CLK``  197.5   50.66  49.34 50.08  49.92
-dfi        SS     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.58  49.42 50.11  49.89
-dfi        SS     earliest ``u_sequencer_0.burst_data[1][52]$_DFFE_PP_/CLK``                            192.0   51.19  48.81 50.17  49.83
-dfi        SS     latest   ``u_sequencer_0.burst_data[0][206]$_DFFE_PP_/CLK``                           231.1   51.27  48.73 50.17  49.83
-dfi        FF     output   ``u_dfi_clock.u_clock_or/Y``                                                 --      50.13  49.87 50.03  49.97
-dfi        FF     earliest ``u_fifo_0.read_select[2]$_DFFE_PP_/CLK``                                    114.6   50.35  49.65 50.05  49.95
-dfi        FF     latest   ``u_sequencer_0.burst_data[0][206]$_DFFE_PP_/CLK``                           147.6   50.61  49.39 50.08  49.92
-========== ====== ======== ============================================================================ ======= ====== ===== ====== =====
+========== ========= ====== ====== ====== ======
+Controller PLL       SS            FF
+           period    High % Low %  High % Low %
+========== ========= ====== ====== ====== ======
+core       833.3 ps  50.07  49.32  50.02  49.83
+core       1,000 ps  50.07  49.43  50.02  49.86
+dfi        833.3 ps  50.11  49.46  50.03  49.85
+dfi        937.5 ps  50.11  49.52  50.03  49.86
+dfi        1,000 ps  50.11  49.55  50.03  49.87
+========== ========= ====== ====== ====== ======
 
 Every cell of the controller and the tree falls a little later than it
 rises, so each PLL pulse grows by its rise and fall difference on its way
-to the registers. The shortest phase is the low phase of the PLL pulses at
-the registers, 48.57% at SS and 49.34% at FF. The shift pulses, ten times
-longer, stay within 0.2% of half their period.
+to the registers, and the shorter the period the larger that share. The
+shortest phase is the low phase of the core controller's PLL pulses at
+833.3 ps, 49.32% at SS.
 
 A copy of the SS file in which both arcs of the dfi controller's OR gate
 fall in 150 ps failed all 12 dfi runs and none of the core runs
@@ -250,32 +252,36 @@ and for 0.6070 ns (64.7%) at the latest register, and a low phase of
 3.4 Duty cycle from timing
 --------------------------
 
-The following table was printed by ``make clock-duty``. The pin named is the
-one with the shorter of the two phases.
+The following table was printed by ``make clock-duty`` at both grades, as
+the shortest high and low phase in percent of the period. Only the
+``core_clk`` period differs between the grades. The pin named is the one
+with the shorter of the two phases at 1,000 MHz.
 
-======= ============= ====== ==== ====== ===== ============================================================================ ======
-Mode    Clock         Corner Pins High % Low % Worst pin                                                                    Result
-======= ============= ====== ==== ====== ===== ============================================================================ ======
-func    ``core_clk``  SS     7768 46.38  42.98 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
-func    ``core_clk``  FF     7768 47.61  46.18 ``u_packer_0.c5_entry[104]$_DFFE_PP_``                                       pass
-func    ``dfi_clk``   SS     1643 46.88  44.35 ``u_sequencer_1.burst_data[1][146]$_DFFE_PP_``                               miss
-func    ``dfi_clk``   FF     1643 47.88  46.82 ``u_sequencer_0.burst_data[0][95]$_DFFE_PP_``                                pass
-shift   ``core_clk``  SS     9    50.02  42.98 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
-shift   ``core_clk``  FF     9    48.17  47.79 ``u_core_clock.scan_en_last$_DFF_P_``                                        pass
-shift   ``dfi_clk``   SS     9    49.57  44.91 ``u_dfi_clock.u_occ_enable_sync.stage_2$_DFF_P_``                            miss
-shift   ``dfi_clk``   FF     9    48.54  48.28 ``u_dfi_clock.u_occ_enable_sync.stage_2$_DFF_P_``                            pass
-shift   ``shift_clk`` SS     9521 49.60  49.23 ``u_register_port.reg_rdata[23]$_DFFE_PP_``                                  pass
-shift   ``shift_clk`` FF     9521 49.72  49.56 ``u_packer_0.c5_entry[104]$_DFFE_PP_``                                       pass
-capture ``core_clk``  SS     7768 46.38  42.98 ``u_core_clock.scan_en_last$_DFF_P_``                                        miss
-capture ``core_clk``  FF     7768 47.61  46.18 ``u_packer_0.c5_entry[104]$_DFFE_PP_``                                       pass
-capture ``dfi_clk``   SS     1643 46.88  44.35 ``u_sequencer_1.burst_data[1][146]$_DFFE_PP_``                               miss
-capture ``dfi_clk``   FF     1643 47.88  46.82 ``u_sequencer_0.burst_data[0][95]$_DFFE_PP_``                                pass
-capture ``shift_clk`` SS     128  49.74  49.23 ``u_register_port.reg_rdata[23]$_DFFE_PP_``                                  pass
-capture ``shift_clk`` FF     128  49.75  49.66 ``u_register_port.reg_rdata[23]$_DFFE_PP_``                                  pass
-======= ============= ====== ==== ====== ===== ============================================================================ ======
+======= ============= ====== ===== ====== ===== ====== ===== ======================================================================== ======
+Mode    Clock         Corner Pins  High   Low   High   Low   Worst pin at 1,000 MHz                                                   Result
+======= ============= ====== ===== ====== ===== ====== ===== ======================================================================== ======
+func    ``core_clk``  SS     8425  46.19  42.99 45.43  41.59 ``u_core_clock.scan_en_last$_DFF_P_``                                    miss
+func    ``core_clk``  FF     8425  47.56  46.14 47.07  45.36 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[16]$_DFFE_PP_``   pass
+func    ``dfi_clk``   SS     1643  46.66  44.14 46.66  44.14 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           miss
+func    ``dfi_clk``   FF     1643  47.73  45.60 47.73  45.60 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
+shift   ``core_clk``  SS     9     50.00  42.99 49.99  41.59 ``u_core_clock.scan_en_last$_DFF_P_``                                    miss
+shift   ``core_clk``  FF     9     48.15  47.78 47.79  47.34 ``u_core_clock.scan_en_last$_DFF_P_``                                    pass
+shift   ``dfi_clk``   SS     9     49.66  44.97 49.66  44.97 ``u_dfi_clock.capture_window[0]$_DFF_P_``                                miss
+shift   ``dfi_clk``   FF     9     48.57  48.32 48.57  48.32 ``u_dfi_clock.capture_window[0]$_DFF_P_``                                pass
+shift   ``shift_clk`` SS     10178 49.56  49.23 49.56  49.23 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
+shift   ``shift_clk`` FF     10178 49.71  49.47 49.71  49.47 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
+capture ``core_clk``  SS     8425  46.19  42.99 45.43  41.59 ``u_core_clock.scan_en_last$_DFF_P_``                                    miss
+capture ``core_clk``  FF     8425  47.56  46.14 47.07  45.36 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[16]$_DFFE_PP_``   pass
+capture ``dfi_clk``   SS     1643  46.66  44.14 46.66  44.14 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           miss
+capture ``dfi_clk``   FF     1643  47.73  45.60 47.73  45.60 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
+capture ``shift_clk`` SS     128   49.73  49.28 49.73  49.28 ``u_register_port.lost_count[3]$_DFFE_PP_``                              pass
+capture ``shift_clk`` FF     128   49.76  49.65 49.76  49.65 ``u_register_port.u_core_loaded_sync.stage_1$_DFF_P_``                   pass
+======= ============= ====== ===== ====== ===== ====== ===== ======================================================================== ======
 
-The check fails at SS on ``core_clk`` and ``dfi_clk`` in every mode, passes
-at FF, and the miss stands in the project's pending list. The shortest
+The check fails at SS on ``core_clk`` and ``dfi_clk`` in every mode at both
+grades, passes at FF, and the miss stands in the project's pending list. At
+1,200 MHz the ``core_clk`` phases are shorter by the same loss taken from a
+shorter period. The shortest
 ``core_clk`` phase lies at the flops of the core controller, which the tree
 builder balances against the registers through a chain of clock buffers,
 each with one load. Taking that chain out left those flops at 49.2% at SS
@@ -283,16 +289,15 @@ each with one load. Taking that chain out left those flops at 49.2% at SS
 skew figure then counted (255 ps, run R24), so the chain stays. On the worst
 ``dfi_clk`` branch, through the OR gate, the tree buffers and a functional
 clock gate, the fall arrives later than the rise at the register without
-derates, as at both dfi registers of the timed run at SS (low phases of
-48.81% and 48.73%). The worse pairing of the 5% derates, a late rise against
+derates, as at both dfi registers of the timed run at SS. The worse pairing of the 5% derates, a late rise against
 an early fall on the same cells, takes more from the low phase the longer
 the insertion delay. Section 8.4 of the LUGGER-WDP Write-Data Packer
 specification gives the cause and the tree of inverters that was tried. The
 third attempt, the tree polarity inverted by script in run R31 (44.22% on
 ``core_clk`` at SS, not kept because it cost 34 ps of setup slack), is
 recorded in the run record of R31. The timed runs of section 3.3 see the
-rise and fall difference without the derates, as the low phases of 48.6% to
-48.8% at the SS registers.
+rise and fall difference without the derates, as low phases of 49.3% to
+49.6% at SS.
 
 A constraint added to ``func`` that makes the tree cell in front of the
 first ``u_sequencer_0`` register fall in 300 ps failed at FF on ``dfi_clk``
@@ -304,20 +309,20 @@ at FF, because SS already fails as built.
 
 The following table compares the runs with the specification's limits.
 
-================================================ ============= ======================= =========================== ==========================
+================================================ ============= ======================= =========================== ===========================
 Limit                                            Limit value   RTL and netlist         Netlist with SDF, SS and FF Timer, SS and FF
-================================================ ============= ======================= =========================== ==========================
-Full-rate pulses per capture with the enable set exactly 2     2 in all 192 captures   2 in all 192 captures       --
-                                                               of each controller, one of each controller, one
-                                                               period apart            period apart
-Pulses per capture with the enable cleared       0             0 in all 192 captures   0 in all 192 captures       --
-Shortest high phase at the controller outputs    45% of period 50.00%                  50.09% and 50.03%           --
-Shortest low phase at the controller outputs     45% of period 50.00%                  49.36% and 49.87%           --
-Shortest high phase at the register clock pins   45% of period --                      50.15% and 50.05%           46.38% and 47.61%
-Shortest low phase at the register clock pins    45% of period --                      48.57% and 49.34%           42.98% (missed) and 46.18%
-Runs without an error                            all           12 of 12 per controller 12 of 12 per controller at  --
-                                                                                       each corner
-================================================ ============= ======================= =========================== ==========================
+================================================ ============= ======================= =========================== ===========================
+Full-rate pulses per capture with the enable set exactly 2     2 in every capture of   2 in every capture of       --
+                                                               every run, one period   every run, one period
+                                                               apart                   apart
+Pulses per capture with the enable cleared       0             0 in every capture      0 in every capture          --
+Shortest high phase at the register clock pins   45% of period 50.00%                  50.07% and 50.02%           45.43% and 47.07%
+Shortest low phase at the register clock pins    45% of period 50.00%                  49.32% and 49.83%           41.59% (missed) and 45.36%
+Runs without an error                            all           60 of 60                60 of 60 at each corner     --
+================================================ ============= ======================= =========================== ===========================
+
+The timed and timer figures are the worst over both PLL periods and both
+grades, all on ``core_clk`` at 833.3 ps.
 
 4 Limits of the method
 ======================

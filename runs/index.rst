@@ -60,6 +60,9 @@ R36 ``3189c5d``  Whole sign-off      +24.5 (SS)         0        +3.7  0        
 R37 ``3189c5d``  Release 1.4         +24.5 (SS)         0        +3.7  0        0    5,662 um2 placed, spares in    ``r36_release_1_4.rst``
 R38 ``b1ce0cd``  Function sign-off   --                 --       --    --       --   --                             ``r36_release_1_4.rst``
 R40 ``901bec3``  Whole sign-off      +32.0 (SS, 833 ps) 0        +8.1  0        0    5,651 um2 placed, spares in    ``r40_grade_1200_baseline.rst``
+R41 ``30fc0e2``  Whole sign-off      +84.0 (SS, 833 ps) 0        +5.1  0        0    5,878 um2 placed, spares in    ``r41_grade_1200_closure.rst``
+R42 ``20c1ace``  Whole sign-off      +64.2 (SS, 833 ps) 0        +2.8  0        0    5,891 um2 placed, spares in    ``r41_grade_1200_closure.rst``
+R43 ``6a8dac9``  Sign-off, recorded  +56.1 (SS, 833 ps) 0        +10.2 0        0    5,876 um2 placed, spares in    ``r41_grade_1200_closure.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -91,3 +94,8 @@ the function checks of sign-off again on the testbench of ``b1ce0cd``.
 R40 timed the shipped RTL at the 1,200 MHz grade with the flow of
 ``901bec3`` and ran the whole sign-off of that grade on it; its setup
 figure is at 833.3 ps.
+R41 to R43 ran the flows of their commits in the work tree on the way to
+release 2.0, at 833.3 ps. R41 ran the whole sign-off of the 1,000 MHz grade
+and the slack check of the 1,200 MHz grade, R42 the whole sign-off of the
+1,200 MHz grade, whose 1,000 MHz run the machine's memory stopped, and R43
+both in full; the setup figure is that of the 1,200 MHz grade.
