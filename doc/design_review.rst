@@ -383,7 +383,7 @@ RTL changes that the grade needs, DR-27 and DR-28.
        every two core cycles, and the syndrome register loads only when a
        half advances into it.
      - Placed timing of the ECC class at 0.8333 ns
-       (``make timing-classes``), equivalence of the synthesized netlist,
+       (``make timing-classes``, runs R40 and R41), equivalence of the synthesized netlist,
        ``test=conflicts`` (latency bound on isolated writes and on reads
        during sector runs) and ``test=workload`` (write throughput) at both
        grades
@@ -404,7 +404,7 @@ RTL changes that the grade needs, DR-27 and DR-28.
        section 3.1 of the interface states. A sector reaches staging one
        cycle later, at the second edge after its transfer.
      - Placed timing of the west input, slot valid lookup and SRAM classes
-       at 0.8333 ns (``make timing-classes``), ``test=conflicts`` (held slot
+       at 0.8333 ns (``make timing-classes``, runs R40 and R41), ``test=conflicts`` (held slot
        wait and sweeps, ingress waits during sector runs),
        ``test=test_mode`` (core capture into the skid register) and
        ``test=workload`` (``FIGURE ingress_sectors_per_cycle``) at both
@@ -413,12 +413,16 @@ RTL changes that the grade needs, DR-27 and DR-28.
      - serious
      - Static IR drop was 16.1 mV (2.29%) at the 64x28 macros in release
        1.4. With macro powers of 7.2 and 1.8 mW at 1,200 MHz the same grid
-       gives about 19.3 mV (2.76%), over the limit of 2.5%.
-     - The grid is strengthened below the fixed M7 supply pins, with M5 and
-       M6 straps and vias at the 64x28 macros and along the 64x256 pairs,
-       aiming at about 14.5 mV at the 1,000 MHz powers.
-     - Sign-off IR drop at the 1,200 MHz grade, and the project's grid
-       report at both grades
+       gives about 19.3 mV (2.76%), over the limit of 2.5%. Run R40
+       measured 19.2 mV (2.74%).
+     - The grid is strengthened below the fixed M7 supply pins: the M6
+       straps over every macro are as wide as the M7 pins (0.544 um), which
+       gives 14 V6 cuts in place of 6 at each crossing and keeps the sparse
+       M6 pitch over the 64x256 pairs, and M5 runs every 1.35 um over the
+       64x28 macros. Section 9 of the specification gives the straps.
+     - Sign-off IR drop at both grades in run R43, 9.08 mV (1.30%) at
+       1,000 MHz and 10.84 mV (1.55%) at 1,200 MHz, both at the 64x28
+       macros, and the drop map of ``make ir-map``
    * - SG-02
      - serious
      - The first limits of the grade scaled the west stream budgets to
@@ -428,5 +432,6 @@ RTL changes that the grade needs, DR-27 and DR-28.
      - The limits keep 450 ps in and out for ``sec_``, ``meta_`` and
        ``cmd_``. The slot lookup is restructured (DR-28) and the ECC trees
        are split (DR-27).
-     - Placed and sign-off timing of the input paths at 0.8333 ns, and the
-       locked limits
+     - Placed and sign-off timing of the input paths at 0.8333 ns (runs
+       R40 to R43; the worst path of R43 is the ``meta_data`` input at
+       +56.1 ps), and the locked limits
