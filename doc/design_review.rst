@@ -404,8 +404,9 @@ RTL changes that the grade needs, DR-27 and DR-28.
        section 3.1 of the interface states. A sector reaches staging one
        cycle later, at the second edge after its transfer.
      - Placed timing of the west input, slot valid lookup and SRAM classes
-       at 0.8333 ns (``make timing-classes``, runs R40 and R41), ``test=conflicts`` (held slot
-       wait and sweeps, ingress waits during sector runs),
+       at 0.8333 ns (``make timing-classes``, runs R40 and R41),
+       ``test=conflicts`` (held slot wait and sweeps, ingress waits during
+       sector runs),
        ``test=test_mode`` (core capture into the skid register) and
        ``test=workload`` (``FIGURE ingress_sectors_per_cycle``) at both
        grades
