@@ -139,7 +139,17 @@ Grade     Mode    Corner Setup    Setup path                                    
 ========= ======= ====== ======== ================================================== ======= ===================================================
 
 The hold paths are registers of ``u_sequencer_0`` on ``dfi_clk``, the same
-at both grades. The figures of R40 to R43 at 1,200 MHz:
+at both grades.
+
+Global routing of R43 ended with no overflow (0 of 4,028,885 tracks, 14.8%
+used); its tightest gcells, at 120% of what detailed routing can fill, lie
+along the west pin edge of SC0's 64x256 pair, where the packer's read data
+leaves the macro pins, and at the east pin edge of SC1's pair, as the
+congestion map shows (``runs/r43_congestion.png``). Detailed routing left
+no violation. ``runs/r43_placed.png`` is the placement of R43 by unit, and
+``runs/r43_ir_map.png`` the static drop of both rails at the 1,200 MHz
+grade, in which the 64x28 macros stand out at 10.1 and 10.8 mV and the
+standard cells stay below about 6 mV. The figures of R40 to R43 at 1,200 MHz:
 
 ========================= ============ ============ ============ ============
 Figure                    R40          R41          R42          R43
