@@ -115,7 +115,7 @@ slack, cell area, latency and wire length at 1,000 MHz) and on the missing
 rows of the new grade and figure. ``signoff run --record`` on each
 configuration then renewed ``runs/signoff.csv`` and passed. The flow before
 routing (``8_power_recovery``) had +54.1 ps in ``func`` and +37.4 ps in
-``capture`` at SS in R41 and +27.5 ps in both in R43, within 5% of the
+``capture`` at SS in R41 and +40.0 ps in both in R43, within 5% of the
 period, and every class stayed above +56 ps on the routed
 layout of R43 with the flow's extraction.
 
