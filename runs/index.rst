@@ -63,6 +63,8 @@ R40 ``901bec3``  Whole sign-off      +32.0 (SS, 833 ps) 0        +8.1  0        
 R41 ``30fc0e2``  Whole sign-off      +84.0 (SS, 833 ps) 0        +5.1  0        0    5,878 um2 placed, spares in    ``r41_grade_1200_closure.rst``
 R42 ``20c1ace``  Whole sign-off      +64.2 (SS, 833 ps) 0        +2.8  0        0    5,891 um2 placed, spares in    ``r41_grade_1200_closure.rst``
 R43 ``6a8dac9``  Sign-off, recorded  +56.1 (SS, 833 ps) 0        +10.2 0        0    5,876 um2 placed, spares in    ``r41_grade_1200_closure.rst``
+R44 ``9dab32f``  Release 2.0         +56.1 (SS, 833 ps) 0        +10.2 0        0    5,876 um2 placed, spares in    ``r44_release_2_0.rst``
+R45 ``9dab32f``  Release sign-off    +56.1 (SS, 833 ps) 0        +10.2 0        0    5,876 um2 placed, spares in    ``r44_release_2_0.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -99,3 +101,6 @@ release 2.0, at 833.3 ps. R41 ran the whole sign-off of the 1,000 MHz grade
 and the slack check of the 1,200 MHz grade, R42 the whole sign-off of the
 1,200 MHz grade, whose 1,000 MHz run the machine's memory stopped, and R43
 both in full; the setup figure is that of the 1,200 MHz grade.
+R44 rebuilt R43 from a clean checkout of the release commit of 2.0 and
+ran ``make signoff``, and R45 ran ``--release`` for both grades on that
+layout in the work tree.
