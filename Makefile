@@ -6,7 +6,9 @@ TOP          := lugger_wdp
 THREADS      ?= 8
 THREADS_SIDE ?= 4
 
-BUILD        ?= build
+# Slot of the layout: tall (1.6:1) or square (1:1), each in a folder of its own
+SLOT         ?= tall
+BUILD        ?= build$(if $(filter-out tall,$(SLOT)),/$(SLOT))
 SYNTH_DIR    := $(BUILD)/synth
 LAYOUT       := $(BUILD)/layout
 REPORTS      := $(BUILD)/reports
@@ -73,12 +75,12 @@ ORDER_FILE   := $(LAYOUT)/scan_order.txt
 
 # Mode files source the shared constraint files beside them.
 SDC_FILES    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/pin_plan.tcl flow/eco_edits.tcl flow/spare_islands.tcl $(SDC_FILES) flow/shift_repair.sdc
+FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/slots/$(SLOT).tcl flow/pin_plan.tcl flow/eco_edits.tcl flow/spare_islands.tcl $(SDC_FILES) flow/shift_repair.sdc
 BASE_DEF     := $(LAYOUT)/$(TOP).final.def
 BASE_GDS     := $(LAYOUT)/$(TOP).final.gds
 FINAL_MODES  := func shift capture
 
-export TOP THREADS PLATFORM_DIR FLOW_SDC CORE_PERIOD_PS
+export TOP SLOT THREADS PLATFORM_DIR FLOW_SDC CORE_PERIOD_PS
 export LIB_FILES     := $(strip $(LIBS_SS))
 export LIB_FILES_SS  := $(strip $(LIBS_SS))
 export LIB_FILES_FF  := $(strip $(LIBS_FF))

@@ -39,11 +39,16 @@ proc net_driver {net} {
 
 # A point inside the core next to a pin, moved off any macro and its halo
 # along the pin's edge.
-proc beside_pin {pin edge} {
+proc beside_pin {pin edge {along ""}} {
   global block core macro_halo
   set box [[$block findBTerm $pin] getBBox]
   set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  if {$along eq "far" && $edge eq "south"} {
+    set x [far_along_south $block $x]
+  } elseif {$along ne ""} {
+    error "controller at $pin: no rule for $along along the $edge edge"
+  }
   set halo [to_dbu $macro_halo]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -67,8 +72,8 @@ proc beside_pin {pin edge} {
 
 set controller_nets {}
 foreach entry $clock_controllers {
-  lassign $entry controller pin edge
-  lassign [beside_pin $pin $edge] x y
+  lassign $entry controller pin edge along
+  lassign [beside_pin $pin $edge $along] x y
   set moved 0
   foreach inst [$block getInsts] {
     if {[string match $controller.* [$inst getName]]} {
@@ -125,6 +130,39 @@ set centroid_x [expr {round($sum_x / double($count))}]
 set centroid_y [expr {round($sum_y / double($count))}]
 lassign [[net_driver $core_root] getLocation] start_x start_y
 
+# With a branch, the loads west of every macro hang on the first trunk
+# buffer, and the trunk runs on to the centroid of the others.
+set branch_loads {}
+if {$clock_trunk_branch} {
+  set west_end [[$block getCoreArea] xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set west_end [expr {min($west_end, [[$inst getBBox] xMin] - [to_dbu $macro_halo])}]
+    }
+  }
+  set kept {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x < $west_end} {
+      lappend branch_loads $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  foreach iterm [concat $kept $macro_clocks] {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength [concat $kept $macro_clocks]]
+  set centroid_x [expr {round($sum_x / double($count))}]
+  set centroid_y [expr {round($sum_y / double($count))}]
+  set loads $kept
+  puts [format "core trunk branch: %d loads west of %.2f um" [llength $branch_loads] [um $west_end]]
+}
+
 set rise [expr {abs($centroid_y - $start_y)}]
 set run  [expr {abs($centroid_x - $start_x)}]
 set steps [expr {max(1, int(ceil(($rise + $run) / double([to_dbu $clock_trunk_spacing]))))}]
@@ -158,6 +196,25 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $trunk_tap
 }
+
+# The branch is a buffer of its own beside the first trunk buffer, so that
+# the builder finds every trunk net driving buffers alone and keeps them.
+set trunk_drivers $trunk_insts
+if {[llength $branch_loads] > 0} {
+  set buffer [odb::dbInst_create $block $trunk_master core_branch]
+  set net [odb::dbNet_create $block core_branch.clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $trunk_nets 0]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[lindex $trunk_insts 0] getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $branch_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend trunk_drivers $buffer
+  puts [format "core branch: %d loads on %s" [llength $branch_loads] [$net getName]]
+}
 puts [format "core trunk: %d buffers from %.2f %.2f to %.2f %.2f, %d loads on %s" $steps \
   [um $start_x] [um $start_y] [um $centroid_x] [um $centroid_y] [llength $loads] [$trunk_tap getName]]
 detailed_placement
@@ -178,20 +235,35 @@ foreach net [concat [list $core_root] $trunk_nets] {
 # Kept so, the trunk stays and the whole tree below the tap is built and
 # balanced from the clock source, gated branches included; a tree built on
 # the tap alone (-clk_nets) leaves the gated branches unbalanced.
-foreach inst $trunk_insts {
+foreach inst $trunk_drivers {
   set_dont_touch [$inst getName]
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
-# Each trunk buffer must still be driven alone by the one before it.
-foreach inst $trunk_insts {
-  if {[llength [[[$inst findITerm A] getNet] getITerms]] != 2} {
-    error "the tree builder changed the core trunk at [$inst getName]"
+# Each trunk buffer must still be driven alone by the one before it. The
+# builder balances a branch against the rest of the trunk where they part,
+# and its buffers there are listed.
+foreach inst $trunk_drivers {
+  set input [[$inst findITerm A] getNet]
+  set driver [net_driver $input]
+  if {[llength [$input getITerms]] == 2} {
+    continue
   }
+  if {[llength $branch_loads] > 0 && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set others {}
+    foreach iterm [$input getITerms] {
+      if {[$iterm getInst] ne $driver && [$iterm getInst] ne $inst} {
+        lappend others "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+      }
+    }
+    puts "core trunk: [$input getName] drives [$inst getName] and [join $others {, }]"
+    continue
+  }
+  error "the tree builder changed the core trunk at [$inst getName]"
 }
-puts "core trunk: [llength $trunk_insts] buffers kept"
+puts "core trunk: [llength $trunk_drivers] buffers kept"
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree

@@ -185,49 +185,79 @@ foreach inst $macros {
   dict lappend columns $kind.$subchannel [list [$inst getName] $inst $orient]
 }
 
-# SC0's data pair stands against the strip in the north half, pins west.
-set sc0_x [expr {$strip_x - $macro_halo - $data_w}]
+if {$macro_arrangement eq "columns"} {
+  # SC0's data pair stands against the strip in the north half, pins west.
+  set sc0_x [expr {$strip_x - $macro_halo - $data_w}]
 
-# SC1's pair stands one column further west in the south half, pins east.
-# The gap between the columns is a full row piece. It keeps the pins on both
-# sides reachable where the pairs share rows, and it carries the rails and
-# an M7 strap that join the north-west region to the south-east one, which
-# the two columns otherwise separate in the grid.
-set pair_h   [expr {2 * $data_h + $macro_halo}]
-set overlap  [expr {2 * $pair_h - $core_h > 0}]
-set data_gap [expr {$row_gap_min + 2 * $macro_halo}]
-set sc1_x    [expr {$sc0_x - $data_gap - $data_w}]
+  # SC1's pair stands one column further west in the south half, pins east.
+  # The gap between the columns is a full row piece. It keeps the pins on both
+  # sides reachable where the pairs share rows, and it carries the rails and
+  # an M7 strap that join the north-west region to the south-east one, which
+  # the two columns otherwise separate in the grid.
+  set pair_h   [expr {2 * $data_h + $macro_halo}]
+  set overlap  [expr {2 * $pair_h - $core_h > 0}]
+  set data_gap [expr {$row_gap_min + 2 * $macro_halo}]
+  set sc1_x    [expr {$sc0_x - $data_gap - $data_w}]
 
-# A row piece west of SC1 too short for a tap is closed by moving the pair
-# to the core edge. The west pins then stay north of it.
-if {$sc1_x - $core_x0 < $row_gap_min + 2 * $macro_halo} {
-  set sc1_x $core_x0
-}
-puts [format "data columns: pairs share rows %s, SC1 at %.2f um, gap between columns %.2f um" \
-  [expr {$overlap ? "yes" : "no"}] $sc1_x [expr {$sc0_x - $sc1_x - $data_w}]]
-
-# The metadata pairs sit beside their packers and face them. SC0's pair is
-# a full row piece west of its data column. SC1's pair stands against the
-# strip at the height of SC1's data pins, which leaves the south edge of the
-# south-east region free for pins.
-set meta_pair_h [expr {2 * $meta_h + $macro_halo}]
-set meta0_x [expr {$sc0_x - $row_gap_min - 2 * $macro_halo - $meta_w}]
-set meta1_x [expr {$strip_x - $macro_halo - $meta_w}]
-set meta1_y [expr {$core_y0 + ($pair_h - $meta_pair_h) / 2}]
-
-foreach key [lsort [dict keys $columns]] {
-  set index 0
-  foreach entry [lsort -index 0 [dict get $columns $key]] {
-    lassign $entry name inst orient
-    switch $key {
-      data.0 { set x $sc0_x;   set y [expr {$core_y1 - ($index + 1) * $data_h - $index * $macro_halo}] }
-      data.1 { set x $sc1_x;   set y [expr {$core_y0 + $index * ($data_h + $macro_halo)}] }
-      meta.0 { set x $meta0_x; set y [expr {$core_y1 - ($index + 1) * $meta_h - $index * $macro_halo}] }
-      meta.1 { set x $meta1_x; set y [expr {$meta1_y + $index * ($meta_h + $macro_halo)}] }
-    }
-    place_planned $inst $x $y $orient
-    incr index
+  # A row piece west of SC1 too short for a tap is closed by moving the pair
+  # to the core edge. The west pins then stay north of it.
+  if {$sc1_x - $core_x0 < $row_gap_min + 2 * $macro_halo} {
+    set sc1_x $core_x0
   }
+  puts [format "data columns: pairs share rows %s, SC1 at %.2f um, gap between columns %.2f um" \
+    [expr {$overlap ? "yes" : "no"}] $sc1_x [expr {$sc0_x - $sc1_x - $data_w}]]
+
+  # The metadata pairs sit beside their packers and face them. SC0's pair is
+  # a full row piece west of its data column. SC1's pair stands against the
+  # strip at the height of SC1's data pins, which leaves the south edge of the
+  # south-east region free for pins.
+  set meta_pair_h [expr {2 * $meta_h + $macro_halo}]
+  set meta0_x [expr {$sc0_x - $row_gap_min - 2 * $macro_halo - $meta_w}]
+  set meta1_x [expr {$strip_x - $macro_halo - $meta_w}]
+  set meta1_y [expr {$core_y0 + ($pair_h - $meta_pair_h) / 2}]
+
+  foreach key [lsort [dict keys $columns]] {
+    set index 0
+    foreach entry [lsort -index 0 [dict get $columns $key]] {
+      lassign $entry name inst orient
+      switch $key {
+        data.0 { set x $sc0_x;   set y [expr {$core_y1 - ($index + 1) * $data_h - $index * $macro_halo}] }
+        data.1 { set x $sc1_x;   set y [expr {$core_y0 + $index * ($data_h + $macro_halo)}] }
+        meta.0 { set x $meta0_x; set y [expr {$core_y1 - ($index + 1) * $meta_h - $index * $macro_halo}] }
+        meta.1 { set x $meta1_x; set y [expr {$meta1_y + $index * ($meta_h + $macro_halo)}] }
+      }
+      place_planned $inst $x $y $orient
+      incr index
+    }
+  }
+} elseif {$macro_arrangement eq "rows"} {
+  # Each sub-channel's pair stands in one row against the strip, SC0's along
+  # the north edge and SC1's along the south. The west macro is mirrored, so
+  # both pin columns open onto one channel between them, which holds the
+  # pair's write buffers, read registers and SRAM clock buffers.
+  set east_x [expr {$strip_x - $macro_halo - $data_w}]
+  set west_x [expr {$east_x - $macro_channel - $data_w}]
+  puts [format "data rows: west macros at %.2f um, east macros at %.2f um, channel %.2f um" \
+    $west_x $east_x $macro_channel]
+
+  # The metadata pairs stand at the west end of the band between the data
+  # rows, one halo from them, and face the packers in the band.
+  foreach key [lsort [dict keys $columns]] {
+    set index 0
+    foreach entry [lsort -index 0 [dict get $columns $key]] {
+      lassign $entry name inst orient
+      switch $key {
+        data.0 { set x [expr {$index == 0 ? $west_x : $east_x}]; set y [expr {$core_y1 - $data_h}] }
+        data.1 { set x [expr {$index == 0 ? $west_x : $east_x}]; set y $core_y0 }
+        meta.0 { set x $west_x; set y [expr {$core_y1 - $data_h - $macro_halo - ($index + 1) * $meta_h - $index * $macro_halo}] }
+        meta.1 { set x $west_x; set y [expr {$core_y0 + $data_h + $macro_halo + $index * ($meta_h + $macro_halo)}] }
+      }
+      place_planned $inst $x $y $orient
+      incr index
+    }
+  }
+} else {
+  error "unknown macro arrangement $macro_arrangement"
 }
 
 puts "macros"

@@ -75,30 +75,38 @@ proc pin_plan_um {block value} {
 
 # Lower and upper end of a segment along its edge, in microns
 proc pin_plan_extent {block segment} {
-  global macro_plan macro_halo pin_centre_span pin_corner_span pin_corner_avoidance
+  global macro_halo pin_centre_span pin_corner_span pin_corner_avoidance
   set die   [$block getDieArea]
   set die_w [pin_plan_um $block [$die dx]]
   set die_h [pin_plan_um $block [$die dy]]
   set centre [expr {$die_h / 2}]
 
-  # SC1's data pair, which stands against the west core edge
-  set sc1_x1 0.0
-  set sc1_y1 0.0
-  foreach entry $macro_plan {
-    lassign $entry pattern kind subchannel
-    if {$kind ne "data" || $subchannel != 1} {
+  # Macros on the west and south core edges, with their halos
+  set core   [$block getCoreArea]
+  set core_x [pin_plan_um $block [$core xMin]]
+  set core_y [pin_plan_um $block [$core yMin]]
+  set west_y1   0.0
+  set corner_x1 0.0
+  set south_x0  ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-        set box [$inst getBBox]
-        set sc1_x1 [expr {max($sc1_x1, [pin_plan_um $block [$box xMax]])}]
-        set sc1_y1 [expr {max($sc1_y1, [pin_plan_um $block [$box yMax]])}]
+    set box [$inst getBBox]
+    set x0 [pin_plan_um $block [$box xMin]]
+    set y0 [pin_plan_um $block [$box yMin]]
+    set x1 [pin_plan_um $block [$box xMax]]
+    set y1 [pin_plan_um $block [$box yMax]]
+    if {$x0 <= $core_x + $macro_halo} {
+      set west_y1 [expr {max($west_y1, $y1)}]
+    }
+    if {$y0 <= $core_y + $macro_halo} {
+      if {$x0 <= $core_x + $macro_halo} {
+        set corner_x1 [expr {max($corner_x1, $x1)}]
+      } elseif {$south_x0 eq "" || $x0 < $south_x0} {
+        set south_x0 $x0
       }
     }
-  }
-  if {$sc1_y1 == 0.0} {
-    error "pin plan: SC1's data pair is not placed"
   }
 
   set strip [$block findRegion dfi_strip]
@@ -107,13 +115,29 @@ proc pin_plan_extent {block segment} {
   }
   set strip_x [pin_plan_um $block [[lindex [$strip getBoundaries] 0] xMin]]
 
+  # The register and scan pins run from the corner macro, or else from the
+  # corner pins, to the next macro on the south edge or to the strip.
+  set corner_end [expr {$pin_corner_avoidance + $pin_corner_span}]
+  if {$corner_x1 > 0.0} {
+    set south_low [expr {$corner_x1 + $macro_halo}]
+  } else {
+    set south_low [expr {$corner_end + $pin_corner_avoidance}]
+  }
+  set south_high [expr {$south_x0 eq "" ? $strip_x : min($south_x0, $strip_x)}]
+
   switch $segment {
-    west_upper   { return [list [expr {$sc1_y1 + $macro_halo}] [expr {$die_h - $pin_corner_avoidance}]] }
+    west_upper   {
+      if {$west_y1 == 0.0} {
+        error "pin plan: west_upper needs a macro on the west edge"
+      }
+      return [list [expr {$west_y1 + $macro_halo}] [expr {$die_h - $pin_corner_avoidance}]]
+    }
+    west_middle  { return [list $pin_corner_avoidance [expr {$die_h - $pin_corner_avoidance}]] }
     east_north   { return [list [expr {$centre + $pin_centre_span / 2}] [expr {$die_h - $pin_corner_avoidance}]] }
     east_centre  { return [list [expr {$centre - $pin_centre_span / 2}] [expr {$centre + $pin_centre_span / 2}]] }
     east_south   { return [list $pin_corner_avoidance [expr {$centre - $pin_centre_span / 2}]] }
-    south_corner { return [list $pin_corner_avoidance [expr {$pin_corner_avoidance + $pin_corner_span}]] }
-    south_middle { return [list [expr {$sc1_x1 + $macro_halo}] [expr {$strip_x - $macro_halo}]] }
+    south_corner { return [list $pin_corner_avoidance $corner_end] }
+    south_middle { return [list $south_low [expr {$south_high - $macro_halo}]] }
   }
   error "pin plan: unknown segment $segment"
 }
@@ -125,7 +149,8 @@ proc pin_plan_extent {block segment} {
 # One record a port: port, item, segment, edge, layer, centre x and y, width
 # and height of the shape, pitch (um). Each segment's pins stand at one pitch,
 # the widest whole number of tracks that fits them into the segment, up to
-# pin_pitch_max, and the row of pins is centred in the segment.
+# the segment's own largest pitch or else pin_pitch_max, and the row of pins
+# is centred in the segment.
 proc pin_plan_positions {block} {
   global pin_segments pin_pitch_max
   set tech  [[ord::get_db] getTech]
@@ -138,7 +163,10 @@ proc pin_plan_positions {block} {
   set records {}
   set placed [dict create]
   foreach segment $pin_segments {
-    lassign $segment name edge layer_name direction items
+    lassign $segment name edge layer_name direction items pitch_max
+    if {$pitch_max eq ""} {
+      set pitch_max $pin_pitch_max
+    }
     set layer [$tech findLayer $layer_name]
 
     # Track grid across the edge
@@ -165,7 +193,7 @@ proc pin_plan_positions {block} {
     set count [llength $ports]
     lassign [pin_plan_extent $block $name] low high
     set tracks [expr {int(floor(($high - $low) / ($count * $track) + 1e-9))}]
-    set pitch  [expr {min($pin_pitch_max, $tracks * $track)}]
+    set pitch  [expr {min($pitch_max, $tracks * $track)}]
     if {$pitch < 2 * $track} {
       error [format "pin plan: %d pins do not fit %s (%.2f um)" $count $name [expr {$high - $low}]]
     }

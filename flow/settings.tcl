@@ -6,14 +6,8 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set core_aspect           1.6
 set core_utilization      0.54
 set core_margin           2.16
-
-# The core of the outline frozen with the RTL, derived from the synthesized
-# area of run R9 at the starting utilization. Area recovered since then
-# lowers the utilization and leaves the outline, the macros and the pins.
-set core_frozen           {120.474 192.78}
 set site_name             asap7sc7p5t
 set tap_cell              TAPCELL_ASAP7_75t_R
 set tap_distance          25
@@ -33,32 +27,6 @@ set strip_output_ports    {dfi0_* dfi1_*}
 # another macro or the core edge is either closed or wider than this.
 set row_gap_min           16.0
 
-# Macro plan: wrapper instance, kind, sub-channel, orientation.
-# Orientation R0 has the pins on the west side, MY on the east side.
-set macro_plan {
-  {u_ingress.u_sram_0_*     data  0  R0}
-  {u_ingress.u_sram_1_*     data  1  MY}
-  {u_meta_queue.u_sram_0_*  meta  0  MY}
-  {u_meta_queue.u_sram_1_*  meta  1  R0}
-}
-
-# Pin plan: edge segment, edge, layer, direction of the order (up runs
-# north or east), ports in order. NAME/N takes a phase word one lane of N
-# bits at a time, A+B takes two buses bit by bit in turn, and a bus name
-# alone runs up from bit 0.
-# The DFI groups start at the middle of the east edge and run outwards.
-set pin_segments {
-  {west_upper    left    M4  up    {sec_data sec_index sec_valid sec_ready
-                                    meta_data meta_valid meta_ready
-                                    cmd_data cmd_valid cmd_ready}}
-  {east_north    right   M4  up    {dfi0_cs dfi0_address/7 dfi0_wrdata_en dfi0_wrdata/12}}
-  {east_centre   right   M4  up    {dfi_clk dfi_rst_n}}
-  {east_south    right   M4  down  {dfi1_cs dfi1_address/7 dfi1_wrdata_en dfi1_wrdata/12}}
-  {south_corner  bottom  M5  up    {shift_clk core_rst_n core_clk}}
-  {south_middle  bottom  M5  up    {test_mode scan_en test_occ_core test_occ_dfi scan_in+scan_out
-                                    cfg_rst_n cfg_clk reg_req reg_write reg_addr reg_wdata
-                                    reg_ack reg_rdata}}
-}
 set pin_pitch_max         0.576
 set pin_centre_span       6.0
 set pin_corner_span       3.0
@@ -227,11 +195,15 @@ set timing_modes {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Controller, its clock pin, the edge it lies on
+# Controller, its clock pin, the edge it lies on, and "far" for a place at
+# the end of the edge's free run from the pin
 set clock_controllers {
   {u_core_clock  core_clk  south}
   {u_dfi_clock   dfi_clk   east}
 }
+
+# 1 hangs the core loads west of every macro on the first trunk buffer
+set clock_trunk_branch    0
 
 set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer     BUFx16f_ASAP7_75t_SL
@@ -314,3 +286,18 @@ set route_layers          {M2 M7}
 # Fillers in each threshold voltage, so that every implant row is closed
 set filler_cells          {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
                            FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
+# Slot
+# ------------------------------------------------------------------------------
+
+# The outline, macro arrangement and pin plan of the slot being built
+if {![info exists ::env(SLOT)]} {
+  error "SLOT is not set (tall or square)"
+}
+set slot $::env(SLOT)
+set slot_file [file join [file dirname [file normalize [info script]]] slots $slot.tcl]
+if {![file exists $slot_file]} {
+  error "no settings for the slot $slot"
+}
+source $slot_file

@@ -390,3 +390,29 @@ proc connect_supplies {} {
     error "$open supply pins are unconnected"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Clock controller places
+# ------------------------------------------------------------------------------
+
+# A controller planned "far" stands on its port's wire at the east end of
+# the south edge's free run from the pin: one halo and this margin (um)
+# short of the next macro on that edge. The x is in database units.
+set controller_far_margin 4.0
+
+proc far_along_south {block pin_x} {
+  set core [$block getCoreArea]
+  set dbu  [$block getDbUnitsPerMicron]
+  set halo [expr {round($::macro_halo * $dbu)}]
+  set end  [$core xMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] - $halo <= [$core yMin] && [$box xMin] > $pin_x && [$box xMin] < $end} {
+      set end [$box xMin]
+    }
+  }
+  return [expr {$end - $halo - round($::controller_far_margin * $dbu)}]
+}

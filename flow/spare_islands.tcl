@@ -123,7 +123,7 @@ proc pin_centre {name} {
 
 # The trunk's path and the clock pins. The trunk starts at the
 # core clock controller, which stands beside its pin, east of any macro
-# that shades the pin.
+# that shades the pin, or at the far end of the edge's free run.
 lassign [pin_centre $spare_trunk_pin] trunk_x -
 set halo [to_dbu $macro_halo]
 foreach inst [$block getInsts] {
@@ -133,6 +133,10 @@ foreach inst [$block getInsts] {
       set trunk_x [expr {[$box xMax] + $halo}]
     }
   }
+}
+set trunk_entry [lsearch -inline -index 1 $clock_controllers $spare_trunk_pin]
+if {[lindex $trunk_entry 3] eq "far"} {
+  set trunk_x [far_along_south $block $trunk_x]
 }
 puts [format "trunk kept clear at x %.2f um and y %.2f um" [um $trunk_x] [um [expr {([$core yMin] + [$core yMax]) / 2}]]]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
