@@ -228,6 +228,15 @@ CELL_SCALING := -resize 600x
 $(LAYOUT)/$(TOP).placed.png: $(PLACED_DEF) flow/image.tcl
 	$(call picture,image_placed,cells,$(PLACED_DEF),$(CELL_SCALING))
 
+# Cell density of each region of the floorplan, by default at placement
+DENSITY_DEF ?= $(PLACED_DEF)
+
+.PHONY: region-density
+region-density: $(DENSITY_DEF) scripts/region_density.tcl $(FLOW_COMMON)
+	$(call run,region_density,env DENSITY_DEF=$(DENSITY_DEF) DENSITY_REPORT=$(REPORTS)/region_density.rpt \
+	  $(PNR_SIDE) scripts/region_density.tcl)
+	@cat $(REPORTS)/region_density.rpt
+
 .PHONY: floorplan global-place place place-reports
 floorplan: $(LAYOUT)/3_power_grid.odb
 global-place: $(LAYOUT)/5_scan_stitch.odb
