@@ -127,6 +127,10 @@ set spare_ingress_extra {
 # moved them by 50 um between runs, so these islands are placed once global
 # placement has put the counters in their place.
 set spare_counter_region  count
+
+# Site of a counter island: the centroid of the group's registers, or the
+# middle of their bounding box, which keeps the farthest one nearest.
+set spare_counter_site    centroid
 set spare_counter_groups {
   u_cmd_ingress.mismatch_count*
   u_cmd_ingress.poison_count*

@@ -142,12 +142,17 @@ puts [format "trunk kept clear at x %.2f um and y %.2f um" [um $trunk_x] [um [ex
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set clearance [to_dbu $spare_trunk_clearance]
+# Islands placed after global placement stand by their registers and keep
+# clear of the clock pins alone: the trunk is built later and its buffers
+# are legalized around them.
+set keep_trunk_clear 1
+
 proc clear_of_clocks {x0 y0 x1 y1} {
-  global trunk_x middle_x middle_y clearance core spare_clock_pins
-  if {$x1 > $trunk_x - $clearance && $x0 < $trunk_x + $clearance && $y0 < $middle_y + $clearance} {
+  global trunk_x middle_x middle_y clearance core spare_clock_pins keep_trunk_clear
+  if {$keep_trunk_clear && $x1 > $trunk_x - $clearance && $x0 < $trunk_x + $clearance && $y0 < $middle_y + $clearance} {
     return 0
   }
-  if {$y1 > $middle_y - $clearance && $y0 < $middle_y + $clearance &&
+  if {$keep_trunk_clear && $y1 > $middle_y - $clearance && $y0 < $middle_y + $clearance &&
       $x1 > min($trunk_x, $middle_x) - $clearance && $x0 < max($trunk_x, $middle_x) + $clearance} {
     return 0
   }

@@ -3,8 +3,12 @@
 # ==============================================================================
 
 # The core's islands are counted in a grid of columns and rows from the
-# south-west corner, named core_COLUMN_ROW.
-set spare_grid            {2 3}
+# south-west corner, named core_COLUMN_ROW, two columns by three rows in the
+# tall slot and two by two in the square.
+if {![info exists ::env(SLOT)]} {
+  error "SLOT is not set (tall or square)"
+}
+set spare_grid [dict get {tall {2 3} square {2 2}} $::env(SLOT)]
 
 # Region pattern and the kinds of which each region with islands must keep
 # one unused spare.
@@ -27,6 +31,7 @@ set spare_counter_islands {
 set spare_counter_reach   12.0
 
 # Grid islands beside the command ingress, and the least count of each kind
-# that they hold beyond the plain island's
-set spare_ingress_islands {core18 core21 core22}
+# that each of them holds. In the square the cmd site stands at the west
+# edge, and two grid islands lie within the reach.
+set spare_ingress_islands [dict get {tall {core18 core21 core22} square {core20 core26}} $::env(SLOT)]
 set spare_ingress_kinds   {nor 3 mux 2}

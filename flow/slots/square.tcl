@@ -66,3 +66,12 @@ set clock_controllers {
   {u_dfi_clock   dfi_clk   east}
 }
 set clock_trunk_branch    1
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The status counters stand by the register port in the south of the west
+# region, each group spread over about 9 x 14 um, and from its centroid the
+# farthest register lay 14.4 um from the island against 12 um (run R47).
+set spare_counter_site    middle
