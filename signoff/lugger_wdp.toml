@@ -6,6 +6,15 @@ include = ["signoff/lugger_wdp.limits.toml", "signoff/lugger_wdp_common.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
+# Slot
+# ------------------------------------------------------------------------------
+
+# The tall slot (1.6:1), built into build/ with views named lugger_wdp
+[vars]
+slot_build = "build"
+slot_view  = "lugger_wdp"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -6,6 +6,15 @@ include = ["signoff/lugger_wdp_1200.limits.toml", "signoff/lugger_wdp_common.tom
 design  = "design_1200.json"
 
 # ------------------------------------------------------------------------------
+# Slot
+# ------------------------------------------------------------------------------
+
+# The tall slot (1.6:1), built into build/ with views named lugger_wdp
+[vars]
+slot_build = "build"
+slot_view  = "lugger_wdp"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -1,11 +1,14 @@
 # ==============================================================================
-# lugger_wdp_common.toml -- LUGGER-WDP sign-off settings of both grades
+# lugger_wdp_common.toml -- LUGGER-WDP sign-off settings of every grade and slot
 # ==============================================================================
 
+# Each slot's layout is built into a folder of its own, which every
+# configuration names in its [vars] as slot_build, with the name of the
+# slot's views as slot_view.
 [files]
-synth = "build/synth/lugger_wdp.v"
-def   = "build/layout/lugger_wdp.final.def"
-gds   = "build/layout/lugger_wdp.final.gds"
+synth = "$slot_build/synth/lugger_wdp.v"
+def   = "$slot_build/layout/lugger_wdp.final.def"
+gds   = "$slot_build/layout/lugger_wdp.final.gds"
 
 # Longest bound in the constraints: cfg_rst_n and the idle ports
 [timing]
@@ -128,5 +131,5 @@ plusargs  = ["+test=workload +seed=51", "+test=reset_min +seed=52", "+test=rando
 # The released abstract: a pin that moves, or any other change of the
 # abstract, fails sign-off until the abstract is released again.
 [[rebuilt]]
-committed = "views/lugger_wdp.lef"
-built     = "build/views/lugger_wdp.lef"
+committed = "views/$slot_view.lef"
+built     = "$slot_build/views/$slot_view.lef"

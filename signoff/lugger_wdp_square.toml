@@ -1,0 +1,46 @@
+# ==============================================================================
+# lugger_wdp_square.toml -- LUGGER-WDP sign-off, square slot, 1,000 MHz core grade
+# ==============================================================================
+
+include = ["signoff/lugger_wdp_square.limits.toml", "signoff/lugger_wdp_common.toml"]
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Slot
+# ------------------------------------------------------------------------------
+
+# The square slot (1:1), built into build/square/ with views named
+# lugger_wdp_square
+[vars]
+slot_build = "build/square"
+slot_view  = "lugger_wdp_square"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The constraints of both grades differ in the core_clk period alone.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000.0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000.0" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "1000.0" }
+
+# ------------------------------------------------------------------------------
+# Figures of the grade
+# ------------------------------------------------------------------------------
+
+# Standard-cell power of the workload at TT, macros apart, recorded against
+# the tall slot's 14.68 mW of release 2.0
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
