@@ -316,7 +316,6 @@ final: $(LAYOUT)/11_final.odb $(BASE_DEF) $(BASE_GDS) final-reports $(IMAGES)
 
 CHECK_DEF      ?= $(PLACED_DEF)
 CHECK_SETTINGS ?= flow/settings.tcl
-BAD_SETTINGS   := tests/cases/pins_dfi1_north.tcl
 
 check_floorplan = env CHECK_DEF=$(1) CHECK_SETTINGS=$(2) CHECK_FLOORPLAN_DEF=$(FLOOR_DEF) \
                   CHECK_SDC=$(FLOW_SDC) $(PNR_SIDE) scripts/check_floorplan.tcl
@@ -326,15 +325,25 @@ check-floorplan: $(CHECK_DEF) $(FLOOR_DEF)
 	$(call run,check_floorplan,$(call check_floorplan,$(CHECK_DEF),$(CHECK_SETTINGS)))
 	@grep -E '^(ok|MISS|floorplan check)' $(LOGS)/check_floorplan.log
 
-# A settings file that moves the dfi1 pins to the north half must fail, and
-# so must a layout with one pin a track off its planned position.
-PIN_OFF_PLAN := tests/cases/pin_off_plan.awk
+# Each slot has a settings file that breaks one of its targets, with the
+# miss that it must give: the tall slot's moves the dfi1 pins to the north
+# half, the square's turns SC1's west macro away from its channel. In both
+# slots a layout with one pin a track off its planned position must fail, and
+# so must one whose row piece ROW_1_2 has lost its taps.
+BAD_SETTINGS_tall   := tests/cases/pins_dfi1_north.tcl
+BAD_MISS_tall       := settings: dfi1_cs planned on right north, target right south
+BAD_SETTINGS_square := tests/cases/sram_1_0_unmirrored.tcl
+BAD_MISS_square     := settings: u_ingress.u_sram_1_0\* not planned as MY
+BAD_SETTINGS        := $(BAD_SETTINGS_$(SLOT))
+PIN_OFF_PLAN        := tests/cases/pin_off_plan.awk
+ROW_UNTAPPED        := tests/cases/row_piece_untapped.awk
 
-check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF) $(BAD_SETTINGS) $(PIN_OFF_PLAN)
+check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF) $(BAD_SETTINGS) $(PIN_OFF_PLAN) $(ROW_UNTAPPED)
 	@echo "== check_floorplan_bad"
+	@test -n "$(BAD_SETTINGS)" || { echo "== no bad settings for the slot $(SLOT)"; exit 1; }
 	@if $(call check_floorplan,$(CHECK_DEF),$(BAD_SETTINGS)) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
-	  echo "== the check passed a bad pin plan"; exit 1; fi
-	@grep -q '^MISS  settings: dfi1_cs planned on right north, target right south' $(LOGS)/check_floorplan_bad.log
+	  echo "== the check passed the settings of $(BAD_SETTINGS)"; exit 1; fi
+	@grep -q '^MISS  $(BAD_MISS_$(SLOT))' $(LOGS)/check_floorplan_bad.log
 	@grep -m 3 '^MISS' $(LOGS)/check_floorplan_bad.log
 	@awk -f $(PIN_OFF_PLAN) $(CHECK_DEF) > $(LOGS)/pin_off_plan.def
 	@if cmp -s $(CHECK_DEF) $(LOGS)/pin_off_plan.def; then echo "== the pin edit matched nothing"; exit 1; fi
@@ -342,6 +351,12 @@ check-floorplan-bad: $(CHECK_DEF) $(FLOOR_DEF) $(BAD_SETTINGS) $(PIN_OFF_PLAN)
 	  echo "== the check passed a pin off its plan"; exit 1; fi
 	@grep -q '^MISS  port dfi0_wrdata\[12\] at' $(LOGS)/check_pin_off_plan.log
 	@grep '^MISS' $(LOGS)/check_pin_off_plan.log
+	@awk -f $(ROW_UNTAPPED) $(CHECK_DEF) > $(LOGS)/row_untapped.def
+	@if cmp -s $(CHECK_DEF) $(LOGS)/row_untapped.def; then echo "== the tap edit matched nothing"; exit 1; fi
+	@if $(call check_floorplan,$(LOGS)/row_untapped.def,$(CHECK_SETTINGS)) > $(LOGS)/check_row_untapped.log 2>&1; then \
+	  echo "== the check passed a row piece without taps"; exit 1; fi
+	@grep -q '^MISS  row piece ROW_1_2,' $(LOGS)/check_row_untapped.log
+	@grep '^MISS' $(LOGS)/check_row_untapped.log
 	@echo "== check_floorplan_bad failed as expected"
 
 # ------------------------------------------------------------------------------

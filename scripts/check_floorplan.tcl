@@ -6,7 +6,6 @@
 # Targets
 # ------------------------------------------------------------------------------
 
-set target_aspect       1.6
 set aspect_band         0.02
 set target_utilization  0.54
 set utilization_band    0.015
@@ -16,6 +15,7 @@ set supply_layer        M7
 set halo_least          1.0
 set corner_reach        10.0
 set clock_domains       {core_clk dfi_clk cfg_clk}
+set target_tap          TAPCELL_ASAP7_75t_R
 
 # Edge and part of the edge for every port group
 set target_pins {
@@ -27,10 +27,58 @@ set target_pins {
   {bottom  corner  {core_clk shift_clk core_rst_n}}
 }
 
-# SC0's data pair faces west in the north half, SC1's faces east in the south.
-set target_macros {
-  {u_ingress.u_sram_0_*  R0  north}
-  {u_ingress.u_sram_1_*  MY  south}
+# ------------------------------------------------------------------------------
+# Targets of the slot
+# ------------------------------------------------------------------------------
+
+if {![info exists env(SLOT)]} {
+  error "SLOT is not set (tall or square)"
+}
+
+# Outline aspect, the edge and part of the edge of every pin segment, and the
+# data macros: pattern, orientation, half, count
+switch $env(SLOT) {
+  tall {
+    set target_aspect 1.6
+    set segment_parts {
+      west_upper    {left    any}
+      east_north    {right   north}
+      east_centre   {right   centre}
+      east_south    {right   south}
+      south_corner  {bottom  corner}
+      south_middle  {bottom  any}
+    }
+
+    # SC0's data pair faces west in the north half, SC1's faces east in the
+    # south.
+    set target_macros {
+      {u_ingress.u_sram_0_*   R0  north  2}
+      {u_ingress.u_sram_1_*   MY  south  2}
+    }
+  }
+  square {
+    set target_aspect 1.0
+    set segment_parts {
+      west_middle   {left    any}
+      east_north    {right   north}
+      east_centre   {right   centre}
+      east_south    {right   south}
+      south_corner  {bottom  corner}
+      south_middle  {bottom  any}
+    }
+
+    # SC0's pair in the north half and SC1's in the south, the macros of each
+    # pair facing their channel: the west one mirrored, the east one not.
+    set target_macros {
+      {u_ingress.u_sram_0_0*  MY  north  1}
+      {u_ingress.u_sram_0_1*  R0  north  1}
+      {u_ingress.u_sram_1_0*  MY  south  1}
+      {u_ingress.u_sram_1_1*  R0  south  1}
+    }
+  }
+  default {
+    error "no floorplan targets for the slot $env(SLOT)"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -90,16 +138,11 @@ if {[lindex $signal_layers 1] ne $top_layer || [lindex $clock_layers 1] ne $top_
 if {$macro_halo < $halo_least} {
   miss "settings: macro halo $macro_halo um, target at least $halo_least"
 }
+if {$tap_cell ne $target_tap} {
+  miss "settings: tap cell $tap_cell, target $target_tap"
+}
 
 # A planned segment must lie on the target edge, within the target part.
-set segment_parts {
-  west_upper    {left    any}
-  east_north    {right   north}
-  east_centre   {right   centre}
-  east_south    {right   south}
-  south_corner  {bottom  corner}
-  south_middle  {bottom  any}
-}
 set planned_segment [dict create]
 foreach segment $pin_segments {
   lassign $segment name edge layer direction items
@@ -131,7 +174,7 @@ foreach target $target_pins {
   }
 }
 foreach target $target_macros {
-  lassign $target pattern orient half
+  lassign $target pattern orient half count
   set entry [lsearch -inline -index 0 $macro_plan $pattern]
   if {$entry eq "" || [lindex $entry 3] ne $orient} {
     miss "settings: $pattern not planned as $orient"
@@ -213,7 +256,7 @@ if {$halo_faults > 0} {
 set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set orient_names {R0 R0 MY MY N R0 FN MY}
 foreach target $target_macros {
-  lassign $target pattern orient half
+  lassign $target pattern orient half count
   set found 0
   foreach inst $macros {
     if {![string match $pattern [$inst getName]]} {
@@ -228,11 +271,52 @@ foreach target $target_macros {
       miss "macro [$inst getName] is $placed in the $placed_half half, target $orient in the $half half"
     }
   }
-  if {$found != 2} {
-    miss "$found macros match $pattern, target 2"
+  if {$found != $count} {
+    miss "$found macros match $pattern, target $count"
   } else {
     pass "macros $pattern: $orient, $half half"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+# The flow gives no tap to a row piece under about 14 um, so a row piece
+# without one is a gap that the floorplan should have closed or widened.
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $target_tap} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set untapped 0
+set shortest ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set length [um [$box dx]]
+  if {$shortest eq "" || $length < $shortest} {
+    set shortest $length
+  }
+  set held 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach span [dict get $taps [$box yMin]] {
+      lassign $span x0 x1
+      if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+        set held 1
+        break
+      }
+    }
+  }
+  if {!$held} {
+    miss [format "row piece %s, %.2f um long at (%.2f, %.2f), holds no tap" \
+      [$row getName] $length [um [$box xMin]] [um [$box yMin]]]
+    incr untapped
+  }
+}
+if {$untapped == 0} {
+  pass [format "%d row pieces, each with a tap, the shortest %.2f um" [llength [$block getRows]] $shortest]
 }
 
 # ------------------------------------------------------------------------------
