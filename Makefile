@@ -6,9 +6,13 @@ TOP          := lugger_wdp
 THREADS      ?= 8
 THREADS_SIDE ?= 4
 
-# Slot of the layout: tall (1.6:1) or square (1:1), each in a folder of its own
+# Slot of the layout: tall (1.6:1) or square (1:1), each in a folder of its own.
+# The tall slot's sign-off configurations and views are named lugger_wdp,
+# the square's lugger_wdp_square.
 SLOT         ?= tall
+SLOTS        := tall square
 BUILD        ?= build$(if $(filter-out tall,$(SLOT)),/$(SLOT))
+SLOT_NAME    := $(TOP)$(if $(filter-out tall,$(SLOT)),_$(SLOT))
 SYNTH_DIR    := $(BUILD)/synth
 LAYOUT       := $(BUILD)/layout
 REPORTS      := $(BUILD)/reports
@@ -64,7 +68,7 @@ CORE_PERIOD_PS ?= $(FLOW_PERIOD_PS)
 FLOW_SDC     ?= constraints/func.sdc
 REPORT_MODES ?= func shift capture
 SDC_HELPER   := /opt/signoff
-SIGNOFF_TOML := signoff/$(TOP)_1200.toml
+SIGNOFF_TOML := signoff/$(SLOT_NAME)_1200.toml
 
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF   := $(LAYOUT)/$(TOP).placed.def

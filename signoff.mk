@@ -15,7 +15,7 @@ FINAL_CHAINS  ?= $(ORDER_FILE)
 
 CHECKS        ?= $(BUILD)/checks
 VIEWS         ?= $(BUILD)/views
-SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)_1200
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(SLOT_NAME)_1200
 
 # Sub-makes read the same files as this one.
 SIGNOFF_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -24,11 +24,11 @@ CORNERS       := SS TT FF
 CHECK_CORNERS := SS FF
 MODES         := func shift capture
 
-# Speed grades, by core_clk frequency in MHz. One layout serves both, and
-# each has its own sign-off configuration and core_clk period.
+# Speed grades, by core_clk frequency in MHz. One layout of the slot serves
+# both, and each has its own sign-off configuration and core_clk period.
 GRADES        := 1000 1200
 grade_period   = $(if $(filter 1200,$(1)),833.3,1000.0)
-grade_name     = $(TOP)$(if $(filter 1200,$(1)),_1200)
+grade_name     = $(SLOT_NAME)$(if $(filter 1200,$(1)),_1200)
 grade_toml     = signoff/$(call grade_name,$(1)).toml
 
 # Libraries of one corner, in the order of the slow corner's list
@@ -276,7 +276,7 @@ $(foreach corner,$(CHECK_CORNERS),$(eval $(call probe_registers,$(corner))))
 timed_controllers = BUILD_DIR=$(3) scripts/check_clock_controller.sh --netlist $(CONTROLLER_NETLIST) \
                     --sdf $(2) --probes $(TIMED_DIR)/probes_$(1).txt
 
-TIMED_INPUTS  := $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(corner).sdf $(TIMED_DIR)/probes_$(corner).txt)
+TIMED_INPUTS  := $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(SLOT_NAME)_$(corner).sdf $(TIMED_DIR)/probes_$(corner).txt)
 
 # The controller bench on the cut with each corner's delays. Both corners
 # run before the target fails on either.
@@ -287,7 +287,7 @@ clock-controller-timed: $(CONTROLLER_NETLIST) $(TIMED_INPUTS) $(TIMED_SOURCES)
 	for corner in $(CHECK_CORNERS); do \
 	  name=clock_controller_timed_$$corner; \
 	  echo "== $$name"; \
-	  if ! $(call timed_controllers,$$corner,$(VIEWS)/$(TOP)_$$corner.sdf,$(TIMED_DIR)/$$corner) \
+	  if ! $(call timed_controllers,$$corner,$(VIEWS)/$(SLOT_NAME)_$$corner.sdf,$(TIMED_DIR)/$$corner) \
 	      > $(LOGS)/$$name.log 2>&1; then \
 	    failed=$$((failed + 1)); \
 	  fi; \
@@ -299,14 +299,14 @@ clock-controller-timed: $(CONTROLLER_NETLIST) $(TIMED_INPUTS) $(TIMED_SOURCES)
 
 # A copy of the slow corner's delays in which the OR gate of the dfi
 # controller falls slowly must fail on the dfi controller alone.
-clock-controller-timed-bad: $(CONTROLLER_NETLIST) $(VIEWS)/$(TOP)_SS.sdf $(TIMED_DIR)/probes_SS.txt $(TIMED_SOURCES) \
+clock-controller-timed-bad: $(CONTROLLER_NETLIST) $(VIEWS)/$(SLOT_NAME)_SS.sdf $(TIMED_DIR)/probes_SS.txt $(TIMED_SOURCES) \
                             $(TIMED_SLOW_OR)
 	@echo "== clock_controller_timed_bad"
 	@mkdir -p $(TIMED_DIR)/bad
-	@sed -f $(TIMED_SLOW_OR) $(VIEWS)/$(TOP)_SS.sdf > $(TIMED_DIR)/bad/$(TOP)_SS.sdf
-	@if cmp -s $(VIEWS)/$(TOP)_SS.sdf $(TIMED_DIR)/bad/$(TOP)_SS.sdf; then \
+	@sed -f $(TIMED_SLOW_OR) $(VIEWS)/$(SLOT_NAME)_SS.sdf > $(TIMED_DIR)/bad/$(SLOT_NAME)_SS.sdf
+	@if cmp -s $(VIEWS)/$(SLOT_NAME)_SS.sdf $(TIMED_DIR)/bad/$(SLOT_NAME)_SS.sdf; then \
 	  echo "== the slow OR edit matched nothing"; exit 1; fi
-	@if $(call timed_controllers,SS,$(TIMED_DIR)/bad/$(TOP)_SS.sdf,$(TIMED_DIR)/bad) \
+	@if $(call timed_controllers,SS,$(TIMED_DIR)/bad/$(SLOT_NAME)_SS.sdf,$(TIMED_DIR)/bad) \
 	      > $(TIMED_DIR)/bad/check.log 2>&1; then \
 	  echo "== the timed controller check passed a slow OR fall"; exit 1; fi
 	@grep -q '^FAIL  dfi,' $(TIMED_DIR)/bad/check.log
@@ -336,9 +336,10 @@ hold-cells: $(HOLD_DEF) $(if $(HOLD_SPEF),$(HOLD_SPEF)) scripts/hold_cells.tcl f
 # Pin table
 # ------------------------------------------------------------------------------
 
-# The integration notes' pin table is generated from the final DEF. The
-# target rewrites it in place, and the diff shows what moved.
-PIN_DOC ?= doc/integration.rst
+# The pin table of each slot's integration notes (doc/integration.rst,
+# doc/integration_square.rst) is generated from the final DEF. The target
+# rewrites it in place, and the diff shows what moved.
+PIN_DOC ?= doc/integration$(if $(filter-out tall,$(SLOT)),_$(SLOT)).rst
 
 .PHONY: pin-table
 pin-table: $(FINAL_DEF) scripts/pin_table.tcl flow/pin_plan.tcl flow/settings.tcl
@@ -434,16 +435,16 @@ $(MODEL_SDC_DIR)/func.sdc: $(SDC_FILES)
 # libraries, because with several corners loaded every model takes the slow
 # corner's clock-to-output.
 define timing_view
-$(VIEWS)/$(TOP)_$(1).lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC_DIR)/func.sdc scripts/write_views.tcl
+$(VIEWS)/$(SLOT_NAME)_$(1).lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC_DIR)/func.sdc scripts/write_views.tcl
 	@mkdir -p $(VIEWS)
-	$$(call run,view_$(1),env VIEW_CORNER=$(1) VIEW_LIBS="$$(call corner_libs,$(1))" VIEW_DEF=$(FINAL_DEF) \
-	  VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_LIBERTY=$$@ \
-	  VIEW_LEF=$(if $(filter SS,$(1)),$(VIEWS)/$(TOP).lef) $(PNR_SIDE) scripts/write_views.tcl)
+	$$(call run,view_$(1),env VIEW_NAME=$(SLOT_NAME) VIEW_CORNER=$(1) VIEW_LIBS="$$(call corner_libs,$(1))" \
+	  VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_LIBERTY=$$@ \
+	  VIEW_LEF=$(if $(filter SS,$(1)),$(VIEWS)/$(SLOT_NAME).lef) $(PNR_SIDE) scripts/write_views.tcl)
 	@test -s $$@
 
 # The kit has one set of extraction rules, so every corner's file holds the
 # same extraction.
-$(VIEWS)/$(TOP)_$(1).spef: $(FINAL_SPEF)
+$(VIEWS)/$(SLOT_NAME)_$(1).spef: $(FINAL_SPEF)
 	@mkdir -p $(VIEWS)
 	cp $$< $$@
 endef
@@ -453,7 +454,7 @@ $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 # session, because with several corners loaded the fast corner's delays come
 # out slow.
 define delay_file
-$(VIEWS)/$(TOP)_$(1).sdf: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/write_sdf.tcl
+$(VIEWS)/$(SLOT_NAME)_$(1).sdf: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/write_sdf.tcl
 	@mkdir -p $(VIEWS)
 	$$(call run,sdf_$(1),env SDF_LIBS="$$(call corner_libs,$(1))" SDF_DEF=$(FINAL_DEF) SDF_SPEF=$(FINAL_SPEF) \
 	  SDF_CONSTRAINTS=$(dir $(FLOW_SDC)) SDF_FILE=$$@ $(PNR_SIDE) scripts/write_sdf.tcl)
@@ -462,22 +463,22 @@ endef
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call delay_file,$(corner))))
 
 # The abstract is written in the slow corner's session.
-$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_SS.lib
+$(VIEWS)/$(SLOT_NAME).lef: $(VIEWS)/$(SLOT_NAME)_SS.lib
 	@test -s $@
 
-$(VIEWS)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS)/$(SLOT_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).v: $(FINAL_NETLIST)
+$(VIEWS)/$(SLOT_NAME).v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).def: $(FINAL_DEF)
+$(VIEWS)/$(SLOT_NAME).def: $(FINAL_DEF)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).odb: $(FINAL_DB)
+$(VIEWS)/$(SLOT_NAME).odb: $(FINAL_DB)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -488,15 +489,15 @@ $(VIEWS)/$(TOP).odb: $(FINAL_DB)
 # Each resolved file is read on the views' netlist and parasitics, in a
 # session that holds nothing of the sign-off installation.
 # readback: constraints, corner
-readback = env READBACK_SDC=$(1) READBACK_LIBS="$(call corner_libs,$(2))" READBACK_NETLIST=$(VIEWS)/$(TOP).v \
-           READBACK_SPEF=$(VIEWS)/$(TOP)_$(2).spef READBACK_HELPER=$(SDC_HELPER) \
+readback = env READBACK_SDC=$(1) READBACK_LIBS="$(call corner_libs,$(2))" READBACK_NETLIST=$(VIEWS)/$(SLOT_NAME).v \
+           READBACK_SPEF=$(VIEWS)/$(SLOT_NAME)_$(2).spef READBACK_HELPER=$(SDC_HELPER) \
            $(PNR_SIDE) scripts/readback_constraints.tcl
 
 # Each mode's constraints are written as one file for each corner, with the
 # port budgets turned into numbers on the final layout and every sourced file
 # in place.
 define resolved_constraints
-$(VIEWS)/$(TOP)_$(3)_$(1)_$(2).sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/resolve_constraints.tcl
+$(VIEWS)/$(SLOT_NAME)_$(3)_$(1)_$(2).sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/resolve_constraints.tcl
 	@mkdir -p $(VIEWS)
 	$$(call run,resolve_$(3)_$(1)_$(2),env CORE_PERIOD_PS=$(call grade_period,$(3)) RESOLVE_CORNER=$(2) \
 	  RESOLVE_LIBS="$$(call corner_libs,$(2))" RESOLVE_DEF=$(FINAL_DEF) RESOLVE_SPEF=$(FINAL_SPEF) \
@@ -504,10 +505,10 @@ $(VIEWS)/$(TOP)_$(3)_$(1)_$(2).sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scri
 	  scripts/resolve_constraints.tcl)
 	@grep '^resolved' $(LOGS)/resolve_$(3)_$(1)_$(2).log
 
-$(CHECKS)/readback/$(3)_$(1)_$(2).passed: $(VIEWS)/$(TOP)_$(3)_$(1)_$(2).sdc $(VIEWS)/$(TOP).v \
-                                          $(VIEWS)/$(TOP)_$(2).spef scripts/readback_constraints.tcl
+$(CHECKS)/readback/$(3)_$(1)_$(2).passed: $(VIEWS)/$(SLOT_NAME)_$(3)_$(1)_$(2).sdc $(VIEWS)/$(SLOT_NAME).v \
+                                          $(VIEWS)/$(SLOT_NAME)_$(2).spef scripts/readback_constraints.tcl
 	@mkdir -p $$(@D)
-	$$(call run,readback_$(3)_$(1)_$(2),$$(call readback,$(VIEWS)/$(TOP)_$(3)_$(1)_$(2).sdc,$(2)))
+	$$(call run,readback_$(3)_$(1)_$(2),$$(call readback,$(VIEWS)/$(SLOT_NAME)_$(3)_$(1)_$(2).sdc,$(2)))
 	@grep -E '^(ok|FAIL|worst)' $(LOGS)/readback_$(3)_$(1)_$(2).log
 	@touch $$@
 endef
@@ -519,12 +520,12 @@ READBACK_BAD := tests/cases/readback_missing_pin.sdc
 # The functional set with one more exception, on a pin that the netlist does
 # not have, must fail the read-back.
 .PHONY: views-readback-bad
-views-readback-bad: $(VIEWS)/$(TOP)_1200_func_SS.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_SS.spef \
+views-readback-bad: $(VIEWS)/$(SLOT_NAME)_1200_func_SS.sdc $(VIEWS)/$(SLOT_NAME).v $(VIEWS)/$(SLOT_NAME)_SS.spef \
                     scripts/readback_constraints.tcl $(READBACK_BAD)
 	@echo "== readback_bad"
 	@mkdir -p $(CHECKS)/readback_bad $(LOGS)
-	@cat $(VIEWS)/$(TOP)_1200_func_SS.sdc $(READBACK_BAD) > $(CHECKS)/readback_bad/$(TOP)_1200_func_SS.sdc
-	@if $(call readback,$(CHECKS)/readback_bad/$(TOP)_1200_func_SS.sdc,SS) > $(LOGS)/readback_bad.log 2>&1; then \
+	@cat $(VIEWS)/$(SLOT_NAME)_1200_func_SS.sdc $(READBACK_BAD) > $(CHECKS)/readback_bad/$(SLOT_NAME)_1200_func_SS.sdc
+	@if $(call readback,$(CHECKS)/readback_bad/$(SLOT_NAME)_1200_func_SS.sdc,SS) > $(LOGS)/readback_bad.log 2>&1; then \
 	  echo "== the read-back passed an exception on a missing pin"; exit 1; fi
 	@grep -q '^FAIL .*u_core_clock.u_pll_gate.u_icg/ENB' $(LOGS)/readback_bad.log
 	@grep '^FAIL' $(LOGS)/readback_bad.log
@@ -534,11 +535,11 @@ views-readback-bad: $(VIEWS)/$(TOP)_1200_func_SS.sdc $(VIEWS)/$(TOP).v $(VIEWS)/
 # Views
 # ------------------------------------------------------------------------------
 
-VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).odb \
-              $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-              $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(TOP)_$(corner).sdf) \
+VIEW_FILES := $(VIEWS)/$(SLOT_NAME).gds $(VIEWS)/$(SLOT_NAME).lef $(VIEWS)/$(SLOT_NAME).v $(VIEWS)/$(SLOT_NAME).def $(VIEWS)/$(SLOT_NAME).odb \
+              $(foreach corner,$(CORNERS),$(VIEWS)/$(SLOT_NAME)_$(corner).lib $(VIEWS)/$(SLOT_NAME)_$(corner).spef) \
+              $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(SLOT_NAME)_$(corner).sdf) \
               $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),\
-                $(VIEWS)/$(TOP)_$(grade)_$(mode)_$(corner).sdc)))
+                $(VIEWS)/$(SLOT_NAME)_$(grade)_$(mode)_$(corner).sdc)))
 
 READBACKS  := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),\
                 $(CHECKS)/readback/$(grade)_$(mode)_$(corner).passed)))
@@ -550,9 +551,9 @@ views: $(VIEW_FILES) $(READBACKS)
 # The released abstract is committed, and sign-off compares every new one
 # with it, so a pin that moves fails sign-off. This target renews it.
 .PHONY: release-lef
-release-lef: $(VIEWS)/$(TOP).lef
+release-lef: $(VIEWS)/$(SLOT_NAME).lef
 	@mkdir -p views
-	cp $< views/$(TOP).lef
+	cp $< views/$(SLOT_NAME).lef
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -643,8 +644,8 @@ idle-power-bad: idle-power $(IDLE_RENAMED)
 
 # The static drop of both rails at the 1,200 MHz grade, drawn from the ir
 # folder of a finished sign-off run over the layout that it judged
-IR_SIGNOFF    ?= $(BUILD)/signoff/$(TOP)_1200
-IR_LIMITS     ?= signoff/$(TOP)_1200.limits.toml
+IR_SIGNOFF    ?= $(BUILD)/signoff/$(SLOT_NAME)_1200
+IR_LIMITS     ?= signoff/$(SLOT_NAME)_1200.limits.toml
 IR_MAP        ?= $(LAYOUT)/$(TOP).ir.png
 
 .PHONY: ir-map
@@ -661,7 +662,7 @@ ir-map: $(FINAL_DEF) $(IR_LIMITS) scripts/ir_map.py
 POWER_SIGNOFF  ?= $(SIGNOFF_OUT)
 POWER_DEF      ?= $(FINAL_DEF)
 POWER_RTL      ?= $(RTL)
-POWER_LIMITS   ?= signoff/$(TOP).limits.toml
+POWER_LIMITS   ?= signoff/$(SLOT_NAME).limits.toml
 POWER_REPORT   ?= $(CHECKS)/power_breakdown.rpt
 POWER_SOURCES  := scripts/power_breakdown.sh scripts/power_breakdown.tcl scripts/power_breakdown.py \
                   scripts/power_bank_count.sv tools/verilate.sh design.json

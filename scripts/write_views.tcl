@@ -28,7 +28,8 @@ read_spef $env(VIEW_SPEF)
 # Views
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name $env(TOP)_$env(VIEW_CORNER) -cell_name $env(TOP) $env(VIEW_LIBERTY)
+# The library takes the name of the slot's views, the cell that of the block.
+write_timing_model -library_name $env(VIEW_NAME)_$env(VIEW_CORNER) -cell_name $env(TOP) $env(VIEW_LIBERTY)
 
 # The abstract is a committed view, compared with each new one by sign-off,
 # so its first line names the make target that writes it. The writer's own
@@ -39,7 +40,7 @@ if {[info exists env(VIEW_LEF)] && $env(VIEW_LEF) ne ""} {
   set lines [split [string trimright [read $file] \n] \n]
   close $file
   set file [open $env(VIEW_LEF) w]
-  puts $file "# $env(TOP).lef: abstract of the routed block, written by make views (scripts/write_views.tcl)"
+  puts $file "# [file tail $env(VIEW_LEF)]: abstract of the routed block, written by make views (scripts/write_views.tcl)"
   foreach line $lines {
     if {![string match "#*" $line]} {
       puts $file $line
