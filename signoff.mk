@@ -351,14 +351,16 @@ pin-table: $(FINAL_DEF) scripts/pin_table.tcl flow/pin_plan.tcl flow/settings.tc
 # ------------------------------------------------------------------------------
 
 # Each check runs, and the target then fails if any of them failed. A check
-# that fails with a row of its own name in the pending list counts as open,
+# that fails with a row of its own key in the pending list counts as open,
 # as the sign-off command counts its own items, and a listed check that
-# passes fails the target until its row is removed.
-PENDING := signoff/pending
+# passes fails the target until its row is removed. The key is the check's
+# name in the tall slot (scan-shift, clock-duty@1000) and carries the slot in
+# the others (scan-shift@square, clock-duty@square@1000).
+PENDING      := signoff/pending
+PENDING_SLOT := $(if $(filter-out tall,$(SLOT)),@$(SLOT))
 
 # Checks of the layout, and checks that read the constraints or a sign-off
-# run, which run once for each grade (CHECK@GRADE). A pending row names the
-# check alone and covers both grades.
+# run, which run once for each grade (CHECK@GRADE).
 PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad \
                   clock-controller-netlist clock-controller-netlist-bad \
                   clock-controller-timed clock-controller-timed-bad spare-cells spare-cells-bad \
@@ -390,18 +392,18 @@ floorplan-final: $(FINAL_DEF) $(FLOOR_DEF)
 signoff-scripts:
 	@failed=""; open=""; stale=""; \
 	for entry in $(PROJECT_CHECKS); do \
-	  check=$${entry%@*}; settings=""; \
+	  check=$${entry%@*}; settings=""; key=$$check$(PENDING_SLOT); \
 	  case $$entry in \
-	    *@1000) settings="$(call grade_vars,1000)";; \
-	    *@1200) settings="$(call grade_vars,1200)";; \
+	    *@1000) settings="$(call grade_vars,1000)"; key=$$key@1000;; \
+	    *@1200) settings="$(call grade_vars,1200)"; key=$$key@1200;; \
 	  esac; \
-	  listed=$$(grep -c "^$$check[[:space:]]" $(PENDING) 2>/dev/null); \
+	  listed=$$(grep -c "^$$key[[:space:]]" $(PENDING) 2>/dev/null); \
 	  if $(SIGNOFF_MAKE) $$check $$settings; then \
-	    if [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then stale="$$stale $$entry"; fi; \
+	    if [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then stale="$$stale $$key"; fi; \
 	  elif [ "$$listed" != "" ] && [ "$$listed" -gt 0 ]; then \
-	    open="$$open $$entry"; \
+	    open="$$open $$key"; \
 	  else \
-	    failed="$$failed $$entry"; \
+	    failed="$$failed $$key"; \
 	  fi; \
 	done; \
 	count() { echo $$1 | wc -w; }; \
