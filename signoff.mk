@@ -561,9 +561,13 @@ release-lef: $(VIEWS)/$(SLOT_NAME).lef
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off command and the project's checks all run, and the target then
-# fails if any of them failed.
-.PHONY: signoff clean-signoff
+# The sign-off command and the project's checks all run on the slot's
+# layout, and the target then fails if any of them failed. SIGNOFF_FLAGS
+# goes to each sign-off run (--record renews the slot's rows of
+# runs/signoff.csv).
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-release clean-signoff
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
 	@mkdir -p $(LOGS)
 	@failed=""; \
@@ -573,8 +577,8 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 	    1000) toml=$(call grade_toml,1000); out=$(BUILD)/signoff/$(call grade_name,1000);; \
 	    1200) toml=$(call grade_toml,1200); out=$(BUILD)/signoff/$(call grade_name,1200);; \
 	  esac; \
-	  echo "== signoff run $$toml"; \
-	  signoff run $$toml --out $$out > $(LOGS)/signoff_$$grade.log 2>&1 || failed="$$failed signoff@$$grade"; \
+	  echo "== signoff run $$toml $(SIGNOFF_FLAGS)"; \
+	  signoff run $$toml --out $$out $(SIGNOFF_FLAGS) > $(LOGS)/signoff_$$grade.log 2>&1 || failed="$$failed signoff@$$grade"; \
 	  tail -n 20 $(LOGS)/signoff_$$grade.log; \
 	done; \
 	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
@@ -582,8 +586,45 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
 	echo "== signoff passed"
 
+# The release bars on the layout and views that make signoff left, one
+# grade after the other
+signoff-release:
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	for grade in $(GRADES); do \
+	  case $$grade in \
+	    1000) toml=$(call grade_toml,1000); out=$(BUILD)/signoff-release/$(call grade_name,1000);; \
+	    1200) toml=$(call grade_toml,1200); out=$(BUILD)/signoff-release/$(call grade_name,1200);; \
+	  esac; \
+	  echo "== signoff run $$toml --release"; \
+	  signoff run $$toml --release --out $$out > $(LOGS)/release_$$grade.log 2>&1 || failed="$$failed release@$$grade"; \
+	  tail -n 5 $(LOGS)/release_$$grade.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== signoff-release failed:$$failed"; exit 1; fi
+
 clean-signoff:
-	rm -rf $(CHECKS) $(BUILD)/checks-placed $(VIEWS) $(MODEL_SDC_DIR) $(BUILD)/parasitics $(BUILD)/signoff
+	rm -rf $(CHECKS) $(BUILD)/checks-placed $(VIEWS) $(MODEL_SDC_DIR) $(BUILD)/parasitics $(BUILD)/signoff \
+	  $(BUILD)/signoff-release
+
+# ------------------------------------------------------------------------------
+# Sign-off of both slots
+# ------------------------------------------------------------------------------
+
+# Each slot is built and signed off at both grades, then every configuration
+# is run under the release bars. The runs go one after the other, because a
+# sign-off run takes much of the machine's memory. The target fails if any
+# of them failed.
+.PHONY: signoff-all
+signoff-all:
+	@failed=""; \
+	for slot in $(SLOTS); do \
+	  $(MAKE) --no-print-directory SLOT=$$slot signoff || failed="$$failed signoff@$$slot"; \
+	done; \
+	for slot in $(SLOTS); do \
+	  $(MAKE) --no-print-directory SLOT=$$slot signoff-release || failed="$$failed release@$$slot"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== signoff-all failed:$$failed"; exit 1; fi; \
+	echo "== signoff-all passed"
 
 # ------------------------------------------------------------------------------
 # Idle power
