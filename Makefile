@@ -429,16 +429,21 @@ ci-flow: global-place
 # Landing checks
 # ------------------------------------------------------------------------------
 
-# Function sign-off on the sources, the clock controller bench, the flow
-# through global placement with its checks, and the early sign-off of the
-# placed layout. Each step stops the target when it fails.
-CI_CHECKS := function clock-controller clock-controller-bad gray-pointer gray-pointer-bad flow early
+# Function sign-off on the sources, the clock controller bench, and for
+# each slot the flow through global placement with its checks and the early
+# sign-off of the stitched layout. Each step stops the target when it fails.
+CI_CHECKS := function clock-controller clock-controller-bad gray-pointer gray-pointer-bad \
+             $(foreach slot,$(SLOTS),flow@$(slot) early@$(slot))
 
-.PHONY: ci ci-function ci-clock-controller ci-gray-pointer
+.PHONY: ci ci-function ci-clock-controller ci-gray-pointer ci-early
 ci: ci-function ci-clock-controller ci-gray-pointer
-	@$(MAKE) --no-print-directory ci-flow
-	@$(MAKE) --no-print-directory early EARLY_DEF=$(STITCHED_DEF)
+	@for slot in $(SLOTS); do \
+	   $(MAKE) --no-print-directory SLOT=$$slot ci-flow ci-early || exit 1; \
+	 done
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+
+ci-early: $(STITCHED_DEF)
+	@$(MAKE) --no-print-directory early EARLY_DEF=$(STITCHED_DEF)
 
 # The bench runs at both grades; coverage and mutants at the 1,000 MHz grade.
 ci-function:
