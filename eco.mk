@@ -63,6 +63,11 @@ SPARE_REPORT ?= $(ECO_DIR)/spare_report.rpt
 SPARE_MOVED  := tests/cases/spare_moved.awk
 SPARE_FAR    := tests/cases/spare_counter_far.awk
 
+# An ingress island of the slot, which the bad case leaves short of an AO22
+SPARE_INGRESS_tall   := core21
+SPARE_INGRESS_square := core20
+SPARE_INGRESS        := $(SPARE_INGRESS_$(SLOT))
+
 # spare_report: layout, report
 spare_report = env SPARE_DEF=$(1) SPARE_START=$(ECO_START_DEF) SPARE_PLAN=$(SPARE_PLAN) SPARE_REPORT=$(2) \
                $(PNR_SIDE) scripts/spare_report.tcl
@@ -88,13 +93,13 @@ spare-report-bad: $(SPARE_DEF) $(SPARE_PLAN) scripts/spare_report.tcl flow/eco_c
 	@grep -q '^MISS  spare_[^ ]*_inv[0-9]* moved' $(ECO_DIR)/spare_bad/spare_report.rpt
 	@grep -q '^MISS  spare_[^ ]*_nor[0-9]* is PLACED' $(ECO_DIR)/spare_bad/spare_report.rpt
 	@grep '^MISS' $(ECO_DIR)/spare_bad/spare_report.rpt
-	@awk -f $(SPARE_FAR) $(SPARE_DEF) > $(ECO_DIR)/spare_bad/far.def
+	@awk -v island=$(SPARE_INGRESS) -f $(SPARE_FAR) $(SPARE_DEF) > $(ECO_DIR)/spare_bad/far.def
 	@if cmp -s $(SPARE_DEF) $(ECO_DIR)/spare_bad/far.def; then echo "== the counter edit matched nothing"; exit 1; fi
 	@if $(call spare_report,$(ECO_DIR)/spare_bad/far.def,$(ECO_DIR)/spare_bad/far_report.rpt) \
 	      > $(LOGS)/spare_report_far.log 2>&1; then \
 	  echo "== the spare report passed a counter register far from its island"; exit 1; fi
 	@grep -q '^MISS  u_cmd_ingress.mismatch_count.* from its counter island count00' $(ECO_DIR)/spare_bad/far_report.rpt
-	@grep -q '^MISS  ingress island core21 holds only 1 mux' $(ECO_DIR)/spare_bad/far_report.rpt
+	@grep -q '^MISS  ingress island $(SPARE_INGRESS) holds only 1 mux' $(ECO_DIR)/spare_bad/far_report.rpt
 	@grep '^MISS' $(ECO_DIR)/spare_bad/far_report.rpt
 	@echo "== spare_report_bad failed as expected"
 

@@ -3,8 +3,17 @@
 # ==============================================================================
 
 # The first TAG_MISMATCH_COUNT register goes 30 um east, and the second AO22
-# of spare_core21 is renamed as an AOI22 of the same island, in its
-# component and on its nets.
+# of the ingress island given as island (core21 in the tall slot) is renamed
+# as an AOI22 of the same island, in its component and on its nets.
+#   awk -v island=core21 -f spare_counter_far.awk DEF > COPY
+BEGIN {
+  if (island == "") {
+    print "no ingress island given" > "/dev/stderr"
+    exit 1
+  }
+  from = "spare_" island "_mux1 "
+  to = "spare_" island "_aoi9 "
+}
 /^ *- u_cmd_ingress\.mismatch_count/ && !moved {
   match($0, /\( [0-9]+ /)
   x = substr($0, RSTART + 2, RLENGTH - 3)
@@ -12,6 +21,12 @@
   moved = 1
 }
 {
-  gsub(/spare_core21_mux1 /, "spare_core21_aoi9 ")
+  renamed += gsub(from, to)
 }
 { print }
+END {
+  if (island != "" && !renamed) {
+    print from "not found" > "/dev/stderr"
+    exit 1
+  }
+}
