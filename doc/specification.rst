@@ -24,7 +24,9 @@ both bursts on the same DFI edge.
 The block is one flat level, ``lugger_wdp``, of about 39,400 placed cells and
 eight SRAM macros in the ASAP7 kit. Its throughput is two bursts every three
 DFI cycles (22.76 GB/s at 8,533 MT/s), and its ingress accepts one sector per
-core cycle.
+core cycle. One synthesized netlist is laid out for two slots of the same
+area, a tall slot 1.6 times as tall as wide (release 2.0) and a square slot
+(release 2.1).
 
 2 Data formats
 ==============
@@ -699,6 +701,10 @@ and 10.0 - 4.0 - 0.03 = 5.97 ns).
 7 Floorplan
 ===========
 
+Sections 7.1 to 7.6 give the floorplan of the tall slot, and section 7.7
+that of the square slot, which differs in the outline, the macro places, the
+pin segments and the spare sites.
+
 7.1 Outline
 -----------
 
@@ -924,10 +930,12 @@ from one run to the next, so their islands are placed by the stage
 global placement has placed the group, and before the cells are legalized.
 A site moves by at most 6 um to find free rows for the whole island. Rows
 are cut around every macro and its halo, so no island stands there, and
-sites under the macros are left out. No island stands within 4 um of the
-path of the core clock trunk (north from the core clock controller to
-mid-height, then east to the middle of the core) or within 8 um of a clock
-pin.
+sites under the macros are left out. The islands placed before global
+placement stand at least 4 um from the path of the core clock trunk (north
+from the core clock controller to mid-height, then east to the middle of the
+core) and 8 um from every clock pin. The counter islands keep clear of the
+clock pins only, because the trunk is built after them and its buffers are
+legalized around them.
 
 ============== ========= ==============================================================
 Region         Islands   Sites
@@ -999,6 +1007,203 @@ later change, which is given to ``make eco`` as ``ECO_CHANGES``, and would
 be judged by a sign-off configuration of its own with a ``[frozen]`` table
 against the base DEF of 2.0. ``make spare-cells`` counts the spares by
 region and kind.
+
+7.7 Square slot
+---------------
+
+The square slot places the same netlist beside a PHY whose x24 slice is
+shorter along the die edge, so the slot is as tall as wide. Every interface
+keeps its edge (streams west, DFI east, register port and scan south,
+``core_clk`` and ``shift_clk`` at the south-west corner), and every target
+and port budget is that of the tall slot. The flow builds it with
+``SLOT=square`` from the settings of ``flow/slots/square.tcl`` and shares
+every other script with the tall slot. Both slots start from one synthesized
+netlist, and the tall slot rebuilt by this flow equals the final DEF and
+netlist of release 2.0 byte for byte.
+
+7.7.1 Outline
+~~~~~~~~~~~~~
+
+The square keeps the core area frozen with the RTL, 120.474 x 192.78 um or
+23,225 um2, and sets it at 1:1 on the site grid, with an even number of
+rows as in the tall slot::
+
+    side   = sqrt(23,225)            = 152.40 um
+    width  = 2,822 sites x 0.054 um  = 152.388 um
+    height = 564 rows x 0.27 um      = 152.28 um
+
+The core is 23,205.6 um2, 0.09% below the tall slot's, and with the margin
+of 2.16 um the die is 156.708 x 156.6 um, 24,540.5 um2, inside the limits
+of 24,080 to 25,070 um2. With the same cells and macros as the tall slot,
+the floorplan holds 51.4% with scan flops and taps, and sign-off counts
+54.1% on the routed layout (run R46).
+
+The dfi strip is sized as in section 7.3, from the dfi register area times
+2.2 for the logic between the registers, over the core height at 54%. On the
+shorter core this exceeds the 16 um minimum::
+
+    strip  = 2.2 x 619.6 / (152.28 x 0.54) = 16.58 um
+
+The strip runs from x 137.97 to 154.55 um over the full height.
+
+7.7.2 Macro rows
+~~~~~~~~~~~~~~~~
+
+A column of the four 64x256 macros needs 187.2 um plus halos, more than the
+core height. A macro may be mirrored about its vertical axis but not turned
+by 90 degrees, because its M4 signal pins and M4 supply stripes would then
+run across their layer's direction and the M5 straps could no longer reach
+the stripes. Each sub-channel's pair therefore stands in one row against the
+dfi strip, SC0's along the north edge and SC1's along the south edge. The
+west macro of each pair (``u_sram_N_0``) is mirrored and the east one
+(``u_sram_N_1``) is not, so both pin columns open onto one channel between
+them. The east macros stand one halo from the strip. The 64x28 pairs stand
+at the west end of the band between the rows, one halo from the 64x256
+macros, mirrored so that their pins face the packers. The following table
+gives the places of run R46.
+
+=========================== ====== ================ ================== ============
+Macro                       Orient x (um)           y (um)             Pins face
+=========================== ====== ================ ================== ============
+``u_ingress.u_sram_0_0``    MY     45.47 to 78.72   107.616 to 154.416 east
+``u_ingress.u_sram_0_1``    R0     102.72 to 135.97 107.616 to 154.416 west
+``u_ingress.u_sram_1_0``    MY     45.47 to 78.72   2.16 to 48.96      east
+``u_ingress.u_sram_1_1``    R0     102.72 to 135.97 2.16 to 48.96      west
+``u_meta_queue.u_sram_0_0`` MY     45.47 to 60.10   99.648 to 105.648  east
+``u_meta_queue.u_sram_0_1`` MY     45.47 to 60.10   91.68 to 97.68     east
+``u_meta_queue.u_sram_1_0`` MY     45.47 to 60.10   50.976 to 56.976   east
+``u_meta_queue.u_sram_1_1`` MY     45.47 to 60.10   58.992 to 64.992   east
+=========================== ====== ================ ================== ============
+
+The channel between the macros of a pair is 24 um wide (x 78.72 to
+102.72 um), 20 um of rows inside the halos. It holds the pair's write
+buffers and read registers, about 780 scan flops of 355 um2, and the SRAM
+clock buffers, while the 2 x 521 macro pins on the same M4 heights face
+each other across it. A row piece under 16 um gets no tap (section 7.3), so
+a narrower channel would leave these cells without legal rows, and in run
+R43 a pin edge facing a region of 34 um already reached 120% of the routing
+capacity. At 20 um of rows the flops fill about 38% of the channel.
+
+7.7.3 Regions
+~~~~~~~~~~~~~
+
+The macro rows divide the core into the regions of the following table. The
+band lies between the two rows of 64x256 macros, from the west region to the
+strip. The densities are the placed cells over the rows less taps and fixed
+cells at the first placement (run R46, ``make SLOT=square
+region-density``), against the plan.
+
+============== ======================= ============================================ ===== =====
+Region         Extent (um)             Contents                                     Plan  R46
+============== ======================= ============================================ ===== =====
+dfi strip      x 137.97 to 154.55,     As in the tall slot (section 7.2)            41%   27.5%
+               full height
+Channel north  x 78.72 to 102.72,      SC0's write buffers, read registers and      38%   45.1%
+               y 107.616 to 154.416    SRAM clock buffers
+Channel south  x 78.72 to 102.72,      SC1's write buffers, read registers and      38%   59.0%
+               y 2.16 to 48.96         SRAM clock buffers
+Band           x 43.47 to 137.97,      Syndrome and packer registers, ECC trees     49%   55.5%
+               y 50.96 to 105.62       and FIFO storage of both sub-channels, SC0
+                                       in the north half and SC1 in the south half,
+                                       each FIFO against the strip, and the 64x28
+                                       pairs at the west end
+West region    x 2.16 to 43.47,        Input registers, skid register, slot valid   24%   20.3%
+               full height             table, command ingress, metadata queues,
+                                       and in the south the register port near
+                                       ``cfg_clk`` and the status counters
+============== ======================= ============================================ ===== =====
+
+Global routing of run R46 had no overflow. Its tightest area reached 108% of
+the capacity that detailed routing can fill, at (45.6, 101.5) um at the
+corner of SC0's 64x28 pair, and 0.2% of the die lay above 100%. The
+congestion is highest along the axis of the channels through the band and
+along the west edge of the strip.
+
+7.7.4 Choice of arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The alternative to the rows was the staggered columns of the tall slot,
+shortened to the square with SC1's pair off the west edge. It was to be
+placed and judged against the rows if their first placement showed a region
+too dense, congestion that routing could not clear, or a first clock tree
+over 340 ps at SS. Run R46 showed none of these, so the rows arrangement is
+kept and the alternative was not placed:
+
+- No region lies above the placer's target density of 62%. The band and
+  both channels are denser than the plan, the south channel most at 59.0%,
+  and the west region and the strip are lighter.
+- Global routing has no overflow.
+- The first clock tree reaches the latest core register at 320.1 ps at SS,
+  under 340 ps (section 8.5).
+- The routed setup slack at 1,200 MHz is +48.8 ps on the flow's extraction
+  and +57.1 ps at sign-off.
+
+7.7.5 Pin plan
+~~~~~~~~~~~~~~
+
+The pins follow the rules of section 7.4, with the same groups, order,
+layers and shapes, on the segments of the following table. No macro stands
+on the west edge, so the stream pins are centred on it. Their segment caps
+the pitch at 0.288 um, that of the tall slot, so that the input registers
+keep one column of about one register a row. Without the cap they would
+spread over the whole edge at 9 tracks (0.432 um).
+
+============= ============================================ ==== =======
+Segment       Extent                                       Pins Pitch
+============= ============================================ ==== =======
+West, middle  Centred on the west edge, 95.6 um            332  0.288
+East, north   3 um above the middle to 1 um below the      168  0.432
+              north edge, 74.3 um
+East, middle  3 um either side of the middle               2    0.576
+East, south   1 um above the south edge to 3 um below the  168  0.432
+              middle, 74.3 um
+South, corner 1 to 4 um from the west edge                 3    0.576
+South, middle 5.0 um, 1 um past the corner pins, to SC1's  113  0.336
+              west macro less the halo, 43.47 um
+============= ============================================ ==== =======
+
+Each east segment holds its 168 pins at 9 tracks (0.432 um), since 10 tracks
+would need 80.6 um. Each DFI output register then has 1.6 rows of the
+strip's east column to itself, where the tall slot gives two. No macro
+shades the corner, so the south segment starts 1 um past the corner pins and
+ends at SC1's west macro, 38.5 um that hold 113 pins at 7 tracks
+(0.336 um). The register port and scan budgets of 2.0 and 4.0 ns leave room
+for the closer pitch.
+
+7.7.6 Spare cells
+~~~~~~~~~~~~~~~~~
+
+The islands follow the rules of section 7.5 on the square's outline. There
+are 49 islands and 788 spare cells, with 99.0 um2 of cell area. The plan
+estimated about 742 cells in 12 strip and 20 grid islands, but the rules
+give 13 strip sites on the 152.28 um strip and 30 grid sites clear of the
+macros. The following table gives the islands by region in run R48.
+
+========== ======= ===================================================================
+Region     Islands Sites
+========== ======= ===================================================================
+dfi strip  13      Along the middle of the strip, every 12 um
+core       30      The 24 um grid west of the strip, 36 sites of which 6 lie inside
+                   macros and are left out: 12 in the west region, 11 in the band,
+                   4 in the channels and 3 at the west edge of the strip beside the
+                   east macros. ``core20`` and ``core26``, the two within 30 um of
+                   the ``cmd`` site, hold the larger island.
+cmd        1       10 um inside the core from the middle of the ``cmd_`` pins
+reg        1       10 um inside the core from the middle of the ``reg_`` pins
+count      4       The middle of the bounding box of each status counter group
+========== ======= ===================================================================
+
+The status counters stand by the register port in the south of the west
+region, beside the trunk's path north from the core clock controller. With
+the rules of the tall slot (run R47) the fourth counter island found no
+room, because its site lay in the keep-out of the trunk, and two counter
+registers lay 14.4 and 12.5 um from their islands, over 12 um. The counter
+islands therefore keep clear of the clock pins only (section 7.5), and the
+square places each at the middle of its group's bounding box, not at the
+centroid, which keeps the farthest register nearest. In run R48 every
+counter register lies within 12 um of its island (farthest 10.9 um) and
+every register within 26 um of an island (farthest 25.2 um). The spare
+check holds ``core20`` and ``core26`` to three NOR2 and two AO22 each.
 
 8 Clock trees
 =============
@@ -1200,6 +1405,42 @@ With extracted parasitics the three means lie within 6.7 ps at SS and
 10.0 ps at FF (run R11). The dfi tree spreads its own registers over
 71.4 ps at SS, which no matching of the means can remove.
 
+8.5 Core clock of the square slot
+---------------------------------
+
+In the square slot the heaviest core loads lie in the band, further from
+the corner pin than in the tall slot. A trunk run on from the corner to the
+band, above a tree that still spans the core, would add 35 to 50 ps against
+the 25 ps left under 350 ps (LUGGER-WDP Design Review, SQ-02). The core
+clock controller is therefore placed "far", on its port's wire at the east
+end of the south edge's free run from the ``core_clk`` pin, one halo and
+4 um before SC1's west macro, at (39.47, 2.16) um and about 36 um from the
+pin. The 1,206 core loads west of every macro (x < 43.47 um, the west
+region) hang on a branch buffer, ``core_branch`` (SLVT ``BUFx16f``), beside
+the first trunk buffer and fed from its output. The trunk, three
+``BUFx16f`` at most 40 um apart, runs north from (37.64, 2.43) um and then
+east to the centroid of the other loads at (75.91, 75.76) um, with 250 loads
+on its tap, so the tree below the trunk covers only the band, the channels
+and the macros. The tree builder put one ``BUFx4`` ahead of the branch
+buffer to balance the branch against the rest of the trunk (run R46), and
+the flow's check of the trunk after the build lists it. The dfi tree stays
+in the strip as in the tall slot.
+
+The following table gives the latest arrival at a core register at SS in
+``func``, with derates, from the flow's timer at the first clock tree and
+on the routed layout with the flow's extraction, rising and falling edge.
+
+=============================== =================== ===================
+Stage                           Square slot, R46    Tall slot, R43
+=============================== =================== ===================
+First clock tree                320.1 / 340.6 ps    314.1 / 332.9 ps
+Routed, flow's extraction       300.0 / 316.8 ps    318.4 / 332.2 ps
+=============================== =================== ===================
+
+At the sign-off of run R46 at 1,200 MHz the ``core_clk`` skew was 48.9 ps,
+and the port registers lay within 24.1 ps of their mean, against the
+41.7 ps that 5% of the period allows.
+
 9 Power grid
 ============
 
@@ -1274,6 +1515,15 @@ The worst drop still lies at the 64x28 macros, at (44.0, 192.0) um for
 VDD in the north and (97.3, 45.7) um for VSS in the south. ``make ir-map``
 draws both rails from the ``ir`` folder of a sign-off run at the 1,200 MHz
 grade (``runs/r43_ir_map.png``).
+
+The square slot takes this grid by query on its own macro places, with M6
+straps 0.544 um wide over every macro, M5 every 1.35 um over the 64x28
+macros and the M7 pins over the whole core. The grid generator warned of
+five rails beside the macros without a via up over two strap pitches, in the
+band's first row above SC1's pair and below SC0's pair and beside SC0's
+64x28 pair. The grid check of sign-off passed with every shape connected,
+and the worst static drop at the 1,200 MHz macro powers was 9.95 mV (1.42%)
+in run R46, against 10.8 mV (1.55%) in the tall slot.
 
 10 Scan
 =======
