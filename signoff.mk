@@ -336,10 +336,11 @@ hold-cells: $(HOLD_DEF) $(if $(HOLD_SPEF),$(HOLD_SPEF)) scripts/hold_cells.tcl f
 # Pin table
 # ------------------------------------------------------------------------------
 
-# The pin table of each slot's integration notes (doc/integration.rst,
-# doc/integration_square.rst) is generated from the final DEF. The target
+# The pin table of each slot in the integration notes is generated from the
+# final DEF, between the slot's own markers (".. pin table start" in the
+# tall slot, ".. pin table start (square)" in the square). The target
 # rewrites it in place, and the diff shows what moved.
-PIN_DOC ?= doc/integration$(if $(filter-out tall,$(SLOT)),_$(SLOT)).rst
+PIN_DOC ?= doc/integration.rst
 
 .PHONY: pin-table
 pin-table: $(FINAL_DEF) scripts/pin_table.tcl flow/pin_plan.tcl flow/settings.tcl

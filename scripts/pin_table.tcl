@@ -146,21 +146,24 @@ dict for {interface length} $wires {
   puts [format "  %-8s %10.1f um" $interface [um $length]]
 }
 
-# The table replaces the lines between its two markers in the document.
+# The table replaces the lines between its slot's two markers in the
+# document. Markers are matched as whole lines, because the tall slot's
+# markers begin those of the other slots.
 if {[info exists env(PIN_DOC)] && $env(PIN_DOC) ne ""} {
   set file [open $env(PIN_DOC)]
-  set text [read $file]
+  set text [split [read $file] \n]
   close $file
-  set start {.. pin table start}
-  set end   {.. pin table end}
-  set first [string first $start $text]
-  set last  [string first $end $text]
-  if {$first < 0 || $last < $first} {
-    error "$env(PIN_DOC) has no pin table markers"
+  set suffix [expr {$slot eq "tall" ? "" : " ($slot)"}]
+  set start ".. pin table start$suffix"
+  set end   ".. pin table end$suffix"
+  set first [lsearch -exact -all $text $start]
+  set last  [lsearch -exact -all $text $end]
+  if {[llength $first] != 1 || [llength $last] != 1 || $last < $first} {
+    error "$env(PIN_DOC) needs one pair of the lines '$start' and '$end'"
   }
-  set text "[string range $text 0 [expr {$first + [string length $start] - 1}]]\n\n[join $lines \n]\n\n[string range $text $last end]"
+  set text [concat [lrange $text 0 $first] {{}} $lines {{}} [lrange $text $last end]]
   set file [open $env(PIN_DOC) w]
-  puts -nonewline $file $text
+  puts -nonewline $file [join $text \n]
   close $file
-  puts "table written to $env(PIN_DOC)"
+  puts "table written to $env(PIN_DOC) between '$start' and '$end'"
 }
