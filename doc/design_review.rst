@@ -436,3 +436,78 @@ RTL changes that the grade needs, DR-27 and DR-28.
      - Placed and sign-off timing of the input paths at 0.8333 ns (runs
        R40 to R43; the worst path of R43 is the ``meta_data`` input at
        +56.1 ps), and the locked limits
+
+6 Findings on the square slot
+=============================
+
+The square slot lays out the same netlist in a slot as tall as wide, and its
+plan and limits were read against the requirements and the measured figures
+of release 2.0 (runs R43 and R44). The following table lists the three
+findings of that reading, SQ-01 to SQ-03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SQ-01
+     - serious
+     - The first plan gave each 64x256 pair and its channel 80 um, which
+       leaves 13.5 um between the macros and 9.5 um of rows inside the
+       halos. The flow gives no tap to a row piece under 16 um, so the
+       pair's write buffers and read registers (about 780 flops, 355 um2 in
+       445 um2 of rows, 80%) and its SRAM clock buffers would have no legal
+       rows, while 2 x 521 macro pins on the same M4 heights face each
+       other across the gap. In run R43 one pin edge facing a region of
+       34 um already reached 120% of the routing capacity.
+     - The channel is 24 um between the macros, 20 um of tapped rows at
+       about 38%. The 64x28 pairs stand at the west end of the band, the
+       west region is 41.3 um wide and the band 94.5 x 54.7 um. The south
+       pin segment runs 38.5 um from the corner pins to SC1's pair at
+       0.336 um. Section 7.7 of the specification gives the floorplan.
+     - Region densities at the first placement of run R46
+       (``make SLOT=square region-density``: band 55.5%, channels 45.1%
+       and 59.0%, every region under the placer's 62%) and its global
+       route (no overflow, 108% at the tightest place, 0.2% of the die over
+       100%). The floorplan check fails a row piece without a tap, as its
+       bad case ``tests/cases/row_piece_untapped.awk`` shows.
+   * - SQ-02
+     - serious
+     - The first plan counted the longer way from the corner pin to the
+       load centroid at a few picoseconds. In run R43 the first 34 um is the
+       port's own wire to the controller, and the trunk is three
+       ``BUFx16f`` over about 117 um. A trunk run on to a band about 170 um
+       from the pin needs five stages, 35 to 50 ps more with derate against
+       the 25 ps left under 350 ps, which gives 355 to 375 ps of insertion.
+     - The core clock controller stands on the port's wire at the east end
+       of the south edge's free run, about 36 um from the pin. The 1,206
+       loads of the west region hang on a branch off the first trunk
+       buffer, and the trunk of three ``BUFx16f`` runs to the centroid of
+       the other loads, so the tree below it covers only the band, the
+       channels and the macros. The arrangement is kept only if the first
+       clock tree measures at most 340 ps at SS, and otherwise the
+       floorplan changes before routing.
+     - Insertion of ``core_clk`` from its pin at the first clock tree of
+       run R46 (320.1 ps at SS against 314.1 ps in the tall slot) and routed
+       on the flow's extraction (300.0 ps), and the clock tree check at the
+       sign-off of both grades (R46 at 1,200 MHz: skew 48.9 ps, port
+       registers within 24.1 ps of their mean)
+   * - SQ-03
+     - minor
+     - Numbers of the first plan: the east DFI segment of 74.3 um holds 168
+       pins at 9 tracks (0.432 um), not 8. The band is 54.7 um tall, not
+       53, and the widths of the regions added up to 155 um, more than the
+       152.4 um core. The way from the pin to the end of the trunk in R43 is
+       about 151 um, not 155. Sixteen strip islands at a 12 um pitch need
+       192 um, more than the strip.
+     - The plan was corrected, and the specification derives the pin
+       pitches and the island counts from the outline. The rules give 13
+       strip islands and 30 grid islands, 788 spares, where the corrected
+       plan still estimated 12, 20 and about 742.
+     - The pin table of the square slot (``make SLOT=square pin-table``)
+       and the spare report of run R48 (49 islands, every counter register
+       within 12 um of its island and every register within 26 um of one)
