@@ -568,8 +568,8 @@ release-lef: $(VIEWS)/$(SLOT_NAME).lef
 # runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-release clean-signoff
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
+.PHONY: signoff-slot signoff-release clean-signoff
+signoff-slot: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_CHAINS)
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
@@ -584,10 +584,10 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(F
 	done; \
 	$(SIGNOFF_MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
 	$(SIGNOFF_MAKE) views-readback-bad || failed="$$failed views-readback-bad"; \
-	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
-	echo "== signoff passed"
+	if [ -n "$$failed" ]; then echo "== signoff of the $(SLOT) slot failed:$$failed"; exit 1; fi; \
+	echo "== signoff of the $(SLOT) slot passed"
 
-# The release bars on the layout and views that make signoff left, one
+# The release bars on the layout and views that make signoff-slot left, one
 # grade after the other
 signoff-release:
 	@mkdir -p $(LOGS)
@@ -615,17 +615,17 @@ clean-signoff:
 # is run under the release bars. The runs go one after the other, because a
 # sign-off run takes much of the machine's memory. The target fails if any
 # of them failed.
-.PHONY: signoff-all
-signoff-all:
+.PHONY: signoff
+signoff:
 	@failed=""; \
 	for slot in $(SLOTS); do \
-	  $(MAKE) --no-print-directory SLOT=$$slot signoff || failed="$$failed signoff@$$slot"; \
+	  $(MAKE) --no-print-directory SLOT=$$slot signoff-slot || failed="$$failed signoff@$$slot"; \
 	done; \
 	for slot in $(SLOTS); do \
 	  $(MAKE) --no-print-directory SLOT=$$slot signoff-release || failed="$$failed release@$$slot"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "== signoff-all failed:$$failed"; exit 1; fi; \
-	echo "== signoff-all passed"
+	if [ -n "$$failed" ]; then echo "== signoff failed:$$failed"; exit 1; fi; \
+	echo "== signoff passed"
 
 # ------------------------------------------------------------------------------
 # Idle power
