@@ -60,8 +60,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Nets of ports under case analysis, such as test_mode, are left alone by the
 # repair unless asked for, and their routed wires can break the slew limit.
+set repair_options {}
+if {$eco_slew_margin > 0} {
+  lappend repair_options -slew_margin $eco_slew_margin
+}
 begin_edit
-repair_design -case_ports
+repair_design -case_ports {*}$repair_options
 strip_output_cells
 puts "after the repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -276,6 +276,11 @@ set known_risks {
 set eco_hold_margin       10
 set hold_removal_rounds   6
 
+# Share of each slew limit (%) that the routed electrical repair keeps in
+# hand, for nets whose slew sign-off's extraction reads higher than the
+# flow's
+set eco_slew_margin       0
+
 # The trim of the cells that the routed repair left spare keeps more, since
 # rerouting after the trim moved the fast-corner hold slack by up to 4.9 ps
 # on the flow's own extraction (run R30: 9.76 ps before, 4.86 ps after, and

@@ -75,3 +75,13 @@ set clock_trunk_branch    1
 # region, each group spread over about 9 x 14 um, and from its centroid the
 # farthest register lay 14.4 um from the island against 12 um (run R47).
 set spare_counter_site    middle
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+
+# The sector data nets from the input registers in the west region to the
+# write buffers in the channels run up to 100 um. On two of them sign-off
+# read 0.331 ns of slew against the 0.32 ns limit where the flow read less
+# (run R48), so the routed repair keeps 5% of the limit in hand.
+set eco_slew_margin       5
