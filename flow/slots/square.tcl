@@ -83,5 +83,7 @@ set spare_counter_site    middle
 # The sector data nets from the input registers in the west region to the
 # write buffers in the channels run up to 100 um. On two of them sign-off
 # read 0.331 ns of slew against the 0.32 ns limit where the flow read less
-# (run R48), so the routed repair keeps 5% of the limit in hand.
-set eco_slew_margin       5
+# (run R48), and with 5% in hand one still read 0.3217 ns where the flow
+# read 0.3046 ns, 5.6% less (run R49). The routed repair keeps 10% of the
+# limit in hand.
+set eco_slew_margin       10
