@@ -45,3 +45,49 @@ lugger_wdp_1200,setup_slack_ns,0.056086
 lugger_wdp_1200,synth_cells,24916
 lugger_wdp_1200,timed_endpoints,66466
 lugger_wdp_1200,wire_length_um,339606
+lugger_wdp_square,bench_ingress_sectors_per_cycle,1
+lugger_wdp_square,bench_ingress_waits,0
+lugger_wdp_square,bench_write_gbps,22.756
+lugger_wdp_square,bench_write_gbps_efficiency,22.756
+lugger_wdp_square,bench_write_gbps_normal,22.76
+lugger_wdp_square,bench_write_latency_bound_checks,2
+lugger_wdp_square,bench_write_latency_conflict_ns,12.614
+lugger_wdp_square,bench_write_latency_isolated_ns,11.551
+lugger_wdp_square,bench_write_latency_max_ns,32.489
+lugger_wdp_square,cell_area_um2,5922.59
+lugger_wdp_square,cell_power_mw,14.49
+lugger_wdp_square,core_area_um2,23205.6
+lugger_wdp_square,die_area_um2,24540.5
+lugger_wdp_square,excepted_endpoints,12844
+lugger_wdp_square,exceptions,34
+lugger_wdp_square,hold_slack_ns,0.008426
+lugger_wdp_square,max_delays_ns,6.9375
+lugger_wdp_square,period_ns,1
+lugger_wdp_square,power_mw,67.1784
+lugger_wdp_square,setup_slack_ns,0.161668
+lugger_wdp_square,synth_cells,24916
+lugger_wdp_square,timed_endpoints,66466
+lugger_wdp_square,wire_length_um,310105
+lugger_wdp_square_1200,bench_ingress_sectors_per_cycle,1
+lugger_wdp_square_1200,bench_ingress_waits,0
+lugger_wdp_square_1200,bench_write_gbps,22.756
+lugger_wdp_square_1200,bench_write_gbps_efficiency,22.756
+lugger_wdp_square_1200,bench_write_gbps_normal,22.756
+lugger_wdp_square_1200,bench_write_latency_bound_checks,1
+lugger_wdp_square_1200,bench_write_latency_conflict_ns,11.416
+lugger_wdp_square_1200,bench_write_latency_isolated_ns,10.604
+lugger_wdp_square_1200,bench_write_latency_max_ns,33.325
+lugger_wdp_square_1200,cell_area_um2,5922.59
+lugger_wdp_square_1200,cell_power_mw,15.3955
+lugger_wdp_square_1200,core_area_um2,23205.6
+lugger_wdp_square_1200,die_area_um2,24540.5
+lugger_wdp_square_1200,excepted_endpoints,12844
+lugger_wdp_square_1200,exceptions,34
+lugger_wdp_square_1200,hold_slack_ns,0.008426
+lugger_wdp_square_1200,max_delays_ns,6.7708
+lugger_wdp_square_1200,period_ns,0.8333
+lugger_wdp_square_1200,power_mw,78.3731
+lugger_wdp_square_1200,setup_slack_ns,0.059165
+lugger_wdp_square_1200,synth_cells,24916
+lugger_wdp_square_1200,timed_endpoints,66466
+lugger_wdp_square_1200,wire_length_um,310105
