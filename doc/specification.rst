@@ -1195,10 +1195,11 @@ count      4       The middle of the bounding box of each status counter group
 
 The status counters stand by the register port in the south of the west
 region, beside the trunk's path north from the core clock controller. With
-the rules of the tall slot (run R47) the fourth counter island found no
+the rules of the tall slot (run R46) the fourth counter island found no
 room, because its site lay in the keep-out of the trunk, and two counter
 registers lay 14.4 and 12.5 um from their islands, over 12 um. The counter
-islands therefore keep clear of the clock pins only (section 7.5), and the
+islands therefore keep clear of the clock pins only (section 7.5), which
+placed all four in run R47 but left the two registers as far, and the
 square places each at the middle of its group's bounding box, not at the
 centroid, which keeps the farthest register nearest. In run R48 every
 counter register lies within 12 um of its island (farthest 10.9 um) and
