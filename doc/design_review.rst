@@ -494,8 +494,8 @@ findings of that reading, SQ-01 to SQ-03.
      - Insertion of ``core_clk`` from its pin at the first clock tree of
        run R46 (320.1 ps at SS against 314.1 ps in the tall slot) and routed
        on the flow's extraction (300.0 ps), and the clock tree check at the
-       sign-off of both grades (R46 at 1,200 MHz: skew 48.9 ps, port
-       registers within 24.1 ps of their mean)
+       sign-off of both grades in run R51 (310.7 ps at SS, skew 54.1 ps,
+       port registers within 11.5 ps of their mean)
    * - SQ-03
      - minor
      - Numbers of the first plan: the east DFI segment of 74.3 um holds 168

@@ -1438,9 +1438,11 @@ First clock tree                320.1 / 340.6 ps    314.1 / 332.9 ps
 Routed, flow's extraction       300.0 / 316.8 ps    318.4 / 332.2 ps
 =============================== =================== ===================
 
-At the sign-off of run R46 at 1,200 MHz the ``core_clk`` skew was 48.9 ps,
-and the port registers lay within 24.1 ps of their mean, against the
-41.7 ps that 5% of the period allows.
+At the sign-off of release 2.1 (run R51) the project's clock tree check
+measured the ``core_clk`` insertion from its pin at 310.7 ps at SS, against
+324.6 ps in the tall slot, with 54.1 ps of skew, and ``dfi_clk`` at
+209.0 ps with 28.1 ps of skew. The port registers lay within 11.5 ps of
+their mean, against the 41.7 ps that 5% of the period allows at 1,200 MHz.
 
 9 Power grid
 ============
@@ -1523,8 +1525,9 @@ macros and the M7 pins over the whole core. The grid generator warned of
 five rails beside the macros without a via up over two strap pitches, in the
 band's first row above SC1's pair and below SC0's pair and beside SC0's
 64x28 pair. The grid check of sign-off passed with every shape connected,
-and the worst static drop at the 1,200 MHz macro powers was 9.95 mV (1.42%)
-in run R46, against 10.8 mV (1.55%) in the tall slot.
+and the worst static drop at the 1,200 MHz macro powers was 9.23 mV (1.32%)
+in run R51, at SC0's first 64x28 macro, against 10.8 mV (1.55%) in the tall
+slot (``runs/r51_ir_map.png``).
 
 10 Scan
 =======

@@ -65,6 +65,12 @@ R42 ``20c1ace``  Whole sign-off      +64.2 (SS, 833 ps) 0        +2.8  0        
 R43 ``6a8dac9``  Sign-off, recorded  +56.1 (SS, 833 ps) 0        +10.2 0        0    5,876 um2 placed, spares in    ``r41_grade_1200_closure.rst``
 R44 ``9dab32f``  Release 2.0         +56.1 (SS, 833 ps) 0        +10.2 0        0    5,876 um2 placed, spares in    ``r44_release_2_0.rst``
 R45 ``9dab32f``  Release sign-off    +56.1 (SS, 833 ps) 0        +10.2 0        0    5,876 um2 placed, spares in    ``r44_release_2_0.rst``
+R46 ``1cfcaeb``  Whole sign-off      +57.1 (SS, 833 ps) 0        +6.9  0        0    5,888 um2 placed, square       ``r46_square_slot.rst``
+R47 ``c88866c``  Routed, spare check +52.5 (SS, flow)   0        --    0        0    --                             ``r46_square_slot.rst``
+R48 ``c88866c``  Whole sign-off      +161.7 (SS, 1 ns)  0        +8.4  0        0    5,923 um2 placed, square       ``r46_square_slot.rst``
+R49 ``b27b702``  Sign-off, recorded  +59.2 (SS, 833 ps) 0        +8.4  0        0    5,923 um2 placed, square       ``r46_square_slot.rst``
+R50 ``e70f915``  Electrical, checks  +46.9 (SS, flow)   0        --    0        0    --                             ``r46_square_slot.rst``
+R51 ``3198476``  Release 2.1         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r51_release_2_1.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -104,3 +110,20 @@ both in full; the setup figure is that of the 1,200 MHz grade.
 R44 rebuilt R43 from a clean checkout of the release commit of 2.0 and
 ran ``make signoff``, and R45 ran ``--release`` for both grades on that
 layout in the work tree.
+R46 to R49 built the square slot of release 2.1 with ``SLOT=square`` in
+the work tree, each with 8 threads at 833.3 ps; their core is 152.4 x
+152.3 um. R46 ran the flow of its commit and the whole sign-off of the
+1,200 MHz grade with a configuration not yet committed, which failed only
+the comparison with the abstract and the record, then not yet written. R47
+ran the flow on a working tree on the way to ``c88866c`` and the spare
+check, and R48 the flow of that commit and the whole sign-off of the
+1,000 MHz grade, which failed the slew check; its setup figure is at
+1 ns. R49 ran the whole sign-off of both grades with ``--record``; its
+setup figure is that of the 1,200 MHz grade, and it failed the slew check
+on one net.
+R50 ran the flow of its commit, the electrical check of sign-off and the
+project's checks of the square. R51 rebuilt both slots from a clean
+checkout of the release commit of 2.1 beside the locked files and ran
+``make signoff``: the four configurations, the project's checks and the
+release bars. Its row gives the square slot at 1,200 MHz; its tall slot
+equals R43 byte for byte.
