@@ -167,8 +167,11 @@ R50, a larger margin
 
 With 10% in hand the routed repair resized 24 drivers and routed 48 nets
 again. The electrical check of sign-off then passed at SS, FF and TT in all
-three modes, with the largest slew 0.296 ns at ``rebuffer2059/A``. The
-flow's setup slack at SS stayed at +46.9 ps and its hold at FF at +10.3 ps.
+three modes, with the largest slew 0.296 ns at ``rebuffer2059/A``. Before
+routing the flow's estimate gave +35.1 ps of setup slack at SS, and global
+routing ended with no overflow (13.4% of the tracks used). On the routed
+layout the flow's setup slack at SS stayed at +46.9 ps and its hold at FF
+at +10.3 ps.
 The abstract is unchanged. This is the layout of release 2.1 in the square
 slot; ``runs/r51_release_2_1.rst`` gives its sign-off from a clean
 checkout.
