@@ -6,7 +6,7 @@
 set -eu
 
 if [ $# -lt 5 ]; then
-  echo "usage: simulate_timed.sh SDF SCOPE [--random-start MODULE] TOP SEED FILELIST [PLUSARG ...]" >&2
+  echo "usage: simulate_timed.sh SDF SCOPE TOP SEED FILELIST [PLUSARG ...]" >&2
   exit 2
 fi
 
@@ -14,22 +14,10 @@ sdf=$1
 scope=$2
 shift 2
 
-random=
-if [ "$1" = "--random-start" ]; then
-  random=1
-  shift 2
-fi
-
 top=$1
 seed=$2
 filelist=$3
 shift 3
-
-# The two-state run does not take SDF, so a random start draws the power-up
-# state of every flop and latch table of the netlist instead.
-if [ -n "$random" ]; then
-  set -- -initreg random:"$seed" "$@"
-fi
 
 # The late delays of the file are annotated. Timing checks are off, because
 # the synchronizers sample pins that change at any time and every such
