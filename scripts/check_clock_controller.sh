@@ -11,6 +11,7 @@ netlist=
 sdf=
 probes=
 seed=1
+states=
 
 # A test case replaces the controller source. A netlist replaces it with the
 # controllers' cells cut from that netlist. SDF delays time the netlist cut,
@@ -18,7 +19,7 @@ seed=1
 absolute() {
   echo "$(cd "$(dirname "$1")" && pwd)/$(basename "$1")"
 }
-usage="usage: check_clock_controller.sh [--case FILE | --netlist FILE [--sdf FILE --probes FILE]] [--seed N]"
+usage="usage: check_clock_controller.sh [--case FILE | --netlist FILE [--sdf FILE --probes FILE]] [--seed N] [--states 'BITS ...']"
 while [ $# -gt 0 ]; do
   case $1 in
     --case)    controller=$(absolute "$2"); shift 2 ;;
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --sdf)     sdf=$(absolute "$2"); shift 2 ;;
     --probes)  probes=$(absolute "$2"); shift 2 ;;
     --seed)    seed=$2; shift 2 ;;
+    --states)  states=$2; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
@@ -101,6 +103,8 @@ else
       if [ -n "$sdf" ]; then
         echo "+define+CLOCK_PROBES"
       fi
+      echo "+define+CONTROLLER_CUT"
+      echo "+incdir+$out/${name}_controller_start"
       cat "$out/models/cells.f"
       echo "$out/${name}_controller.v"
       echo "$root/tb/wdp_clock_controller_tb.sv"
@@ -122,9 +126,15 @@ fi
 # Runs
 # ----------------------------------------------------------------------------
 
-# Each controller at its own clock period, from power-up in every mode. The
-# first run of each starts from X, the others from random register states.
-failed=0
+# Each controller at its own clock period, from power-up in every mode. Each
+# stimulus seed runs from an unknown state and from eight start states drawn
+# by flop name, which must all give the same clk_out from the settling edge.
+# A list of start states, one binary digit per flop in the testbench's order,
+# replaces the drawn ones.
+stimuli="$seed $((seed + 1)) $((seed + 2))"
+states=${states:-"x 1 2 3 4 5 6 7 8"}
+jobs=$out/jobs.txt
+: > "$jobs"
 for entry in $controllers; do
   name=${entry%%:*}
   rest=${entry#*:}
@@ -132,33 +142,89 @@ for entry in $controllers; do
   filelist=${rest#*:}
 
   for start in func shift capture; do
-    for run in 0 1 2 3; do
-      run_seed=$((seed + run))
-      random=
-      label="four-state"
-      if [ $run -gt 0 ]; then
-        random="--random-start wdp_clock_controller"
-        label="random start $run_seed"
-      fi
-      if [ -n "$sdf" ]; then
-        timing="$out/$name.sdf wdp_clock_controller_tb.u_dut"
-      fi
-      log=$out/${name}_${period_fs}_${start}_${run}.log
-      "$simulate" $timing $random wdp_clock_controller_tb "$run_seed" "$filelist" \
-        +pll_period_fs=$period_fs +start=$start +seed=$run_seed > "$log" 2>&1
-      status=$?
-
-      # A run that ends without its verdict line has failed.
-      if [ $status -eq 0 ] && grep -q "^CLOCK CONTROLLER PASS" "$log"; then
-        echo "pass  $name, pll ${period_fs} fs, power-up in $start, $label"
-      else
-        echo "FAIL  $name, pll ${period_fs} fs, power-up in $start, $label (exit $status, $log)"
-        grep -m 5 -i -E "error|fail" "$log" | sed 's/^/      /'
-        failed=1
-      fi
+    for stimulus in $stimuli; do
+      for state in $states; do
+        if [ "$state" = x ]; then
+          start_args="+start_state=x"
+        elif [ ${#state} -gt 1 ]; then
+          start_args="+start_state=$state"
+        else
+          start_args="+start_state=random +start_seed=$((stimulus * 100 + state))"
+        fi
+        echo "$name $period_fs $start $stimulus $state $filelist $start_args" >> "$jobs"
+      done
     done
   done
 done
+
+# Runs go four at a time, each on one thread.
+cat > "$out/run_one.sh" <<'RUN'
+name=$1 period_fs=$2 start=$3 stimulus=$4 state=$5 filelist=$6
+shift 6
+timing=
+if [ -n "$sdf" ]; then
+  timing="$out/$name.sdf wdp_clock_controller_tb.u_dut"
+fi
+log=$out/${name}_${period_fs}_${start}_${stimulus}_${state}.log
+SIMULATE_BUILD_THREADS=1 "$simulate" $timing wdp_clock_controller_tb "$stimulus" "$filelist" \
+  +pll_period_fs=$period_fs +start=$start +seed=$stimulus "$@" > "$log" 2>&1
+echo "$?" > "$log.status"
+RUN
+export out sdf simulate
+xargs -P 4 -L 1 sh "$out/run_one.sh" < "$jobs"
+
+failed=0
+while read -r name period_fs start stimulus state filelist rest; do
+  log=$out/${name}_${period_fs}_${start}_${stimulus}_${state}.log
+  status=$(cat "$log.status" 2>/dev/null || echo missing)
+  label="seed $stimulus, start state $state"
+  [ "$state" = x ] && label="seed $stimulus, unknown start state"
+
+  # A run that ends without its verdict line has failed.
+  if [ "$status" = 0 ] && grep -q "^CLOCK CONTROLLER PASS" "$log"; then
+    echo "pass  $name, pll ${period_fs} fs, power-up in $start, $label"
+  else
+    echo "FAIL  $name, pll ${period_fs} fs, power-up in $start, $label (exit $status, $log)"
+    grep -m 5 -i -E "error|fail" "$log" | sed 's/^/      /'
+    failed=1
+  fi
+done < "$jobs"
+
+# Same seed, same clk_out from the settling edge, whatever the start state
+awk -v out="$out" '
+  {
+    file = out "/" $1 "_" $2 "_" $3 "_" $4 "_" $5 ".log"
+    group = $1 " " $2 " " $3 " " $4
+    signature = ""
+    edge = ""
+    while ((getline line < file) > 0) {
+      if (line ~ /^SIGNATURE /) { split(line, word, " "); signature = word[2] " " word[4] }
+      if (line ~ /power-up in .*pins sampled at pll_clk edge/) {
+        sub(/.*pins sampled at pll_clk edge /, "", line); sub(/,.*/, "", line); edge = line
+      }
+    }
+    close(file)
+    if (signature == "") { print "FAIL  " file " gave no signature"; bad = 1; next }
+    if (!(group in first)) { first[group] = signature; order[++count] = group }
+    else if (first[group] != signature) { differ[group]++ }
+    states[group]++
+    low[group] = (low[group] == "" || edge + 0 < low[group] + 0) ? edge : low[group]
+    high[group] = (high[group] == "" || edge + 0 > high[group] + 0) ? edge : high[group]
+  }
+  END {
+    for (i = 1; i <= count; i++) {
+      group = order[i]
+      split(group, part, " ")
+      verdict = (group in differ) ? "FAIL " : "same "
+      printf "%s %s, pll %s fs, power-up in %s, seed %s: pins sampled at edge %s%s, clk_out from the settling edge %s over %d start states\n",
+             verdict, part[1], part[2], part[3], part[4], low[group], (low[group] == high[group]) ? "" : " to " high[group],
+             (group in differ) ? "differs in " differ[group] " of them" : "the same", states[group]
+      if (group in differ) bad = 1
+    }
+    exit bad
+  }
+' "$jobs" > "$out/settling.txt" || failed=1
+cat "$out/settling.txt"
 
 # ----------------------------------------------------------------------------
 # Results table
@@ -248,7 +314,7 @@ awk '
 # A window line that the table did not take, or a run without its RUN line,
 # leaves the table incomplete.
 runs=$(grep -c '^[^ ]* RUN ' "$out/windows.txt")
-expected_runs=$(( $(echo $controllers | wc -w) * 12 ))
+expected_runs=$(wc -l < "$jobs")
 if [ "$runs" -ne "$expected_runs" ]; then
   echo "FAIL  $runs of $expected_runs runs reported their pulses"
   failed=1
