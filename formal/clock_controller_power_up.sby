@@ -4,8 +4,9 @@
 
 [tasks]
 convergence convergence_cover convergence_late_settle: two_copies
-convergence convergence_late_settle: prove
-convergence_cover: cover
+whole_pulses whole_pulses_cover: one_copy
+convergence convergence_late_settle whole_pulses: prove
+convergence_cover whole_pulses_cover: cover
 convergence_late_settle: late_settle
 
 [options]
@@ -17,6 +18,7 @@ timeout 120
 # The base case of the two copies reaches edge 6 from a low pll_clk, so that
 # a copy that settles late fails there with a trace.
 two_copies: depth 12
+one_copy: depth 4
 
 # After a failure the base case goes on, so that a bad copy shows the first
 # failing step of every property.
@@ -26,7 +28,12 @@ cover: smtbmc z3
 
 [script]
 two_copies: read_slang -f sources.f --top clock_controller_convergence
+one_copy: read_slang -f sources.f --top clock_controller_whole_pulses
 prep -flatten
+
+# The harness keeps the previous step in flops on formal_step, which become
+# flops of the solver's own step here, before the clocks are modelled.
+formalff -clk2ff w:formal_step %co1:+[CLK] t:$dff %i
 
 # Paths are taken from the top of the checkout, where make runs sby.
 [files]
@@ -37,6 +44,7 @@ rtl/wdp_clock_gate.sv
 model/ICGx2_ASAP7_75t_SL.sv
 model/OR2x4_ASAP7_75t_SL.sv
 formal/clock_controller_convergence.sv
+formal/clock_controller_whole_pulses.sv
 
 [file sources.f]
 wdp_clock_controller.sv
@@ -45,3 +53,4 @@ wdp_clock_gate.sv
 ICGx2_ASAP7_75t_SL.sv
 OR2x4_ASAP7_75t_SL.sv
 clock_controller_convergence.sv
+clock_controller_whole_pulses.sv
