@@ -438,14 +438,16 @@ ci-flow: global-place
 # Landing checks
 # ------------------------------------------------------------------------------
 
-# Function sign-off on the sources, the clock controller bench, and for
-# each slot the flow through global placement with its checks and the early
-# sign-off of the stitched layout. Each step stops the target when it fails.
+# Function sign-off on the sources, the clock controller bench and its
+# power-up proofs, and for each slot the flow through global placement with
+# its checks and the early sign-off of the stitched layout. Each step stops
+# the target when it fails.
 CI_CHECKS := function clock-controller clock-controller-bad gray-pointer gray-pointer-bad \
+             clock-controller-proof clock-controller-proof-bad \
              $(foreach slot,$(SLOTS),flow@$(slot) early@$(slot))
 
 .PHONY: ci ci-function ci-clock-controller ci-gray-pointer ci-early
-ci: ci-function ci-clock-controller ci-gray-pointer
+ci: ci-function ci-clock-controller ci-gray-pointer clock-controller-proof clock-controller-proof-bad
 	@for slot in $(SLOTS); do \
 	   $(MAKE) --no-print-directory SLOT=$$slot ci-flow ci-early || exit 1; \
 	 done
