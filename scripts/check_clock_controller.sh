@@ -374,18 +374,20 @@ if [ -n "$sdf" ]; then
       }
     }
     END {
-      rule = "========== ======= ====================================================== ========== ====== ====== ====== ======"
+      rule = "============ ======= ====================================================== ========== ====== ====== ====== ======"
       print rule
-      printf "%-10s %-7s %-54s %-10s %-13s %s\n", "Controller", "Probe", "Pin", "Arrival", "PLL", "Shift"
-      printf "%-10s %-7s %-54s %-10s %-6s %-6s %-6s %s\n", "", "", "", "ps", "High %", "Low %", "High %", "Low %"
+      printf "%-12s %-7s %-54s %-10s %-13s %s\n", "Controller", "Probe", "Pin", "Arrival", "PLL", "Shift"
+      printf "%-12s %-7s %-54s %-10s %-6s %-6s %-6s %s\n", "", "", "", "ps", "High %", "Low %", "High %", "Low %"
       print rule
       for (c = 1; c <= controllers; c++) {
         name = names[c]
+        base = name
+        sub(/\/.*/, "", base)
         for (p = 1; p <= 3; p++) {
           probe = (p == 1) ? "output" : (p == 2) ? "early" : "late"
-          where = (p == 1) ? "u_" name "_clock.u_clock_or/Y" : pin[name, probe]
-          printf "%-10s %-7s %-54s %-10s %-6s %-6s %-6s %s\n", name, probe, where,
-                 (p == 1) ? "--" : arrival[name, probe],
+          where = (p == 1) ? "u_" base "_clock.u_clock_or/Y" : pin[base, probe]
+          printf "%-12s %-7s %-54s %-10s %-6s %-6s %-6s %s\n", name, probe, where,
+                 (p == 1) ? "--" : arrival[base, probe],
                  shown(shortest[name, probe, "pll", "high"]), shown(shortest[name, probe, "pll", "low"]),
                  shown(shortest[name, probe, "shift", "high"]), shown(shortest[name, probe, "shift", "low"])
         }
