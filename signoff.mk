@@ -364,7 +364,8 @@ PENDING_SLOT := $(if $(filter-out tall,$(SLOT)),@$(SLOT))
 # run, which run once for each grade (CHECK@GRADE).
 PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad \
                   clock-controller-netlist clock-controller-netlist-bad \
-                  clock-controller-timed clock-controller-timed-bad spare-cells spare-cells-bad \
+                  clock-controller-timed clock-controller-timed-bad \
+                  clock-controller-proof clock-controller-proof-bad spare-cells spare-cells-bad \
                   counter-saturation counter-saturation-netlist counter-mutants \
                   idle-power@1000 idle-power-bad@1000 \
                   $(foreach grade,$(GRADES),clock-trees@$(grade) clock-trees-bad@$(grade) \
