@@ -18,16 +18,17 @@ specification describes. The specification's limits for each controller are
 exactly two full-rate pulses per capture and no pulse under 45% of the period
 across every mode change.
 
-The results below come from the clock controller testbench and from the
-timer. The testbench was run on the RTL, which has been unchanged since
-commit ``5914b4f``, on the controllers' cells cut from the final netlist
-without delays, and on the same cells with the clock tree paths below them,
-timed with SDF at SS and at FF. The timer gives the duty cycle at every
-register clock pin in each mode at both corners. Every netlist, SDF and
-timer figure in this document without a run named comes from the layout of
-run R43, release 2.0, which serves the 1,000 MHz and the 1,200 MHz grade
-of ``core_clk`` on one layout. Every run of the testbench is made at the
-PLL periods of both grades.
+The results below come from the clock controller testbench, from a formal
+proof and from the timer. The testbench was run on the RTL, which has been
+unchanged since commit ``5914b4f``, on the controllers' cells cut from the
+final netlist without delays, and on the same cells with the clock tree
+paths below them, timed with SDF at SS and at FF. The timer gives the duty
+cycle at every register clock pin in each mode at both corners. The
+testbench figures come from run R52, on the layouts of release 2.1: the
+tall slot's (that of run R43, release 2.0) and the square slot's (run R50).
+Each layout serves the 1,000 MHz and the 1,200 MHz grade of ``core_clk``.
+The timer figures of section 3.6 come from the tall slot's layout in run
+R43. Every run of the testbench is made at the PLL periods of both grades.
 
 2 Method
 ========
@@ -48,9 +49,23 @@ A run starts from power-up in ``func``, ``shift`` or ``capture``. It then
 goes four times through a functional window, the entry into test mode, a
 shift, eight captures each followed by a shift, and the return to functional
 mode. The four rounds cover ``shift_clk`` stopped outside shift and running
-throughout, each with the capture enable set and cleared. Each controller has
-12 runs, one per start mode from an unknown state and three per start mode
-from random register states.
+throughout, each with the capture enable set and cleared.
+
+Power-up follows a fixed order. With both clocks low and the test pins
+unknown, the testbench loads each of the controller's nine flops with a
+value drawn from the flop's RTL name and a start seed, or leaves them all
+unknown. It then drives the pins of the start mode and starts ``pll_clk``
+1 to 1,000 ps later. It watches the D and CLK pins of the first stage of
+each synchronizer and takes as edge 1 the first ``pll_clk`` edge at which
+every first stage samples its pin. ``clk_out`` must be known from edge 6,
+the bound of section 5 of the specification, and the checks of the windows
+start a quarter period later. From edge 6 to the end of the run every
+change of ``clk_out`` enters a signature with its time. Each controller
+and PLL period has 81 runs: three start modes, three stimulus seeds and,
+for each seed, an unknown start and eight drawn start states. The runs of
+one seed share every stimulus time, so their signatures must be equal. A
+copy of the controller with a third ``scan_en`` synchronizer stage, which
+follows the pins one edge later, fails this check.
 
 Every window of a run prints one ``WINDOW`` line with its pulse counts and
 its shortest phases, and the check folds these lines into the table of
@@ -101,11 +116,12 @@ layout of run R28. There the core controller output rose 83.0 ps after
 ``pll_clk`` at SS, and the timer's late arrival was 87.2 ps, which is the
 same delay with the 5% derate. Timing checks are off,
 because the synchronizers sample pins that change at any time. The flops run
-without the 10 ps output delay that the untimed models add. The simulator's
-two-state mode, which the other runs use for a random start, does not take
-SDF, so a timed random start draws the power-up state of every flop and
-latch of the cut instead. The simulator's options for these runs are given
-in the README of the tools folder.
+without the 10 ps output delay that the untimed models add. The start
+state is loaded through each flop's own D and CLK pins, by name, on every
+cut, with or without delays. Every run is four-state, so a synchronizer
+whose D pin is still unknown at a clock edge, because a pin has not yet
+crossed its repeaters, turns unknown. The simulator's options for these
+runs are given in the README of the tools folder.
 
 With delays a pulse leaves the controller after its clock edge, so the
 testbench credits each pulse to the leg whose gated clock rose last, at
@@ -143,98 +159,108 @@ reaches no register.
 -------
 
 ``make ci-clock-controller`` runs each controller at PLL periods of 833.3
-and 1,000 ps, and the dfi controller also at its own 937.5 ps, 12 runs at
-each, 60 in all. All 60 passed on the RTL, and the two broken copies of the
-controller that the project keeps as test cases failed. The following table
-gives the columns of the core controller at 1,000 ps and the dfi controller
-at 937.5 ps. At the other periods every row is the same but for the pulse
-counts of three windows at a mode change, all within their allowed ranges:
-shift to func with the enable set, 2 to 3 PLL pulses at 833.3 ps where the
-core controller had 3 at 1,000 ps, and func after shift and after capture
-from power-up, 20 where the table gives 20 to 21.
+and 1,000 ps, and the dfi controller also at its own 937.5 ps, 81 runs at
+each, 405 in all. All 405 passed on the RTL in run R52, and the three broken
+copies of the controller that the project keeps as test cases failed. The
+following table gives the columns of the core controller at 1,000 ps and
+the dfi controller at 937.5 ps. At the other periods every row is the same
+but for the pulse counts of three windows, all within their allowed
+ranges: the functional window with ``shift_clk`` running and the enable
+cleared, and func after shift and after capture from power-up, where the
+dfi controller at 937.5 ps gave 11 and 21 and the other columns 10 to 11
+and 20 to 21.
 
 ======================================== ========= === ========== ======= =========== ====== ====== ======= =========== ====== ====== ====== ======
 Case                                     shift_clk occ Allowed    Windows core pulses High % Low %  Windows dfi pulses  High % Low %  Shift  Errors
 ======================================== ========= === ========== ======= =========== ====== ====== ======= =========== ====== ====== ====== ======
-func                                     stopped   1   9 to 11    12      10 to 11    50.00  50.00  12      10 to 11    50.00  50.00  0      0
-test_mode rise                           stopped   1   0 to 4     12      2           50.00  50.00  12      2           50.00  50.00  0      0
-pll leg closed                           stopped   1   0          12      0           --     --     12      0           --     --     0      0
-shift after func                         stopped   1   0          12      0           50.00  50.00  12      0           50.00  50.00  4      0
-capture                                  stopped   1   2          96      2           50.00  50.00  96      2           50.00  50.00  0      0
-shift after capture                      stopped   1   0          96      0           50.00  50.00  96      0           50.00  50.00  4      0
-shift to func                            stopped   1   0 to 4     12      3           50.00  50.00  12      2 to 3      50.00  50.00  0      0
-func after shift                         stopped   1   19 to 21   12      20 to 21    50.00  50.00  12      20 to 21    50.00  50.00  0      0
-func                                     stopped   0   9 to 11    12      10 to 11    50.00  50.00  12      10 to 11    50.00  50.00  0      0
-test_mode rise                           stopped   0   0 to 4     12      2           50.00  50.00  12      2           50.00  50.00  0      0
-pll leg closed                           stopped   0   0          12      0           --     --     12      0           --     --     0      0
-shift after func                         stopped   0   0          12      0           50.00  50.00  12      0           50.00  50.00  4      0
-capture                                  stopped   0   0          96      0           --     --     96      0           --     --     0      0
-shift after capture                      stopped   0   0          96      0           50.00  50.00  96      0           50.00  50.00  4      0
-shift to func                            stopped   0   0 to 4     12      2 to 3      50.00  50.00  12      2 to 3      50.00  50.00  0      0
-func after shift                         stopped   0   19 to 21   12      20 to 21    50.00  50.00  12      20 to 21    50.00  50.00  0      0
-func                                     running   1   9 to 11    12      10 to 11    50.00  50.00  12      10 to 11    50.00  50.00  0      0
-test_mode rise                           running   1   0 to 4     12      2           50.00  50.00  12      2           50.00  50.00  0      0
-pll leg closed                           running   1   0          12      0           --     --     12      0           --     --     0      0
-shift after func                         running   1   0          12      0           50.00  50.00  12      0           50.00  50.00  4      0
-capture                                  running   1   2          96      2           50.00  50.00  96      2           50.00  50.00  0      0
-shift after capture                      running   1   0          96      0           50.00  50.00  96      0           50.00  50.00  4      0
-shift to func                            running   1   0 to 4     12      2 to 3      50.00  50.00  12      2 to 3      50.00  50.00  0      0
-func after shift                         running   1   19 to 21   12      20 to 21    50.00  50.00  12      20 to 21    50.00  50.00  0      0
-func                                     running   0   9 to 11    12      10 to 11    50.00  50.00  12      10 to 11    50.00  50.00  0      0
-test_mode rise                           running   0   0 to 4     12      2           50.00  50.00  12      2           50.00  50.00  0      0
-pll leg closed                           running   0   0          12      0           --     --     12      0           --     --     0      0
-shift after func                         running   0   0          12      0           50.00  50.00  12      0           50.00  50.00  4      0
-capture                                  running   0   0          96      0           --     --     96      0           --     --     0      0
-shift after capture                      running   0   0          96      0           50.00  50.00  96      0           50.00  50.00  4      0
-shift to func                            running   0   0 to 4     12      2 to 3      50.00  50.00  12      2 to 3      50.00  50.00  0      0
-func after shift                         running   0   19 to 21   12      20 to 21    50.00  50.00  12      20 to 21    50.00  50.00  0      0
-power-up in shift, shift to func         stopped   1   0 to 4     4       2 to 3      50.00  50.00  4       2 to 3      50.00  50.00  0      0
-power-up in shift, func after shift      stopped   1   19 to 21   4       20 to 21    50.00  50.00  4       20 to 21    50.00  50.00  0      0
-power-up in capture, capture to func     stopped   1   0 to 4     4       2 to 3      50.00  50.00  4       2 to 3      50.00  50.00  0      0
-power-up in capture, func after capture  stopped   1   19 to 21   4       20 to 21    50.00  50.00  4       20 to 21    50.00  50.00  0      0
-every pulse of the run                   all       all --         12      --          50.00  50.00  12      --          50.00  50.00  --     0
+func                                     stopped   1   9 to 11    81      10 to 11    50.00  50.00  81      10 to 11    50.00  50.00  0      0
+test_mode rise                           stopped   1   0 to 4     81      2           50.00  50.00  81      2           50.00  50.00  0      0
+pll leg closed                           stopped   1   0          81      0           --     --     81      0           --     --     0      0
+shift after func                         stopped   1   0          81      0           50.00  50.00  81      0           50.00  50.00  4      0
+capture                                  stopped   1   2          648     2           50.00  50.00  648     2           50.00  50.00  0      0
+shift after capture                      stopped   1   0          648     0           50.00  50.00  648     0           50.00  50.00  4      0
+shift to func                            stopped   1   0 to 4     81      2 to 3      50.00  50.00  81      2 to 3      50.00  50.00  0      0
+func after shift                         stopped   1   19 to 21   81      20 to 21    50.00  50.00  81      20 to 21    50.00  50.00  0      0
+func                                     stopped   0   9 to 11    81      10 to 11    50.00  50.00  81      10 to 11    50.00  50.00  0      0
+test_mode rise                           stopped   0   0 to 4     81      2           50.00  50.00  81      2           50.00  50.00  0      0
+pll leg closed                           stopped   0   0          81      0           --     --     81      0           --     --     0      0
+shift after func                         stopped   0   0          81      0           50.00  50.00  81      0           50.00  50.00  4      0
+capture                                  stopped   0   0          648     0           --     --     648     0           --     --     0      0
+shift after capture                      stopped   0   0          648     0           50.00  50.00  648     0           50.00  50.00  4      0
+shift to func                            stopped   0   0 to 4     81      2 to 3      50.00  50.00  81      2 to 3      50.00  50.00  0      0
+func after shift                         stopped   0   19 to 21   81      20 to 21    50.00  50.00  81      20 to 21    50.00  50.00  0      0
+func                                     running   1   9 to 11    81      10 to 11    50.00  50.00  81      10 to 11    50.00  50.00  0      0
+test_mode rise                           running   1   0 to 4     81      2           50.00  50.00  81      2           50.00  50.00  0      0
+pll leg closed                           running   1   0          81      0           --     --     81      0           --     --     0      0
+shift after func                         running   1   0          81      0           50.00  50.00  81      0           50.00  50.00  4      0
+capture                                  running   1   2          648     2           50.00  50.00  648     2           50.00  50.00  0      0
+shift after capture                      running   1   0          648     0           50.00  50.00  648     0           50.00  50.00  4      0
+shift to func                            running   1   0 to 4     81      2 to 3      50.00  50.00  81      2 to 3      50.00  50.00  0      0
+func after shift                         running   1   19 to 21   81      20 to 21    50.00  50.00  81      20 to 21    50.00  50.00  0      0
+func                                     running   0   9 to 11    81      10 to 11    50.00  50.00  81      11          50.00  50.00  0      0
+test_mode rise                           running   0   0 to 4     81      2           50.00  50.00  81      2           50.00  50.00  0      0
+pll leg closed                           running   0   0          81      0           --     --     81      0           --     --     0      0
+shift after func                         running   0   0          81      0           50.00  50.00  81      0           50.00  50.00  4      0
+capture                                  running   0   0          648     0           --     --     648     0           --     --     0      0
+shift after capture                      running   0   0          648     0           50.00  50.00  648     0           50.00  50.00  4      0
+shift to func                            running   0   0 to 4     81      2 to 3      50.00  50.00  81      2 to 3      50.00  50.00  0      0
+func after shift                         running   0   19 to 21   81      20 to 21    50.00  50.00  81      20 to 21    50.00  50.00  0      0
+power-up in shift, shift to func         stopped   1   0 to 4     27      2 to 3      50.00  50.00  27      2 to 3      50.00  50.00  0      0
+power-up in shift, func after shift      stopped   1   19 to 21   27      20 to 21    50.00  50.00  27      21          50.00  50.00  0      0
+power-up in capture, capture to func     stopped   1   0 to 4     27      2 to 3      50.00  50.00  27      2 to 3      50.00  50.00  0      0
+power-up in capture, func after capture  stopped   1   19 to 21   27      20 to 21    50.00  50.00  27      21          50.00  50.00  0      0
+every pulse of the run                   all       all --         81      --          50.00  50.00  81      --          50.00  50.00  --     0
 ======================================== ========= === ========== ======= =========== ====== ====== ======= =========== ====== ====== ====== ======
 
 3.2 Final netlist without delays
 --------------------------------
 
-``make clock-controller-netlist`` with the final netlist of R43 passed all
-60 runs. The table printed by this run is identical to that of the RTL in
-every row and column, because the runs use the same seeds and the cells run
-without delays. The cut held 14 cells of ``u_core_clock`` and 34 cells in
-front of them, and 14 cells of ``u_dfi_clock`` and 57 in front of them.
+``make clock-controller-netlist`` passed all 405 runs on the final netlist
+of each slot in run R52. The table printed by each run is identical to that
+of the RTL in every row and column, because the runs use the same seeds and
+start states and the cells run without delays. The tall slot's cut held 14
+cells of ``u_core_clock`` and 34 cells in front of them, and 14 cells of
+``u_dfi_clock`` and 57 in front of them. The square slot's held 34 and 64
+cells in front of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
-AND gate failed all 36 dfi runs and none of the core runs
-(``make clock-controller-netlist-bad``).
+AND gate failed all 243 dfi runs and none of the core runs
+(``make clock-controller-netlist-bad``), in each slot.
 
 3.3 Final netlist with SDF
 --------------------------
 
-``make clock-controller-timed`` passed all 60 runs at SS and at FF, on the
-cells of R43 with the tree paths to the earliest and the latest register of
-each controller. Every capture with the enable set gave exactly two PLL
-pulses one period apart, and every capture with the enable cleared gave
-none. Some windows at a mode change hold one PLL pulse more or less than on
-the RTL, because the pulses leave the controller later than their clock
-edges. The probe registers at SS were ``u_packer_1.c5_meta[0]`` (289.1 ps)
-and ``u_packer_0.c5_partial_low[3]`` (324.6 ps) below the core controller,
-and ``u_sequencer_0.dfi_wrdata[67]`` (189.9 ps) and
-``u_sequencer_0.burst_data[0][277]`` (228.7 ps) below the dfi controller.
+``make clock-controller-timed`` passed all 405 runs at SS and at FF in each
+slot in run R52, on the controllers' cells with the tree paths to the
+earliest and the latest register of each controller. Every capture with the
+enable set gave exactly two PLL pulses one period apart, and every capture
+with the enable cleared gave none. Some windows at a mode change hold one
+PLL pulse more or less than on the RTL, because the pulses leave the
+controller later than their clock edges. The probe registers at SS are
+given in the following table, with their late rise arrival.
 
-The following table gives the shortest phases over every pulse of the 12
-runs of each controller and PLL period, at both corners.
+========== ====== ===================================================== ========== ================================================= ==========
+Controller Probe  Tall slot                                             Arrival    Square slot                                       Arrival
+========== ====== ===================================================== ========== ================================================= ==========
+core       early  ``u_packer_1.c5_meta[0]``                             289.1 ps   ``u_packer_1.c4_meta[22]``                        276.1 ps
+core       late   ``u_packer_0.c5_partial_low[3]``                      324.6 ps   ``u_packer_1.c5_sector[253]``                     310.7 ps
+dfi        early  ``u_sequencer_0.dfi_wrdata[67]``                      189.9 ps   ``u_sequencer_1.dfi_wrdata[84]``                  180.9 ps
+dfi        late   ``u_sequencer_0.burst_data[0][277]``                  228.7 ps   ``u_sequencer_1.burst_data[1][33]``               209.0 ps
+========== ====== ===================================================== ========== ================================================= ==========
 
-========== ========= ====== ====== ====== ======
-Controller PLL       SS            FF
-           period    High % Low %  High % Low %
-========== ========= ====== ====== ====== ======
-core       833.3 ps  50.07  49.32  50.02  49.83
-core       1,000 ps  50.07  49.43  50.02  49.86
-dfi        833.3 ps  50.11  49.46  50.03  49.85
-dfi        937.5 ps  50.11  49.52  50.03  49.86
-dfi        1,000 ps  50.11  49.55  50.03  49.87
-========== ========= ====== ====== ====== ======
+The following table gives the shortest phases over every pulse of the 81
+runs of each controller and PLL period, at both corners, in each slot.
+
+========== ========= ====== ====== ====== ====== ====== ====== ====== ======
+Controller PLL       Tall, SS      Tall, FF      Square, SS    Square, FF
+           period    High % Low %  High % Low %  High % Low %  High % Low %
+========== ========= ====== ====== ====== ====== ====== ====== ====== ======
+core       833.3 ps  50.07  49.32  50.02  49.83  50.08  49.36  50.03  49.82
+core       1,000 ps  50.07  49.43  50.02  49.86  50.08  49.47  50.03  49.85
+dfi        833.3 ps  50.11  49.46  50.03  49.85  50.14  49.39  50.05  49.84
+dfi        937.5 ps  50.11  49.52  50.03  49.86  50.14  49.46  50.05  49.86
+dfi        1,000 ps  50.11  49.55  50.03  49.87  50.14  49.49  50.05  49.87
+========== ========= ====== ====== ====== ====== ====== ====== ====== ======
 
 Every cell of the controller and the tree falls a little later than it
 rises, so each PLL pulse grows by its rise and fall difference on its way
@@ -243,13 +269,105 @@ shortest phase is the low phase of the core controller's PLL pulses at
 833.3 ps, 49.32% at SS.
 
 A copy of the SS file in which both arcs of the dfi controller's OR gate
-fall in 150 ps failed all 12 dfi runs and none of the core runs
-(``make clock-controller-timed-bad``). Its first errors were a PLL pulse
-high for 0.6006 ns of the 0.9375 ns period (64.1%) at the controller output
-and for 0.6070 ns (64.7%) at the latest register, and a low phase of
-0.3305 ns (35.3%) there.
+fall in 150 ps failed all 243 dfi runs and none of the core runs
+(``make clock-controller-timed-bad``), in each slot. In the tall slot's run
+at 937.5 ps from power-up in ``func`` its first errors were a PLL pulse high
+for 0.5895 ns of the 0.9375 ns period (62.9%) at the controller output and
+for 0.5988 ns (63.9%) at the latest register.
 
-3.4 Duty cycle from timing
+3.4 Power-up
+------------
+
+The controllers' flops have no reset. Section 5 of the specification bounds
+their output after power-up: counting as edge 1 the first ``pll_clk`` edge
+at which each synchronizer's first stage samples its settled pin,
+``clk_out`` is the same for every start state from edge 6. The formal proof
+(``make clock-controller-proof``) shows it by k-induction on two copies of
+the RTL with unconstrained start states, free pins and free clocks. The
+following table gives what it proves, and the edge one earlier at which a
+cover shows the two copies still apart.
+
+====================================================== ============ ==================
+Property                                               From         Apart one edge
+                                                                    earlier (cover)
+====================================================== ============ ==================
+First stages of the three synchronizers equal          edge 1       --
+Second stages equal                                    edge 2       --
+``scan_en_last`` equal                                 edge 3       --
+``capture_window[0]`` equal                            edge 4       --
+All nine flops and the PLL gate's enable equal         edge 5       after edge 4
+PLL leg equal                                          edge 6       at edge 5
+``clk_out`` equal, once ``shift_clk`` has been low     edge 6       --
+Each leg high only while its clock is high             any state    --
+====================================================== ============ ==================
+
+The same proof with the pins held from power-up gives the bounds of each
+start mode in section 5 of the specification: the PLL leg is the same for
+every start state from edge 3 in ``func``, edge 4 in ``shift`` and edge 6
+in ``capture``, and before that passes up to 2, 3 and 4 pulses. The proof
+fails on the copy with a third ``scan_en`` stage, first at
+``scan_en_last`` after edge 3 and at ``clk_out`` at edge 6, where one copy
+passes a pulse and the other does not (``make
+clock-controller-proof-bad``).
+
+In the testbench runs of R52 the first edge sampled every pin (edge 1) in
+most runs. The ``scan_en`` pin of the square slot's dfi controller crosses
+12 repeater cells and reaches its synchronizer 0.897 ns after the pin at
+SS, so in 18 of the 45 groups of runs at SS the first edge came too early
+and edge 2 was the first. The tall slot's pin reaches it in 0.655 ns, and
+edge 2 was the first in 9 of 45 groups at SS. At FF every group started at
+edge 1. In every group the unknown start and the eight drawn start states
+gave the same signature from the settling edge.
+
+Release 2.1 checked power-up otherwise. It drew the start state of the
+timed cut in the order of the netlist's registers, drove the pins at time
+zero and started ``pll_clk`` at a random point in the first nanosecond, and
+required ``clk_out`` to be known from the 6th edge at the testbench's
+``pll_clk``, without regard to when the pins reached the synchronizers. In
+run R51 six runs of the square slot's dfi controller at SS failed that
+check, which the following table records.
+
+========= ====== ============ ================== ================== ==================
+PLL       Seed   First edge   First edge at the  ``scan_en`` at     ``clk_out`` last
+period                        synchronizer       its D pin          unknown
+========= ====== ============ ================== ================== ==================
+833.3 ps  2      0.690 ns     0.883 ns           0.897 ns           4.937 ns
+833.3 ps  3      0.613 ns     0.806 ns           0.897 ns           4.860 ns
+937.5 ps  2      0.690 ns     0.883 ns           0.897 ns           5.458 ns
+937.5 ps  3      0.613 ns     0.806 ns           0.897 ns           5.381 ns
+1,000 ps  2      0.690 ns     0.883 ns           0.897 ns           5.770 ns
+1,000 ps  3      0.613 ns     0.806 ns           0.897 ns           5.693 ns
+========= ====== ============ ================== ================== ==================
+
+Traced back net by net in the waveform of each run
+(``scripts/trace_unknown.py``), the unknown value at ``clk_out`` came from
+the PLL gate, whose latch took an unknown enable in the low phase before
+the 6th edge, from ``capture_window[1]``, which took it through the window
+logic from ``scan_en_last`` (seed 2) or directly from the second stage
+(seed 3), and from there back to the first stage of the ``scan_en``
+synchronizer. That stage sampled its D pin at the first edge while the pin
+was still unknown, because ``scan_en`` had not yet crossed its 12 repeater
+cells from time zero. The unknown value then took one stage an edge and
+reached ``clk_out`` as the pulse of the 6th edge, rising about 80 ps after
+that edge, the controller's delay from ``pll_clk``. It lasted from edge 1
+to the fall of the 6th edge's pulse, six edges, because the pins reached
+the synchronizer one edge late and the controller settles five edges after
+the edge that samples them. The runs with seeds 1 and 4 started
+``pll_clk`` later and passed. Each failing run then also counted a high
+phase of about 4.6 ns as one pulse, because the testbench judged the fall
+after the unknown value against the last rise before it, at the 1st edge.
+The testbench now ends a pulse at an unknown value.
+
+The same runs also lost four or five of the nine drawn start states before
+the first edge: every net starts unknown in the simulator, and a flop whose
+D pin settled while its clock pin was still unknown turned unknown in the
+kit's cell model. The testbench therefore now loads the start state by name
+once the clock nets have settled. Run from the two start states of the
+failing runs (``110000111`` and ``101110001`` in the order of the
+testbench), the timed cuts of both slots passed all runs at SS and FF in
+R52, the tall slot's included.
+
+3.5 Duty cycle from timing
 --------------------------
 
 The following table was printed by ``make clock-duty`` at both grades, as
@@ -304,7 +422,7 @@ first ``u_sequencer_0`` register fall in 300 ps failed at FF on ``dfi_clk``
 alone, with a low phase of 16.51% (``make clock-duty-bad``). The case runs
 at FF, because SS already fails as built.
 
-3.5 Against the limits
+3.6 Against the limits
 ----------------------
 
 The following table compares the runs with the specification's limits.
@@ -347,7 +465,8 @@ The following is not measured:
   rules, so both SDF files hold the same wires.
 - The TT corner, which has neither an SDF file nor a duty cycle run.
 - Metastability in the controllers' synchronizers. Timing checks are off in
-  the timed runs, so a synchronizer samples the new or the old value and
-  never an unknown one.
+  the timed runs, so a synchronizer samples the new or the old value of a
+  known pin and never an unknown one. Only a pin still unknown at its D
+  input after power-up makes it unknown.
 - The enables of the functional clock gates on the tree paths, which the
   timed cut holds open.

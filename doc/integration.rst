@@ -486,6 +486,31 @@ capture. In test mode the register port runs on ``shift_clk`` and the reset
 synchronizers are bypassed. The results of the clock controllers are given
 in the LUGGER-WDP Clock Controller Results.
 
+The controllers have no reset, so their output after power-up depends on
+the power-up state for a few PLL edges. ``core_clk`` and ``dfi_clk`` must
+start low, as must ``shift_clk``. With ``test_mode``, ``scan_en`` and the
+capture enables held at their values, each controller's output follows
+them from the edge given in the following table. The edge is counted at
+the block's clock pin from the first edge after the test pins have settled
+at the block's pins, one more than the count at the synchronizers of the
+LUGGER-WDP Write-Data Packer specification, section 5, because the pins
+take up to 0.90 ns at SS to reach the synchronizers. The figures hold for
+both controllers in both slots, at every PLL period of 0.8333 ns and
+longer.
+
+=========== =========================== ================================================
+Held mode   Output follows the pins     Before that, from the power-up state
+=========== =========================== ================================================
+func        from the 4th edge           the first 3 edges may each pass or not
+shift       from the 5th edge           up to 3 PLL pulses
+capture     from the 7th edge           up to 5 PLL pulses, which can include a launch
+                                        and capture pair
+=========== =========================== ================================================
+
+Every pulse that a controller passes after power-up is a whole pulse of its
+clock. A capture counted before the 7th PLL edge after power-up in capture
+mode may be a pair started by the power-up state.
+
 8 Power
 =======
 
@@ -639,10 +664,11 @@ Setup margin at 1,200 MHz                   +56.1 ps at SS, on the ``meta_data``
                                             budget; the slot valid lookup, the binding path of the shipped
                                             RTL at this grade (+32.0 ps in R40), no longer binds
 Hold margin at FF                           +10.2 ps at both grades, and +8.5 ps in the square slot (R51)
-Square slot, timed controllers              6 of the 60 timed runs of the dfi controller at SS: after power-up
-                                            in capture from two random start states ``clk_out`` becomes known
-                                            80 ps after the sixth PLL edge that the testbench allows. Listed in
-                                            ``signoff/pending``.
+Controller power-up                         No reset in the controllers: the output follows the test pins from
+                                            the 7th PLL edge after they settle (section 7.2). Release 2.1's
+                                            timed check counted edges from time zero and failed 6 runs of the
+                                            square's dfi controller at SS, where ``scan_en`` reached its
+                                            synchronizer after the first edge (R52). Closed in release 2.2.
 Size                                        30,949 placed cells with 742 spare cells, against the plan's
                                             estimate of about 50,000, with ``FIFO_DEPTH`` at the top of its
                                             range (6). The specification states the corrected size.

@@ -641,6 +641,40 @@ passes whole pulses of one clock at a time. Every pulse at a controller's
 output must be at least 45% of its source clock's period, and a capture gives
 exactly two full-rate pulses. The controllers' own flops are not scanned.
 
+The controllers' nine flops have no reset, so they power up in any state.
+The power-up bound counts rising edges of the PLL clock at the controller's
+own flops. Edge 1 is the first edge at which the first stage of each of the
+three synchronizers (``test_mode``, ``scan_en`` and the capture enable)
+samples its pin settled at its D input. From edge 6 on, ``clk_out`` is a
+function of the pins alone: every start state gives the same pulses. Each
+leg's latch changes only while its clock is low, so from any start state a
+leg passes whole pulses of its own clock. ``pll_clk`` and ``shift_clk`` must
+start low, because a clock that starts high passes the latch's power-up
+value until its first fall. The following table gives, with the pins held
+from power-up and the capture enable set, the first edge from which the PLL
+leg is the same for every start state, and what it may pass before.
+
+============ ============ ==================== ============================
+Start mode   Same from    Then                 Before, by start state
+============ ============ ==================== ============================
+``func``     edge 3       every pulse          edges 1 and 2, each or not
+``shift``    edge 4       no pulse             up to 3 pulses, edges 1 to 3
+``capture``  edge 6       no pulse             up to 4 pulses, edges 1 to 5
+============ ============ ==================== ============================
+
+In capture the pulses at edges 4 and 5 can be a launch and capture pair
+started by the power-up state, so a capture must not be counted before
+edge 6. The bound is counted at the synchronizers because the test pins
+reach them through repeater cells. On the release 2.1 layouts (run R52) the
+longest such path is ``scan_en`` to the dfi controller of the square slot,
+0.897 ns at SS, and the PLL clock reaches that synchronizer 0.193 ns after
+the block's pin. An edge at the pin less than about 0.72 ns after the pins
+settle may therefore miss them, and at most one edge can, at every PLL
+period of the block. Counted at the block's pins, ``clk_out`` follows the
+test pins from the 7th PLL edge after they settle. The clock controller
+testbench checks the bound, and the formal proof of section 13 proves it
+for every start state.
+
 The three timing modes are set by case analysis on ``test_mode`` and
 ``scan_en`` and on the enable pins of the controllers' clock gates, as the
 following table shows. Each case setting in the constraints carries its
@@ -1760,6 +1794,23 @@ controllers' cells cut from the final netlist and on those cells with the
 delays of each corner, each controller at PLL periods of 833.3 and
 1,000 ps, and the dfi controller also at 937.5 ps. Its results are given
 in the LUGGER-WDP Clock Controller Results.
+
+Each run powers up in one start mode. The testbench loads every flop of
+the controller with a value drawn from the flop's RTL name and a start
+seed, while both clocks are low, so the RTL and each netlist start from the
+same state. It then drives the pins and starts ``pll_clk`` at a random
+point. It finds edge 1 of section 5 at the first stages of the
+synchronizers, and ``clk_out`` must be known from edge 6. Each seed runs
+from an unknown state and from eight drawn start states, which must give
+``clk_out`` the same edges at the same times from edge 6 to the end of the
+run. A copy of the controller with a third ``scan_en`` stage fails this
+check. A formal proof (``make clock-controller-proof``, k-induction on two
+copies of the controller RTL from unconstrained start states with free
+pins and clocks) shows that all nine flops agree after edge 5, the PLL leg
+from edge 6 and ``clk_out`` from edge 6 once ``shift_clk`` has been low,
+that each leg passes whole pulses of its own clock, and the bounds of
+section 5 for each start mode. The same proof fails on the copy with the
+third stage.
 
 Every run above, the extra benches included, is made at both speed
 grades, with the ``core_clk`` period of the grade. Some runs place their
