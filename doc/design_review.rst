@@ -511,3 +511,43 @@ findings of that reading, SQ-01 to SQ-03.
      - The pin table of the square slot (``make SLOT=square pin-table``)
        and the spare report of run R48 (49 islands, every counter register
        within 12 um of its island and every register within 26 um of one)
+
+7 Findings on the controller power-up
+=====================================
+
+Release 2.1 left one target of the square slot open, the timed runs of its
+dfi clock controller after power-up. The trace of those runs (run R52) gave
+the following finding, PU-01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PU-01
+     - serious
+     - The specification gave no power-up bound for the clock controllers,
+       whose flops have no reset, and the testbench counted six
+       ``pll_clk`` edges from time zero at its own clock. In the square
+       slot ``scan_en`` reaches the dfi controller's synchronizer 0.897 ns
+       after the pin at SS, through 12 repeater cells, so a first edge at
+       the synchronizer before 0.897 ns sampled an unknown pin, and
+       ``clk_out`` stayed unknown through the 6th edge: 6 of 60 timed runs
+       failed. The random start states of the timed runs were also drawn
+       in register order and partly lost at time zero, so the slots and
+       the RTL started from different states.
+     - The controller RTL is unchanged. Section 5 of the specification
+       states the bound: ``clk_out`` follows the pins from the 6th edge
+       counted at the synchronizers from the first edge that samples the
+       settled pins, and from the 7th edge counted at the block's pins.
+       The testbench loads every flop by its RTL name, finds edge 1 at the
+       synchronizers' pins and requires the same ``clk_out`` from edge 6
+       for an unknown and eight drawn start states of each seed.
+     - ``make clock-controller-proof`` (k-induction on two copies of the
+       RTL) and its failing copy with a third ``scan_en`` stage, which
+       also fails the testbench. Runs R52 and R53: 405 runs of each view,
+       the RTL, both slots' netlists and their SDF at SS and FF, pass.
