@@ -441,11 +441,11 @@ ci-flow: global-place
 # Function sign-off on the sources, the clock controller bench, and for
 # each slot the flow through global placement with its checks and the early
 # sign-off of the stitched layout. Each step stops the target when it fails.
-CI_CHECKS := function clock-controller clock-controller-bad gray-pointer gray-pointer-bad \
+CI_CHECKS := function bench-bad clock-controller clock-controller-bad gray-pointer gray-pointer-bad \
              $(foreach slot,$(SLOTS),flow@$(slot) early@$(slot))
 
-.PHONY: ci ci-function ci-clock-controller ci-gray-pointer ci-early
-ci: ci-function ci-clock-controller ci-gray-pointer
+.PHONY: ci ci-function ci-bench-bad ci-clock-controller ci-gray-pointer ci-early
+ci: ci-function ci-bench-bad ci-clock-controller ci-gray-pointer
 	@for slot in $(SLOTS); do \
 	   $(MAKE) --no-print-directory SLOT=$$slot ci-flow ci-early || exit 1; \
 	 done
@@ -458,6 +458,23 @@ ci-early: $(STITCHED_DEF)
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench --out $(BUILD)/signoff-function-1200
+
+# A copy of the bench whose full-buffer read comes one core cycle late must
+# fail test=conflicts at both grades, each run on that case alone.
+BENCH_LATE_READ := tests/cases/bench_conflicts_read_late.sed
+
+ci-bench-bad:
+	@mkdir -p $(BUILD)
+	@scripts/bench_case.sh $(BENCH_LATE_READ) $(BUILD)/bench-bad "+test=conflicts +seed=6" 1.0 0.8333 \
+	   > $(BUILD)/bench-bad.log 2>&1; \
+	 status=$$?; \
+	 cat $(BUILD)/bench-bad.log; \
+	 if [ $$status -eq 0 ]; then echo "== the bench with a late full-buffer read passed test=conflicts"; exit 1; fi; \
+	 if [ $$status -ne 1 ]; then echo "== the bench with a late full-buffer read did not run"; exit 1; fi
+	@test "$$(grep -c '^FAIL ' $(BUILD)/bench-bad.log)" -eq 2
+	@test "$$(grep -c 'FIGURE full_buffer_reads 0$$' $(BUILD)/bench-bad.log)" -eq 2
+	@test "$$(grep -c 'no read met a full write buffer' $(BUILD)/bench-bad.log)" -eq 2
+	@echo "== the bench with a late full-buffer read failed test=conflicts at both grades, as it must"
 
 # Every broken copy must fail, or the bench has lost its teeth.
 CONTROLLER_CASES := $(sort $(wildcard tests/cases/clock_controller_*.sv))
