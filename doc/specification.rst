@@ -1761,14 +1761,18 @@ delays of each corner, each controller at PLL periods of 833.3 and
 1,000 ps, and the dfi controller also at 937.5 ps. Its results are given
 in the LUGGER-WDP Clock Controller Results.
 
-Every run above, the extra benches included, is made at both speed
-grades, with the ``core_clk`` period of the grade. Some runs place their
-stimulus by delays in ns rather than in core cycles, so at 0.8333 ns they
-meet the design at other phases of its cycle. In ``test=conflicts`` the
-reads of the run of 42 sectors then come 3.6 core cycles apart where they
-come 3 apart at 1 ns. With the registered slot lookup one read of that run
-meets a full write buffer with a sector for the same macro behind it, and
-ingress waits once, so the run reaches its case. With the slot lookup of
-release 1.4 no read did, and the run failed its own check that the case was
-reached. The reach of that case at 0.8333 ns therefore rests on the
-pipeline's timing and not on the stimulus.
+Every run above, the extra benches included, is made at both speed grades,
+with the ``core_clk`` period of the grade. The testbench places its
+stimulus in core cycles of the period in use (``+period_ns``), and its
+phases within a DFI cycle in parts of the ``dfi_clk`` period
+(``+dfi_period_ns``, 0.9375 ns by default). ``FIGURE write_gbps`` takes the
+DFI time at that period. The reads of one sub-channel in ``test=conflicts``
+are 3 core cycles apart, or as far apart as the DFI issues the bursts of
+that sub-channel where that is longer (4 cycles at 0.8333 ns), because each
+read must meet the conditions of the latency bound. In eight more steps,
+two reads of one macro 2 or 3 cycles apart are placed so that the second
+finds the write buffer full with a sector for that macro behind it, and
+ingress must wait exactly once in each step. The run prints the number of
+such reads as ``FIGURE full_buffer_reads`` and fails when it is 0. A copy
+of the testbench whose second read comes one core cycle late must fail that
+check at both grades (``make ci-bench-bad``).
