@@ -1,4 +1,5 @@
 name,figure,value
+lugger_wdp,bench_full_buffer_reads,8
 lugger_wdp,bench_ingress_sectors_per_cycle,1
 lugger_wdp,bench_ingress_waits,0
 lugger_wdp,bench_write_gbps,22.756
@@ -22,14 +23,15 @@ lugger_wdp,setup_slack_ns,0.115279
 lugger_wdp,synth_cells,24916
 lugger_wdp,timed_endpoints,66466
 lugger_wdp,wire_length_um,339606
+lugger_wdp_1200,bench_full_buffer_reads,8
 lugger_wdp_1200,bench_ingress_sectors_per_cycle,1
 lugger_wdp_1200,bench_ingress_waits,0
 lugger_wdp_1200,bench_write_gbps,22.756
 lugger_wdp_1200,bench_write_gbps_efficiency,22.756
 lugger_wdp_1200,bench_write_gbps_normal,22.756
 lugger_wdp_1200,bench_write_latency_bound_checks,1
-lugger_wdp_1200,bench_write_latency_conflict_ns,11.416
-lugger_wdp_1200,bench_write_latency_isolated_ns,10.604
+lugger_wdp_1200,bench_write_latency_conflict_ns,11.404
+lugger_wdp_1200,bench_write_latency_isolated_ns,10.567
 lugger_wdp_1200,bench_write_latency_max_ns,33.325
 lugger_wdp_1200,cell_area_um2,5876.1
 lugger_wdp_1200,cell_power_mw,15.6037
@@ -45,6 +47,7 @@ lugger_wdp_1200,setup_slack_ns,0.056086
 lugger_wdp_1200,synth_cells,24916
 lugger_wdp_1200,timed_endpoints,66466
 lugger_wdp_1200,wire_length_um,339606
+lugger_wdp_square,bench_full_buffer_reads,8
 lugger_wdp_square,bench_ingress_sectors_per_cycle,1
 lugger_wdp_square,bench_ingress_waits,0
 lugger_wdp_square,bench_write_gbps,22.756
@@ -68,14 +71,15 @@ lugger_wdp_square,setup_slack_ns,0.161668
 lugger_wdp_square,synth_cells,24916
 lugger_wdp_square,timed_endpoints,66466
 lugger_wdp_square,wire_length_um,310105
+lugger_wdp_square_1200,bench_full_buffer_reads,8
 lugger_wdp_square_1200,bench_ingress_sectors_per_cycle,1
 lugger_wdp_square_1200,bench_ingress_waits,0
 lugger_wdp_square_1200,bench_write_gbps,22.756
 lugger_wdp_square_1200,bench_write_gbps_efficiency,22.756
 lugger_wdp_square_1200,bench_write_gbps_normal,22.756
 lugger_wdp_square_1200,bench_write_latency_bound_checks,1
-lugger_wdp_square_1200,bench_write_latency_conflict_ns,11.416
-lugger_wdp_square_1200,bench_write_latency_isolated_ns,10.604
+lugger_wdp_square_1200,bench_write_latency_conflict_ns,11.404
+lugger_wdp_square_1200,bench_write_latency_isolated_ns,10.567
 lugger_wdp_square_1200,bench_write_latency_max_ns,33.325
 lugger_wdp_square_1200,cell_area_um2,5922.59
 lugger_wdp_square_1200,cell_power_mw,15.3955
