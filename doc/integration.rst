@@ -683,11 +683,10 @@ Standard-cell power                         14.68 mW at 1,000 MHz, 0.15 mW above
                                             1,200 MHz against 16.0 mW
 SRAM models                                 Typical view only, with a 10% derate, so slacks through the SRAMs
                                             are estimates
-``test=conflicts`` at 1,200 MHz             The testbench places the reads of this run in ns, so at 0.8333 ns
-                                            it reaches its case, a read that makes ingress wait, by where the
-                                            reads fall against the sector groups; with the slot lookup of
-                                            release 1.4 it did not. A later change of the pipeline's timing
-                                            can move it.
+``test=conflicts`` at 1,200 MHz             The reads of one sub-channel are 4 core cycles apart at 0.8333 ns
+                                            (3 at 1 ns), as far apart as the DFI issues that sub-channel's
+                                            bursts, so that each read meets the conditions of the latency bound.
+                                            Eight placed reads meet a full write buffer at both grades.
 Gray pointer assertion                      Runs in the project's own check (``make ci-gray-pointer``), not in
                                             the testbench run of sign-off, which may not reach inside the
                                             design
