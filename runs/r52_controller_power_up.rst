@@ -140,6 +140,84 @@ every run at SS and FF. The shortest phase of the timed runs is 48.10% at
 a register clock pin of the square at SS, and every capture gave exactly
 two pulses one period apart.
 
+Testbench events in clock cycles
+================================
+
+The top-level testbench placed its stimulus in ns written for a 1 ns core
+cycle, so at the 1,200 MHz grade ``test=conflicts`` reached its full-buffer
+case only by where its reads fell against the pipeline. Every event below
+now lies in cycles of its own clock, and the ``dfi_clk`` period is the
+plusarg ``+dfi_period_ns`` (0.9375 ns by default). The start offsets of the
+clocks, the small steps that keep a change clear of an edge (0.01 and
+0.05 ns), the sampling points 0.1 and 0.3 ns after an edge, and the
+watchdog and quiet bounds stay in ns.
+
+========================================= ======================= ================================= ======
+Event                                     Before                  After                             Clock
+========================================= ======================= ================================= ======
+Stream items (``add_transaction``)        delay in ns             core cycles                       core
+Directed releases (``release_at``)        nominal period          the clock's own cycle             core
+conflicts: isolated write commands        30 ns                   30 cycles                         core
+conflicts: reads of a run                 ``start + 3k`` ns       ``start + spacing k`` cycles,     core
+                                                                  spacing 3 at 1 ns, 4 at 0.8333 ns
+conflicts: run sectors and commands       ``start - 1`` and       the same numbers in cycles        core
+                                          ``start + 3 probes +
+                                          run + 40`` ns
+resets: sectors of waiting singles        300 ns                  300 cycles                        core
+resets: sectors behind a mode-change      400 ns                  400 cycles                        core
+drain
+resets: SC1 half of a half-packed pair    600 ns                  600 cycles                        core
+reset_min sweep: command                  20 ns                   20 cycles                         core
+reset_min sweep: phase after a dfi edge   0.1 to 0.8 ns           tenths of the ``dfi_clk`` period  dfi
+``reset_pulse``: offset before assertion  0.1 to 0.9 ns           tenths of a core cycle            core
+mode: late sector of a held update        700 ns                  700 cycles                        core
+mode: late sectors                        up to 300 and 200 ns    up to 300 and 200 cycles          core
+errors: refused singles                   150 and 120 ns          150 and 120 cycles                core
+registers: sectors around an apply        10 + step ns            10 + step cycles                  core
+registers: cfg reset during an update     0 to 40 ns              0 to 40 core cycles               core
+dfi_clock: restart after a core release   100 ns + step x 0.9375  20 ``cfg_clk`` cycles + step      cfg, dfi
+                                                                  ``dfi_clk`` periods
+dfi_clock: period restored after a stop   0.9375 ns               ``+dfi_period_ns``                dfi
+========================================= ======================= ================================= ======
+
+At 3 core cycles the reads of one sub-channel come faster than the DFI
+issues its bursts at 0.8333 ns, and five reads of the runs of 22 and 42
+took 13.238 to 14.417 ns against the bound of 13.229 ns because they met a
+full FIFO, which the bound excludes. The reads are therefore spaced by the
+longer of 3 cycles and the sub-channel's issue interval, 4 cycles at
+0.8333 ns. Eight more steps place two reads of one macro 2 or 3 cycles
+apart, so that the second meets a full write buffer with a sector for the
+macro behind it, and each step must see ingress wait exactly once. The run
+prints ``FIGURE full_buffer_reads``, 8 at both grades, and fails at 0.
+``make ci-bench-bad`` runs a copy whose second read comes one cycle late;
+it fails every step with ``full_buffer_reads 0`` at both grades. A read one
+cycle early still reaches the case, so that direction fails nothing.
+
+At 1 ns every figure of every run, the three extra benches included, is
+unchanged but for the new ``full_buffer_reads`` and the count of latency
+checks in ``test=conflicts`` (50 to 66, for the new reads). At 0.8333 ns the
+workload's throughput, ingress and latency figures are unchanged (22.756
+GB/s, 1.000, 33.325 ns at most). The figures that moved are listed below,
+each because its events moved from ns to cycles.
+
+=================== ======================================= =======================================
+Run at 0.8333 ns    Before                                  After
+=================== ======================================= =======================================
+conflicts           isolated 10.604, conflict 11.416,       10.567, 11.404, 33.229 ns, 69 checks,
+                    latest 33.268 ns, 50 checks             8 full-buffer reads
+errors              latest 166.315 ns                       141.106 ns
+mode                latest 711.125 ns, 55 checks            594.875 ns, 58 checks
+registers           latest 60.950 ns                        54.038 ns
+reset_min           132 checks                              140 checks
+resets              latest 44.503 ns, 2 checks              45.100 ns, 3 checks
+=================== ======================================= =======================================
+
+Coverage stays at 547 of 547 lines and 237 of 242 branches (97.9%), and
+the mutants at 30 of 30 and 20 of 20 control, with one proved equal. The
+recorded bench figures in ``runs/signoff.csv`` were renewed with
+``--record`` for the new figure and the two conflict latencies at
+1,200 MHz.
+
 Not checked
 ===========
 
