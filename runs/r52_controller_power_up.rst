@@ -204,12 +204,12 @@ each because its events moved from ns to cycles.
 Run at 0.8333 ns    Before                                  After
 =================== ======================================= =======================================
 conflicts           isolated 10.604, conflict 11.416,       10.567, 11.404, 33.229 ns, 69 checks,
-                    latest 33.268 ns, 50 checks             8 full-buffer reads
-errors              latest 166.315 ns                       141.106 ns
-mode                latest 711.125 ns, 55 checks            594.875 ns, 58 checks
-registers           latest 60.950 ns                        54.038 ns
+                    longest 33.268 ns, 50 checks            8 full-buffer reads
+errors              longest 166.315 ns                      141.106 ns
+mode                longest 711.125 ns, 55 checks           594.875 ns, 58 checks
+registers           longest 60.950 ns                       54.038 ns
 reset_min           132 checks                              140 checks
-resets              latest 44.503 ns, 2 checks              45.100 ns, 3 checks
+resets              longest 44.503 ns, 2 checks             45.100 ns, 3 checks
 =================== ======================================= =======================================
 
 Coverage stays at 547 of 547 lines and 237 of 242 branches (97.9%), and
