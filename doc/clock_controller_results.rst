@@ -251,16 +251,20 @@ dfi        late   ``u_sequencer_0.burst_data[0][277]``                  228.7 ps
 The following table gives the shortest phases over every pulse of the 81
 runs of each controller and PLL period, at both corners, in each slot.
 
-========== ========= ====== ====== ====== ====== ====== ====== ====== ======
-Controller PLL       Tall, SS      Tall, FF      Square, SS    Square, FF
-           period    High % Low %  High % Low %  High % Low %  High % Low %
-========== ========= ====== ====== ====== ====== ====== ====== ====== ======
-core       833.3 ps  50.07  49.32  50.02  49.83  50.08  49.36  50.03  49.82
-core       1,000 ps  50.07  49.43  50.02  49.86  50.08  49.47  50.03  49.85
-dfi        833.3 ps  50.11  49.46  50.03  49.85  50.14  49.39  50.05  49.84
-dfi        937.5 ps  50.11  49.52  50.03  49.86  50.14  49.46  50.05  49.86
-dfi        1,000 ps  50.11  49.55  50.03  49.87  50.14  49.49  50.05  49.87
-========== ========= ====== ====== ====== ====== ====== ====== ====== ======
+========== ========= ====== ========= ======== ========= ========
+Controller PLL       Slot   SS high % SS low % FF high % FF low %
+========== ========= ====== ========= ======== ========= ========
+core       833.3 ps  tall   50.07     49.32    50.02     49.83
+core       1,000 ps  tall   50.07     49.43    50.02     49.86
+dfi        833.3 ps  tall   50.11     49.46    50.03     49.85
+dfi        937.5 ps  tall   50.11     49.52    50.03     49.86
+dfi        1,000 ps  tall   50.11     49.55    50.03     49.87
+core       833.3 ps  square 50.08     49.36    50.03     49.82
+core       1,000 ps  square 50.08     49.47    50.03     49.85
+dfi        833.3 ps  square 50.14     49.39    50.05     49.84
+dfi        937.5 ps  square 50.14     49.46    50.05     49.86
+dfi        1,000 ps  square 50.14     49.49    50.05     49.87
+========== ========= ====== ========= ======== ========= ========
 
 Every cell of the controller and the tree falls a little later than it
 rises, so each PLL pulse grows by its rise and fall difference on its way
@@ -434,13 +438,19 @@ Full-rate pulses per capture with the enable set exactly 2     2 in every captur
                                                                every run, one period   every run, one period
                                                                apart                   apart
 Pulses per capture with the enable cleared       0             0 in every capture      0 in every capture          --
-Shortest high phase at the register clock pins   45% of period 50.00%                  50.07% and 50.02%           45.43% and 47.07%
-Shortest low phase at the register clock pins    45% of period 50.00%                  49.32% and 49.83%           41.59% (missed) and 45.36%
-Runs without an error                            all           60 of 60                60 of 60 at each corner     --
+Shortest high phase at the controller output     45% of period 50.00%                  50.07% and 50.02%           --
+Shortest low phase at the controller output      45% of period 50.00%                  49.32% and 49.82%           --
+Shortest high phase at the register clock pins   45% of period --                      50.85% and 50.34%           45.43% and 47.07%
+Shortest low phase at the register clock pins    45% of period --                      48.10% and 48.66%           41.59% (missed) and 45.36%
+Same ``clk_out`` for every start state from the  from edge 6   proved on the RTL; 45   45 of 45 groups at each     --
+6th edge at the synchronizers (section 5)                      of 45 groups of runs    corner in each slot
+Runs without an error                            all           405 of 405 on each view 405 of 405 at each corner   --
+                                                                                       in each slot
 ================================================ ============= ======================= =========================== ===========================
 
-The timed and timer figures are the worst over both PLL periods and both
-grades, all on ``core_clk`` at 833.3 ps.
+The timed figures are the worst over both slots and every PLL period; the
+timer figures are those of the tall slot in R43 over both grades, all on
+``core_clk`` at 833.3 ps.
 
 4 Limits of the method
 ======================
