@@ -72,6 +72,7 @@ R49 ``b27b702``  Sign-off, recorded  +59.2 (SS, 833 ps) 0        +8.4  0        
 R50 ``e70f915``  Electrical, checks  +46.9 (SS, flow)   0        --    0        0    --                             ``r46_square_slot.rst``
 R51 ``3198476``  Release 2.1         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r51_release_2_1.rst``
 R52 ``a98731e``  Controller checks   --                 --       --    --       --   --                             ``r52_controller_power_up.rst``
+R53 ``81d0aec``  Release 2.2         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r53_release_2_2.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -132,3 +133,6 @@ R52 ran the clock controller testbench, its netlist and timed checks and
 the power-up proof of ``a98731e`` on the build of R51 in the work tree, and
 traced the failing runs of R51 with the testbench of ``5e5e1b1``. It made
 no layout.
+R53 rebuilt both slots from a clean checkout of the release commit of 2.2
+beside the locked files and ran ``make signoff``; both layouts equal R51's
+byte for byte, and its row gives the square slot at 1,200 MHz.
