@@ -59,6 +59,16 @@ slots. The clock controller testbench passed all 405 runs on each slot's
 netlist and on its SDF at SS and at FF, and each bad copy (legs joined by
 an AND gate, a slow OR fall at SS) failed on the dfi controller alone.
 
+Under ``--release`` every configuration read, from its own runs::
+
+    lines     100 % (at least 90), 547 of 547 covered
+    branches  97.934 % (at least 90), 237 of 242 covered
+    all       100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    control   100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+as in release 2.1. The controller RTL did not change, so no mutant was
+added for it.
+
 Figures
 =======
 
