@@ -480,3 +480,8 @@ The following is not measured:
   input after power-up makes it unknown.
 - The enables of the functional clock gates on the tree paths, which the
   timed cut holds open.
+- Every start state in simulation. Each seed runs nine start states, and
+  the RTL's runs from an unknown state resolve an unknown condition to one
+  branch, so on the RTL the formal proof, not those runs, carries the
+  bound for every start state. The proof runs on the RTL with the cell
+  models and no delays.
