@@ -189,6 +189,7 @@ package wdp_reference_model_pkg;
     realtime       last_issue_time[2];
     wdp_half       last_half[2];
     longint        burst_cycle[$];
+    int            burst_channel[$];
     int            burst_number;
     realtime       issue_time[int];
 
@@ -840,6 +841,7 @@ package wdp_reference_model_pkg;
 
       issue_time[half.id] = now;
       burst_cycle.push_back(cycle);
+      burst_channel.push_back(sc);
       burst_number++;
       if (half.fate == FATE_WINDOW) begin
         count(COUNT_MISMATCH, half.mismatch, 0);
