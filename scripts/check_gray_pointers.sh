@@ -9,11 +9,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 fifo=$root/rtl/wdp_cdc_fifo.sv
 edit=
 
-# A test case is a sed script applied to a copy of the FIFO source
+# A test case is a sed script applied to a copy of the FIFO source. Extra
+# plusargs, such as clock periods, go to every run.
+extra=
 while [ $# -gt 0 ]; do
   case $1 in
     --case) edit=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
-    *) echo "usage: check_gray_pointers.sh [--case FILE.sed]" >&2; exit 2 ;;
+    --plusargs) extra=$2; shift 2 ;;
+    *) echo "usage: check_gray_pointers.sh [--case FILE.sed] [--plusargs 'ARGS']" >&2; exit 2 ;;
   esac
 done
 
@@ -67,15 +70,15 @@ while read -r define files plusargs; do
     echo "$root/tb/wdp_gray_pointer_check.sv"
   } > "$filelist"
 
-  "$simulate" lugger_wdp_tb "${seed:-1}" "$filelist" $plusargs > "$log" 2>&1
+  "$simulate" lugger_wdp_tb "${seed:-1}" "$filelist" $plusargs $extra > "$log" 2>&1
   status=$?
 
   # A run passes only with a clean exit, its verdict line and no assertion
   if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] \
        && ! grep -q "synchronized pointer stepped" "$log"; then
-    echo "ok    $define $plusargs"
+    echo "ok    $define $plusargs $extra"
   else
-    echo "FAIL  $define $plusargs (exit $status, $log)"
+    echo "FAIL  $define $plusargs $extra (exit $status, $log)"
     grep -m 2 -E "synchronized pointer stepped|BENCH FAIL" "$log" | sed 's/^/      /'
     failed=1
   fi
@@ -89,4 +92,4 @@ if [ $failed -ne 0 ]; then
   echo "check_gray_pointers: FAIL ($fifo)"
   exit 1
 fi
-echo "check_gray_pointers: PASS, $count runs ($fifo)"
+echo "check_gray_pointers: PASS, $count runs ($fifo${extra:+, $extra})"
