@@ -442,12 +442,14 @@ ci-flow: global-place
 # controller bench and its power-up proofs, and for each slot the flow
 # through global placement with its checks and the early sign-off of the
 # stitched layout. Each step stops the target when it fails.
-CI_CHECKS := function bench-bad clock-controller clock-controller-bad gray-pointer gray-pointer-bad \
+CI_CHECKS := function bench-bad bench-periods bench-periods-bad clock-controller clock-controller-bad \
+             gray-pointer gray-pointer-bad \
              clock-controller-proof clock-controller-proof-bad \
              $(foreach slot,$(SLOTS),flow@$(slot) early@$(slot))
 
-.PHONY: ci ci-function ci-bench-bad ci-clock-controller ci-gray-pointer ci-early
-ci: ci-function ci-bench-bad ci-clock-controller ci-gray-pointer clock-controller-proof clock-controller-proof-bad
+.PHONY: ci ci-function ci-bench-bad ci-bench-periods ci-clock-controller ci-gray-pointer ci-early
+ci: ci-function ci-bench-bad ci-bench-periods ci-clock-controller ci-gray-pointer clock-controller-proof \
+    clock-controller-proof-bad
 	@for slot in $(SLOTS); do \
 	   $(MAKE) --no-print-directory SLOT=$$slot ci-flow ci-early || exit 1; \
 	 done
@@ -477,6 +479,50 @@ ci-bench-bad:
 	@test "$$(grep -c 'FIGURE full_buffer_reads 0$$' $(BUILD)/bench-bad.log)" -eq 2
 	@test "$$(grep -c 'no read met a full write buffer' $(BUILD)/bench-bad.log)" -eq 2
 	@echo "== the bench with a late full-buffer read failed test=conflicts at both grades, as it must"
+
+# Every run of the bench at each pair of clock periods, so that no event of
+# the bench hangs on one period. CI runs the ends of the dfi_clk range.
+BENCH_CORE_PERIODS := 0.8333 1.0
+BENCH_DFI_PERIODS  := 0.75 0.8 0.9375 1.25
+BENCH_LATE_PAIR    := tests/cases/clock_controller_late_settle.sv
+BENCH_SLOW_WRLAT   := tests/cases/sequencer_slow_at_wrlat_4.sed
+
+# The Gray pointer check runs the same runs at each pair.
+.PHONY: bench-periods bench-periods-bad
+bench-periods:
+	@mkdir -p $(BUILD)
+	@scripts/bench_periods.sh $(BUILD)/bench-periods "$(BENCH_CORE_PERIODS)" "$(BENCH_DFI_PERIODS)" \
+	  > $(BUILD)/bench-periods.log 2>&1; \
+	 status=$$?; grep -v '^ok ' $(BUILD)/bench-periods.log; exit $$status
+	@for core in $(BENCH_CORE_PERIODS); do \
+	   for dfi in $(BENCH_DFI_PERIODS); do \
+	     BUILD_DIR=$(BUILD)/gray-periods/$$core-$$dfi scripts/check_gray_pointers.sh \
+	       --plusargs "+period_ns=$$core +dfi_period_ns=$$dfi" > $(BUILD)/gray-periods-$$core-$$dfi.log 2>&1; \
+	     status=$$?; grep -v '^ok ' $(BUILD)/gray-periods-$$core-$$dfi.log; \
+	     [ $$status -eq 0 ] || exit 1; \
+	   done; \
+	 done
+
+ci-bench-periods:
+	@$(MAKE) --no-print-directory bench-periods BENCH_DFI_PERIODS="0.75 1.25"
+	@$(MAKE) --no-print-directory bench-periods-bad
+
+# A controller that passes its capture pair one edge late must fail
+# test=test_mode at 0.75 and 0.9375 ns, and a sequencer one cycle slower at
+# tphy_wrlat 4 must fail test=wrlat at 0.75 ns.
+bench-periods-bad:
+	@scripts/bench_periods.sh --replace rtl/wdp_clock_controller.sv $(BENCH_LATE_PAIR) --test test_mode \
+	   $(BUILD)/bench-late-pair "1.0" "0.75 0.9375" > $(BUILD)/bench-late-pair.log 2>&1; \
+	 status=$$?; grep -v '^ok ' $(BUILD)/bench-late-pair.log; \
+	 if [ $$status -ne 1 ]; then echo "== the late capture pair did not fail test=test_mode"; exit 1; fi
+	@test "$$(grep -c 'capture with test_occ_dfi: 2 dfi cycles at dfi edges 5 to 6' $(BUILD)/bench-late-pair.log)" -eq 2
+	@echo "== the controller with a late capture pair failed test=test_mode at both periods, as it must"
+	@scripts/bench_periods.sh --edit rtl/wdp_write_sequencer.sv $(BENCH_SLOW_WRLAT) --test wrlat \
+	   $(BUILD)/bench-slow-wrlat "1.0" "0.75" > $(BUILD)/bench-slow-wrlat.log 2>&1; \
+	 status=$$?; grep -v '^ok ' $(BUILD)/bench-slow-wrlat.log; \
+	 if [ $$status -ne 1 ]; then echo "== the slow sequencer did not fail test=wrlat"; exit 1; fi
+	@grep -q 'tphy_wrlat 4, normal mode: dfi0 sent 0.7500 bursts every three DFI cycles' $(BUILD)/bench-slow-wrlat.log
+	@echo "== the sequencer one cycle slower at tphy_wrlat 4 failed test=wrlat, as it must"
 
 # Every broken copy must fail, or the bench has lost its teeth.
 CONTROLLER_CASES := $(sort $(wildcard tests/cases/clock_controller_*.sv))

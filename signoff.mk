@@ -102,6 +102,31 @@ reset-x-bad: $(FINAL_NETLIST) $(RESET_SOURCES) $(RESET_OPEN)
 	@echo "== reset_x_bad failed as expected"
 
 # ------------------------------------------------------------------------------
+# Scan shift and four-state reset at each pair of clock periods
+# ------------------------------------------------------------------------------
+
+# The final netlist's scan and reset benches with the PLL clocks at each pair
+# of the testbench's periods (Makefile, BENCH_CORE_PERIODS and
+# BENCH_DFI_PERIODS)
+.PHONY: netlist-periods
+netlist-periods: $(FINAL_NETLIST) $(FINAL_CHAINS) $(SCAN_SOURCES) $(RESET_SOURCES)
+	@mkdir -p $(CHECKS)/periods
+	@for core in $(BENCH_CORE_PERIODS); do \
+	   for dfi in $(BENCH_DFI_PERIODS); do \
+	     echo "scan $$core $$dfi"; echo "reset $$core $$dfi"; \
+	   done; \
+	 done | xargs -P 4 -L 1 sh -c ' \
+	   out=$(CHECKS)/periods/$$0-$$1-$$2; \
+	   if [ $$0 = scan ]; then \
+	     scripts/scan_shift.sh $(FINAL_NETLIST) $(FINAL_CHAINS) $$out +period_ns=$$1 +dfi_period_ns=$$2; \
+	   else \
+	     scripts/reset_x.sh $(FINAL_NETLIST) $$out +period_ns=$$1 +dfi_period_ns=$$2; \
+	   fi > $$out.log 2>&1; tail -n 1 $$out.log' > $(CHECKS)/periods/summary.txt; \
+	 status=$$?; sort $(CHECKS)/periods/summary.txt; \
+	 test $$status -eq 0 && test $$(grep -c ': PASS' $(CHECKS)/periods/summary.txt) -eq \
+	   $$(( 2 * $(words $(BENCH_CORE_PERIODS)) * $(words $(BENCH_DFI_PERIODS)) ))
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -362,7 +387,7 @@ PENDING_SLOT := $(if $(filter-out tall,$(SLOT)),@$(SLOT))
 
 # Checks of the layout, and checks that read the constraints or a sign-off
 # run, which run once for each grade (CHECK@GRADE).
-PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad \
+PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad netlist-periods \
                   clock-controller-netlist clock-controller-netlist-bad \
                   clock-controller-timed clock-controller-timed-bad \
                   clock-controller-proof clock-controller-proof-bad spare-cells spare-cells-bad \

@@ -62,7 +62,9 @@ fail() {
 
 # Controller name, clock period in fs, file list. The core controller runs at
 # the PLL periods of both speed grades, and each controller also at those of
-# the other, so that both periods are covered on every cut.
+# the other, so that both periods are covered on every cut. The dfi
+# controller also runs untimed at the 750 ps of the 10,667 MT/s DFI grade,
+# whose timed runs belong to that grade's layout.
 controllers=
 if [ -z "$netlist" ]; then
   cat > "$out/rtl.f" <<LIST
@@ -73,7 +75,8 @@ $root/rtl/wdp_clock_gate.sv
 $controller
 $root/tb/wdp_clock_controller_tb.sv
 LIST
-  controllers="core:833300:$out/rtl.f core:1000000:$out/rtl.f dfi:833300:$out/rtl.f dfi:937500:$out/rtl.f dfi:1000000:$out/rtl.f"
+  controllers="core:833300:$out/rtl.f core:1000000:$out/rtl.f dfi:750000:$out/rtl.f dfi:833300:$out/rtl.f dfi:937500:$out/rtl.f"
+  controllers="$controllers dfi:1000000:$out/rtl.f"
   source_name=$controller
 else
   [ -f "$netlist" ] || fail "$netlist is missing"
@@ -111,6 +114,9 @@ else
     } > "$out/$name.f"
   done
   controllers="core:833300:$out/core.f core:1000000:$out/core.f dfi:833300:$out/dfi.f dfi:937500:$out/dfi.f dfi:1000000:$out/dfi.f"
+  if [ -z "$sdf" ]; then
+    controllers="$controllers dfi:750000:$out/dfi.f"
+  fi
   source_name=$netlist
 
   # Both cuts take their delays from one pass over the block's SDF.

@@ -5,14 +5,15 @@
 
 set -u
 
-if [ $# -ne 2 ]; then
-  echo "usage: reset_x.sh NETLIST OUT_DIR" >&2
+if [ $# -lt 2 ]; then
+  echo "usage: reset_x.sh NETLIST OUT_DIR [PLUSARG ...]" >&2
   exit 2
 fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$1
 out=$2
+shift 2
 outputs=8
 simulate=${SIMULATE_NETLIST:-$root/tools/simulate_netlist.sh}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -46,7 +47,7 @@ filelist=$out/files.f
 # ----------------------------------------------------------------------------
 
 log=$out/reset_x.log
-"$simulate" lugger_wdp_reset_x_tb 1 "$filelist" > "$log" 2>&1
+"$simulate" lugger_wdp_reset_x_tb 1 "$filelist" "$@" > "$log" 2>&1
 status=$?
 
 grep -E '^(ok|FAIL|unknown) ' "$log"
@@ -57,4 +58,4 @@ if [ $status -ne 0 ] || [ "$checked" -ne $outputs ] || ! grep -q '^RESET X CHECK
   grep -m 5 -i -E 'error|fatal' "$log" | sed 's/^/      /'
   fail "exit $status, $checked of $outputs outputs checked, $log"
 fi
-echo "reset_x: PASS ($netlist)"
+echo "reset_x: PASS ($netlist${1:+, $*})"

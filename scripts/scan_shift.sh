@@ -5,8 +5,8 @@
 
 set -u
 
-if [ $# -ne 3 ]; then
-  echo "usage: scan_shift.sh NETLIST CHAIN_FILE OUT_DIR" >&2
+if [ $# -lt 3 ]; then
+  echo "usage: scan_shift.sh NETLIST CHAIN_FILE OUT_DIR [PLUSARG ...]" >&2
   exit 2
 fi
 
@@ -14,6 +14,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$1
 chain_file=$2
 out=$3
+shift 3
 chains=16
 simulate=${SIMULATE_NETLIST:-$root/tools/simulate_netlist.sh}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -78,7 +79,7 @@ filelist=$out/files.f
 
 log=$out/scan_shift.log
 # shellcheck disable=SC2086
-"$simulate" lugger_wdp_scan_tb 1 "$filelist" $lengths +seed=1 > "$log" 2>&1
+"$simulate" lugger_wdp_scan_tb 1 "$filelist" $lengths +seed=1 "$@" > "$log" 2>&1
 status=$?
 
 grep -E '^(ok|FAIL|      chain) ' "$log"
@@ -89,4 +90,4 @@ if [ $status -ne 0 ] || [ "$checked" -ne $chains ] || ! grep -q '^SCAN SHIFT PAS
   grep -m 5 -i -E 'error|fatal' "$log" | sed 's/^/      /'
   fail "exit $status, $checked of $chains chains checked, $log"
 fi
-echo "scan_shift: PASS ($chains chains of $netlist)"
+echo "scan_shift: PASS ($chains chains of $netlist${1:+, $*})"
