@@ -662,6 +662,14 @@ Start mode   Same from    Then                 Before, by start state
 ``capture``  edge 6       no pulse             up to 4 pulses, edges 1 to 5
 ============ ============ ==================== ============================
 
+Once settled, a capture counts its edges from the fall of ``scan_en``. A
+controller whose capture enable is set passes exactly two full-rate pulses,
+at the fourth and fifth PLL edges after the fall, or at the fifth and sixth
+when the fall meets the sampling edge of the ``scan_en`` synchronizer or
+reaches it after that edge through the repeaters described below. The
+bound is counted in cycles of the PLL clock and holds at every period.
+A controller whose capture enable is clear passes no pulse.
+
 In capture the pulses at edges 4 and 5 can be a launch and capture pair
 started by the power-up state, so a capture must not be counted before
 edge 6. The bound is counted at the synchronizers because the test pins
@@ -1704,7 +1712,10 @@ Run                  Content
 ``test=conflicts``   Write buffer, metadata and slot conflicts, sectors for held slots,
                      and the latency bound
 ``test=wrlat``       ``tphy_wrlat`` 1 and 4 in both modes, ``tphy_wrlat`` lowered behind a
-                     burst train, issue gaps of 0 to 63 and burst spacings of 3, 7 and 31
+                     burst train, issue gaps of 0 to 63 and burst spacings of 3, 7 and 31.
+                     At ``tphy_wrlat`` 4, sustained traffic in each mode must keep each
+                     sub-channel at one burst every three DFI cycles, so both together
+                     carry two
 ``test=registers``   Every register, field limits, writes during a mode change, and
                      resets during an update or a status read
 ``test=reset_gate``  Each reset asserted between edges with valid and ready high, and a
@@ -1715,7 +1726,8 @@ Run                  Content
                      metadata word and a sector at exactly two pulses, the second at the
                      fifth core edge after ``scan_en`` falls, and none without the enable.
                      Then a burst train stopped by test mode, advanced by exactly two
-                     capture cycles with ``test_occ_dfi`` set and none without, and
+                     capture cycles at the fourth and fifth ``dfi_clk`` edges after
+                     ``scan_en`` falls with ``test_occ_dfi`` set and none without, and
                      resumed, and register accesses on ``shift_clk``
 ``test=dfi_clock``   Mode changes with ``dfi_clk`` stopped, during which STATUS must show
                      the old mode and ``cmd_ready`` stay low. Core resets in efficiency
@@ -1779,21 +1791,25 @@ refresh period up to 9 ``cfg_clk`` cycles. That includes every period that
 the snapshot age of about 8 ``cfg_clk`` cycles in section 4 allows.
 
 The project's Gray pointer check repeats every run of the testbench and of
-the three benches with an assertion bound to both crossing FIFOs. Each
-synchronized pointer must change at most one bit at an edge of its receiving
-clock. The three receiving edges after a flush or clear of the sending
-pointer are not judged, since the receiving side does not use the pointer
-then. The rule holds only while the receiving clock is at least as fast as
-the pointer steps, so ``dfi_clk`` runs slow only while the core writes
-nothing to the FIFOs.
+the three benches with assertions bound to both crossing FIFOs. Each step of
+a sending pointer must change exactly one bit, a flush, clear or reset
+apart. Each synchronized pointer must change at most one bit at an edge of
+its receiving clock, unless the sending pointer stepped twice within one of
+the three receiving cycles that feed that edge. That happens where the
+sending clock is the faster one, and when the receiving clock was stopped
+in test mode while the sending side ran on. The three receiving edges
+after a flush or clear of the sending pointer are not judged, since the
+receiving side does not use the pointer then.
 
 The clock controllers have their own testbench, which checks two full-rate
 pulses per capture and no pulse under 45% of the period across every mode
 change, with ``shift_clk`` running and stopped. It runs on the RTL, on the
 controllers' cells cut from the final netlist and on those cells with the
 delays of each corner, each controller at PLL periods of 833.3 and
-1,000 ps, and the dfi controller also at 937.5 ps. Its results are given
-in the LUGGER-WDP Clock Controller Results.
+1,000 ps, and the dfi controller also at 937.5 ps. On the RTL and the
+untimed cuts the dfi controller also runs at 750 ps, the period of the
+10,667 MT/s DFI grade, whose timed runs belong to that grade's layout. Its
+results are given in the LUGGER-WDP Clock Controller Results.
 
 Each run powers up in one start mode. The testbench loads every flop of
 the controller with a value drawn from the flop's RTL name and a start
@@ -1827,3 +1843,29 @@ ingress must wait exactly once in each step. The run prints the number of
 such reads as ``FIGURE full_buffer_reads`` and fails when it is 0. A copy
 of the testbench whose second read comes one core cycle late must fail that
 check at both grades (``make ci-bench-bad``).
+
+The testbench supports ``dfi_clk`` periods of 0.75 to 1.25 ns and
+``core_clk`` periods of 0.8333 to 1.0 ns. Every run of the testbench and of
+the three depth benches, and the Gray pointer check, are made at each pair
+of the periods in the following table (``make bench-periods``), and the
+scan shift and four-state reset benches on the final netlist of each slot
+at the same pairs (``make netlist-periods``). CI runs the testbench at
+0.75 and 1.25 ns with both ``core_clk`` periods. The clock controller
+testbench supports PLL periods of 750 to 1,000 ps.
+
+============================ ================================================
+Clock                        Periods run
+============================ ================================================
+``core_clk``                 0.8333 and 1.0 ns
+``dfi_clk``                  0.75, 0.8, 0.9375 and 1.25 ns
+============================ ================================================
+
+Every wait of the testbench that a check counts is placed in cycles of its
+clock. The test pins change after a fall of ``cfg_clk``, a wait of up to
+5 ns, and the DFI outputs sampled meanwhile are kept, so the capture window
+of ``test=test_mode`` counts its ``dfi_clk`` edges from the pin change, and a
+change of the DFI outputs before it fails. A copy of the clock controller
+that passes its capture pair one edge late must fail ``test=test_mode`` at
+0.75 and 0.9375 ns, and a copy of the write sequencer that spaces its
+bursts one cycle wider at ``tphy_wrlat`` 4 must fail ``test=wrlat``
+(``make bench-periods-bad``).

@@ -113,10 +113,11 @@ else
       echo "$root/tb/wdp_clock_controller_tb.sv"
     } > "$out/$name.f"
   done
-  controllers="core:833300:$out/core.f core:1000000:$out/core.f dfi:833300:$out/dfi.f dfi:937500:$out/dfi.f dfi:1000000:$out/dfi.f"
+  controllers="core:833300:$out/core.f core:1000000:$out/core.f"
   if [ -z "$sdf" ]; then
     controllers="$controllers dfi:750000:$out/dfi.f"
   fi
+  controllers="$controllers dfi:833300:$out/dfi.f dfi:937500:$out/dfi.f dfi:1000000:$out/dfi.f"
   source_name=$netlist
 
   # Both cuts take their delays from one pass over the block's SDF.
