@@ -159,16 +159,17 @@ reaches no register.
 -------
 
 ``make ci-clock-controller`` runs each controller at PLL periods of 833.3
-and 1,000 ps, and the dfi controller also at its own 937.5 ps, 81 runs at
-each, 405 in all. All 405 passed on the RTL in run R52, and the three broken
-copies of the controller that the project keeps as test cases failed. The
-following table gives the columns of the core controller at 1,000 ps and
-the dfi controller at 937.5 ps. At the other periods every row is the same
-but for the pulse counts of three windows, all within their allowed
-ranges: the functional window with ``shift_clk`` running and the enable
-cleared, and func after shift and after capture from power-up, where the
-dfi controller at 937.5 ps gave 11 and 21 and the other columns 10 to 11
-and 20 to 21.
+and 1,000 ps, and the dfi controller also at its own 937.5 ps and at the
+750 ps of the 10,667 MT/s DFI grade, 81 runs at each, 486 in all. All 486
+passed on the RTL in run R54 (405 at the first four periods in run R52),
+and the three broken copies of the controller that the project keeps as
+test cases failed. The following table gives the columns of the core
+controller at 1,000 ps and the dfi controller at 937.5 ps. At the other
+periods every row is the same but for the pulse counts of three windows,
+all within their allowed ranges: the functional window with ``shift_clk``
+running and the enable cleared, and func after shift and after capture
+from power-up, where the dfi controller at 937.5 ps gave 11 and 21 and the
+other columns 10 to 11 and 20 to 21.
 
 ======================================== ========= === ========== ======= =========== ====== ====== ======= =========== ====== ====== ====== ======
 Case                                     shift_clk occ Allowed    Windows core pulses High % Low %  Windows dfi pulses  High % Low %  Shift  Errors
@@ -215,16 +216,17 @@ every pulse of the run                   all       all --         81      --    
 3.2 Final netlist without delays
 --------------------------------
 
-``make clock-controller-netlist`` passed all 405 runs on the final netlist
-of each slot in run R52. The table printed by each run is identical to that
-of the RTL in every row and column, because the runs use the same seeds and
-start states and the cells run without delays. The tall slot's cut held 14
+``make clock-controller-netlist`` passed all 486 runs on the final netlist
+of each slot in run R54 (405 in run R52, before the 750 ps runs). The
+table printed by each run is identical to that of the RTL in every row and
+column, because the runs use the same seeds and start states and the cells
+run without delays. The tall slot's cut held 14
 cells of ``u_core_clock`` and 34 cells in front of them, and 14 cells of
 ``u_dfi_clock`` and 57 in front of them. The square slot's held 34 and 64
 cells in front of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
-AND gate failed all 243 dfi runs and none of the core runs
+AND gate failed all 324 dfi runs and none of the core runs
 (``make clock-controller-netlist-bad``), in each slot.
 
 3.3 Final netlist with SDF
@@ -444,7 +446,7 @@ Shortest high phase at the register clock pins   45% of period --               
 Shortest low phase at the register clock pins    45% of period --                      48.10% and 48.66%           41.59% (missed) and 45.36%
 Same ``clk_out`` for every start state from the  from edge 6   proved on the RTL; 45   45 of 45 groups at each     --
 6th edge at the synchronizers (section 5)                      of 45 groups of runs    corner in each slot
-Runs without an error                            all           405 of 405 on each view 405 of 405 at each corner   --
+Runs without an error                            all           486 of 486 on each view 405 of 405 at each corner   --
                                                                                        in each slot
 ================================================ ============= ======================= =========================== ===========================
 

@@ -551,3 +551,53 @@ the following finding, PU-01.
        RTL) and its failing copy with a third ``scan_en`` stage, which
        also fails the testbench. Runs R52 and R53: 405 runs of each view,
        the RTL, both slots' netlists and their SDF at SS and FF, pass.
+
+8 Findings on the testbench periods
+===================================
+
+Before the testbench is locked for the 10,667 MT/s DFI grade, release 2.3
+ran every testbench at each pair of ``core_clk`` periods (0.8333 and
+1.0 ns) and ``dfi_clk`` periods (0.75, 0.8, 0.9375 and 1.25 ns) in run R54.
+That gave the following findings, TP-01 and TP-02. Neither is in the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TP-01
+     - serious
+     - ``test=test_mode`` failed at 0.75 ns, and at 0.8 ns with
+       ``core_clk`` at 1.0 ns, with both capture pulses in place. The
+       capture check counted its 10 ``dfi_clk`` edges from the samples that
+       the paused monitor kept during the wait for a ``cfg_clk`` fall
+       before the pins changed, up to 6 at 0.75 ns, so the second pulse
+       was seen at edge 11 or 12. At 0.9375 ns it passed by phase alone,
+       and it passed a controller whose capture pair came one edge late.
+     - Every test mode check counts its edges from the pin change, and a
+       change before it fails. A capture must give its two cycles at
+       exactly the 4th and 5th ``dfi_clk`` edges after ``scan_en`` falls,
+       and the core's second pulse at the 5th core edge. Section 5 of the
+       specification states the capture bound in PLL cycles.
+     - ``make bench-periods`` at every pair, ``make ci-bench-periods`` at
+       0.75 and 1.25 ns, and ``make bench-periods-bad``, whose late
+       controller fails at 0.75 and 0.9375 ns (run R54)
+   * - TP-02
+     - moderate
+     - The Gray pointer check failed ``test=test_mode`` at 0.8333 / 0.9375
+       ns, the 1,200 MHz grade, and at 1.0 / 0.8 ns. Leaving test mode,
+       one side wrote two FIFO entries within one cycle of the other's
+       clock, so the synchronized pointer moved by two codes, each step
+       having changed one bit. The check assumed a receiving clock at
+       least as fast as the pointer steps, and CI ran it at 1.0 / 0.9375
+       ns alone.
+     - The check asserts that each step of the sending pointer changes one
+       bit, and judges a receiving edge only when no receiving cycle that
+       feeds it held two steps. It runs at every pair of periods.
+     - ``make bench-periods`` and ``make ci-gray-pointer``, whose FIFO copy
+       with a three-bit wrap fails both assertions (run R54)

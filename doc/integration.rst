@@ -368,7 +368,10 @@ join it or start another after it.
 ----------------------------
 
 The block supports a ``tphy_wrlat`` of 1 to 4 DFI cycles, and the PHY's value
-must lie in this range. A written 0 is stored as 1, and 5 to 7 as 4. A
+must lie in this range. At 0.9375 ns that is 0.94 to 3.75 ns, and at the
+0.75 ns of a 10,667 MT/s PHY 0.75 to 3.0 ns. At 4 cycles sustained traffic
+keeps each sub-channel at one burst every three DFI cycles at every
+``dfi_clk`` period from 0.75 to 1.25 ns (``test=wrlat``, run R54). A written 0 is stored as 1, and 5 to 7 as 4. A
 larger value would need a third burst register, as section 3.6 of the
 LUGGER-WDP Write-Data Packer specification derives. The block applies a new value only between bursts,
 so the PHY should change its own value while the scheduler sends no writes.
@@ -687,9 +690,9 @@ SRAM models                                 Typical view only, with a 10% derate
                                             (3 at 1 ns), as far apart as the DFI issues that sub-channel's
                                             bursts, so that each read meets the conditions of the latency bound.
                                             Eight placed reads meet a full write buffer at both grades.
-Gray pointer assertion                      Runs in the project's own check (``make ci-gray-pointer``), not in
-                                            the testbench run of sign-off, which may not reach inside the
-                                            design
+Gray pointer assertion                      Runs in the project's own check (``make ci-gray-pointer``, and at
+                                            every pair of clock periods in ``make bench-periods``), not in the
+                                            testbench run of sign-off, which may not reach inside the design
 =========================================== ===================================================================
 
 The block met every check of sign-off in all three modes at SS and FF at
