@@ -74,6 +74,7 @@ R51 ``3198476``  Release 2.1         +58.3 (SS, 833 ps) 0        +8.5  0        
 R52 ``a98731e``  Controller checks   --                 --       --    --       --   --                             ``r52_controller_power_up.rst``
 R53 ``81d0aec``  Release 2.2         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r53_release_2_2.rst``
 R54 ``d2dec7d``  Testbench periods   --                 --       --    --       --   --                             ``r54_bench_periods.rst``
+R55 ``d2dec7d``  Release 2.3         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r55_release_2_3.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -140,3 +141,6 @@ byte for byte, and its row gives the square slot at 1,200 MHz.
 R54 ran the testbenches, the Gray pointer check and the clock controller
 testbench of ``d2dec7d`` at each pair of clock periods on the RTL and on
 the final netlists of release 2.2. It made no layout.
+R55 rebuilt both slots from a clean checkout of the release commit of 2.3
+beside the locked files and ran ``make signoff``; both layouts equal R53's
+byte for byte, and its row gives the square slot at 1,200 MHz.
