@@ -59,16 +59,27 @@ LEFS         := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 
 RTL          ?= $(sort $(wildcard rtl/*.sv))
 
-# The layout is built at the 1,200 MHz grade and signed off at both grades.
-# The flow's stages always run at FLOW_PERIOD_PS; CORE_PERIOD_PS is the
-# period under which reports and checks read the constraints, and a check of
-# the other grade sets it without touching the layout.
-FLOW_PERIOD_PS := 833.3
+# Each slot's layout is built at its fastest grade and signed off at every
+# grade of the slot: the tall slot at 833.3 ps core_clk and 750 ps dfi_clk
+# (10,667 MT/s), the square slot at 833.3 and 937.5 ps (1,200 MHz). The
+# flow's stages always run at the FLOW_ periods; CORE_PERIOD_PS and
+# DFI_PERIOD_PS are the periods under which reports and checks read the
+# constraints, and a check of another grade sets them without touching the
+# layout.
+FLOW_GRADE_tall       := 10667
+FLOW_GRADE_square     := 1200
+FLOW_GRADE            := $(FLOW_GRADE_$(SLOT))
+FLOW_PERIOD_PS        := 833.3
+FLOW_DFI_PERIOD_tall  := 750.0
+FLOW_DFI_PERIOD_square := 937.5
+FLOW_DFI_PERIOD_PS    := $(FLOW_DFI_PERIOD_$(SLOT))
 CORE_PERIOD_PS ?= $(FLOW_PERIOD_PS)
+DFI_PERIOD_PS  ?= $(FLOW_DFI_PERIOD_PS)
+FLOW_PERIODS   := CORE_PERIOD_PS=$(FLOW_PERIOD_PS) DFI_PERIOD_PS=$(FLOW_DFI_PERIOD_PS)
 FLOW_SDC     ?= constraints/func.sdc
 REPORT_MODES ?= func shift capture
 SDC_HELPER   := /opt/signoff
-SIGNOFF_TOML := signoff/$(SLOT_NAME)_1200.toml
+SIGNOFF_TOML := signoff/$(SLOT_NAME)_$(FLOW_GRADE).toml
 
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF   := $(LAYOUT)/$(TOP).placed.def
@@ -84,7 +95,7 @@ BASE_DEF     := $(LAYOUT)/$(TOP).final.def
 BASE_GDS     := $(LAYOUT)/$(TOP).final.gds
 FINAL_MODES  := func shift capture
 
-export TOP SLOT THREADS PLATFORM_DIR FLOW_SDC CORE_PERIOD_PS
+export TOP SLOT THREADS PLATFORM_DIR FLOW_SDC CORE_PERIOD_PS DFI_PERIOD_PS
 export LIB_FILES     := $(strip $(LIBS_SS))
 export LIB_FILES_SS  := $(strip $(LIBS_SS))
 export LIB_FILES_FF  := $(strip $(LIBS_FF))
@@ -126,12 +137,12 @@ FORCE:
 SYNTH_INPUTS := $(RTL) $(SDC_FILES) tools/synth.tcl
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(FLOW_PERIOD_PS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(FLOW_PERIOD_PS) $(FLOW_DFI_PERIOD_PS) $(LIBS_SS) $(LEFS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
 
 $(NETLIST): $(STAMPS)/synth
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@mkdir -p $(SYNTH_DIR)
-	$(call run,synth,env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
+	$(call run,synth,env $(FLOW_PERIODS) SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	  SYNTH_SDC="$(FLOW_SDC)" SDC_HELPER_DIR="$(SDC_HELPER)" \
 	  SYNTH_STAGES="$(SYNTH_DIR)/stages" SYNTH_HINTS="$(SYNTH_DIR)/hints" \
@@ -148,10 +159,10 @@ synth: $(NETLIST)
 # stage: name, script, input, output
 define stage
 $(STAMPS)/$(1): $(3) $(FLOW_COMMON) flow/$(2) FORCE
-	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(FLOW_PERIOD_PS) $(LIBS_SS) $(LIBS_FF) $(LEFS))
+	$$(call stamp,$(3) $(FLOW_COMMON) flow/$(2),$(PNR_VERSION) $(THREADS) $(FLOW_PERIOD_PS) $(FLOW_DFI_PERIOD_PS) $(LIBS_SS) $(LIBS_FF) $(LEFS))
 
 $(4): $(STAMPS)/$(1)
-	$$(call run,$(1),env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(PNR) flow/$(2))
+	$$(call run,$(1),env $(FLOW_PERIODS) $(PNR) flow/$(2))
 endef
 
 $(eval $(call stage,1_floorplan,floorplan.tcl,$(NETLIST),$(LAYOUT)/1_floorplan.odb))
@@ -207,10 +218,10 @@ $(BASE_DEF) $(LAYOUT)/$(TOP).final.v: $(LAYOUT)/11_final.odb
 # Each mode is timed in a session of its own.
 define mode_report
 $(STAMPS)/report_$(1): $(LAYOUT)/6_detail_place.odb $(FLOW_COMMON) flow/report_place.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(FLOW_PERIOD_PS))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(FLOW_PERIOD_PS) $(FLOW_DFI_PERIOD_PS))
 
 $(REPORTS)/place_$(1).rpt: $(STAMPS)/report_$(1)
-	$$(call run,report_$(1),env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) MODE=$(1) MODE_SDC=$(dir $(FLOW_SDC))$(1).sdc $(PNR_SIDE) flow/report_place.tcl)
+	$$(call run,report_$(1),env $(FLOW_PERIODS) MODE=$(1) MODE_SDC=$(dir $(FLOW_SDC))$(1).sdc $(PNR_SIDE) flow/report_place.tcl)
 endef
 $(foreach mode,$(REPORT_MODES),$(eval $(call mode_report,$(mode))))
 
@@ -290,10 +301,10 @@ $(BASE_GDS): $(BASE_DEF) $(LAYOUT)/klayout.lyt $(STREAM_CELLS)
 # reaches the flops behind the clock gates.
 define final_report
 $(STAMPS)/final_$(1): $(LAYOUT)/11_final.odb $(FLOW_COMMON) flow/report_final.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(FLOW_PERIOD_PS))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(FLOW_PERIOD_PS) $(FLOW_DFI_PERIOD_PS))
 
 $(REPORTS)/final_$(1).rpt: $(STAMPS)/final_$(1)
-	$$(call run,final_$(1),env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) MODE=$(1) MODE_SDC=$(2) $(PNR) flow/report_final.tcl)
+	$$(call run,final_$(1),env $(FLOW_PERIODS) MODE=$(1) MODE_SDC=$(2) $(PNR) flow/report_final.tcl)
 endef
 $(eval $(call final_report,func,constraints/func.sdc))
 $(eval $(call final_report,shift,flow/shift_repair.sdc))

@@ -15,7 +15,7 @@ FINAL_CHAINS  ?= $(ORDER_FILE)
 
 CHECKS        ?= $(BUILD)/checks
 VIEWS         ?= $(BUILD)/views
-SIGNOFF_OUT   ?= $(BUILD)/signoff/$(SLOT_NAME)_1200
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(SLOT_NAME)_$(FLOW_GRADE)
 
 # Sub-makes read the same files as this one.
 SIGNOFF_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -24,11 +24,16 @@ CORNERS       := SS TT FF
 CHECK_CORNERS := SS FF
 MODES         := func shift capture
 
-# Speed grades, by core_clk frequency in MHz. One layout of the slot serves
-# both, and each has its own sign-off configuration and core_clk period.
-GRADES        := 1000 1200
-grade_period   = $(if $(filter 1200,$(1)),833.3,1000.0)
-grade_name     = $(SLOT_NAME)$(if $(filter 1200,$(1)),_1200)
+# Speed grades, by core_clk frequency in MHz, or by the DFI rate in MT/s
+# for the 10,667 MT/s grade, which runs core_clk at 1,200 MHz. One layout
+# of the slot serves all its grades, and each has its own sign-off
+# configuration and clock periods.
+GRADES_tall   := 1000 1200 10667
+GRADES_square := 1000 1200
+GRADES        := $(GRADES_$(SLOT))
+grade_period   = $(if $(filter 1000,$(1)),1000.0,833.3)
+grade_dfi_period = $(if $(filter 10667,$(1)),750.0,937.5)
+grade_name     = $(SLOT_NAME)$(if $(filter-out 1000,$(1)),_$(1))
 grade_toml     = signoff/$(call grade_name,$(1)).toml
 
 # Libraries of one corner, in the order of the slow corner's list
@@ -398,7 +403,7 @@ PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad 
                     power-breakdown@$(grade) power-breakdown-bad@$(grade))
 
 # The settings under which a check runs at one grade
-grade_vars = CORE_PERIOD_PS=$(call grade_period,$(1)) SIGNOFF_OUT=$(BUILD)/signoff/$(call grade_name,$(1)) \
+grade_vars = CORE_PERIOD_PS=$(call grade_period,$(1)) DFI_PERIOD_PS=$(call grade_dfi_period,$(1)) SIGNOFF_OUT=$(BUILD)/signoff/$(call grade_name,$(1)) \
              CHECKS=$(BUILD)/checks/$(1) POWER_LIMITS=signoff/$(call grade_name,$(1)).limits.toml
 
 # The spare cells of the final layout: in place, fixed, every kind left in
@@ -423,6 +428,7 @@ signoff-scripts:
 	  case $$entry in \
 	    *@1000) settings="$(call grade_vars,1000)"; key=$$key@1000;; \
 	    *@1200) settings="$(call grade_vars,1200)"; key=$$key@1200;; \
+	    *@10667) settings="$(call grade_vars,10667)"; key=$$key@10667;; \
 	  esac; \
 	  listed=$$(grep -c "^$$key[[:space:]]" $(PENDING) 2>/dev/null); \
 	  if $(SIGNOFF_MAKE) $$check $$settings; then \
@@ -528,7 +534,8 @@ readback = env READBACK_SDC=$(1) READBACK_LIBS="$(call corner_libs,$(2))" READBA
 define resolved_constraints
 $(VIEWS)/$(SLOT_NAME)_$(3)_$(1)_$(2).sdc: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/resolve_constraints.tcl
 	@mkdir -p $(VIEWS)
-	$$(call run,resolve_$(3)_$(1)_$(2),env CORE_PERIOD_PS=$(call grade_period,$(3)) RESOLVE_CORNER=$(2) \
+	$$(call run,resolve_$(3)_$(1)_$(2),env CORE_PERIOD_PS=$(call grade_period,$(3)) \
+	  DFI_PERIOD_PS=$(call grade_dfi_period,$(3)) RESOLVE_CORNER=$(2) \
 	  RESOLVE_LIBS="$$(call corner_libs,$(2))" RESOLVE_DEF=$(FINAL_DEF) RESOLVE_SPEF=$(FINAL_SPEF) \
 	  RESOLVE_SDC=$(dir $(FLOW_SDC))$(1).sdc RESOLVE_HELPER=$(SDC_HELPER) RESOLVE_OUT=$$@ $(PNR_SIDE) \
 	  scripts/resolve_constraints.tcl)
@@ -600,10 +607,8 @@ signoff-slot: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF
 	@failed=""; \
 	$(SIGNOFF_MAKE) views || failed="$$failed views"; \
 	for grade in $(GRADES); do \
-	  case $$grade in \
-	    1000) toml=$(call grade_toml,1000); out=$(BUILD)/signoff/$(call grade_name,1000);; \
-	    1200) toml=$(call grade_toml,1200); out=$(BUILD)/signoff/$(call grade_name,1200);; \
-	  esac; \
+	  toml=signoff/$(SLOT_NAME)$$( [ $$grade = 1000 ] || echo _$$grade ).toml; \
+	  out=$(BUILD)/signoff/$$(basename $$toml .toml); \
 	  echo "== signoff run $$toml $(SIGNOFF_FLAGS)"; \
 	  signoff run $$toml --out $$out $(SIGNOFF_FLAGS) > $(LOGS)/signoff_$$grade.log 2>&1 || failed="$$failed signoff@$$grade"; \
 	  tail -n 20 $(LOGS)/signoff_$$grade.log; \
@@ -619,10 +624,8 @@ signoff-release:
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	for grade in $(GRADES); do \
-	  case $$grade in \
-	    1000) toml=$(call grade_toml,1000); out=$(BUILD)/signoff-release/$(call grade_name,1000);; \
-	    1200) toml=$(call grade_toml,1200); out=$(BUILD)/signoff-release/$(call grade_name,1200);; \
-	  esac; \
+	  toml=signoff/$(SLOT_NAME)$$( [ $$grade = 1000 ] || echo _$$grade ).toml; \
+	  out=$(BUILD)/signoff-release/$$(basename $$toml .toml); \
 	  echo "== signoff run $$toml --release"; \
 	  signoff run $$toml --release --out $$out > $(LOGS)/release_$$grade.log 2>&1 || failed="$$failed release@$$grade"; \
 	  tail -n 5 $(LOGS)/release_$$grade.log; \
@@ -712,10 +715,10 @@ idle-power-bad: idle-power $(IDLE_RENAMED)
 # IR drop map
 # ------------------------------------------------------------------------------
 
-# The static drop of both rails at the 1,200 MHz grade, drawn from the ir
+# The static drop of both rails at the grade that the slot is built for, drawn from the ir
 # folder of a finished sign-off run over the layout that it judged
-IR_SIGNOFF    ?= $(BUILD)/signoff/$(SLOT_NAME)_1200
-IR_LIMITS     ?= signoff/$(SLOT_NAME)_1200.limits.toml
+IR_SIGNOFF    ?= $(BUILD)/signoff/$(SLOT_NAME)_$(FLOW_GRADE)
+IR_LIMITS     ?= signoff/$(SLOT_NAME)_$(FLOW_GRADE).limits.toml
 IR_MAP        ?= $(LAYOUT)/$(TOP).ir.png
 
 .PHONY: ir-map

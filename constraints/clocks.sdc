@@ -6,16 +6,18 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# The core_clk period is that of the speed grade: 1000 ps, or 833.3 ps for
-# the 1,200 MHz grade. Every other clock is the same in both grades.
+# The core_clk and dfi_clk periods are those of the speed grade: core_clk
+# 1000 or 833.3 ps, dfi_clk 937.5 ps at 8,533 MT/s or 750 ps at 10,667 MT/s.
+# Every bound of one dfi_clk period below takes dfi_period.
 set core_period $::env(CORE_PERIOD_PS)
+set dfi_period  $::env(DFI_PERIOD_PS)
 create_clock -name core_clk  -period $core_period [get_ports core_clk]
-create_clock -name dfi_clk   -period 937.5   [get_ports dfi_clk]
+create_clock -name dfi_clk   -period $dfi_period  [get_ports dfi_clk]
 create_clock -name cfg_clk   -period 5000.0  [get_ports cfg_clk]
 create_clock -name shift_clk -period 10000.0 [get_ports shift_clk]
 
 # Crossing bounds take one period of the faster of core_clk and dfi_clk.
-set fast_period [expr {min($core_period, 937.5)}]
+set fast_period [expr {min($core_period, $dfi_period)}]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]

@@ -15,7 +15,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Bounded to one dfi_clk period.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports dfi_rst_n]
+set_max_delay $dfi_period -ignore_clock_latency -from [get_ports dfi_rst_n]
 
 # Asynchronous pin, so hold is not checked.
 set_false_path -hold -from [get_ports dfi_rst_n]
@@ -39,7 +39,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports test_occ_core]
 set_false_path -hold -from [get_ports test_occ_core]
 
 # Bounded to one dfi_clk period.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports test_occ_dfi]
+set_max_delay $dfi_period -ignore_clock_latency -from [get_ports test_occ_dfi]
 
 # Static pin, so hold is not checked.
 set_false_path -hold -from [get_ports test_occ_dfi]

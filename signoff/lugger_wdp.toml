@@ -2,7 +2,8 @@
 # lugger_wdp.toml -- LUGGER-WDP sign-off, 1,000 MHz core grade
 # ==============================================================================
 
-include = ["signoff/lugger_wdp.limits.toml", "signoff/lugger_wdp_common.toml"]
+include = ["signoff/lugger_wdp.limits.toml", "signoff/lugger_wdp_common.toml",
+           "signoff/lugger_wdp_depths.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -18,21 +19,22 @@ slot_view  = "lugger_wdp"
 # Modes
 # ------------------------------------------------------------------------------
 
-# The constraints of both grades differ in the core_clk period alone.
+# The constraints of every grade differ in the core_clk and dfi_clk periods
+# alone.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "1000.0" }
+vars = { CORE_PERIOD_PS = "1000.0", DFI_PERIOD_PS = "937.5" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "1000.0" }
+vars = { CORE_PERIOD_PS = "1000.0", DFI_PERIOD_PS = "937.5" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
-vars = { CORE_PERIOD_PS = "1000.0" }
+vars = { CORE_PERIOD_PS = "1000.0", DFI_PERIOD_PS = "937.5" }
 
 # ------------------------------------------------------------------------------
 # Figures of the grade

@@ -100,31 +100,6 @@ stage  = "layout"
 reason = "Scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Benches at the ends of the FIFO depth range
-# ------------------------------------------------------------------------------
-
-[[extra_bench]]
-top       = "lugger_wdp_tb"
-files     = ["model/wdp_reference_model.sv", "tb/lugger_wdp_tb.sv"]
-defines   = ["LUGGER_WDP_FIFO_DEPTH=4"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=workload +seed=41", "+test=reset_min +seed=42", "+test=random +seed=43"]
-
-[[extra_bench]]
-top       = "lugger_wdp_tb"
-files     = ["model/wdp_reference_model.sv", "tb/lugger_wdp_tb.sv"]
-defines   = ["LUGGER_WDP_FIFO_DEPTH=6"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=workload +seed=61", "+test=reset_min +seed=62", "+test=random +seed=63"]
-
-[[extra_bench]]
-top       = "lugger_wdp_tb"
-files     = ["model/wdp_reference_model.sv", "tb/lugger_wdp_tb.sv"]
-defines   = ["LUGGER_WDP_FIFO_DEPTH=5"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=workload +seed=51", "+test=reset_min +seed=52", "+test=random +seed=53"]
-
-# ------------------------------------------------------------------------------
 # Committed views
 # ------------------------------------------------------------------------------
 
