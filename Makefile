@@ -90,7 +90,7 @@ ORDER_FILE   := $(LAYOUT)/scan_order.txt
 
 # Mode files source the shared constraint files beside them.
 SDC_FILES    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/slots/$(SLOT).tcl flow/pin_plan.tcl flow/eco_edits.tcl flow/spare_islands.tcl $(SDC_FILES) flow/shift_repair.sdc
+FLOW_COMMON  := flow/setup.tcl flow/settings.tcl flow/slots/$(SLOT).tcl flow/pin_plan.tcl flow/dfi_side.tcl flow/eco_edits.tcl flow/spare_islands.tcl $(SDC_FILES) flow/shift_repair.sdc
 BASE_DEF     := $(LAYOUT)/$(TOP).final.def
 BASE_GDS     := $(LAYOUT)/$(TOP).final.gds
 FINAL_MODES  := func shift capture

@@ -388,6 +388,139 @@ foreach net [nets_below [dict get $controller_nets u_dfi_clock] 1] {
 }
 puts "dfi tree: $joined buffers join the strip"
 
+# The builder puts a root buffer on the dfi_clk port net ahead of the
+# controller's PLL gate, which delays every dfi register by one stage (25 ps
+# at the slow corner). The gate takes the port wire itself, and the root
+# buffer keeps the controller's own synchronizers.
+set dfi_gate_clock [[$block findInst u_dfi_clock.u_pll_gate.u_icg] findITerm CLK]
+set dfi_port_net [[$block findBTerm dfi_clk] getNet]
+if {$dfi_controller_on_port && [$dfi_gate_clock getNet] ne $dfi_port_net} {
+  set root [net_driver [$dfi_gate_clock getNet]]
+  if {$root eq "" || ![string match clkbuf_* [$root getName]] ||
+      [[$root findITerm A] getNet] ne $dfi_port_net} {
+    error "the dfi controller's PLL gate is clocked through [$dfi_gate_clock getNet], not one builder buffer from the pin"
+  }
+  $dfi_gate_clock disconnect
+  $dfi_gate_clock connect $dfi_port_net
+  puts "dfi controller: PLL gate on the dfi_clk port wire, [$root getName] keeps the synchronizers"
+}
+
+# Each builder buffer of the dfi tree below the controller is taken one
+# size up, so that every stage drives its load with sharper edges. Every
+# branch moves alike, and the balance stays.
+if {[llength $dfi_tree_sizes] > 0} {
+  set upsized 0
+  foreach net [nets_below [dict get $controller_nets u_dfi_clock] 1] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $dfi_tree_sizes $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $dfi_tree_sizes $master]]
+      incr upsized
+    }
+  }
+  puts "dfi tree: $upsized builder buffers one size up"
+}
+
+# ------------------------------------------------------------------------------
+# DFI output registers on a shorter branch
+# ------------------------------------------------------------------------------
+
+# The output registers stand in columns at their pins (dfi_side.tcl).
+# They are taken off the builder's leaves in runs of consecutive registers,
+# and each run gets a leaf buffer of its own in the column, fed from the
+# tree some levels above the leaf that clocked them, so that they are
+# clocked one stage or more ahead of the rest of the domain. Their port
+# budget counts from their own mean arrival, and the paths into them gain
+# the difference as hold slack.
+if {$dfi_output_lead > 0} {
+  source [file join $flow_dir dfi_side.tcl]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $strip_output_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {$matched && [$bterm getIoType] eq "OUTPUT"} {
+      set register [lindex [output_chain $bterm] end]
+      lappend registers [list [lindex [$register getLocation] 1] $register]
+    }
+  }
+  set registers [lsort -integer -index 0 $registers]
+  set leaf_master [[ord::get_db] findMaster $dfi_output_leaf_buffer]
+  set runs 0
+  for {set first 0} {$first < [llength $registers]} {incr first $dfi_output_run} {
+    set run [lrange $registers $first [expr {$first + $dfi_output_run - 1}]]
+    set clock_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $run {
+      set iterm [[lindex $entry 1] findITerm CLK]
+      lappend clock_pins $iterm
+      lassign [[lindex $entry 1] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+
+    # Up the tree from the leaf of the middle register, by builder buffers
+    set middle [lindex $clock_pins [expr {[llength $clock_pins] / 2}]]
+    set tap [$middle getNet]
+    for {set level 0} {$level < $dfi_output_lead} {incr level} {
+      set driver [net_driver $tap]
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        break
+      }
+      set tap [[$driver findITerm A] getNet]
+    }
+
+    set name dfi_output_leaf_$runs
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block $name.clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    foreach iterm $clock_pins {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    # Beside the run, just west of the column
+    set count [llength $run]
+    $buffer setLocation [expr {$sum_x / $count - [to_dbu 2.0]}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    $strip_region addInst $buffer
+    incr runs
+  }
+  puts "dfi output registers: [llength $registers] on $runs leaf buffers, $dfi_output_lead levels above their leaves"
+
+  # Builder buffers left without a load go, up the tree.
+  set removed 1
+  set gone 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        set removed 1
+        incr gone
+      }
+    }
+  }
+  puts "dfi tree: $gone builder buffers left without a load removed"
+  detailed_placement
+}
+
 # ------------------------------------------------------------------------------
 # Propagated clocks and legal placement
 # ------------------------------------------------------------------------------

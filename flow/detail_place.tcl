@@ -35,6 +35,21 @@ foreach tie [lsort -unique $ties] {
 # Every switching port gets a buffer of its own next to its pin.
 buffer_ports
 
+# In the tall slot the DFI output registers stand in columns at their pins,
+# and the dfi reset runs along the strip on a line of its own.
+if {$dfi_output_column || $dfi_reset_line} {
+  source [file join $flow_dir dfi_side.tcl]
+}
+if {$dfi_output_column} {
+  place_output_column
+}
+if {$dfi_reset_line} {
+  place_reset_line
+}
+if {$dfi_output_column || $dfi_reset_line} {
+  detailed_placement
+}
+
 # scan_en is held by case analysis in the functional constraints, so its
 # net is buffered only when case ports are included.
 estimate_parasitics -placement

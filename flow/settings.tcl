@@ -23,6 +23,25 @@ set dfi_logic_factor      2.2
 # Outputs whose registers stand in the strip
 set strip_output_ports    {dfi0_* dfi1_*}
 
+# 1 places each output's register, inverter and port buffer in the row at
+# its pin, in these cells (flow/dfi_side.tcl). The slot's settings turn
+# it on.
+set dfi_output_column     0
+
+# 1 puts the dfi reset synchronizer's test bypass beside its pin and runs
+# its output north and south along the strip on a line of buffers, one
+# every pitch (um).
+set dfi_reset_line        0
+set dfi_reset_gate        u_dfi_reset_sync.u_bypass
+set dfi_reset_pin         dfi_rst_n
+set dfi_reset_line_buffer BUFx6f_ASAP7_75t_SL
+set dfi_reset_line_pitch  24.0
+set dfi_output_cells {
+  register  SDFHx1_ASAP7_75t_SL
+  inverter  INVx2_ASAP7_75t_SL
+  buffer    BUFx4f_ASAP7_75t_SL
+}
+
 # Row pieces shorter than 14 um get no tap, so every gap between a macro and
 # another macro or the core edge is either closed or wider than this.
 set row_gap_min           16.0
@@ -221,6 +240,20 @@ set clock_max_skew        55
 set clock_max_slew        40
 set clock_cluster_size    24
 set clock_cluster_span    15.0
+
+# 1 clocks the dfi controller's PLL gate from the dfi_clk port wire, with no
+# root buffer ahead of it. Builder buffers of the dfi tree below the
+# controller are taken from each cell to the next in this list. The slot's
+# settings set both.
+set dfi_controller_on_port 0
+set dfi_tree_sizes        {}
+
+# With a lead above 0, the DFI output registers are clocked in runs of
+# consecutive registers, each run by a leaf buffer of its own fed that many
+# levels above the builder's leaf. The slot's settings set it.
+set dfi_output_lead       0
+set dfi_output_run        12
+set dfi_output_leaf_buffer BUFx6f_ASAP7_75t_SL
 
 # Core clock trunk: buffer, most way between buffers (um), layers, rule.
 # M6 and M7 take only the widths of their width table, and the router writes

@@ -50,3 +50,27 @@ set pin_segments {
                                     cfg_rst_n cfg_clk reg_req reg_write reg_addr reg_wdata
                                     reg_ack reg_rdata}}
 }
+
+# ------------------------------------------------------------------------------
+# dfi side
+# ------------------------------------------------------------------------------
+
+# The DFI output registers stand in columns at their pins, and the dfi
+# reset runs from its bypass gate at the pin along the strip.
+set dfi_output_column     1
+set dfi_reset_line        1
+
+# The dfi controller's PLL gate takes the port wire, and the tree below the
+# controller is built of the next larger buffers, to bring the output
+# registers' insertion under 170 ps at the slow corner.
+set dfi_controller_on_port 1
+set dfi_tree_sizes {
+  BUFx4_ASAP7_75t_SL    BUFx6f_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL   BUFx8_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL    BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL  BUFx16f_ASAP7_75t_SL
+}
+
+# The output registers are clocked from the tree two levels above their
+# leaves, one stage ahead of the rest of the domain.
+set dfi_output_lead       2
