@@ -473,6 +473,7 @@ ci-early: $(STITCHED_DEF)
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench --out $(BUILD)/signoff-function-1200
+	signoff run signoff/$(TOP)_10667.toml --only lock,design,bench --out $(BUILD)/signoff-function-10667
 
 # A copy of the bench whose full-buffer read comes one core cycle late must
 # fail test=conflicts at both grades, each run on that case alone.

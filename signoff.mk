@@ -302,9 +302,16 @@ $(TIMED_DIR)/probes_$(1).txt: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/cl
 endef
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call probe_registers,$(corner))))
 
+# PLL periods of the dfi controller in fs. The tall slot's layout is built
+# for the 750 ps of the 10,667 MT/s grade and is timed there too. The square
+# slot's is not, so it leaves that period out.
+TIMED_DFI_PERIODS_tall   := 750000 833300 937500 1000000
+TIMED_DFI_PERIODS_square := 833300 937500 1000000
+TIMED_DFI_PERIODS        := $(TIMED_DFI_PERIODS_$(SLOT))
+
 # timed_controllers: corner, SDF, output folder
 timed_controllers = BUILD_DIR=$(3) scripts/check_clock_controller.sh --netlist $(CONTROLLER_NETLIST) \
-                    --sdf $(2) --probes $(TIMED_DIR)/probes_$(1).txt
+                    --sdf $(2) --probes $(TIMED_DIR)/probes_$(1).txt --dfi-periods "$(TIMED_DFI_PERIODS)"
 
 TIMED_INPUTS  := $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(SLOT_NAME)_$(corner).sdf $(TIMED_DIR)/probes_$(corner).txt)
 
@@ -345,6 +352,55 @@ clock-controller-timed-bad: $(CONTROLLER_NETLIST) $(VIEWS)/$(SLOT_NAME)_SS.sdf $
 	@grep -c '^FAIL  dfi,' $(TIMED_DIR)/bad/check.log | sed 's/$$/ dfi runs failed/'
 	@grep -m 2 -E 'pulse high|low phase' $(TIMED_DIR)/bad/check.log | sed 's/^ *//'
 	@echo "== clock_controller_timed_bad failed as expected"
+
+# ------------------------------------------------------------------------------
+# Test pin paths
+# ------------------------------------------------------------------------------
+
+PIN_PATH_CORNER  := SS
+PIN_PATH_SOURCES := scripts/test_pin_paths.tcl $(SDC_FILES)
+
+# test_pin_paths: dfi_clk period, report
+test_pin_paths = env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) DFI_PERIOD_PS=$(1) PIN_PATH_CORNER=$(PIN_PATH_CORNER) \
+                 PIN_PATH_LIBS="$(call corner_libs,$(PIN_PATH_CORNER))" PIN_PATH_DEF=$(FINAL_DEF) \
+                 PIN_PATH_SPEF=$(FINAL_SPEF) PIN_PATH_CONSTRAINTS=$(dir $(FLOW_SDC)) PIN_PATH_REPORT=$(2) \
+                 $(PNR_SIDE) scripts/test_pin_paths.tcl
+
+# The power-up bound of the clock controllers counts from the first PLL edge
+# at which every synchronizer's first stage samples its settled pin, and
+# holds only while the longest path from each test pin to that stage stays
+# under one PLL period. Each path is timed at the slow corner against one
+# period of the synchronizer's clock at the slot's fastest grade, the one
+# its layout is built at.
+.PHONY: test-pin-paths test-pin-paths-bad
+test-pin-paths: $(FINAL_DEF) $(FINAL_SPEF) $(PIN_PATH_SOURCES)
+	@mkdir -p $(CHECKS) $(LOGS)
+	@rm -f $(CHECKS)/test_pin_paths.rpt
+	@echo "== test_pin_paths"
+	@if $(call test_pin_paths,$(FLOW_DFI_PERIOD_PS),$(CHECKS)/test_pin_paths.rpt) \
+	    > $(LOGS)/test_pin_paths.log 2>&1; then status=0; else status=1; fi; \
+	if grep -q '^test pin paths' $(CHECKS)/test_pin_paths.rpt 2>/dev/null; then \
+	  grep -E '^(ok|MISS|test pin paths)' $(CHECKS)/test_pin_paths.rpt; \
+	else \
+	  tail -n 5 $(LOGS)/test_pin_paths.log; echo "== test_pin_paths wrote no verdict"; status=1; \
+	fi; \
+	exit $$status
+
+# A dfi_clk period of 100 ps, far below every measured path, must fail the
+# three paths into the dfi controller and none into the core controller.
+test-pin-paths-bad: $(FINAL_DEF) $(FINAL_SPEF) $(PIN_PATH_SOURCES)
+	@echo "== test_pin_paths_bad"
+	@mkdir -p $(CHECKS)/test_pin_paths_bad $(LOGS)
+	@rm -f $(CHECKS)/test_pin_paths_bad/paths.rpt
+	@if $(call test_pin_paths,100.0,$(CHECKS)/test_pin_paths_bad/paths.rpt) \
+	      > $(LOGS)/test_pin_paths_bad.log 2>&1; then \
+	  echo "== the test pin path check passed a dfi_clk period of 100 ps"; exit 1; fi
+	@grep -q '^MISS  test_occ_dfi  *u_dfi_clock\.' $(CHECKS)/test_pin_paths_bad/paths.rpt
+	@if grep -q '^MISS .*u_core_clock\.' $(CHECKS)/test_pin_paths_bad/paths.rpt; then \
+	  echo "== a path into the core controller missed at a dfi_clk period"; exit 1; fi
+	@test $$(grep -c '^MISS .*u_dfi_clock\.' $(CHECKS)/test_pin_paths_bad/paths.rpt) -eq 3
+	@grep -E '^(MISS|test pin paths)' $(CHECKS)/test_pin_paths_bad/paths.rpt
+	@echo "== test_pin_paths_bad failed as expected"
 
 # ------------------------------------------------------------------------------
 # Hold repair cells
@@ -394,7 +450,7 @@ PENDING_SLOT := $(if $(filter-out tall,$(SLOT)),@$(SLOT))
 # run, which run once for each grade (CHECK@GRADE).
 PROJECT_CHECKS := floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad netlist-periods \
                   clock-controller-netlist clock-controller-netlist-bad \
-                  clock-controller-timed clock-controller-timed-bad \
+                  clock-controller-timed clock-controller-timed-bad test-pin-paths test-pin-paths-bad \
                   clock-controller-proof clock-controller-proof-bad spare-cells spare-cells-bad \
                   counter-saturation counter-saturation-netlist counter-mutants \
                   idle-power@1000 idle-power-bad@1000 \

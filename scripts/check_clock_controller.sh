@@ -12,29 +12,39 @@ sdf=
 probes=
 seed=1
 states=
+dfi_periods=
 
 # A test case replaces the controller source. A netlist replaces it with the
 # controllers' cells cut from that netlist. SDF delays time the netlist cut,
 # which then also holds the clock tree paths to the registers of a probe list.
+# Timed runs must also be given the dfi periods in fs, because a layout is
+# timed only at the periods that it was built for.
 absolute() {
   echo "$(cd "$(dirname "$1")" && pwd)/$(basename "$1")"
 }
-usage="usage: check_clock_controller.sh [--case FILE | --netlist FILE [--sdf FILE --probes FILE]] [--seed N] [--states 'BITS ...']"
+usage="usage: check_clock_controller.sh [--case FILE | --netlist FILE [--sdf FILE --probes FILE]] [--dfi-periods 'FS ...'] [--seed N] [--states 'BITS ...']"
 while [ $# -gt 0 ]; do
   case $1 in
-    --case)    controller=$(absolute "$2"); shift 2 ;;
-    --netlist) netlist=$(absolute "$2"); shift 2 ;;
-    --sdf)     sdf=$(absolute "$2"); shift 2 ;;
-    --probes)  probes=$(absolute "$2"); shift 2 ;;
-    --seed)    seed=$2; shift 2 ;;
-    --states)  states=$2; shift 2 ;;
+    --case)        controller=$(absolute "$2"); shift 2 ;;
+    --netlist)     netlist=$(absolute "$2"); shift 2 ;;
+    --sdf)         sdf=$(absolute "$2"); shift 2 ;;
+    --probes)      probes=$(absolute "$2"); shift 2 ;;
+    --dfi-periods) dfi_periods=$2; shift 2 ;;
+    --seed)        seed=$2; shift 2 ;;
+    --states)      states=$2; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
-if { [ -n "$sdf" ] || [ -n "$probes" ]; } && { [ -z "$sdf" ] || [ -z "$probes" ] || [ -z "$netlist" ]; }; then
+if { [ -n "$sdf" ] || [ -n "$probes" ]; } && { [ -z "$sdf" ] || [ -z "$probes" ] || [ -z "$netlist" ] || [ -z "$dfi_periods" ]; }; then
   echo "$usage" >&2
   exit 2
 fi
+dfi_periods=${dfi_periods:-"750000 833300 937500 1000000"}
+for period_fs in $dfi_periods; do
+  case $period_fs in
+    *[!0-9]*) echo "check_clock_controller: dfi period $period_fs is not a whole number of fs" >&2; exit 2 ;;
+  esac
+done
 
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 out=${BUILD_DIR:-$root/build}/clock_controller
@@ -62,9 +72,9 @@ fail() {
 
 # Controller name, clock period in fs, file list. The core controller runs at
 # the PLL periods of both speed grades, and each controller also at those of
-# the other, so that both periods are covered on every cut. The dfi
-# controller also runs untimed at the 750 ps of the 10,667 MT/s DFI grade,
-# whose timed runs belong to that grade's layout.
+# the other, so that both periods are covered on every cut. Unless the
+# caller gives its list, the dfi controller also runs at its own 937.5 ps
+# and at the 750 ps of the 10,667 MT/s DFI grade.
 controllers=
 if [ -z "$netlist" ]; then
   cat > "$out/rtl.f" <<LIST
@@ -75,8 +85,10 @@ $root/rtl/wdp_clock_gate.sv
 $controller
 $root/tb/wdp_clock_controller_tb.sv
 LIST
-  controllers="core:833300:$out/rtl.f core:1000000:$out/rtl.f dfi:750000:$out/rtl.f dfi:833300:$out/rtl.f dfi:937500:$out/rtl.f"
-  controllers="$controllers dfi:1000000:$out/rtl.f"
+  controllers="core:833300:$out/rtl.f core:1000000:$out/rtl.f"
+  for period_fs in $dfi_periods; do
+    controllers="$controllers dfi:$period_fs:$out/rtl.f"
+  done
   source_name=$controller
 else
   [ -f "$netlist" ] || fail "$netlist is missing"
@@ -114,10 +126,9 @@ else
     } > "$out/$name.f"
   done
   controllers="core:833300:$out/core.f core:1000000:$out/core.f"
-  if [ -z "$sdf" ]; then
-    controllers="$controllers dfi:750000:$out/dfi.f"
-  fi
-  controllers="$controllers dfi:833300:$out/dfi.f dfi:937500:$out/dfi.f dfi:1000000:$out/dfi.f"
+  for period_fs in $dfi_periods; do
+    controllers="$controllers dfi:$period_fs:$out/dfi.f"
+  done
   source_name=$netlist
 
   # Both cuts take their delays from one pass over the block's SDF.
@@ -415,7 +426,7 @@ if [ -n "$sdf" ]; then
 fi
 
 if [ $failed -ne 0 ]; then
-  echo "check_clock_controller: FAIL ($source_name)"
+  echo "check_clock_controller: FAIL ($expected_runs runs, $source_name)"
   exit 1
 fi
-echo "check_clock_controller: PASS ($source_name)"
+echo "check_clock_controller: PASS ($expected_runs runs, $source_name)"

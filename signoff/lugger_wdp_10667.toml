@@ -60,6 +60,17 @@ defines   = ["LUGGER_WDP_FIFO_DEPTH=5"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +seed=51 +dfi_period_ns=0.75", "+test=reset_min +seed=52 +dfi_period_ns=0.75", "+test=random +seed=53 +dfi_period_ns=0.75"]
 
+# test=conflicts at the 8,533 MT/s period as well. A stuck bit 4 of the
+# address of SC0's first metadata macro (mutant 16) passed every run of the
+# bench at this grade's periods, and this run fails it, as it does in the
+# configurations of the 8,533 MT/s grades. The design is the same at both
+# DFI rates.
+[[extra_bench]]
+top       = "lugger_wdp_tb"
+files     = ["model/wdp_reference_model.sv", "tb/lugger_wdp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=conflicts +seed=6 +dfi_period_ns=0.9375"]
+
 # ------------------------------------------------------------------------------
 # Goals of the grade
 # ------------------------------------------------------------------------------
