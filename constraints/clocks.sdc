@@ -10,7 +10,7 @@
 # 1000 or 833.3 ps, dfi_clk 937.5 ps at 8,533 MT/s or 750 ps at 10,667 MT/s.
 # Every bound of one dfi_clk period below takes dfi_period.
 set core_period $::env(CORE_PERIOD_PS)
-set dfi_period  $::env(DFI_PERIOD_PS)
+set dfi_period $::env(DFI_PERIOD_PS)
 create_clock -name core_clk  -period $core_period [get_ports core_clk]
 create_clock -name dfi_clk   -period $dfi_period  [get_ports dfi_clk]
 create_clock -name cfg_clk   -period 5000.0  [get_ports cfg_clk]
