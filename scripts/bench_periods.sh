@@ -74,7 +74,7 @@ import json, sys, tomllib
 root, only = sys.argv[1], sys.argv[2]
 design = json.load(open(f"{root}/design.json"))
 runs = [("-", plusargs) for plusargs in design["bench"]["plusargs"]]
-config = tomllib.load(open(f"{root}/signoff/lugger_wdp_common.toml", "rb"))
+config = tomllib.load(open(f"{root}/signoff/lugger_wdp_depths.toml", "rb"))
 for extra in config["extra_bench"]:
     define = ",".join(extra.get("defines", [])) or "-"
     runs += [(define, plusargs) for plusargs in extra["plusargs"]]
