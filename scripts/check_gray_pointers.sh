@@ -44,7 +44,7 @@ design = json.load(open(f"{root}/design.json"))
 bench = design["bench"]
 for plusargs in bench["plusargs"]:
     print("-", ",".join(bench["files"]), plusargs)
-config = tomllib.load(open(f"{root}/signoff/lugger_wdp_common.toml", "rb"))
+config = tomllib.load(open(f"{root}/signoff/lugger_wdp_depths.toml", "rb"))
 for extra in config["extra_bench"]:
     define = ",".join(extra.get("defines", [])) or "-"
     for plusargs in extra["plusargs"]:
