@@ -541,6 +541,21 @@ $(VIEWS)/$(SLOT_NAME)_$(1).spef: $(FINAL_SPEF)
 endef
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
+# The test modes' timing models, one for each mode and corner, from the same
+# copy of the constraints and named after the mode
+# (lugger_wdp_shift_SS.lib). The functional models above keep their names.
+TEST_MODES := shift capture
+
+define mode_view
+$(VIEWS)/$(SLOT_NAME)_$(2)_$(1).lib: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC_DIR)/func.sdc scripts/write_views.tcl
+	@mkdir -p $(VIEWS)
+	$$(call run,view_$(2)_$(1),env VIEW_NAME=$(SLOT_NAME)_$(2) VIEW_CORNER=$(1) VIEW_LIBS="$$(call corner_libs,$(1))" \
+	  VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$(MODEL_SDC_DIR)/$(2).sdc VIEW_LIBERTY=$$@ VIEW_LEF= \
+	  $(PNR_SIDE) scripts/write_views.tcl)
+	@test -s $$@
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(TEST_MODES),$(eval $(call mode_view,$(corner),$(mode)))))
+
 # The delay files are written like the timing models, one corner to a
 # session, because with several corners loaded the fast corner's delays come
 # out slow.
@@ -628,7 +643,8 @@ views-readback-bad: $(VIEWS)/$(SLOT_NAME)_1200_func_SS.sdc $(VIEWS)/$(SLOT_NAME)
 # ------------------------------------------------------------------------------
 
 VIEW_FILES := $(VIEWS)/$(SLOT_NAME).gds $(VIEWS)/$(SLOT_NAME).lef $(VIEWS)/$(SLOT_NAME).v $(VIEWS)/$(SLOT_NAME).def $(VIEWS)/$(SLOT_NAME).odb \
-              $(foreach corner,$(CORNERS),$(VIEWS)/$(SLOT_NAME)_$(corner).lib $(VIEWS)/$(SLOT_NAME)_$(corner).spef) \
+              $(foreach corner,$(CORNERS),$(VIEWS)/$(SLOT_NAME)_$(corner).lib $(VIEWS)/$(SLOT_NAME)_$(corner).spef \
+                $(foreach mode,$(TEST_MODES),$(VIEWS)/$(SLOT_NAME)_$(mode)_$(corner).lib)) \
               $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/$(SLOT_NAME)_$(corner).sdf) \
               $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),\
                 $(VIEWS)/$(SLOT_NAME)_$(grade)_$(mode)_$(corner).sdc)))
