@@ -24,11 +24,14 @@ unchanged since commit ``5914b4f``, on the controllers' cells cut from the
 final netlist without delays, and on the same cells with the clock tree
 paths below them, timed with SDF at SS and at FF. The timer gives the duty
 cycle at every register clock pin in each mode at both corners. The
-testbench figures come from run R52, on the layouts of release 2.1: the
-tall slot's (that of run R43, release 2.0) and the square slot's (run R50).
-Each layout serves the 1,000 MHz and the 1,200 MHz grade of ``core_clk``.
-The timer figures of section 3.6 come from the tall slot's layout in run
-R43. Every run of the testbench is made at the PLL periods of both grades.
+figures of the tall slot's netlist, with and without SDF, come from the
+release run R60, on the layout of release 3.0, which serves the 1,000 MHz,
+1,200 MHz and 10,667 MT/s grades and is built with ``core_clk`` at
+833.3 ps and ``dfi_clk`` at 750 ps. Those of the square slot come from runs
+R52 and R54, on its layout of release 2.1 (run R50), which later releases
+keep and which serves the 1,000 and 1,200 MHz grades. The timer figures of sections 3.5
+and 3.6 come from the tall slot in run R60. Every run of the testbench is
+made at the PLL periods of the slot's grades.
 
 2 Method
 ========
@@ -217,24 +220,28 @@ every pulse of the run                   all       all --         81      --    
 --------------------------------
 
 ``make clock-controller-netlist`` passed all 486 runs on the final netlist
-of each slot in run R54 (405 in run R52, before the 750 ps runs). The
-table printed by each run is identical to that of the RTL in every row and
-column, because the runs use the same seeds and start states and the cells
-run without delays. The tall slot's cut held 14
-cells of ``u_core_clock`` and 34 cells in front of them, and 14 cells of
-``u_dfi_clock`` and 57 in front of them. The square slot's held 34 and 64
-cells in front of them.
+of the tall slot in run R60 and on that of the square slot in run R54 (405
+in run R52, before the 750 ps runs). The table printed by each run is
+identical to that of the RTL in every row and column, because the runs use
+the same seeds and start states and the cells run without delays. The tall
+slot's cut held 14 cells of ``u_core_clock`` and 31 cells in front of them,
+and 14 cells of ``u_dfi_clock`` and 55 in front of them. The square slot's
+held 34 and 64 cells in front of them.
 
 A copy of the netlist in which the two legs of the dfi controller meet in an
 AND gate failed all 324 dfi runs and none of the core runs
-(``make clock-controller-netlist-bad``), in each slot.
+(``make clock-controller-netlist-bad``), in each slot (the tall slot's in
+run R60).
 
 3.3 Final netlist with SDF
 --------------------------
 
-``make clock-controller-timed`` passed all 405 runs at SS and at FF in each
-slot in run R52, on the controllers' cells with the tree paths to the
-earliest and the latest register of each controller. Every capture with the
+``make clock-controller-timed`` runs the controllers' cells with the tree
+paths to the earliest and the latest register of each controller. The tall
+slot's layout of release 3.0 is built for 750 ps, so its dfi controller is
+timed at that period too, 486 runs at each corner, which all passed at SS
+and FF in run R60. The square slot's layout is not built for 750 ps, and
+all of its 405 runs at each corner passed in run R52. Every capture with the
 enable set gave exactly two PLL pulses one period apart, and every capture
 with the enable cleared gave none. Some windows at a mode change hold one
 PLL pulse more or less than on the RTL, because the pulses leave the
@@ -244,23 +251,25 @@ given in the following table, with their late rise arrival.
 ========== ====== ===================================================== ========== ================================================= ==========
 Controller Probe  Tall slot                                             Arrival    Square slot                                       Arrival
 ========== ====== ===================================================== ========== ================================================= ==========
-core       early  ``u_packer_1.c5_meta[0]``                             289.1 ps   ``u_packer_1.c4_meta[22]``                        276.1 ps
-core       late   ``u_packer_0.c5_partial_low[3]``                      324.6 ps   ``u_packer_1.c5_sector[253]``                     310.7 ps
-dfi        early  ``u_sequencer_0.dfi_wrdata[67]``                      189.9 ps   ``u_sequencer_1.dfi_wrdata[84]``                  180.9 ps
-dfi        late   ``u_sequencer_0.burst_data[0][277]``                  228.7 ps   ``u_sequencer_1.burst_data[1][33]``               209.0 ps
+core       early  ``u_fifo_1.g_entry[2].storage[297]``                  295.3 ps   ``u_packer_1.c4_meta[22]``                        276.1 ps
+core       late   ``u_packer_0.c6_entry[10]``                           333.3 ps   ``u_packer_1.c5_sector[253]``                     310.7 ps
+dfi        early  ``u_sequencer_1.dfi_address[18]``                     154.6 ps   ``u_sequencer_1.dfi_wrdata[84]``                  180.9 ps
+dfi        late   ``u_sequencer_0.burst_data[1][95]``                   219.6 ps   ``u_sequencer_1.burst_data[1][33]``               209.0 ps
 ========== ====== ===================================================== ========== ================================================= ==========
 
-The following table gives the shortest phases over every pulse of the 81
-runs of each controller and PLL period, at both corners, in each slot.
+The following table gives the shortest phases at the controller output
+over every pulse of the 81 runs of each controller and PLL period, at both
+corners, in the tall slot in run R60 and in the square slot in run R52.
 
 ========== ========= ====== ========= ======== ========= ========
 Controller PLL       Slot   SS high % SS low % FF high % FF low %
 ========== ========= ====== ========= ======== ========= ========
-core       833.3 ps  tall   50.07     49.32    50.02     49.83
-core       1,000 ps  tall   50.07     49.43    50.02     49.86
-dfi        833.3 ps  tall   50.11     49.46    50.03     49.85
-dfi        937.5 ps  tall   50.11     49.52    50.03     49.86
-dfi        1,000 ps  tall   50.11     49.55    50.03     49.87
+core       833.3 ps  tall   50.06     49.30    50.02     49.85
+core       1,000 ps  tall   50.06     49.42    50.02     49.87
+dfi        750 ps    tall   50.12     49.41    50.04     49.81
+dfi        833.3 ps  tall   50.12     49.47    50.04     49.83
+dfi        937.5 ps  tall   50.12     49.53    50.04     49.85
+dfi        1,000 ps  tall   50.12     49.56    50.04     49.85
 core       833.3 ps  square 50.08     49.36    50.03     49.82
 core       1,000 ps  square 50.08     49.47    50.03     49.85
 dfi        833.3 ps  square 50.14     49.39    50.05     49.84
@@ -271,15 +280,19 @@ dfi        1,000 ps  square 50.14     49.49    50.05     49.87
 Every cell of the controller and the tree falls a little later than it
 rises, so each PLL pulse grows by its rise and fall difference on its way
 to the registers, and the shorter the period the larger that share. The
-shortest phase is the low phase of the core controller's PLL pulses at
-833.3 ps, 49.32% at SS.
+shortest phase at a controller output is the low phase of the tall slot's
+core controller at 833.3 ps, 49.30% at SS. At the registers the shortest
+is the low phase at the tall slot's latest dfi register
+(``u_sequencer_0.burst_data[1][95]``) at 750 ps, 48.01% at SS, and at the
+latest core register at 833.3 ps it is 48.24%.
 
 A copy of the SS file in which both arcs of the dfi controller's OR gate
-fall in 150 ps failed all 243 dfi runs and none of the core runs
-(``make clock-controller-timed-bad``), in each slot. In the tall slot's run
+fall in 150 ps failed all dfi runs, 324 in the tall slot with those at
+750 ps and 243 in the square slot, and none of the core runs
+(``make clock-controller-timed-bad``). In the tall slot's run
 at 937.5 ps from power-up in ``func`` its first errors were a PLL pulse high
-for 0.5895 ns of the 0.9375 ns period (62.9%) at the controller output and
-for 0.5988 ns (63.9%) at the latest register.
+for 0.5992 ns of the 0.9375 ns period (63.9%) at the controller output and
+for 0.6097 ns (65.0%) at the latest register (run R60).
 
 3.4 Power-up
 ------------
@@ -320,10 +333,26 @@ In the testbench runs of R52 the first edge sampled every pin (edge 1) in
 most runs. The ``scan_en`` pin of the square slot's dfi controller crosses
 12 repeater cells and reaches its synchronizer 0.897 ns after the pin at
 SS, so in 18 of the 45 groups of runs at SS the first edge came too early
-and edge 2 was the first. The tall slot's pin reaches it in 0.655 ns, and
-edge 2 was the first in 9 of 45 groups at SS. At FF every group started at
-edge 1. In every group the unknown start and the eight drawn start states
-gave the same signature from the settling edge.
+and edge 2 was the first. On the tall slot's layout of release 2.0 the pin
+reached it in 0.655 ns, and edge 2 was the first in 9 of 45 groups at SS.
+Both delays come from the timed runs, which take no derate. At FF every
+group started at edge 1. On the tall slot's layout of release 3.0 (run
+R60) every one of the 54 groups started at edge 1 at SS and at FF. In
+every group the unknown start and the eight drawn start states gave the
+same signature from the settling edge.
+
+The bound at the block's pins holds while the path from each test pin to
+its synchronizer is shorter than one PLL period. ``make test-pin-paths``
+times these paths on the final layout at SS with the 5% derate, against
+one period of the synchronizer's clock at the slot's fastest grade, 750 ps
+for the dfi controller of the tall slot. On the tall slot's layout of run
+R57 ``scan_en`` reached the dfi controller's synchronizer in 595.4 ps
+(567.0 ps without derate, against the 0.655 ns of release 2.2's layout), a
+margin of 154.6 ps, and ``test_mode`` and ``test_occ_dfi`` reached it in
+216.1 and 140.4 ps. On the release layout (run R60) ``scan_en`` reaches it
+in 546.8 ps, a margin of 203.2 ps, and ``test_mode`` and ``test_occ_dfi``
+in 197.2 and 133.3 ps. Every path to the core controller takes 38.2 ps or
+less against 833.3 ps.
 
 Release 2.1 checked power-up otherwise. It drew the start state of the
 timed cut in the order of the netlist's registers, drove the pins at time
@@ -376,36 +405,39 @@ R52, the tall slot's included.
 3.5 Duty cycle from timing
 --------------------------
 
-The following table was printed by ``make clock-duty`` at both grades, as
-the shortest high and low phase in percent of the period. Only the
-``core_clk`` period differs between the grades. The pin named is the one
-with the shorter of the two phases at 1,000 MHz.
+The following table was printed by ``make clock-duty`` at each grade of the
+tall slot in run R60, as the shortest high and low phase in percent of the
+period, at 1,000 MHz, 1,200 MHz and 10,667 MT/s from left to right. The
+1,200 MHz grade shortens the ``core_clk`` period and the 10,667 MT/s grade
+also the ``dfi_clk`` period. The pin named is the one with the shorter of
+the two phases at 1,000 MHz.
 
-======= ============= ====== ===== ====== ===== ====== ===== ======================================================================== ======
-Mode    Clock         Corner Pins  High   Low   High   Low   Worst pin at 1,000 MHz                                                   Result
-======= ============= ====== ===== ====== ===== ====== ===== ======================================================================== ======
-func    ``core_clk``  SS     8425  46.19  42.99 45.43  41.59 ``u_core_clock.scan_en_last$_DFF_P_``                                    miss
-func    ``core_clk``  FF     8425  47.56  46.14 47.07  45.36 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[16]$_DFFE_PP_``   pass
-func    ``dfi_clk``   SS     1643  46.66  44.14 46.66  44.14 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           miss
-func    ``dfi_clk``   FF     1643  47.73  45.60 47.73  45.60 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
-shift   ``core_clk``  SS     9     50.00  42.99 49.99  41.59 ``u_core_clock.scan_en_last$_DFF_P_``                                    miss
-shift   ``core_clk``  FF     9     48.15  47.78 47.79  47.34 ``u_core_clock.scan_en_last$_DFF_P_``                                    pass
-shift   ``dfi_clk``   SS     9     49.66  44.97 49.66  44.97 ``u_dfi_clock.capture_window[0]$_DFF_P_``                                miss
-shift   ``dfi_clk``   FF     9     48.57  48.32 48.57  48.32 ``u_dfi_clock.capture_window[0]$_DFF_P_``                                pass
-shift   ``shift_clk`` SS     10178 49.56  49.23 49.56  49.23 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
-shift   ``shift_clk`` FF     10178 49.71  49.47 49.71  49.47 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
-capture ``core_clk``  SS     8425  46.19  42.99 45.43  41.59 ``u_core_clock.scan_en_last$_DFF_P_``                                    miss
-capture ``core_clk``  FF     8425  47.56  46.14 47.07  45.36 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[16]$_DFFE_PP_``   pass
-capture ``dfi_clk``   SS     1643  46.66  44.14 46.66  44.14 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           miss
-capture ``dfi_clk``   FF     1643  47.73  45.60 47.73  45.60 ``u_sequencer_0.burst_data[0][119]$_DFFE_PP_``                           pass
-capture ``shift_clk`` SS     128   49.73  49.28 49.73  49.28 ``u_register_port.lost_count[3]$_DFFE_PP_``                              pass
-capture ``shift_clk`` FF     128   49.76  49.65 49.76  49.65 ``u_register_port.u_core_loaded_sync.stage_1$_DFF_P_``                   pass
-======= ============= ====== ===== ====== ===== ====== ===== ======================================================================== ======
+======= ============= ====== ===== ===== ===== ===== ===== ===== ===== ======================================================================= ==============
+Mode    Clock         Corner Pins  High  Low   High  Low   High  Low   Worst pin at 1,000 MHz                                                  Result
+======= ============= ====== ===== ===== ===== ===== ===== ===== ===== ======================================================================= ==============
+func    ``core_clk``  SS     8425  46.35 42.67 45.62 41.20 45.62 41.20 ``u_core_clock.u_test_mode_sync.stage_2$_DFF_P_``                       miss
+func    ``core_clk``  FF     8425  47.55 46.06 47.06 45.27 47.06 45.27 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[161]$_DFFE_PP_`` pass
+func    ``dfi_clk``   SS     1643  46.97 44.14 46.97 44.14 46.21 42.67 ``u_sequencer_0.burst_data[1][95]$_DFFE_PP_``                           miss
+func    ``dfi_clk``   FF     1643  47.89 45.81 47.89 45.81 47.36 44.76 ``u_sequencer_0.burst_data[1][95]$_DFFE_PP_``                           miss at 10,667
+shift   ``core_clk``  SS     9     49.96 42.67 49.95 41.20 49.95 41.20 ``u_core_clock.u_test_mode_sync.stage_2$_DFF_P_``                       miss
+shift   ``core_clk``  FF     9     48.07 47.65 47.68 47.18 47.68 47.18 ``u_core_clock.u_test_mode_sync.stage_2$_DFF_P_``                       pass
+shift   ``dfi_clk``   SS     9     49.38 44.94 49.38 44.94 49.23 43.67 ``u_dfi_clock.u_test_mode_sync.stage_1$_DFF_P_``                        miss
+shift   ``dfi_clk``   FF     9     48.58 48.21 48.58 48.21 48.22 47.77 ``u_dfi_clock.u_test_mode_sync.stage_1$_DFF_P_``                        pass
+shift   ``shift_clk`` SS     10178 49.59 49.18 49.59 49.18 49.59 49.18 ``u_sequencer_0.burst_data[1][95]$_DFFE_PP_``                           pass
+shift   ``shift_clk`` FF     10178 49.70 49.46 49.70 49.46 49.70 49.46 ``u_sequencer_0.burst_data[1][95]$_DFFE_PP_``                           pass
+capture ``core_clk``  SS     8425  46.35 42.67 45.62 41.20 45.62 41.20 ``u_core_clock.u_test_mode_sync.stage_2$_DFF_P_``                       miss
+capture ``core_clk``  FF     8425  47.55 46.06 47.06 45.27 47.06 45.27 ``u_ingress.gen_subchannel[0].gen_macro[0].buffer_data[161]$_DFFE_PP_`` pass
+capture ``dfi_clk``   SS     1643  46.97 44.14 46.97 44.14 46.21 42.67 ``u_sequencer_0.burst_data[1][95]$_DFFE_PP_``                           miss
+capture ``dfi_clk``   FF     1643  47.89 45.81 47.89 45.81 47.36 44.76 ``u_sequencer_0.burst_data[1][95]$_DFFE_PP_``                           miss at 10,667
+capture ``shift_clk`` SS     128   49.73 49.32 49.73 49.32 49.73 49.32 ``u_register_port.spacing[0]$_DFFE_PP_``                                pass
+capture ``shift_clk`` FF     128   49.77 49.67 49.77 49.67 49.77 49.67 ``u_register_port.spacing[0]$_DFFE_PP_``                                pass
+======= ============= ====== ===== ===== ===== ===== ===== ===== ===== ======================================================================= ==============
 
-The check fails at SS on ``core_clk`` and ``dfi_clk`` in every mode at both
-grades, passes at FF, and the miss stands in the project's pending list. At
-1,200 MHz the ``core_clk`` phases are shorter by the same loss taken from a
-shorter period. The shortest
+The check fails at SS on ``core_clk`` and ``dfi_clk`` in every mode at every
+grade, and the misses stand in the project's pending list. At FF it passes
+at 1,000 and 1,200 MHz, while at 10,667 MT/s ``dfi_clk`` also misses at FF
+in ``func`` and ``capture``. At the shorter periods the phases are shorter
+by the same loss taken from a shorter period. The shortest
 ``core_clk`` phase lies at the flops of the core controller, which the tree
 builder balances against the registers through a chain of clock buffers,
 each with one load. Taking that chain out left those flops at 49.2% at SS
@@ -425,8 +457,10 @@ rise and fall difference without the derates, as low phases of 49.3% to
 
 A constraint added to ``func`` that makes the tree cell in front of the
 first ``u_sequencer_0`` register fall in 300 ps failed at FF on ``dfi_clk``
-alone, with a low phase of 16.51% (``make clock-duty-bad``). The case runs
-at FF, because SS already fails as built.
+alone, with a low phase of 15.81% at 1,000 and 1,200 MHz and 7.27% at
+10,667 MT/s (``make clock-duty-bad``, run R60). The case runs at FF,
+because SS already fails as built. At 10,667 MT/s FF fails as built too
+(44.76%), so there the case shows only the lower figure.
 
 3.6 Against the limits
 ----------------------
@@ -440,19 +474,26 @@ Full-rate pulses per capture with the enable set exactly 2     2 in every captur
                                                                every run, one period   every run, one period
                                                                apart                   apart
 Pulses per capture with the enable cleared       0             0 in every capture      0 in every capture          --
-Shortest high phase at the controller output     45% of period 50.00%                  50.07% and 50.02%           --
-Shortest low phase at the controller output      45% of period 50.00%                  49.32% and 49.82%           --
-Shortest high phase at the register clock pins   45% of period --                      50.85% and 50.34%           45.43% and 47.07%
-Shortest low phase at the register clock pins    45% of period --                      48.10% and 48.66%           41.59% (missed) and 45.36%
-Same ``clk_out`` for every start state from the  from edge 6   proved on the RTL; 45   45 of 45 groups at each     --
-6th edge at the synchronizers (section 5)                      of 45 groups of runs    corner in each slot
-Runs without an error                            all           486 of 486 on each view 405 of 405 at each corner   --
-                                                                                       in each slot
+Shortest high phase at the controller output     45% of period 50.00%                  50.06% and 50.02%           --
+Shortest low phase at the controller output      45% of period 50.00%                  49.30% and 49.81%           --
+Shortest high phase at the register clock pins   45% of period --                      50.85% and 50.34%           45.62% and 47.06%
+Shortest low phase at the register clock pins    45% of period --                      48.01% and 48.57%           41.20% (missed) and
+                                                                                                                   44.76% (missed)
+Same ``clk_out`` for every start state from the  from edge 6   proved on the RTL; 54   54 of 54 groups at each     --
+6th edge at the synchronizers (section 5)                      of 54 groups of runs    corner in the tall slot
+                                                                                       (R60), 45 of 45 in the
+                                                                                       square slot (R52)
+Runs without an error                            all           486 of 486 on each view 486 of 486 at each corner   --
+                                                                                       in the tall slot (R60), 405
+                                                                                       of 405 in the square slot
+                                                                                       (R52)
 ================================================ ============= ======================= =========================== ===========================
 
-The timed figures are the worst over both slots and every PLL period; the
-timer figures are those of the tall slot in R43 over both grades, all on
-``core_clk`` at 833.3 ps.
+The timed phases are the worst over both slots and every PLL period, the
+tall slot's in R60 and the square slot's in R52. The timer figures are
+those of the tall slot in R60 over its three grades, on ``core_clk`` at
+833.3 ps but for the low phase at FF, which is that of ``dfi_clk`` at
+750 ps.
 
 4 Limits of the method
 ======================
@@ -463,7 +504,7 @@ routed layout at SS and FF, through every mode change and capture of the
 testbench. Every register clock pin of the three clocks is measured by the
 timer in every mode at both corners, with the 5% derates. The timer's
 pairing of an early and a late edge on one path is pessimistic, and it is
-the figure that misses at SS.
+the figure that misses at SS, and at FF on ``dfi_clk`` at 750 ps.
 
 The following is not measured:
 

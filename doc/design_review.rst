@@ -423,7 +423,9 @@ RTL changes that the grade needs, DR-27 and DR-28.
        64x28 macros. Section 9 of the specification gives the straps.
      - Sign-off IR drop at both grades in run R43, 9.08 mV (1.30%) at
        1,000 MHz and 10.84 mV (1.55%) at 1,200 MHz, both at the 64x28
-       macros, and the drop map of ``make ir-map``
+       macros, and the drop map of ``make ir-map``. The tall slot's layout
+       of release 3.0 on the same grid gives the same figures and 11.00 mV
+       (1.57%) at 10,667 MT/s (run R60).
    * - SG-02
      - serious
      - The first limits of the grade scaled the west stream budgets to
@@ -434,8 +436,9 @@ RTL changes that the grade needs, DR-27 and DR-28.
        ``cmd_``. The slot lookup is restructured (DR-28) and the ECC trees
        are split (DR-27).
      - Placed and sign-off timing of the input paths at 0.8333 ns (runs
-       R40 to R43; the worst path of R43 is the ``meta_data`` input at
-       +56.1 ps), and the locked limits
+       R40 to R43, where the worst path of R43 is the ``meta_data`` input at
+       +56.1 ps, and run R60, where the worst path at 1,200 MHz is the
+       ``sec_index`` input at +55.7 ps), and the locked limits
 
 6 Findings on the square slot
 =============================
@@ -492,10 +495,11 @@ findings of that reading, SQ-01 to SQ-03.
        clock tree measures at most 340 ps at SS, and otherwise the
        floorplan changes before routing.
      - Insertion of ``core_clk`` from its pin at the first clock tree of
-       run R46 (320.1 ps at SS against 314.1 ps in the tall slot) and routed
-       on the flow's extraction (300.0 ps), and the clock tree check at the
-       sign-off of both grades in run R51 (310.7 ps at SS, skew 54.1 ps,
-       port registers within 11.5 ps of their mean)
+       run R46 (320.1 ps at SS against 314.1 ps in the tall slot's layout
+       of R43) and routed on the flow's extraction (300.0 ps), and the
+       clock tree check at the sign-off of both grades in run R51
+       (310.7 ps at SS, skew 54.1 ps, port registers within 11.5 ps of
+       their mean)
    * - SQ-03
      - minor
      - Numbers of the first plan: the east DFI segment of 74.3 um holds 168
@@ -601,3 +605,71 @@ design.
        feeds it held two steps. It runs at every pair of periods.
      - ``make bench-periods`` and ``make ci-gray-pointer``, whose FIFO copy
        with a three-bit wrap fails both assertions (run R54)
+
+9 Findings on the 10,667 MT/s grade
+===================================
+
+The 10,667 MT/s grade runs ``dfi_clk`` at 0.75 ns with ``core_clk`` at
+1,200 MHz, in the tall slot, on one layout with that slot's other grades.
+Its plan and draft limits were read against the requirements and the
+measured figures of releases 2.0 to 2.2. The following table lists the
+three findings of that reading, DG-01 to DG-03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DG-01
+     - serious
+     - ``dfi_rst_n`` is bounded to one ``dfi_clk`` period from its pin,
+       through the test bypass of the dfi reset synchronizer, to every dfi
+       register. In release 2.0 its worst path in ``shift`` at SS had
+       +158.4 ps (``dfi_rst_n`` to ``u_fifo_0.read_select[2]``), which
+       gives -29.1 ps at 750 ps, and the same path is timed in
+       ``capture``. The first plan named only the DFI outputs, the issue
+       decision, the FIFO read mux and the Gray pointer path.
+     - The reset distribution is planned and the bound stays one period.
+       The bypass gate stands beside the ``dfi_rst_n`` pin at the middle of
+       the east edge and drives a line of buffers along the middle of the
+       strip, one for each 24 um stretch up to the farthest that holds
+       reset loads. The ``test_occ_dfi`` and crossing bounds, and every
+       class of dfi path in all three modes, are read at the first
+       placement at 0.75 ns. Section 7.8 of the specification gives the
+       line.
+     - Timing by class at the first placement at 0.75 ns
+       (``make timing-classes``, run R56: ``dfi_rst_n`` +144.0 ps in
+       ``shift`` and ``capture``, ``test_occ_dfi`` +479.7 ps, crossings
+       +357.6 and +553.4 ps), the reset line of run R59 (two buffers),
+       timing by class on the flow's extraction of the routed layout of
+       run R60 (``dfi_rst_n`` +189.2 ps in ``capture``), and sign-off
+       setup of ``lugger_wdp_10667`` at SS in run R60 (+121.0 ps in
+       ``shift`` and +54.1 ps in ``capture`` at worst)
+   * - DG-02
+     - minor
+     - The two burst registers of each sub-channel cover a ``tphy_wrlat``
+       of 1 to 4 DFI cycles, which at 0.75 ns is 0.75 to 3.0 ns where it
+       was 0.94 to 3.75 ns. A PHY that needs 3.75 ns would need 5 cycles
+       and get one burst every 3.5 DFI cycles on each sub-channel,
+       24.4 GB/s against 28.4 GB/s.
+     - The range stays 1 to 4 cycles. The integration notes state it in
+       cycles and in ns for each grade, and a longer PHY latency needs a
+       third burst register, which this release does not add.
+     - ``test=wrlat`` at ``tphy_wrlat`` 4 at 0.75 ns, which requires one
+       burst every three DFI cycles on each sub-channel under sustained
+       traffic, in ``make bench-periods`` (run R54) and in the sign-off of
+       ``lugger_wdp_10667`` (runs R59 and R60)
+   * - DG-03
+     - minor
+     - The draft limits of the grade took macro powers of 7.2 and 1.8 mW,
+       scaled with ``core_clk``, but each macro's access rate rises by
+       1.25 with the DFI rate (0.889 against 0.711 sectors a ns), so the
+       factor of 1.2 no longer bounds it.
+     - 7.5 and 1.875 mW in the locked limits of the grade, with the
+       reason. Section 9 of the specification gives the figures.
+     - Sign-off IR drop of ``lugger_wdp_10667`` in run R60, 11.00 mV
+       (1.57%) on VSS at ``u_meta_queue.u_sram_1_0``

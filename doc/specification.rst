@@ -21,12 +21,12 @@ port exists once per sub-channel. In efficiency mode the two sub-channels
 share one command bus, so that a 64-byte pair goes out as one command with
 both bursts on the same DFI edge.
 
-The block is one flat level, ``lugger_wdp``, of about 39,400 placed cells and
-eight SRAM macros in the ASAP7 kit. Its throughput is two bursts every three
-DFI cycles (22.76 GB/s at 8,533 MT/s), and its ingress accepts one sector per
-core cycle. One synthesized netlist is laid out for two slots of the same
-area, a tall slot 1.6 times as tall as wide (release 2.0) and a square slot
-(release 2.1).
+The block is one flat level, ``lugger_wdp``, of about 31,300 placed cells and
+eight SRAM macros in the ASAP7 kit (31,306 in the tall slot in run R60). Its throughput is two bursts every three
+DFI cycles (22.76 GB/s at 8,533 MT/s and 28.44 GB/s at 10,667 MT/s), and its
+ingress accepts one sector per core cycle. The RTL is laid out for two slots
+of the same area, a tall slot 1.6 times as tall as wide (release 2.0) and a
+square slot (release 2.1).
 
 2 Data formats
 ==============
@@ -346,9 +346,11 @@ Round trip                                                  8.2 to 10.3
 A sub-channel sends at most one burst every three DFI cycles, so a FIFO of
 depth ``D`` sustains full rate while ``3 D`` is at least the round trip. Four
 entries cover 12 DFI cycles, a margin of 1.7 cycles over the slow end of the
-trip, and 5 and 6 entries cover 15 and 18. The accepted range of 4 to 6
-therefore leaves the throughput unchanged. The larger depths are kept for
-the case where placement adds a repeater stage to the pointer or data paths.
+trip, and 5 and 6 entries cover 15 and 18. With ``core_clk`` at 0.8333 ns
+and ``dfi_clk`` at 0.75 ns the trip is 8.3 to 10.4 DFI cycles. The accepted
+range of 4 to 6 therefore leaves the throughput unchanged. The larger depths
+are kept for the case where placement adds a repeater stage to the pointer
+or data paths.
 
 ``FIFO_DEPTH`` is the sizing parameter of the design. Each entry costs 306
 scan flops per sub-channel, so depth 4 gives 2,448 storage flops and depth 6
@@ -408,7 +410,8 @@ With ``N`` burst registers used in turn and one command every 3 cycles, the
 same register is copied again in cycle ``t + 1 + 3N``, which must be later
 than ``t + 2 + W``. That gives ``3N >= W + 2``, so ``N = ceil((W + 2) / 3)``
 registers are needed in general, and ``N = 2`` covers ``W`` up to 4. With
-``W = 5`` two registers would allow one burst every 3.5 cycles, 19.5 GB/s.
+``W = 5`` two registers would allow one burst every 3.5 cycles, 19.5 GB/s
+at 8,533 MT/s and 24.4 GB/s at 10,667 MT/s.
 The range of 1 to 4 is an integration constraint of the block.
 
 The DFI outputs are registered next to the pins. In every cycle without a
@@ -592,36 +595,54 @@ Clock           Source and pin               Period       Domain
 =============== ============================ ============ =====================================
 ``core_clk``    SoC fabric PLL, southwest    1.000 ns or  Ingress, queues, packers, FIFO write
                                              0.8333 ns
-``dfi_clk``     PHY PLL, east edge centre    0.9375 ns    FIFO read, sequencers, DFI outputs
+``dfi_clk``     PHY PLL, east edge centre    0.9375 ns or FIFO read, sequencers, DFI outputs
+                                             0.75 ns
 ``cfg_clk``     Always-on clock, south edge  5.000 ns     Register port
 ``shift_clk``   Test controller, southwest   10.000 ns    Scan shift, cfg domain in capture
 =============== ============================ ============ =====================================
 
-The block comes in two speed grades, which differ in the ``core_clk``
+The block comes in three speed grades. Two differ in the ``core_clk``
 period alone: 1,000 MHz, and 1,200 MHz for the faster fabric bin of the
-SoC. One layout serves both, built at 0.8333 ns, and the constraints take
-the period of the grade (``CORE_PERIOD_PS``, 1000.0 or 833.3). The
-following table gives what the grade changes.
+SoC, both with ``dfi_clk`` at 0.9375 ns (8,533 MT/s). The third serves a
+10,667 MT/s PHY, whose PLL gives ``dfi_clk`` at 0.75 ns (1,333.3 MHz) at the
+same ratio of 1:8, with ``core_clk`` at 1,200 MHz, and is offered in the
+tall slot only. Each slot has one layout for all of its grades, built at
+its fastest periods: the tall slot at 0.8333 and 0.75 ns, the square slot
+at 0.8333 and 0.9375 ns. The constraints take the periods of the grade
+(``CORE_PERIOD_PS``, 1000.0 or 833.3, and ``DFI_PERIOD_PS``, 937.5 or
+750.0). The following table gives what the grade changes.
 
-================================== ====================== ======================
-Item                               1,000 MHz grade        1,200 MHz grade
-================================== ====================== ======================
-``core_clk`` period                1.000 ns               0.8333 ns
-West stream budgets, in and out    450 ps                 450 ps
-Cycle left to the block, before    520 ps                 353 ps
+================================== ================== ================== ==================
+Item                               1,000 MHz          1,200 MHz          10,667 MT/s
+================================== ================== ================== ==================
+``core_clk`` period                1.000 ns           0.8333 ns          0.8333 ns
+``dfi_clk`` period                 0.9375 ns          0.9375 ns          0.75 ns
+Slots                              tall and square    tall and square    tall
+West stream budgets, in and out    450 ps             450 ps             450 ps
+Cycle left to the block, before    520 ps             353 ps             353 ps
 derate (less 30 ps uncertainty)
-Crossing bound, core and dfi       0.9375 ns              0.8333 ns
-Crossing and reset bound, core     1.000 ns               0.8333 ns
-Macro power for static IR drop     6.0 and 1.5 mW         7.2 and 1.8 mW
-Write latency, command to FIFO     6 or 7 of 8 cycles     6 or 7 of 8 cycles
-Write throughput                   22.7 GB/s              22.7 GB/s
-================================== ====================== ======================
+DFI output arrival from the pin,   527.5 ps           527.5 ps           340 ps
+derated (section 6)
+Crossing bound, core and dfi       0.9375 ns          0.8333 ns          0.75 ns
+Crossing and reset bound, core     1.000 ns           0.8333 ns          0.8333 ns
+``dfi_rst_n`` and ``test_occ_dfi`` 0.9375 ns          0.9375 ns          0.75 ns
+bound
+Port register window (5%),         46.9 ps            46.9 ps            37.5 ps
+``dfi_clk``
+Macro power for static IR drop     6.0 and 1.5 mW     7.2 and 1.8 mW     7.5 and 1.875 mW
+Write latency, command to FIFO     6 or 7 of 8 cycles 6 or 7 of 8 cycles 6 or 7 of 8 cycles
+Write throughput                   22.7 GB/s          22.7 GB/s          28.4 GB/s
+================================== ================== ================== ==================
 
 The scheduler's side of the west budgets does not shrink with the period,
 so at 1,200 MHz the block keeps the rest of the shorter cycle. Crossing
 bounds are one period of the faster clock of the pair, which is
-``core_clk`` at 1,200 MHz. The write latency in core cycles is the same at
-both grades, and the DFI rate sets the throughput.
+``core_clk`` at 1,200 MHz with the 8,533 MT/s ``dfi_clk`` and ``dfi_clk``
+at 10,667 MT/s. Every bound of one ``dfi_clk`` period follows
+``DFI_PERIOD_PS``. The write latency in core cycles is the same at every
+grade, and the DFI rate sets the throughput. At 10,667 MT/s the DFI side
+drains 0.889 sectors a ns, so ``core_clk`` runs at 1,200 MHz, where ingress
+takes 1.2 sectors a ns. At 1,000 MHz the margin would be only 12%.
 
 Each fast domain has an on-chip clock controller with two legs joined by an
 OR gate. The shift leg is a clock gate on ``shift_clk`` enabled by
@@ -683,6 +704,20 @@ test pins from the 7th PLL edge after they settle. The clock controller
 testbench checks the bound, and the formal proof of section 13 proves it
 for every start state.
 
+The count at the pins holds while the longest path from each test pin to
+its first stage is shorter than one period of the PLL clock, so that at most
+one edge can meet the pin unsettled. ``make test-pin-paths`` times every
+such path on the final layout, from the pin to the first stage's data pin
+at SS with the 5% derate, against one period of that stage's clock at the
+slot's fastest grade, and fails a longer path. In the tall slot the dfi
+controller's paths are therefore held to 0.75 ns. On the tall slot's layout
+of run R57 the longest, ``scan_en`` to the dfi controller, took 595.4 ps
+(567.0 ps without derate), 154.6 ps inside the period, and ``test_mode``
+and ``test_occ_dfi`` reached that controller in 216.1 and 140.4 ps. On the
+release layout (run R60) the ``scan_en`` path takes 546.8 ps, 203.2 ps
+inside the period, ``test_mode`` and ``test_occ_dfi`` take 197.2 and
+133.3 ps, and the paths to the core controller take at most 38.2 ps.
+
 The three timing modes are set by case analysis on ``test_mode`` and
 ``scan_en`` and on the enable pins of the controllers' clock gates, as the
 following table shows. Each case setting in the constraints carries its
@@ -737,6 +772,13 @@ is 501 ps. With the dfi tree at about 250 ps, clock-to-output and the wire
 have about 250 ps, so the DFI output registers stand in one column along
 their pins.
 
+The 380 ps is the PHY's capture setup and its own clock insertion, delays of
+the same process that do not shrink with its period, so it stays 380 ps at
+10,667 MT/s. The derated arrival from the pin must then be at most
+750 - 380 - 30 = 340 ps. The layout of release 2.3 gave 421.9 ps at the
+first clock tree at 0.75 ns (run R56), 81.9 ps over, so the tall slot builds
+the DFI outputs as section 7.8 and its dfi tree as section 8.6 describe.
+
 The register and scan ports have wide margins (5.0 - 2.0 - 0.03 = 2.97 ns
 and 10.0 - 4.0 - 0.03 = 5.97 ns).
 
@@ -745,7 +787,8 @@ and 10.0 - 4.0 - 0.03 = 5.97 ns).
 
 Sections 7.1 to 7.6 give the floorplan of the tall slot, and section 7.7
 that of the square slot, which differs in the outline, the macro places, the
-pin segments and the spare sites.
+pin segments and the spare sites. Section 7.8 gives the DFI output columns
+and the dfi reset line that the tall slot adds for the 10,667 MT/s grade.
 
 7.1 Outline
 -----------
@@ -960,8 +1003,8 @@ change of release 1.4 (section 7.6) used up those two kinds first. There
 are 46 islands and 742 cells, with 93.2 um2 of cell area. A few percent of
 the cells is the usual share for a block that is expected to take small
 control fixes, and each island covers a change of some ten gates and two
-flops. The spares are counted apart: the placed cell count compared with
-the planned size leaves them out.
+flops. Sign-off's placed cell count includes them (742 of 31,306 in the
+tall slot in run R60).
 
 Islands are placed by the stage ``3_spare_cells`` before global placement,
 at sites found by query from the floorplan, as listed in the following
@@ -1006,9 +1049,11 @@ more than 12 um from the middle of its own island, or where ``core18``,
 
 Release 1.4 took 85 of the spares, in 15 islands around the command
 ingress, for the counter change of section 7.6 (run R36), and left only one
-NOR2 and one AO22 in each southern region of the core grid. The layout of
-release 2.0 is built from RTL that holds that change, so all of its spares
-are free.
+NOR2 and one AO22 in each southern region of the core grid. From release
+2.0 the layouts are built from RTL that holds that change, so all of their
+spares are free. In the tall slot's layout of release 3.0 (run R60) every
+register lies within 23.6 um of an island and every counter register within
+5.7 um of its own.
 
 The spares are placed fixed and marked dont_touch, the flops only once the
 clock trees are built, because the tree builder stops on a flop that it may
@@ -1042,12 +1087,13 @@ netlist and GDS to ``build/eco/``, from which the hand-off views are made.
 Release 1.4 changed the function in this way on the base layers of
 release 1.3: the four status counters stop at 0xFFFF (section 4). Its patch,
 its change list of 85 spares, the search that found them and the digest of
-the base layers are kept at its commit, ``3189c5d``. Release 2.0 builds new
-base layers from the shipped RTL, which holds the saturating counters, so
-it applies no change list. The metal-only stage stays in the flow for a
-later change, which is given to ``make eco`` as ``ECO_CHANGES``, and would
-be judged by a sign-off configuration of its own with a ``[frozen]`` table
-against the base DEF of 2.0. ``make spare-cells`` counts the spares by
+the base layers are kept at its commit, ``3189c5d``. From release 2.0 the
+base layers are built new from the shipped RTL, which holds the saturating
+counters, so no change list is applied. The metal-only stage stays in the
+flow for a later change, which is given to ``make eco`` as
+``ECO_CHANGES``, and would be judged by a sign-off configuration of its own
+with a ``[frozen]`` table against the base DEF of the release that it
+changes. ``make spare-cells`` counts the spares by
 region and kind.
 
 7.7 Square slot
@@ -1059,9 +1105,11 @@ keeps its edge (streams west, DFI east, register port and scan south,
 ``core_clk`` and ``shift_clk`` at the south-west corner), and every target
 and port budget is that of the tall slot. The flow builds it with
 ``SLOT=square`` from the settings of ``flow/slots/square.tcl`` and shares
-every other script with the tall slot. Both slots start from one synthesized
-netlist, and the tall slot rebuilt by this flow equals the final DEF and
-netlist of release 2.0 byte for byte.
+every other script with the tall slot. Each slot synthesizes the same RTL
+at the periods that its layout is built for, the square slot at 0.8333 and
+0.9375 ns. From release 3.0 the tall slot is built at 0.8333 and 0.75 ns
+with the DFI output columns and reset line of section 7.8, which the square
+slot does not use.
 
 7.7.1 Outline
 ~~~~~~~~~~~~~
@@ -1248,6 +1296,73 @@ counter register lies within 12 um of its island (farthest 10.9 um) and
 every register within 26 um of an island (farthest 25.2 um). The spare
 check holds ``core20`` and ``core26`` to three NOR2 and two AO22 each.
 
+7.8 DFI side of the tall slot
+-----------------------------
+
+At 0.75 ns the DFI outputs of the release 2.3 layout missed the arrival of
+340 ps that section 6 derives. At the first clock tree (run R56) 315 of
+the 336 outputs failed, and the worst, ``u_sequencer_1.dfi_wrdata[37]`` to
+``dfi1_wrdata[37]``, was made up as the following table gives.
+
+================================================== ============
+Part of the path, SS with derate                   Delay
+================================================== ============
+``dfi_clk`` from the pin to the register           224.3 ps
+Register, clock to QN (``SDFHx1``, LVT)            70.4 ps
+Inverter, driving the wire to the port buffer      60.9 ps
+Port buffer                                        66.0 ps
+Arrival at the pin, wires included                 421.9 ps
+================================================== ============
+
+The tall slot therefore places each DFI output's register, inverter and
+port buffer in the row nearest its pin, abutted against the east end of
+the row. The pins lie 0.528 um apart and the rows 0.27 um, so every pin has
+a row of its own. The cells are SLVT: an ``SDFHx1`` register, an ``INVx2``
+on its QN, which the scan flop needs because it has no Q, and a ``BUFx4f``
+port buffer, which stays because sign-off wants a buffer at every switching
+port. The detailed placement stage sets them after the port buffers are
+inserted and fails where a port is driven through any other cell. An
+``SDFHx4`` register was tried first (run R57). Its 336 copies took 1.48 mW
+and brought the standard-cell power to 19.10 mW, over the grade's goal of
+18.5 mW. With ``SDFHx1`` the power is 18.38 mW (run R59). The register's QN
+also drives the wire to the scan input of its chain neighbour (10.6 fF).
+
+Every dfi register is reached from ``dfi_rst_n`` through the test bypass of
+the dfi reset synchronizer, and the path from the pin is bounded to one
+``dfi_clk`` period, 750 ps at this grade. The bound binds in ``shift`` and
+``capture``, where the bypass passes the pin to the registers. The bypass gate
+and its inverter stand beside the ``dfi_rst_n`` pin at the middle of the east
+edge. The gate drives a line of SLVT ``BUFx6f`` buffers on the strip's middle
+line, north and south of the pin, one in the middle of each 24 um stretch of
+the strip, each fed by the one before it and driving the reset loads of its
+stretch. A line ends at the farthest stretch that holds loads. The buffers
+that synthesis and earlier repair put on the reset net are taken off first, so
+that the line takes every first-level load, and later repair buffers the loads
+of each stretch. In run R59 the first-level loads lay in the two stretches
+south of the pin, so the line has two buffers. Without the line, at the first
+placement at 0.75 ns (run R56), the bound had +144.0 ps in ``shift`` and
+``capture`` (``dfi_rst_n`` to ``u_fifo_0.read_select[3]``).
+
+The following table gives the worst DFI output at SS through the steps of
+the dfi side and the clock tree of section 8.6, on the placement estimate
+at the first clock tree, on the flow's extraction of the routed layout and
+at sign-off of the 10,667 MT/s grade. R57 placed the columns with
+``SDFHx4`` and ``INVx3``, R58 added the output registers' own leaves, and
+R59 added the reset line and took the cells above. R59's figures at the
+first clock tree come from the release run R60, whose layout equals R59's.
+
+===== ==================== ==================== ====================
+Run   First clock tree     Routed, flow         Sign-off setup
+===== ==================== ==================== ====================
+R56   -81.9 ps             --                   --
+R57   +43.3 ps             +57.2 ps             +55.9 ps
+R58   +90.8 ps             --                   +84.2 ps
+R59   +23.0 ps             +54.6 ps             +54.1 ps
+===== ==================== ==================== ====================
+
+The sign-off column is the worst setup slack of the grade, which in R57
+and R59 is a DFI output.
+
 8 Clock trees
 =============
 
@@ -1351,12 +1466,12 @@ strip, across SC0's macros, and its branch arrived 60 ps after the mean
 The ``dfi_clk`` tree drives the far ends of its narrow strip through
 ``BUFx6f`` stages of some 50 ps each. Sign-off holds every register on a
 port path within 5% of the period of the mean arrival of its clock, 46.9 ps
-for ``dfi_clk``. The clock tree stage therefore finds the registers on the
-paths of the ports that have budgets and takes every tree buffer on the way
-to one beyond 70% of that window to ``BUFx12f``, in rounds. With the pin
-plan of section 7.4 the port registers stand in single columns along their
-pins, and in run R18 the farthest port register of any clock lies
-15.6 ps from its mean (16.4 ps in run R28).
+for ``dfi_clk`` (37.5 ps at 0.75 ns). The clock tree stage therefore finds
+the registers on the paths of the ports that have budgets and takes every
+tree buffer on the way to one beyond 70% of that window to ``BUFx12f``, in
+rounds. With the pin plan of section 7.4 the port registers stand in single
+columns along their pins, and in run R18 the farthest port register of any
+clock lies 15.6 ps from its mean (16.4 ps in run R28).
 
 8.4 Duty cycle
 --------------
@@ -1475,16 +1590,64 @@ on the routed layout with the flow's extraction, rising and falling edge.
 
 =============================== =================== ===================
 Stage                           Square slot, R46    Tall slot, R43
+                                                    (release 2.0)
 =============================== =================== ===================
 First clock tree                320.1 / 340.6 ps    314.1 / 332.9 ps
 Routed, flow's extraction       300.0 / 316.8 ps    318.4 / 332.2 ps
 =============================== =================== ===================
 
 At the sign-off of release 2.1 (run R51) the project's clock tree check
-measured the ``core_clk`` insertion from its pin at 310.7 ps at SS, against
-324.6 ps in the tall slot, with 54.1 ps of skew, and ``dfi_clk`` at
-209.0 ps with 28.1 ps of skew. The port registers lay within 11.5 ps of
+measured the ``core_clk`` insertion from its pin at 310.7 ps at SS, with
+54.1 ps of skew, and ``dfi_clk`` at 209.0 ps with 28.1 ps of skew. The
+tall slot's layout of release 3.0 gives 333.3 ps with 64.5 ps of skew on
+``core_clk`` (run R60). The port registers lay within 11.5 ps of
 their mean, against the 41.7 ps that 5% of the period allows at 1,200 MHz.
+
+8.6 Dfi tree of the tall slot
+-----------------------------
+
+At the first clock tree at 0.75 ns the dfi tree of release 2.3 reached
+the 336 DFI output registers in 196.9 to 232.1 ps at SS, 215.0 ps on
+average (run R56). The 224.3 ps of the worst DFI path of section 7.8
+included the port (18.4 ps), the builder's root buffer ahead of the
+controller (25.6 ps), the controller's PLL gate and OR gate (15.3 and
+21.1 ps) and four tree buffers (141.6 ps). The target for the grade is at
+most 170 ps to the output registers at SS at the first clock tree. After
+the builder, the clock tree stage of the tall slot makes the following
+changes:
+
+- The dfi controller's PLL gate takes the ``dfi_clk`` port wire itself. The
+  builder's root buffer keeps only the controller's synchronizers.
+- Every builder buffer of the dfi tree below the controller is taken one
+  size up (``BUFx4`` to ``BUFx6f``, ``BUFx6f`` to ``BUFx8``, ``BUFx8`` to
+  ``BUFx12f``, ``BUFx12f`` to ``BUFx16f``), so every branch moves alike and
+  the balance stays.
+- The output registers are taken off the builder's leaves in runs of 12
+  consecutive registers of the column. Each run hangs on a ``BUFx6f`` leaf
+  buffer of its own beside it, fed from the tree two levels above the leaf
+  that clocked the run's middle register. Builder buffers left without a
+  load are removed.
+
+The output registers are therefore clocked one stage ahead of the rest of
+the domain, which keeps the builder's depth. The lead is bounded by the
+port window of 5% of the period about the mean arrival, 37.5 ps, which
+sign-off's clocks check holds. The following table gives the insertion at
+the output registers at SS at the first clock tree, for the steps of
+section 7.8. The square slot's dfi tree is built without these changes.
+
+===== ============================ ========== ========== ==========
+Run   Change                       Least      Mean       Most
+===== ============================ ========== ========== ==========
+R56   Tree of release 2.3          196.9 ps   215.0 ps   232.1 ps
+R57   Gate on the port wire, one   179.0 ps   191.5 ps   203.3 ps
+      size up
+R58   Own leaves, two levels up    149.4 ps   159.3 ps   172.2 ps
+R59   Reset line, smaller output   156.6 ps   162.4 ps   169.3 ps
+      registers (figures of R60)
+===== ============================ ========== ========== ==========
+
+In R59 every output register meets the target of 170 ps. The routed
+layout has 152.3 / 157.5 / 163.3 ps.
 
 9 Power grid
 ============
@@ -1519,10 +1682,13 @@ The static IR drop limit is 2.5% per rail at the typical corner, 17.5 mV of
 the 0.7 V supply on each of VDD and VSS. At the 1,000 MHz grade the macros
 are taken at 6 mW per 64x256 and 1.5 mW per 64x28 macro, 4 x 6 + 4 x 1.5 =
 30 mW, or 43 mA. At the 1,200 MHz grade they are taken at 7.2 and 1.8 mW,
-36 mW in all. Sign-off adds these figures to each macro's own power from its
-Liberty view (2.8 mW), so a 64x28 macro draws 4.3 or 4.6 mW from a grid
-under 15 um wide. The standard-cell power comes from the activity of the
-workload run.
+36 mW in all. At the 10,667 MT/s grade they are taken at 7.5 and 1.875 mW,
+37.5 mW in all, because a macro's clock pin power grows with ``core_clk``
+(1.2) but its access rate with the DFI rate (0.889 against 0.711 sectors a
+ns, 1.25), and the larger factor bounds both. Sign-off adds these figures to
+each macro's own power from its Liberty view (2.8 mW), so a 64x28 macro
+draws 4.3 to 4.7 mW from a grid under 15 um wide. The standard-cell power
+comes from the activity of the workload run.
 
 Nearly all of the drop lies between the M7 pins and the macros' M4 rails,
 since each macro draws its whole current through the few straps and via
@@ -1542,24 +1708,29 @@ macros. Over the 64x28 macros M5 runs every 1.35 um, which doubles the straps th
 each of their M4 supply rails. M5 runs north to south, so it takes nothing
 from the crossings.
 
-The following table gives the worst static drop of each rail at both
-grades' macro powers: with the grid of release 1.4, at 1,000 MHz in run R36
-and at 1,200 MHz in run R40, and with this grid in run R43. Both grades of
-R43 judge the one layout.
+The following table gives the worst static drop of each rail at each
+grade's macro powers: with the grid of release 1.4, at 1,000 MHz in run R36
+and at 1,200 MHz in run R40, and with this grid on the tall slot's layout
+of release 3.0 in run R60. Every grade of R60 judges the one layout. The
+layout of release 2.0, the first on this grid, gave the same figures at
+1,000 and 1,200 MHz (run R43).
 
 =========== ===== ============================= =============================== ===========================
-Grade       Rail  Release 1.4 grid              This grid                       Place of the worst drop
+Grade       Rail  Release 1.4 grid              This grid (R60)                 Place of the worst drop
 =========== ===== ============================= =============================== ===========================
 1,000 MHz   VDD   16.06 mV, 2.29% (R36)         8.44 mV, 1.21%                  ``u_meta_queue.u_sram_0_0``
 1,000 MHz   VSS   16.04 mV, 2.29% (R36)         9.08 mV, 1.30%                  ``u_meta_queue.u_sram_1_0``
 1,200 MHz   VDD   19.2 mV, 2.74% (R40)          10.1 mV, 1.44%                  ``u_meta_queue.u_sram_0_0``
 1,200 MHz   VSS   19.1 mV, 2.73% (R40)          10.8 mV, 1.55%                  ``u_meta_queue.u_sram_1_0``
+10,667 MT/s VDD   --                            10.2 mV, 1.46%                  ``u_meta_queue.u_sram_0_0``
+10,667 MT/s VSS   --                            11.0 mV, 1.57%                  ``u_meta_queue.u_sram_1_0``
 =========== ===== ============================= =============================== ===========================
 
 The worst drop still lies at the 64x28 macros, at (44.0, 192.0) um for
 VDD in the north and (97.3, 45.7) um for VSS in the south. ``make ir-map``
-draws both rails from the ``ir`` folder of a sign-off run at the 1,200 MHz
-grade (``runs/r43_ir_map.png``).
+draws both rails from the ``ir`` folder of a sign-off run.
+``runs/r43_ir_map.png`` shows the tall slot at 1,200 MHz in R43. No map of
+the release 3.0 layout is kept.
 
 The square slot takes this grid by query on its own macro places, with M6
 straps 0.544 um wide over every macro, M5 every 1.35 um over the 64x28
@@ -1768,12 +1939,13 @@ Run                                    Content
 
 Three more benches, at ``FIFO_DEPTH`` 4, 5 and 6, run ``test=workload``,
 ``test=reset_min`` and ``test=random``. The workload run prints
-``FIGURE write_gbps``, the bursts times 32 bytes over the measured DFI time
-at 0.9375 ns a cycle, which must be at least 22.7. It also prints
-``FIGURE ingress_sectors_per_cycle``, the sectors accepted over the cycles in
-which ``sec_valid`` is high, with sectors offered only to free slots, which
-must be 1.0. Over a whole sustained run the ingress rate cannot reach 1.0,
-because the 256 slots fill at the drain rate of 0.71 sectors a core cycle.
+``FIGURE write_gbps``, the bursts times 32 bytes over the measured DFI time,
+which must be at least 22.7 at 0.9375 ns a cycle and 28.4 at 0.75 ns. It
+also prints ``FIGURE ingress_sectors_per_cycle``, the sectors accepted over
+the cycles in which ``sec_valid`` is high, with sectors offered only to free
+slots, which must be 1.0. Over a whole sustained run the ingress rate cannot
+reach 1.0, because the 256 slots fill at the drain rate of 0.71 sectors a
+core cycle.
 
 After a core reset the ready outputs must not rise while a data cycle of a
 burst issued before the restart is still due on the DFI, because the dfi
@@ -1806,10 +1978,9 @@ pulses per capture and no pulse under 45% of the period across every mode
 change, with ``shift_clk`` running and stopped. It runs on the RTL, on the
 controllers' cells cut from the final netlist and on those cells with the
 delays of each corner, each controller at PLL periods of 833.3 and
-1,000 ps, and the dfi controller also at 937.5 ps. On the RTL and the
-untimed cuts the dfi controller also runs at 750 ps, the period of the
-10,667 MT/s DFI grade, whose timed runs belong to that grade's layout. Its
-results are given in the LUGGER-WDP Clock Controller Results.
+1,000 ps, and the dfi controller also at 937.5 and 750 ps. The square
+slot's layout is not built for 750 ps, so its timed cuts leave that period
+out. Its results are given in the LUGGER-WDP Clock Controller Results.
 
 Each run powers up in one start mode. The testbench loads every flop of
 the controller with a value drawn from the flop's RTL name and a start
@@ -1828,8 +1999,13 @@ that each leg passes whole pulses of its own clock, and the bounds of
 section 5 for each start mode. The same proof fails on the copy with the
 third stage.
 
-Every run above, the extra benches included, is made at both speed grades,
-with the ``core_clk`` period of the grade. The testbench places its
+Every run above, the extra benches included, is made at every speed grade,
+with the periods of the grade. The configuration of the 10,667 MT/s grade
+runs them at ``core_clk`` 0.8333 ns and ``dfi_clk`` 0.75 ns, and runs
+``test=conflicts`` once more at 0.9375 ns. A stuck bit 4 of the address of
+SC0's first metadata macro (mutant 16 of sign-off) passed every run at
+0.75 ns, and that run fails it, as it does in the configurations of the
+8,533 MT/s grades. The testbench places its
 stimulus in core cycles of the period in use (``+period_ns``), and its
 phases within a DFI cycle in parts of the ``dfi_clk`` period
 (``+dfi_period_ns``, 0.9375 ns by default). ``FIGURE write_gbps`` takes the
