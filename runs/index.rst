@@ -75,6 +75,11 @@ R52 ``a98731e``  Controller checks   --                 --       --    --       
 R53 ``81d0aec``  Release 2.2         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r53_release_2_2.rst``
 R54 ``d2dec7d``  Testbench periods   --                 --       --    --       --   --                             ``r54_bench_periods.rst``
 R55 ``d2dec7d``  Release 2.3         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r55_release_2_3.rst``
+R56 ``c3c9a84``  First clock tree     -81.9 (SS, 750 ps) --       --    --       --   --                             ``r56_grade_10667.rst``
+R57 ``66d48b5``  Whole sign-off      +55.9 (SS, 750 ps) 0        +9.8  0        0    5,980 um2 placed               ``r56_grade_10667.rst``
+R58 ``66d48b5``  Timing sign-off     +84.2 (SS, 750 ps) 0        +10.6 0        --   --                             ``r56_grade_10667.rst``
+R59 ``66d48b5``  Whole sign-off      +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed               ``r56_grade_10667.rst``
+R60 ``72b4c83``  Release 3.0         +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed, tall         ``r60_release_3_0.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -144,3 +149,15 @@ the final netlists of release 2.2. It made no layout.
 R55 rebuilt both slots from a clean checkout of the release commit of 2.3
 beside the locked files and ran ``make signoff``; both layouts equal R53's
 byte for byte, and its row gives the square slot at 1,200 MHz.
+R56 ran the flow of release 2.3 at ``core_clk`` 833.3 ps and ``dfi_clk``
+750 ps through the first clock tree, with the placement estimate; its
+figure is the worst DFI output before repair. R57 to R59 ran the tall
+slot's flow on working trees on the way to ``66d48b5``, each one step of
+its dfi side, and the whole sign-off of the 10,667 MT/s grade without
+views, so the comparisons with the abstract and the record were not
+judged; R58 ran only the slack and clocks checks, on a build with 4
+threads. R59's scripts are those of ``66d48b5``.
+R60 rebuilt both slots from a clean checkout of ``72b4c83`` beside the
+locked files and ran ``make signoff`` with ``--record``; its tall layout
+equals R59's and its square layout R55's byte for byte, and its row gives
+the tall slot at 10,667 MT/s.
