@@ -80,6 +80,7 @@ R57 ``66d48b5``  Whole sign-off      +55.9 (SS, 750 ps) 0        +9.8  0        
 R58 ``66d48b5``  Timing sign-off     +84.2 (SS, 750 ps) 0        +10.6 0        --   --                             ``r56_grade_10667.rst``
 R59 ``66d48b5``  Whole sign-off      +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed               ``r56_grade_10667.rst``
 R60 ``72b4c83``  Release 3.0         +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed, tall         ``r60_release_3_0.rst``
+R61 ``371cbdb``  Release 3.0         +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed, tall         ``r60_release_3_0.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -160,4 +161,5 @@ threads. R59's scripts are those of ``66d48b5``.
 R60 rebuilt both slots from a clean checkout of ``72b4c83`` beside the
 locked files and ran ``make signoff`` with ``--record``; its tall layout
 equals R59's and its square layout R55's byte for byte, and its row gives
-the tall slot at 10,667 MT/s.
+the tall slot at 10,667 MT/s. R61 rebuilt the release commit ``371cbdb``
+the same way without ``--record``; both layouts equal R60's.

@@ -119,3 +119,30 @@ the final layout of each slot.
 Not run or not judged: the top-level testbench runs on the netlists only
 at each grade's own periods; the timed controller runs of the square slot
 stay at 833.3 to 1,000 ps, since its layout is not built for 750 ps.
+
+R61 Clean build of the release commit
+=====================================
+
+R61 rebuilt commit ``371cbdb``, which adds the views' timing models of
+``shift`` and ``capture``, the CI scripts' new file of the FIFO depth
+benches, the documents and R60's ``runs/signoff.csv``, from a clean
+checkout beside the locked files with ``make signoff`` and 8 threads, with
+no ``--record``, so each run compared its figures with the committed rows.
+Both slots' final DEFs and netlists equal R60's byte for byte, and
+``build/views/`` holds the six new models. It took 124 minutes. Its verdicts::
+
+    SIGNOFF PASS lugger_wdp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_10667: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff-scripts: 42 passed, 3 open, 0 failed
+    == signoff of the tall slot passed
+    SIGNOFF PASS lugger_wdp_square: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_square_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff-scripts: 35 passed, 2 open, 0 failed
+    == signoff of the square slot passed
+    SIGNOFF PASS lugger_wdp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_10667: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_square: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_square_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    == signoff passed
