@@ -167,7 +167,6 @@ module lugger_wdp #(
   logic [3:0]   packer_events_1;
 
   logic         core_fifo_flush;
-  logic         core_fifo_clear;
   logic         fifo_write_enable;
   logic         fifo_write_0;
   logic         fifo_write_1;
@@ -177,14 +176,15 @@ module lugger_wdp #(
   logic         fifo_full_1;
   logic         fifo_empty_0;
   logic         fifo_empty_1;
-  logic [2:0]   fifo_used_0;
-  logic [2:0]   fifo_used_1;
+  logic [3:0]   fifo_lost_0;
+  logic [3:0]   fifo_lost_1;
 
   logic         core_up;
   logic         apply_req;
   logic [8:0]   apply_config;
   logic         dfi_up;
   logic         apply_ack;
+  logic         apply_seen;
 
   logic         cfg_req;
   logic [8:0]   cfg_config;
@@ -250,16 +250,16 @@ module lugger_wdp #(
     .packer_event_1    (packer_events_1),
     .fifo_empty_0      (fifo_empty_0),
     .fifo_empty_1      (fifo_empty_1),
-    .fifo_used_0       (fifo_used_0),
-    .fifo_used_1       (fifo_used_1),
+    .fifo_lost_0       (fifo_lost_0),
+    .fifo_lost_1       (fifo_lost_1),
     .fifo_flush        (core_fifo_flush),
-    .fifo_clear        (core_fifo_clear),
     .fifo_write_enable (fifo_write_enable),
     .core_up           (core_up),
     .apply_req         (apply_req),
     .apply_config      (apply_config),
     .dfi_up            (dfi_up),
     .apply_ack         (apply_ack),
+    .apply_seen        (apply_seen),
     .cfg_req           (cfg_req),
     .cfg_config        (cfg_config),
     .cfg_ack           (cfg_ack),
@@ -324,7 +324,10 @@ module lugger_wdp #(
   // ==========================================================================
 
   logic         dfi_fifo_flush;
+  logic         dfi_fifo_align;
   logic         dfi_fifo_clear;
+  logic         fifo_retire_0;
+  logic         fifo_retire_1;
   logic         fifo_pop_0;
   logic         fifo_pop_1;
   logic         fifo_valid_0;
@@ -337,19 +340,18 @@ module lugger_wdp #(
     .WIDTH (306)
   ) u_fifo_0 (
     .write_clk    (core_gclk),
-    .write_reset  (core_reset),
-    .write_clear  (core_fifo_clear),
     .write_flush  (core_fifo_flush),
     .write_enable (fifo_write_0),
     .write_data   (fifo_write_data_0),
     .write_full   (fifo_full_0),
     .write_empty  (fifo_empty_0),
-    .write_used   (fifo_used_0),
+    .write_lost   (fifo_lost_0),
     .read_clk     (dfi_gclk),
-    .read_reset   (dfi_reset),
     .read_clear   (dfi_fifo_clear),
     .read_flush   (dfi_fifo_flush),
+    .read_align   (dfi_fifo_align),
     .read_pop     (fifo_pop_0),
+    .read_retire  (fifo_retire_0),
     .read_valid   (fifo_valid_0),
     .read_data    (fifo_read_data_0)
   );
@@ -359,19 +361,18 @@ module lugger_wdp #(
     .WIDTH (306)
   ) u_fifo_1 (
     .write_clk    (core_gclk),
-    .write_reset  (core_reset),
-    .write_clear  (core_fifo_clear),
     .write_flush  (core_fifo_flush),
     .write_enable (fifo_write_1),
     .write_data   (fifo_write_data_1),
     .write_full   (fifo_full_1),
     .write_empty  (fifo_empty_1),
-    .write_used   (fifo_used_1),
+    .write_lost   (fifo_lost_1),
     .read_clk     (dfi_gclk),
-    .read_reset   (dfi_reset),
     .read_clear   (dfi_fifo_clear),
     .read_flush   (dfi_fifo_flush),
+    .read_align   (dfi_fifo_align),
     .read_pop     (fifo_pop_1),
+    .read_retire  (fifo_retire_1),
     .read_valid   (fifo_valid_1),
     .read_data    (fifo_read_data_1)
   );
@@ -393,6 +394,10 @@ module lugger_wdp #(
   logic       counter_ready_1;
   logic       burst_idle_0;
   logic       burst_idle_1;
+  logic       fifo_matched;
+
+  // Every read pointer equals its synchronized write pointer
+  assign fifo_matched = ~fifo_valid_0 & ~fifo_valid_1;
 
   wdp_write_sequencer u_sequencer_0 (
     .clk           (dfi_gclk),
@@ -409,6 +414,7 @@ module lugger_wdp #(
     .issue         (issue_0),
     .shared        (shared),
     .burst_idle    (burst_idle_0),
+    .burst_retire  (fifo_retire_0),
     .dfi_address   (dfi0_address),
     .dfi_cs        (dfi0_cs),
     .dfi_wrdata    (dfi0_wrdata),
@@ -430,6 +436,7 @@ module lugger_wdp #(
     .issue         (issue_1),
     .shared        (shared),
     .burst_idle    (burst_idle_1),
+    .burst_retire  (fifo_retire_1),
     .dfi_address   (dfi1_address),
     .dfi_cs        (dfi1_cs),
     .dfi_wrdata    (dfi1_wrdata),
@@ -454,8 +461,11 @@ module lugger_wdp #(
     .apply_req       (apply_req),
     .apply_config    (apply_config),
     .apply_ack       (apply_ack),
+    .apply_seen      (apply_seen),
     .dfi_up          (dfi_up),
+    .fifo_matched    (fifo_matched),
     .fifo_flush      (dfi_fifo_flush),
+    .fifo_align      (dfi_fifo_align),
     .fifo_clear      (dfi_fifo_clear),
     .spacing         (spacing),
     .wrlat           (wrlat),

@@ -7,20 +7,19 @@ module wdp_cdc_fifo #(
   parameter int WIDTH = 306
 ) (
   input  logic             write_clk,
-  input  logic             write_reset,
-  input  logic             write_clear,
   input  logic             write_flush,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
   output logic             write_empty,
-  output logic [2:0]       write_used,
+  output logic [3:0]       write_lost,
 
   input  logic             read_clk,
-  input  logic             read_reset,
   input  logic             read_clear,
   input  logic             read_flush,
+  input  logic             read_align,
   input  logic             read_pop,
+  input  logic             read_retire,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data
 );
@@ -84,12 +83,16 @@ module wdp_cdc_fifo #(
   logic [3:0] write_gray;
   logic [3:0] full_gray;
   logic [3:0] read_gray_synced;
-  logic [4:0] read_index_synced;
-  logic [5:0] used_count;
+  logic [3:0] read_index_synced;
+  logic [3:0] retire_gray_synced;
+  logic [4:0] retire_index_synced;
+  logic [5:0] lost_count;
   logic       write_accept;
 
   logic [3:0] read_index;
   logic [3:0] read_gray;
+  logic [3:0] retire_gray;
+  logic [3:0] retire_index;
   logic [3:0] write_gray_synced;
   logic [3:0] write_index_synced;
 
@@ -103,12 +106,20 @@ module wdp_cdc_fifo #(
     .q   (read_gray_synced)
   );
 
-  assign read_index_synced = index_of(read_gray_synced);
+  wdp_sync #(.WIDTH(4)) u_retire_pointer_sync (
+    .clk (write_clk),
+    .d   (retire_gray),
+    .q   (retire_gray_synced)
+  );
 
+  assign read_index_synced   = 4'(index_of(read_gray_synced));
+  assign retire_index_synced = index_of(retire_gray_synced);
+
+  // Entries written and not yet sent whole, which a dfi reset discards
   always_comb begin
-    used_count = 6'(write_index) - 6'(read_index_synced);
-    if (used_count[5]) begin
-      used_count = used_count + 6'(CODES);
+    lost_count = 6'(write_index) - 6'(retire_index_synced);
+    if (lost_count[5]) begin
+      lost_count = lost_count + 6'(CODES);
     end
   end
 
@@ -116,22 +127,18 @@ module wdp_cdc_fifo #(
   // because the subtraction is too slow in front of the storage enables.
   assign write_full   = read_gray_synced == full_gray;
   assign write_empty  = read_gray_synced == write_gray;
-  assign write_used   = (used_count >= 6'(DEPTH)) ? 3'(DEPTH) : used_count[2:0];
-  assign write_accept = write_enable & ~write_full & ~write_reset;
+  assign write_lost   = lost_count[3:0];
+  assign write_accept = write_enable & ~write_full;
 
-  // The pointer has no reset of its own. A core reset holds it, and the
-  // crossing control clears it only while the dfi side is down as well.
+  // The pointer has no reset. Every input that moves it is launched by a
+  // write_clk flop, so that a write in the cycle that a core reset asserts
+  // completes on every pointer flop and entry gate, or on none.
   always_ff @(posedge write_clk) begin
-    if (write_clear) begin
-      write_index  <= 4'd0;
-      write_gray   <= gray_of(4'd0);
-      full_gray    <= gray_of(full_index(4'd0));
-      write_select <= DEPTH'(1);
-    end else if (write_flush) begin
-      write_index  <= read_index_synced[3:0];
+    if (write_flush) begin
+      write_index  <= read_index_synced;
       write_gray   <= read_gray_synced;
-      full_gray    <= gray_of(full_index(read_index_synced[3:0]));
-      write_select <= select_of(read_index_synced[3:0]);
+      full_gray    <= gray_of(full_index(read_index_synced));
+      write_select <= select_of(read_index_synced);
     end else if (write_accept) begin
       write_index  <= next_index(write_index);
       write_gray   <= gray_of(next_index(write_index));
@@ -149,7 +156,7 @@ module wdp_cdc_fifo #(
     logic             entry_clk;
     logic [WIDTH-1:0] storage;
 
-    assign entry_write = write_accept & write_select[entry] & ~write_clear & ~write_flush;
+    assign entry_write = write_accept & write_select[entry] & ~write_flush;
 
     wdp_clock_gate u_gate (
       .clk         (write_clk),
@@ -185,6 +192,8 @@ module wdp_cdc_fifo #(
     end
   end
 
+  // The read pointer has no reset either. A dfi reset holds it, and it
+  // returns to 0 only while the core is down without a request.
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_index  <= 4'd0;
@@ -194,10 +203,30 @@ module wdp_cdc_fifo #(
       read_index  <= write_index_synced;
       read_gray   <= write_gray_synced;
       read_select <= select_of(write_index_synced);
-    end else if (read_pop && read_valid && !read_reset) begin
+    end else if (read_pop && read_valid) begin
       read_index  <= next_index(read_index);
       read_gray   <= gray_of(next_index(read_index));
       read_select <= rotate(read_select);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Retire pointer
+  // --------------------------------------------------------------------------
+
+  // The retire pointer follows the read pointer one step for each burst
+  // whose last data cycle has left the pins. It is held through a dfi reset
+  // and lines up with the read pointer at each apply, so the write side
+  // counts as lost every entry between it and the write pointer.
+  assign retire_index = 4'(index_of(retire_gray));
+
+  always_ff @(posedge read_clk) begin
+    if (read_flush) begin
+      retire_gray <= write_gray_synced;
+    end else if (read_align) begin
+      retire_gray <= read_gray;
+    end else if (read_retire) begin
+      retire_gray <= gray_of(next_index(retire_index));
     end
   end
 

@@ -25,10 +25,9 @@ module wdp_cmd_ingress (
 
   input  logic        fifo_empty_0,
   input  logic        fifo_empty_1,
-  input  logic [2:0]  fifo_used_0,
-  input  logic [2:0]  fifo_used_1,
+  input  logic [3:0]  fifo_lost_0,
+  input  logic [3:0]  fifo_lost_1,
   output logic        fifo_flush,
-  output logic        fifo_clear,
   output logic        fifo_write_enable,
 
   output logic        core_up,
@@ -36,6 +35,7 @@ module wdp_cmd_ingress (
   output logic [8:0]  apply_config,
   input  logic        dfi_up,
   input  logic        apply_ack,
+  input  logic        apply_seen,
 
   input  logic        cfg_req,
   input  logic [8:0]  cfg_config,
@@ -58,6 +58,7 @@ module wdp_cmd_ingress (
 
   logic dfi_up_synced;
   logic apply_ack_synced;
+  logic apply_seen_synced;
   logic cfg_req_synced;
   logic snap_req_synced;
 
@@ -73,6 +74,12 @@ module wdp_cmd_ingress (
     .q   (apply_ack_synced)
   );
 
+  wdp_sync u_apply_seen_sync (
+    .clk (clk),
+    .d   (apply_seen),
+    .q   (apply_seen_synced)
+  );
+
   wdp_sync u_cfg_req_sync (
     .clk (clk),
     .d   (cfg_req),
@@ -86,25 +93,54 @@ module wdp_cmd_ingress (
   );
 
   // --------------------------------------------------------------------------
+  // Launched reset
+  // --------------------------------------------------------------------------
+
+  // State that outlives a core reset takes the reset from this register, the
+  // one flop that samples its asynchronous assertion, so that an edge that
+  // meets the assertion changes all of that state or none of it.
+  logic reset_launched;
+
+  always_ff @(posedge clk) begin
+    reset_launched <= reset;
+  end
+
+  // --------------------------------------------------------------------------
   // Crossing restart
   // --------------------------------------------------------------------------
 
   logic dfi_up_seen;
+  logic discard_wait_1;
+  logic discard_wait_2;
+  logic follow_last;
+  logic pointers_ready;
   logic running;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      dfi_up_seen <= 1'b0;
+      dfi_up_seen    <= 1'b0;
+      discard_wait_1 <= 1'b0;
+      discard_wait_2 <= 1'b0;
     end else begin
-      dfi_up_seen <= dfi_up_synced;
+      dfi_up_seen    <= dfi_up_synced;
+      discard_wait_1 <= discard_all;
+      discard_wait_2 <= discard_wait_1;
     end
   end
 
-  // The write pointer returns to 0 only while the dfi side is down as well.
-  // A core reset alone holds it, so the dfi side never sees a false count.
-  assign fifo_clear        = reset & ~dfi_up_synced;
-  assign fifo_flush        = ~reset & ~dfi_up_synced;
-  assign fifo_write_enable = core_up & dfi_up_synced;
+  // While the dfi side is seen down, in a core reset too, the write pointers
+  // follow the read pointers. After a fall of dfi_up they first stay still
+  // for three cycles, so that the lost entries are counted from them and from
+  // retire pointers that have settled.
+  always_ff @(posedge clk) begin
+    fifo_flush  <= ~dfi_up_synced & ~discard_all & ~discard_wait_1;
+    follow_last <= fifo_flush;
+  end
+
+  // A request that finds the dfi side down waits until the write pointers
+  // have followed the read pointers, since that apply keeps them.
+  assign pointers_ready    = dfi_up_synced | (fifo_flush & follow_last & fifo_empty_0 & fifo_empty_1);
+  assign fifo_write_enable = core_up & dfi_up_synced & ~fifo_flush;
   assign discard_all       = dfi_up_seen & ~dfi_up_synced;
   assign running           = core_up & dfi_up_synced;
   assign ingress_enable    = running;
@@ -113,6 +149,10 @@ module wdp_cmd_ingress (
   // Configuration copy from the register port
   // --------------------------------------------------------------------------
 
+  // The acknowledge follows the synchronized request through a core reset,
+  // so a copy that a reset meets still completes, and the register port,
+  // which sends while core_loaded is low, keeps the copy current. Only a copy
+  // taken out of reset loads the core.
   logic       cfg_copy;
   logic [8:0] target_config;
   logic [8:0] applied_config;
@@ -120,16 +160,17 @@ module wdp_cmd_ingress (
   assign cfg_copy = cfg_req_synced & ~cfg_ack;
 
   always_ff @(posedge clk) begin
+    cfg_ack <= cfg_req_synced;
+    if (cfg_copy) begin
+      target_config <= cfg_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_ack       <= 1'b0;
-      core_loaded   <= 1'b0;
-      target_config <= DEFAULT_CONFIG;
-    end else begin
-      cfg_ack <= cfg_req_synced;
-      if (cfg_copy) begin
-        core_loaded   <= 1'b1;
-        target_config <= cfg_config;
-      end
+      core_loaded <= 1'b0;
+    end else if (cfg_copy) begin
+      core_loaded <= 1'b1;
     end
   end
 
@@ -149,6 +190,11 @@ module wdp_cmd_ingress (
   logic         drained;
   logic         drained_last;
   logic         command_valid;
+  logic         handshake_free;
+  logic         raise_restart;
+  logic         raise_reconnect;
+  logic         raise_change;
+  logic         raise;
 
   assign change_needed = core_loaded & (target_config != applied_config);
 
@@ -160,13 +206,28 @@ module wdp_cmd_ingress (
                  & fifo_empty_0
                  & fifo_empty_1;
 
+  // A new request waits until the dfi side has seen the last one fall, so
+  // that no acknowledge of a request that a core reset withdrew is taken.
+  assign handshake_free  = ~apply_ack_synced & ~apply_seen_synced;
+  assign raise_restart   = (apply_state == APPLY_IDLE) & handshake_free & ~core_up & core_loaded & pointers_ready;
+  assign raise_reconnect = (apply_state == APPLY_IDLE) & handshake_free & core_up & ~dfi_up_synced & pointers_ready;
+  assign raise_change    = (apply_state == APPLY_DRAIN) & dfi_up_synced & drained & drained_last;
+  assign raise           = raise_restart | raise_reconnect | raise_change;
+
+  // The applied values are held from the request until the next request,
+  // through a core reset as well, since the dfi side can still copy them.
+  always_ff @(posedge clk) begin
+    if (raise) begin
+      apply_config <= raise_reconnect ? applied_config : target_config;
+    end
+  end
+
   // The drained state must hold for two cycles, so that a half moving from
   // the last packer stage into the FIFO is never missed between the flags.
   always_ff @(posedge clk) begin
     if (reset) begin
       apply_state    <= APPLY_IDLE;
       apply_req      <= 1'b0;
-      apply_config   <= DEFAULT_CONFIG;
       applied_config <= DEFAULT_CONFIG;
       core_up        <= 1'b0;
       drained_last   <= 1'b0;
@@ -174,27 +235,19 @@ module wdp_cmd_ingress (
       drained_last <= drained;
       case (apply_state)
         APPLY_IDLE: begin
-          if (!apply_ack_synced) begin
-            if (!core_up && core_loaded) begin
-              apply_state  <= APPLY_REQUEST;
-              apply_req    <= 1'b1;
-              apply_config <= target_config;
-            end else if (core_up && !dfi_up_synced) begin
-              apply_state  <= APPLY_REQUEST;
-              apply_req    <= 1'b1;
-              apply_config <= applied_config;
-            end else if (core_up && change_needed) begin
-              apply_state <= APPLY_DRAIN;
-            end
+          if (raise) begin
+            apply_state <= APPLY_REQUEST;
+            apply_req   <= 1'b1;
+          end else if (handshake_free && core_up && dfi_up_synced && change_needed) begin
+            apply_state <= APPLY_DRAIN;
           end
         end
         APPLY_DRAIN: begin
           if (!dfi_up_synced) begin
             apply_state <= APPLY_IDLE;
-          end else if (drained && drained_last) begin
-            apply_state  <= APPLY_REQUEST;
-            apply_req    <= 1'b1;
-            apply_config <= target_config;
+          end else if (raise) begin
+            apply_state <= APPLY_REQUEST;
+            apply_req   <= 1'b1;
           end
         end
         APPLY_REQUEST: begin
@@ -203,6 +256,9 @@ module wdp_cmd_ingress (
             apply_req      <= 1'b0;
             applied_config <= apply_config;
             core_up        <= 1'b1;
+          end else if (discard_all) begin
+            apply_state <= APPLY_IDLE;
+            apply_req   <= 1'b0;
           end
         end
         default: begin
@@ -332,14 +388,14 @@ module wdp_cmd_ingress (
   logic [1:0]  mismatch_step;
   logic [1:0]  poison_step;
   logic [1:0]  refused_step;
-  logic [3:0]  flushed_entries;
+  logic [4:0]  flushed_entries;
   logic [4:0]  lost_step;
 
   assign mismatch_step   = 2'(packer_event_0[0]) + 2'(packer_event_1[0]);
   assign poison_step     = 2'(packer_event_0[1]) + 2'(packer_event_1[1]);
   assign refused_step    = 2'(packer_event_0[2]) + 2'(packer_event_1[2]);
-  assign flushed_entries = discard_all ? ({1'b0, fifo_used_0} + {1'b0, fifo_used_1}) : 4'd0;
-  assign lost_step       = 5'(flushed_entries) + 5'(packer_event_0[3]) + 5'(packer_event_1[3]);
+  assign flushed_entries = discard_wait_2 ? (5'(fifo_lost_0) + 5'(fifo_lost_1)) : 5'd0;
+  assign lost_step       = flushed_entries + 5'(packer_event_0[3]) + 5'(packer_event_1[3]);
 
   // Each count lags its events by one cycle, so that the increments are
   // summed in a cycle of their own ahead of the 16-bit adders.
@@ -386,15 +442,17 @@ module wdp_cmd_ingress (
   // Status snapshot to the register port
   // --------------------------------------------------------------------------
 
+  // The snapshot is held through a core reset, and the acknowledge can only
+  // fall there, so the register port shows the last snapshot from before the
+  // reset until the first refresh after it.
+  logic snap_take;
+
+  assign snap_take = snap_req_synced & ~snap_ack & ~reset_launched;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      snap_ack <= 1'b0;
-      snapshot <= '0;
-    end else begin
-      snap_ack <= snap_req_synced;
-      if (snap_req_synced && !snap_ack) begin
-        snapshot <= {running, efficiency, mismatch_count, poison_count, refused_count, lost_count};
-      end
+    snap_ack <= snap_req_synced & (snap_ack | ~reset_launched);
+    if (snap_take) begin
+      snapshot <= {running, efficiency, mismatch_count, poison_count, refused_count, lost_count};
     end
   end
 

@@ -22,9 +22,12 @@ module wdp_issue_control (
   input  logic       apply_req,
   input  logic [8:0] apply_config,
   output logic       apply_ack,
+  output logic       apply_seen,
   output logic       dfi_up,
 
+  input  logic       fifo_matched,
   output logic       fifo_flush,
+  output logic       fifo_align,
   output logic       fifo_clear,
   output logic [4:0] spacing,
   output logic [2:0] wrlat,
@@ -50,39 +53,54 @@ module wdp_issue_control (
     .q   (apply_req_synced)
   );
 
-  // The read pointers return to 0 only while the core is down as well. A dfi
-  // reset alone holds them, so the core side never sees a false count.
-  assign fifo_clear = reset & ~core_up_synced;
+  // The read pointers return to 0 only in a dfi reset while the core is down
+  // and has no request up, which starts the pointers at power-up. The core
+  // follows them while it sees the dfi side down, and its count of lost
+  // entries reads the retire pointers, which no reset moves.
+  always_ff @(posedge clk) begin
+    fifo_clear <= reset & ~core_up_synced & ~apply_req_synced;
+  end
 
   // --------------------------------------------------------------------------
   // Apply handshake
   // --------------------------------------------------------------------------
 
   // A request still high after a dfi reset is taken as a new one, because the
-  // core waits for its acknowledge and the configuration is held with it.
-  logic apply_req_last;
+  // core waits for its acknowledge and the configuration is held with it. A
+  // request that falls before the acknowledge ends the apply at any step, and
+  // apply_seen, which falls with the acknowledge, tells the core when the
+  // next request can be told from the last.
+  //
+  // Running, the dfi side sets its read pointers to the write pointers. Down,
+  // it waits until the core's write pointers have followed its read pointers
+  // and keeps them. The load step follows every pointer step, so that issue
+  // stays off until the head registers show the entries at the new pointers.
   logic apply_wait;
   logic apply_load;
   logic apply_start;
+  logic apply_ready;
   logic bursts_done;
 
-  assign apply_start = apply_req_synced & ~apply_req_last & ~apply_ack;
+  assign apply_start = apply_req_synced & ~apply_seen & ~apply_ack;
   assign bursts_done = burst_idle_0 & burst_idle_1 & ~issue_0 & ~issue_1;
+  assign apply_ready = bursts_done & (dfi_up | fifo_matched);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      apply_req_last <= 1'b0;
-      apply_wait     <= 1'b0;
-      fifo_flush     <= 1'b0;
-      apply_load     <= 1'b0;
-      apply_ack      <= 1'b0;
-      dfi_up         <= 1'b0;
+      apply_seen <= 1'b0;
+      apply_wait <= 1'b0;
+      fifo_flush <= 1'b0;
+      fifo_align <= 1'b0;
+      apply_load <= 1'b0;
+      apply_ack  <= 1'b0;
+      dfi_up     <= 1'b0;
     end else begin
-      apply_req_last <= apply_req_synced;
-      apply_wait     <= apply_start | (apply_wait & ~bursts_done);
-      fifo_flush     <= apply_wait & bursts_done;
-      apply_load     <= fifo_flush;
-      if (apply_load) begin
+      apply_seen <= apply_req_synced;
+      apply_wait <= apply_req_synced & (apply_start | (apply_wait & ~apply_ready));
+      fifo_flush <= apply_req_synced & apply_wait & apply_ready & dfi_up;
+      fifo_align <= apply_req_synced & apply_wait & apply_ready & ~dfi_up;
+      apply_load <= fifo_flush | fifo_align;
+      if (apply_load && apply_req_synced) begin
         apply_ack <= 1'b1;
         dfi_up    <= 1'b1;
       end else if (!apply_req_synced) begin
@@ -100,7 +118,7 @@ module wdp_issue_control (
       efficiency <= 1'b0;
       spacing    <= 5'd3;
       wrlat      <= 3'd2;
-    end else if (apply_load) begin
+    end else if (apply_load && apply_req_synced) begin
       efficiency <= apply_config[8];
       spacing    <= apply_config[7:3];
       wrlat      <= apply_config[2:0];
@@ -119,7 +137,7 @@ module wdp_issue_control (
   logic issue_normal_1;
   logic issue_pair;
 
-  assign issue_allowed  = dfi_up & ~apply_wait & ~fifo_flush & ~apply_load;
+  assign issue_allowed  = dfi_up & ~apply_wait & ~fifo_flush & ~fifo_align & ~apply_load;
   assign issue_normal_0 = head_valid_0 & counter_ready_0 & ~issue_0;
   assign issue_normal_1 = head_valid_1 & counter_ready_1 & ~issue_1;
   assign issue_pair     = issue_normal_0 & issue_normal_1 & head_pair_0 & head_pair_1;

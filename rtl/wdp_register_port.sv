@@ -97,6 +97,9 @@ module wdp_register_port (
   logic [2:0] wrlat;
   logic [4:0] spacing_written;
   logic [2:0] wrlat_written;
+  logic       efficiency_next;
+  logic [4:0] spacing_next;
+  logic [2:0] wrlat_next;
 
   // Stored value saturation
   always_comb begin
@@ -111,18 +114,19 @@ module wdp_register_port (
       wrlat_written = WRLAT_MAX;
   end
 
+  assign efficiency_next = write_control ? reg_wdata[0]    : efficiency;
+  assign spacing_next    = write_timing  ? spacing_written : spacing;
+  assign wrlat_next      = write_timing  ? wrlat_written   : wrlat;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       efficiency <= 1'b0;
       spacing    <= SPACING_MIN;
       wrlat      <= WRLAT_DEFAULT;
     end else begin
-      if (write_control)
-        efficiency <= reg_wdata[0];
-      if (write_timing) begin
-        spacing <= spacing_written;
-        wrlat   <= wrlat_written;
-      end
+      efficiency <= efficiency_next;
+      spacing    <= spacing_next;
+      wrlat      <= wrlat_next;
     end
   end
 
@@ -132,7 +136,8 @@ module wdp_register_port (
 
   // A send starts only once the acknowledge of the previous one has fallen.
   // The core_loaded request is taken only between handshakes, because
-  // core_loaded_sync can trail cfg_ack_sync by a cycle after a copy.
+  // core_loaded_sync can trail cfg_ack_sync by a cycle after a copy. A send
+  // carries a write taken at its own edge.
   logic send_pending;
   logic send_wanted;
   logic send_start;
@@ -146,20 +151,24 @@ module wdp_register_port (
     if (reset) begin
       send_pending <= 1'b0;
       cfg_req      <= 1'b0;
-      cfg_config   <= {1'b0, SPACING_MIN, WRLAT_DEFAULT};
     end else begin
-      if (write_control || write_timing)
-        send_pending <= 1'b1;
-      else if (send_start)
+      if (send_start)
         send_pending <= 1'b0;
+      else if (write_control || write_timing)
+        send_pending <= 1'b1;
 
-      if (send_start) begin
-        cfg_req    <= 1'b1;
-        cfg_config <= {efficiency, spacing, wrlat};
-      end else if (cfg_ack_sync) begin
-        cfg_req    <= 1'b0;
-      end
+      if (send_start)
+        cfg_req <= 1'b1;
+      else if (cfg_ack_sync)
+        cfg_req <= 1'b0;
     end
+  end
+
+  // The values sent are held until the next send, through a cfg reset as
+  // well, since the core can still copy them.
+  always_ff @(posedge clk) begin
+    if (send_start)
+      cfg_config <= {efficiency_next, spacing_next, wrlat_next};
   end
 
   // ==========================================================================

@@ -20,6 +20,7 @@ module wdp_write_sequencer (
   input  logic         issue,
   input  logic         shared,
   output logic         burst_idle,
+  output logic         burst_retire,
 
   output logic [55:0]  dfi_address,
   output logic [7:0]   dfi_cs,
@@ -158,7 +159,30 @@ module wdp_write_sequencer (
     end
   end
 
-  assign burst_idle = ~|burst_busy;
+  // --------------------------------------------------------------------------
+  // Burst retire
+  // --------------------------------------------------------------------------
+
+  // A burst is whole once its last data cycle has left the pins with the
+  // dfi reset still high, one edge after the output register took it. The
+  // FIFO's retire pointer steps one edge later, from a register of its own.
+  logic last_group;
+  logic last_on_pins;
+
+  assign last_group = (burst_emit[0] & (burst_group[0] == 2'd2))
+                    | (burst_emit[1] & (burst_group[1] == 2'd2));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_on_pins <= 1'b0;
+      burst_retire <= 1'b0;
+    end else begin
+      last_on_pins <= last_group;
+      burst_retire <= last_on_pins;
+    end
+  end
+
+  assign burst_idle = ~|burst_busy & ~last_on_pins & ~burst_retire;
 
   // --------------------------------------------------------------------------
   // Write data output

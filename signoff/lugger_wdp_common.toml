@@ -41,13 +41,13 @@ reason = "Reserved bits of the CONTROL and TIMING registers: writes ignore them 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo_*.write_gray", "u_fifo_*.read_gray"]
+from   = ["u_fifo_*.write_gray", "u_fifo_*.read_gray", "u_fifo_*.retire_gray"]
 reason = "Gray coded FIFO pointers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cmd_ingress.core_up", "u_cmd_ingress.apply_req", "u_issue_control.dfi_up", "u_issue_control.apply_ack"]
-reason = "Crossing status flags and the four-phase apply handshake between core and dfi"
+from   = ["u_cmd_ingress.core_up", "u_cmd_ingress.apply_req", "u_issue_control.dfi_up", "u_issue_control.apply_ack", "u_issue_control.apply_seen"]
+reason = "Crossing status flags and the four-phase apply handshake between core and dfi, with the dfi side's registered view of the request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,13 +62,13 @@ reason = "FIFO words are written before the write pointer moves and read only be
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cmd_ingress.apply_config", "u_register_port.cfg_config", "u_cmd_ingress.snapshot"]
-reason = "Held while the request or acknowledge is high, copied on the synchronized edge"
+reason = "Each register has no reset and loads only at the edge that raises its request (apply_req, cfg_req) or acknowledge (snap_ack), which waits until the receiver has seen the last one fall, so it holds through a reset of either domain until the receiver has seen the handshake end. The receiver copies it only on the rise of the synchronized request or acknowledge, and the dfi side only while it still sees the request."
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "dfi_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "Asserted asynchronously, released through the reset synchronizer of its domain"
+reason = "Asserted asynchronously and released through the reset synchronizer of its domain. The assertion reaches logic that the reset clears and restarts, and state that holds through the reset only through one register of its own clock (the core's reset_launched, the dfi side's fifo_clear, the sequencers' burst retire registers and the packers' FIFO write registers). The FIFO pointers, entry clock gates and entries, and the held handshake values and acknowledges take no reset input."
 
 [[crossing]]
 scheme = "other"
