@@ -39,17 +39,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets,reset_gate +seed=2",
       "+test=reset_min +seed=3",
       "+test=mode +seed=4",
       "+test=errors +seed=5",
       "+test=conflicts +seed=6",
       "+test=wrlat +seed=7",
       "+test=registers +seed=8",
-      "+test=reset_gate +seed=9",
       "+test=random +seed=10",
-      "+test=test_mode +seed=11",
-      "+test=dfi_clock +seed=12"
+      "+test=test_mode,dfi_clock +seed=11",
+      "+test=crossing_dfi_core,crossing_overlap,crossing_core_dfi,cut_bursts +seed=14",
+      "+test=restart_apply,restart_status,restart_load +seed=17"
     ],
     "defines": [],
     "timescale": "1ns/1ps"

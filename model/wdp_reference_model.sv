@@ -188,6 +188,10 @@ package wdp_reference_model_pkg;
     longint        last_issue[2];
     realtime       last_issue_time[2];
     wdp_half       last_half[2];
+    half_queue_t   in_flight[2];
+    longint        flight_end[2][$];
+    int            last_discarded;
+    int            last_cut;
     longint        burst_cycle[$];
     int            burst_channel[$];
     int            burst_number;
@@ -212,6 +216,8 @@ package wdp_reference_model_pkg;
       core_reset();
       dfi_in_reset = 0;
       cutoff = 0;
+      last_discarded = 0;
+      last_cut = 0;
       for (int sc = 0; sc < 2; sc++)
         last_issue[sc] = -1;
     endfunction
@@ -568,6 +574,11 @@ package wdp_reference_model_pkg;
       ambiguous = 0;
     endfunction
 
+    function void adopt_count(int counter, logic [31:0] value);
+      count_low[counter] = int'(value[15:0]);
+      count_high[counter] = int'(value[15:0]);
+    endfunction
+
     function int outstanding();
       return pending[0].size() + pending[1].size() + expected[0].size() + expected[1].size();
     endfunction
@@ -620,9 +631,29 @@ package wdp_reference_model_pkg;
     function void dfi_reset_acted(longint cycle);
       cutoff = cycle;
       dfi_in_reset = 1;
+      last_discarded = 0;
+      last_cut = 0;
       for (int sc = 0; sc < 2; sc++) begin
         longint      due[$];
         logic [95:0] beats[longint];
+        // Burst cut off. The data cycle sampled at this edge was still on the
+        // pins when dfi_rst_n fell, and the PHY ignores it. A half accepted
+        // before the last core reset may or may not be counted.
+        while (in_flight[sc].size() > 0) begin
+          wdp_half half;
+          longint  last_cycle;
+          half = in_flight[sc].pop_front();
+          last_cycle = flight_end[sc].pop_front();
+          if (last_cycle < cycle)
+            continue;
+          last_discarded++;
+          last_cut++;
+          if (half.epoch == epoch)
+            count(COUNT_LOST, 1, 1);
+          else
+            count(COUNT_LOST, 0, 1);
+        end
+
         beats = data_due[sc];
         foreach (beats[c])
           if (c > cutoff)
@@ -634,6 +665,7 @@ package wdp_reference_model_pkg;
         while (expected[sc].size() > 0) begin
           wdp_half half;
           half = expected[sc].pop_front();
+          last_discarded++;
           case (half.fate)
             FATE_SEND: begin
               count(COUNT_MISMATCH, -int'(half.mismatch), 0);
@@ -652,9 +684,6 @@ package wdp_reference_model_pkg;
             default: ;
           endcase
         end
-        // The core may not yet have seen the last entry issued before the reset
-        if (last_issue[sc] >= cycle - 3)
-          count(COUNT_LOST, 0, 1);
         // A refused half is known to be counted once a later half went out
         for (int i = 0; i < retired[sc].size(); i++) begin
           if (retired[sc][i].fate == FATE_REFUSED && retired[sc][i].position >= position_seen[sc]) begin
@@ -821,6 +850,14 @@ package wdp_reference_model_pkg;
       last_issue[sc] = cycle;
       last_issue_time[sc] = now;
       last_half[sc] = half;
+
+      // Bursts whose data may still be on the pins
+      while (flight_end[sc].size() > 0 && flight_end[sc][0] < cycle) begin
+        void'(in_flight[sc].pop_front());
+        void'(flight_end[sc].pop_front());
+      end
+      in_flight[sc].push_back(half);
+      flight_end[sc].push_back(cycle + wrlat + 2);
 
       // Data cycles
       for (int k = 0; k < 3; k++) begin
