@@ -454,13 +454,13 @@ ci-flow: global-place
 # through global placement with its checks and the early sign-off of the
 # stitched layout. Each step stops the target when it fails.
 CI_CHECKS := function bench-bad bench-periods bench-periods-bad clock-controller clock-controller-bad \
-             gray-pointer gray-pointer-bad \
+             gray-pointer gray-pointer-bad fifo-split fifo-split-bad \
              clock-controller-proof clock-controller-proof-bad \
              $(foreach slot,$(SLOTS),flow@$(slot) early@$(slot))
 
-.PHONY: ci ci-function ci-bench-bad ci-bench-periods ci-clock-controller ci-gray-pointer ci-early
-ci: ci-function ci-bench-bad ci-bench-periods ci-clock-controller ci-gray-pointer clock-controller-proof \
-    clock-controller-proof-bad
+.PHONY: ci ci-function ci-bench-bad ci-bench-periods ci-clock-controller ci-gray-pointer ci-fifo-split ci-early
+ci: ci-function ci-bench-bad ci-bench-periods ci-clock-controller ci-gray-pointer ci-fifo-split \
+    clock-controller-proof clock-controller-proof-bad
 	@for slot in $(SLOTS); do \
 	   $(MAKE) --no-print-directory SLOT=$$slot ci-flow ci-early || exit 1; \
 	 done
@@ -587,6 +587,21 @@ ci-gray-pointer:
 	@grep -q 'synchronized pointer stepped from 1110 to 0000' $(BUILD)/gray-pointer-bad.log
 	@grep -m 2 'synchronized pointer stepped' $(BUILD)/gray-pointer-bad.log
 	@echo "== the FIFO with a three-bit pointer step failed the assertion, as it must"
+
+# The crossing FIFO under a core reset that reaches part of its write side
+# before a write edge and the rest after it, at depths 6, 5 and 4. Release
+# 3.0's FIFO, whose write side takes the reset, must fail it.
+FIFO_SPLIT_CASE := tests/cases/cdc_fifo_write_reset.sv
+
+ci-fifo-split:
+	BUILD_DIR=$(BUILD) scripts/fifo_split.sh
+	@mkdir -p $(BUILD)
+	@if BUILD_DIR=$(BUILD)/fifo-split-bad scripts/fifo_split.sh $(FIFO_SPLIT_CASE) \
+	      > $(BUILD)/fifo-split-bad.log 2>&1; then \
+	   echo "== the FIFO whose write side takes the reset passed the split write"; exit 1; fi
+	@grep -q 'word 9 comes out as a stale copy of word 3' $(BUILD)/fifo-split-bad.log
+	@grep -m 3 '^      FAIL' $(BUILD)/fifo-split-bad.log
+	@echo "== the FIFO whose write side takes the reset failed the split write, as it must"
 
 .PHONY: clean
 clean:
