@@ -673,3 +673,120 @@ three findings of that reading, DG-01 to DG-03.
        reason. Section 9 of the specification gives the figures.
      - Sign-off IR drop of ``lugger_wdp_10667`` in run R60, 11.00 mV
        (1.57%) on VSS at ``u_meta_queue.u_sram_1_0``
+
+10 Findings on resets that meet the crossing
+============================================
+
+Release 3.0 was read for what happens when a reset of one domain meets the
+restart, a handshake or a FIFO write of another. The following table lists
+the eight failing cases of that reading, RC-01 to RC-08. Each test named
+below fails on the RTL of release 3.0 and passes on the mended RTL (run
+R62), and the sign-off bench runs it at every grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC-01
+     - serious
+     - ``core_clk`` 1.0 ns, ``dfi_clk`` 0.9375 ns, traffic. A dfi reset of
+       8 cycles ends, and the dfi side copies the write pointer (1) at its
+       apply. ``core_rst_n`` falls 1.4 to 6.5 ns later, and the core, still
+       seeing ``dfi_up`` low, clears its write pointer to 0. The dfi side
+       sees 2 x ``FIFO_DEPTH`` - 1 entries and sends halves that the dfi
+       reset had discarded and counted.
+     - No pointer is cleared on a stale view of the other side. The write
+       pointer only follows the read pointer while the core sees the dfi
+       side down, and the read pointer returns to 0 only in a dfi reset
+       while the core is down with no request up (specification 3.8).
+     - ``test=crossing_dfi_core``
+   * - RC-02
+     - serious
+     - ``core_clk`` 0.8333 ns, depth 4. ``core_rst_n`` falls 0.9 ns before
+       ``dfi_rst_n`` rises and is held 24 cycles. The core clears its write
+       pointer while the read pointer stays at 5, and a second core reset
+       during the restart clears it again after the dfi side has copied it.
+       A half sent 52 DFI cycles before is sent again.
+     - As RC-01. A request that finds the dfi side down waits until the
+       write pointers have followed the read pointers, and the dfi side
+       then waits until it sees them equal and keeps its read pointers.
+     - ``test=crossing_overlap``, also at depths 4 and 5
+   * - RC-03
+     - serious
+     - ``core_clk`` 0.8333 ns, every accepted half sent (pointers at 2 and
+       5). A core reset of 8 to 12 cycles, then a dfi reset 0 to 18 ns after
+       its release. The dfi side, seeing ``core_up`` low, clears its read
+       pointers, and the core counts write minus read, 7, as lost with
+       nothing in flight.
+     - The core counts the entries from the retire pointer, which no reset
+       moves, to its write pointer, three cycles after it sees ``dfi_up``
+       fall and before its write pointer moves.
+     - ``test=crossing_core_dfi`` (LOST_COUNT exactly 0)
+   * - RC-04
+     - serious
+     - ``core_rst_n`` falls within the setup and hold window of a core edge
+       at which a packer writes its FIFO. ``write_accept`` takes the
+       asynchronously asserted reset, so some pointer flops take the write
+       and the select and entry gate do not. After the restart word 9 comes
+       out as a stale copy of word 3, words 100 and 105 are lost and 8 and
+       106 are sent twice.
+     - The FIFO takes no reset. Every signal that moves a pointer or opens
+       an entry gate is launched by a register of its own clock, and state
+       that holds through a reset takes the reset through one register
+       (the core's ``reset_launched``, the dfi side's read pointer clear).
+     - ``make ci-fifo-split`` (unit bench of the FIFO at depths 4 to 6, in
+       two simulators), which fails on release 3.0's FIFO
+   * - RC-05
+     - serious
+     - ``core_clk`` 0.8333 ns, ``dfi_clk`` 0.9375 to 0.944 ns, TIMING 16
+       and 1. A second core reset falls while the dfi side waits for its
+       burst registers in the restart's apply. The core sets
+       ``apply_config`` to the default, the dfi side copies it and
+       acknowledges a withdrawn request, and the core takes that
+       acknowledge as its own. Every command then leaves with spacing 3 and
+       ``tphy_wrlat`` 2.
+     - ``apply_config`` has no reset and loads only with a new request. The
+       dfi side acknowledges only a request that it still sees, and returns
+       ``apply_seen``. The core raises a request only while it sees
+       ``apply_ack`` and ``apply_seen`` low.
+     - ``test=restart_apply``
+   * - RC-06
+     - serious
+     - A core reset clears the snapshot while the register port can still
+       copy it on an acknowledge seen two cfg cycles late. STATUS reads 0x1
+       with zero counters in about one reset of three, and a copy edge that
+       meets the clearing edge can take a mix of bits.
+     - The snapshot has no reset and loads only out of reset, and its
+       acknowledge can only fall in a core reset. STATUS and the counters
+       show the last snapshot until the first refresh after the release
+       (interface 6.1).
+     - ``test=restart_status``
+   * - RC-07
+     - serious
+     - ``core_clk`` 1.0 ns, ``core_rst_n`` low 24 cycles. The register port
+       starts the restart's copy two cfg cycles after the assertion, and a
+       TIMING write taken up to 9 cfg cycles later only sets the pending
+       flag. The core restarts with the old ``tphy_wrlat`` and accepts
+       commands under it.
+     - The core's acknowledge follows its request through a reset and only
+       a copy taken out of reset loads the core, so the register port sends
+       the current values until one arrives after the release. A copy
+       carries a write taken at its own edge.
+     - ``test=restart_load``
+   * - RC-08
+     - serious
+     - Spacing 3, ``tphy_wrlat`` 1 to 4, a command on each sub-channel every
+       3 DFI cycles, a dfi reset of 8 cycles at any point. 1 to 4 bursts
+       whose commands were on the pins up to W + 2 cycles before the reset
+       lose data cycles, and LOST_COUNT counts none of them.
+     - A retire pointer steps for each burst whose last data cycle has left
+       the pins with the reset still high, and the lost count reads it
+       (specification 3.5). The full flag still reads the read pointer, so
+       the throughput is unchanged at depths 4 to 6.
+     - ``test=cut_bursts`` (LOST_COUNT exact), ``test=workload`` at every
+       grade and depth

@@ -52,7 +52,8 @@ The following table lists the east-edge ports, ``dfi0_`` in the north half
 and ``dfi1_`` in the south half. All are outputs on ``dfi_clk``, launched from
 a register next to the pin, with a budget of 380 ps of external delay counted
 from the ``dfi_clk`` pin. Every output is 0 from the first ``dfi_clk`` edge
-after ``dfi_rst_n`` falls.
+after ``dfi_rst_n`` falls, and at power-up from the fourth edge (section 7.2
+of the LUGGER-WDP Integration Notes).
 
 ====================== ===== ======== =================================================
 Port                   Width In reset Meaning
@@ -129,7 +130,8 @@ depend on slot occupancy of the offered index. ``meta_ready`` is low only
 while the metadata skid register is full, or the core is in reset or not yet
 restarted.
 ``cmd_ready`` is high only while each command queue has at least two free
-entries, the core is running and no mode change is in progress.
+entries, counting the command in the input register (C0) as written, the
+core is running and no mode change is in progress.
 
 The core is running when it is out of reset, has loaded its configuration
 and has completed the apply handshake with a dfi side that is out of reset.
@@ -165,10 +167,11 @@ whenever ``dfiN_wrdata_en`` is 0. For a shared pair write both sub-channels
 send their data cycles on the same DFI edges.
 
 Two commands of one sub-channel are at least ``max(spacing, gap)`` DFI cycles
-apart, where ``spacing`` is the applied burst spacing and ``gap`` is the
-issue gap of the earlier command. Commands are sent in the order of their
-halves in the command stream, per sub-channel. The two sub-channels are not
-ordered against each other in normal mode.
+apart, where ``spacing`` is the burst spacing applied when the earlier
+command was issued and ``gap`` is the issue gap of the earlier command.
+Commands are sent in the order of their halves in the command stream, per
+sub-channel. The two sub-channels are not ordered against each other in
+normal mode.
 
 3.4 Test modes
 --------------
@@ -240,9 +243,11 @@ Address Register             Bits    Field        Type Reset   Meaning
                                                                pending or not yet acknowledged
 0x08    STATUS               1       efficiency   RO   0       Efficiency mode applied in the core
 0x08    STATUS               2       running      RO   0       Core running, ready outputs enabled
-0x0C    TAG_MISMATCH_COUNT   15:0    count        RO   0       Halves sent with a tag mismatch, saturating
-                                                               at 0xFFFF
-0x10    POISON_COUNT         15:0    count        RO   0       Halves sent poisoned, saturating at 0xFFFF
+0x0C    TAG_MISMATCH_COUNT   15:0    count        RO   0       Halves with a tag mismatch written to a
+                                                               crossing FIFO, counted when written,
+                                                               saturating at 0xFFFF
+0x10    POISON_COUNT         15:0    count        RO   0       Poisoned halves written to a crossing FIFO,
+                                                               counted when written, saturating at 0xFFFF
 0x14    REFUSED_COUNT        15:0    count        RO   0       Single commands refused in efficiency mode,
                                                                saturating at 0xFFFF
 0x18    LOST_COUNT           15:0    count        RO   0       Halves discarded by a dfi reset, saturating
@@ -258,10 +263,11 @@ before the core has drained and applied it. Bit 1 shows the efficiency mode
 once it is applied. Bit 2 is high while the core is out of reset and both
 sides have applied a configuration, and it stays high during a mode change.
 
-STATUS and the counters are a snapshot of core-domain values that the
-register port refreshes continuously, so a read returns values at most
-about 8 ``cfg_clk`` cycles old. After ``cfg_rst_n`` the snapshot reads as 0
-until the first refresh.
+STATUS bits 2 and 1 and the counters are a snapshot of core-domain values
+that the register port refreshes continuously, so a read returns values at
+most 9 ``cfg_clk`` cycles old, counted from the core edge that counts an
+event to the ``cfg_clk`` edge that takes the read. After ``cfg_rst_n`` the
+snapshot reads as 0 until the first refresh.
 
 The counters are cleared by ``core_rst_n`` and saturate at 0xFFFF. In each
 cycle a counter takes the sum of its count and the halves counted in that
@@ -293,8 +299,8 @@ Command for a slot not yet      Accepted. The half waits at the head of its queu
 written                         is valid and metadata is present, and later halves of that
                                 sub-channel wait behind it. The sector and the command may be
                                 sent in either order.
-Metadata and its command        Free order. A half pops the oldest metadata entry of its
-                                sub-channel once one is present.
+Metadata and its command        Free order, within the limit of section 7.2. A half pops the
+                                oldest metadata entry of its sub-channel once one is present.
 Two writes to one macro         A sector that meets a read of its macro goes to the write buffer,
                                 and the next write to that macro moves the buffered write into
                                 the macro.
@@ -316,6 +322,9 @@ Pair halves                     Both halves enter their queues in the same cycle
 
 5.2 Configuration
 -----------------
+
+A write to CONTROL or TIMING reaches a core that is out of reset within 6
+``cfg_clk`` cycles of the edge that takes it.
 
 The following table gives the outcome of register accesses that meet a mode
 change or each other.
@@ -379,9 +388,10 @@ in the first cycle after it ends. The reset ends at the rise of its pin.
        access completes normally.
    * - ``dfi_rst_n``
      - DFI outputs are 0 from the first ``dfi_clk`` edge, and a burst in
-       progress is cut off. The core drops its three ready outputs, discards
-       its FIFO entries and every half in flight, and counts them in
-       LOST_COUNT.
+       progress is cut off. The core drops its three ready outputs within
+       one ``dfi_clk`` and four ``core_clk`` cycles of the assertion. It
+       discards its FIFO entries and every half in flight, the commands
+       taken until then included, and counts them in LOST_COUNT.
      - DFI outputs are 0 until the apply handshake completes. The core's
        ready outputs are still low and rise once the core sees the dfi side
        up, and a transfer offered before then waits.
@@ -389,21 +399,29 @@ in the first cycle after it ends. The reset ends at the rise of its pin.
      - ``reg_ack`` falls in the cycle of the assertion and no request is
        taken. The core and dfi sides run on with their applied
        configuration.
-     - A request present in that cycle is acknowledged in the next cycle.
-       CONTROL and TIMING read as their reset values, and STATUS and the
-       counters read 0 until the first refresh.
+     - A request present in that cycle is taken at the third ``cfg_clk``
+       edge after the rise of the pin, or the fourth when the rise meets an
+       edge, and acknowledged in the cycle after. CONTROL and TIMING read as
+       their reset values. STATUS bits 2 and 1 and the counters read 0 until
+       the first refresh, and bit 0 follows the writes.
 
 After a cfg reset alone the registers and the applied configuration can
 differ. The block keeps running with the values applied before the reset
 until CONTROL or TIMING is written again, and STATUS bit 1 shows the
 efficiency mode in use. After every core reset the register port sends the
 current register values to the core, so the core restarts with the
-registers as they read.
+registers as they read. The restart takes the values of the first copy
+that the core takes after its reset ends, and that copy carries every
+CONTROL or TIMING write taken up to the ``cfg_clk`` edge at which the
+register port starts it. When a cfg reset meets that copy, the restart
+takes the values from before the cfg reset if the copy started before the
+cfg reset asserted, and the defaults otherwise.
 
-A half discarded by a dfi reset is not sent again. LOST_COUNT counts the
-FIFO entries that the core has not yet seen issued when it sees the reset,
-so it can include one entry issued in the last three DFI cycles before the
-reset, whose burst the reset cuts off.
+A half discarded by a dfi reset is not sent again. LOST_COUNT counts every
+half that does not reach the PHY whole: the halves in the core's queues and
+packers, the FIFO entries not yet issued, and each issued burst whose last
+data cycle had not ended when ``dfi_rst_n`` fell. A burst whose three data
+cycles ended before the fall is whole and is not counted.
 
 6.2 Lengths and order
 ---------------------
@@ -444,6 +462,8 @@ check them.
   sent after it must be sent after the command that reads the held sector.
   Otherwise a command waiting for a sector behind the held one blocks the
   read that would free the slot, and ingress stops for good.
+* The metadata of one sub-channel may run at most 128 words ahead of the
+  command halves of that sub-channel that have been accepted.
 * Every command must be followed by its sector and metadata, in any order.
 * Each sub-channel receives its metadata in the order of its command halves.
 * ``FIGURE ingress_sectors_per_cycle`` reaches 1.0 only for sectors offered

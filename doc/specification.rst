@@ -22,8 +22,10 @@ share one command bus, so that a 64-byte pair goes out as one command with
 both bursts on the same DFI edge.
 
 The block is one flat level, ``lugger_wdp``, of about 31,300 placed cells and
-eight SRAM macros in the ASAP7 kit (31,306 in the tall slot in run R60). Its throughput is two bursts every three
-DFI cycles (22.76 GB/s at 8,533 MT/s and 28.44 GB/s at 10,667 MT/s), and its
+eight SRAM macros in the ASAP7 kit (31,306 in the tall slot in run R60). Its
+throughput is two bursts every three DFI cycles when both sub-channels have
+commands waiting (pairs, or singles that alternate between the sub-channels).
+That is 22.76 GB/s at 8,533 MT/s and 28.44 GB/s at 10,667 MT/s, and the
 ingress accepts one sector per core cycle. The RTL is laid out for two slots
 of the same area, a tall slot 1.6 times as tall as wide (release 2.0) and a
 square slot (release 2.1).
@@ -293,7 +295,8 @@ popped, and ``meta_ready`` falls when the skid register fills behind it.
 The command input register (C0) is followed by a 4-entry queue for each
 sub-channel. A pair command writes a half into each queue in the same cycle.
 ``cmd_ready`` is registered and is high only when each queue has at least two
-free entries, the core is running, and no mode change is in progress.
+free entries, counting the command in the input register (C0) as written,
+the core is running, and no mode change is in progress.
 
 In efficiency mode a single (non-pair) command is refused. It still passes
 through its queue as a discard entry, waits at the head for its sector and
@@ -326,7 +329,13 @@ two-stage synchronizer. The FIFO is empty when the pointers are equal, and
 full when they are ``FIFO_DEPTH`` steps apart.
 
 An entry is freed when the sequencer copies its burst into a burst register,
-one DFI cycle after the command is issued. The FIFO therefore covers only
+one DFI cycle after the command is issued. Beside the read pointer the dfi
+side keeps a retire pointer, a Gray code of its own that steps once for each
+burst whose last data cycle has left the pins with ``dfi_rst_n`` still high,
+two DFI cycles after that data cycle. It crosses to the core through a third
+synchronizer and takes no part in the full and empty flags. The entries from
+the retire pointer to the write pointer are those that a dfi reset would keep
+from reaching the PHY whole (section 3.8). The FIFO therefore covers only
 the round trip from one write of an entry to the next write that may reuse
 it, which the following table adds up. A synchronizer takes 2 to 3 cycles of
 its receiving clock, depending on the phase of the two clocks.
@@ -424,13 +433,30 @@ The control and timing registers live in the cfg domain. They are copied to
 the core domain by a four-phase handshake, and from the core domain to the
 dfi domain by a second four-phase handshake, the apply handshake. A receiver
 copies only on the rise of its synchronized request, and a sender starts no
-new request until the acknowledge has fallen.
+new request until the receiver has seen the last one fall. The core's
+acknowledge of a configuration copy follows its synchronized request. The
+dfi side returns ``apply_seen``, its registered view of the apply request,
+beside ``apply_ack``, and the core raises a request only while it sees both
+low.
+
+The values of a request (``cfg_config``, ``apply_config``) are held in
+registers without reset, loaded only at the edge that raises the request.
+They therefore stay unchanged through a reset of either domain until the
+receiver has seen the request fall. A copy that the register port starts
+carries a CONTROL or TIMING write taken at the same ``cfg_clk`` edge.
+
+A request can fall before its acknowledge only through a reset of its
+sender. The dfi side acknowledges only a request that it still sees. A
+request that falls ends the apply at the step it has reached, and no values
+are copied. Because a new request waits until ``apply_seen`` is low, an
+acknowledge of a withdrawn request is never taken as the answer to the next.
 
 A change of the efficiency mode bit or of a timing field is controlled from
 the core side. The core drops ``cmd_ready``, lets its queues and packers
 drain, and waits until both FIFOs are empty. It then raises the apply request.
-The dfi side waits until both burst registers are empty, sets each read pointer
-to its synchronized write pointer, applies the new values and acknowledges.
+The dfi side waits until both burst registers are empty and their last bursts
+have retired, sets each read and retire pointer to its synchronized write
+pointer, applies the new values and acknowledges.
 The core applies its own copy on that acknowledge and raises ``cmd_ready``.
 
 The core starts a change only when the copied values differ from its applied
@@ -464,41 +490,67 @@ reset clears synchronously and which crosses through a two-stage synchronizer.
 ``dfi_up`` (dfi domain)
     Low from a dfi reset until the dfi side acknowledges its first apply.
 
-The pointers follow these rules.
+No pointer has a reset input. Every signal that moves a pointer or opens an
+entry's clock gate is launched by a register of the pointer's own clock (the
+packer's C6 registers, the core's follow register, and the dfi side's issue,
+clear, apply and retire registers). An edge that meets the asynchronous
+assertion of a reset therefore moves a pointer on every flop or on none. The
+pointers follow these rules.
 
-============== ====================================================================
-Event          Pointer action
-============== ====================================================================
-Core reset     Write pointer held, set to 0 only while ``dfi_up`` (synchronized) is low
-Dfi reset      Read pointer held, set to 0 only while ``core_up`` (synchronized) is low
-Dfi down       While the core sees ``dfi_up`` low and is out of reset, it writes nothing
-               to the FIFO and sets its write pointer to the synchronized read pointer
-Apply          The dfi side sets its read pointer to the synchronized write pointer
-============== ====================================================================
+===================== ==============================================================
+Event                 Pointer action
+===================== ==============================================================
+Core reset            Write pointer held, unless the core sees ``dfi_up`` low
+Dfi reset             Read and retire pointers held. The read pointer is set to 0
+                      while the dfi side sees ``core_up`` and ``apply_req`` low,
+                      which starts the pointers at power-up
+Dfi down              While the core sees ``dfi_up`` low it writes nothing to the
+                      FIFO and sets its write pointer to the synchronized read
+                      pointer, in a core reset as well. After a fall of ``dfi_up``
+                      it first holds the write pointer for three cycles and counts
+                      the entries from the synchronized retire pointer to the write
+                      pointer as lost
+Apply, dfi side up    The dfi side sets its read and retire pointers to the
+                      synchronized write pointer
+Apply, dfi side down  The dfi side waits until every synchronized write pointer
+                      equals its read pointer, keeps the read pointers and sets each
+                      retire pointer to its read pointer
+===================== ==============================================================
 
 While ``dfi_up`` is low the dfi side issues nothing, because its copy of the
-configuration is not loaded. The core raises the apply request as soon as it
-sees ``dfi_up`` low, while its write pointer is still following the read
-pointer. The dfi side takes that request only after its own reset has ended,
-at least 9 DFI cycles after the reset asserted, and by then the write pointer
-has settled (``dfi_up`` falls, crosses and the flush follows within 5 core
-cycles), so the dfi side never takes a write pointer that is still moving.
-This is one of the reasons for the minimum length of ``dfi_rst_n``.
+configuration is not loaded. A core that sees ``dfi_up`` low raises the
+apply request only once its write pointers have followed the read pointers
+for two cycles, and withdraws a request raised before it saw ``dfi_up``
+fall. After a dfi reset the read pointers change only at an apply, and the
+core follows only their final value. A write pointer that the dfi side sees
+equal to its read pointer has therefore settled, and the apply takes no
+pointer that is still moving.
 
-A core reset alone clears staging, queues, packers, counters and the core
-copies of the configuration. The dfi side goes on issuing the complete entries
-in its FIFOs until the restart. The core then loads its configuration from the
-cfg domain and runs the apply handshake, which discards the entries that the
-dfi side has not issued (an unpaired efficiency-mode half among them).
-``cmd_ready``, ``sec_ready`` and ``meta_ready`` rise after that handshake.
+A core reset alone clears staging, queues, packers, counters and the core's
+applied configuration, and marks the core's copy of the registers not
+loaded. It holds the status snapshot, the values of the last apply request
+and the acknowledges of the register port's handshakes, so STATUS and the
+counters read the last snapshot from before the reset until the first
+refresh after it. The dfi side goes on issuing the complete entries in its
+FIFOs until the restart. While the core is not loaded the register port
+sends the current register values to it in turn, and the core copies each
+send, in reset as well. The first copy that the core takes out of reset
+loads it, and that copy carries every CONTROL or TIMING write taken up to
+the start of its send, which is at most 4 ``core_clk`` cycles before the
+copy. The core then runs the apply handshake, which discards the entries
+that the dfi side has not issued (an unpaired efficiency-mode half among
+them). ``cmd_ready``, ``sec_ready`` and ``meta_ready`` rise after that
+handshake.
 
 A dfi reset alone stops the DFI outputs, clears the head registers, burst
 registers and dfi copies of the configuration. The core side sees ``dfi_up``
 fall, drops its ready outputs, discards the FIFO contents by moving its write
 pointer back, and marks every command half already in its queues and packers
 as a discard entry, which passes through like a refused command without
-writing the FIFO. Each discarded FIFO entry and each marked half adds one to
-the lost count. The core then runs the apply handshake with its own copy of
+writing the FIFO. Each entry from the retire pointer to the write pointer and
+each marked half adds one to the lost count. Those entries are the ones not
+issued and the bursts whose last data cycle had not ended when
+``dfi_rst_n`` fell, which the reset cuts off. The core then runs the apply handshake with its own copy of
 the configuration, and raises its ready outputs once ``dfi_up`` is seen high.
 Marking both sub-channels' halves keeps the pairs of efficiency mode aligned.
 A refused half that is also marked counts as lost and not as refused.
@@ -506,7 +558,9 @@ A refused half that is also marked counts as lost and not as refused.
 A cfg reset alone returns the registers to their defaults and leaves the core
 and dfi copies unchanged. The register port sends the configuration to the
 core whenever the core reports that its copy is not loaded, which is the case
-after every core reset. After a cfg reset alone the registers read as their
+after every core reset. A copy that the register port started before a cfg
+reset completes with the values it carries, and one that starts after it
+carries the defaults. After a cfg reset alone the registers read as their
 defaults while the block runs with the values applied before it, until
 software writes CONTROL and TIMING again. STATUS bit 1 shows the applied
 efficiency mode.
@@ -526,26 +580,20 @@ requirements. Times count from a common assertion.
 Reset           Requirement                                          Needed       Available
 =============== ==================================================== ============ ==========
 ``core_rst_n``  Own logic cleared                                    1 edge       9 edges
-``core_rst_n``  Both in reset, ``dfi_up`` falls (1 dfi cycle),       5 edges      9 edges
-                crosses (3 core cycles), write pointer cleared on
-                the next edge
-``core_rst_n``  Pending apply, ``apply_ack`` falls and crosses back  about 8 ns   9 ns
-                before a new request (also held by the four-phase
-                rule)
 ``dfi_rst_n``   Own logic cleared                                    1 edge       9 edges
-``dfi_rst_n``   Both in reset, ``core_up`` falls (1 core cycle),     6 edges      9 edges
-                crosses (3 dfi cycles), read pointer cleared on the
-                next edge
-``dfi_rst_n``   Alone, the core's write pointer follows the read     about 7.8 ns 9.4 ns
-                pointer and crosses back before the apply is taken
-                (``dfi_up`` falls, crosses, flush, 3 dfi cycles)
+``dfi_rst_n``   At power-up, ``core_up`` and ``apply_req`` fall      6 edges      9 edges
+                (1 core cycle), cross (3 dfi cycles), the clear is
+                registered and the read pointer cleared on the next
+                edge
 ``cfg_rst_n``   Own logic cleared                                    1 edge       5 edges
 ``cfg_rst_n``   Pending copy or snapshot, the core's acknowledge     about 24 ns  25 ns
-                falls and crosses back (also held by the four-phase
-                rule)
+                falls and crosses back before a new request
 =============== ==================================================== ============ ==========
 
-The flags of the other domain need no length of their own. ``core_up`` and
+The apply handshake needs no length of ``core_rst_n``, since the core raises
+no request until it sees ``apply_ack`` and ``apply_seen`` low, and the
+pointers need none of ``dfi_rst_n`` beyond power-up, since the apply waits
+until the write pointers have followed the read pointers. The flags of the other domain need no length of their own. ``core_up`` and
 ``dfi_up`` stay low from the reset until an apply handshake has completed,
 which takes longer than the 3 cycles that the other domain's synchronizer
 needs to see them low. The synchronizers themselves have no reset and hold
@@ -567,8 +615,8 @@ Address Name                Type Reset      Fields
 0x00    CONTROL             RW   0x00000000 [0] efficiency mode
 0x04    TIMING              RW   0x00000203 [4:0] burst spacing (3 to 31), [10:8] tphy_wrlat (1 to 4)
 0x08    STATUS              RO   --         [0] update in progress, [1] efficiency mode applied in the core, [2] core running
-0x0C    TAG_MISMATCH_COUNT  RO   0          [15:0] halves sent with a tag mismatch, saturating
-0x10    POISON_COUNT        RO   0          [15:0] halves sent poisoned, saturating
+0x0C    TAG_MISMATCH_COUNT  RO   0          [15:0] halves written with a tag mismatch, saturating
+0x10    POISON_COUNT        RO   0          [15:0] poisoned halves written, saturating
 0x14    REFUSED_COUNT       RO   0          [15:0] single commands refused in efficiency mode, saturating
 0x18    LOST_COUNT          RO   0          [15:0] halves discarded by a dfi reset, saturating
 ======= =================== ==== ========== ==================================================
@@ -579,8 +627,8 @@ by a core reset and saturate at 0xFFFF. A counter adds the halves counted in
 one cycle to its count and limits the sum to 0xFFFF. Once at 0xFFFF it holds
 that value until the next core reset, so a count past 65,535 reads as 0xFFFF
 and not as a small number. The status registers are a snapshot that the
-register port refreshes continuously from the core domain by a four-phase
-handshake, so a read returns values at most about 8 cfg cycles old. The
+register port refreshes from the core domain by a four-phase handshake of
+6 cfg cycles a round, so a read returns values at most 9 cfg cycles old. The
 interface document gives the bit-level behaviour of every register.
 
 
@@ -1863,50 +1911,74 @@ issue decision 432.3 ps and 441.3 ps (``make risk-slack``).
 ===============
 
 The self-checking top-level testbench is written from this specification
-and must check every DFI cycle against it. Its runs are named by their
-plusargs and are listed in the following table.
+and must check every DFI cycle against it. Its tests are named by the
+plusarg ``test``, and a run can chain tests, named in order and separated by
+commas. The sign-off bench has twelve runs: ``test=resets,reset_gate`` and
+``test=test_mode,dfi_clock`` chain two tests, ``test=crossing_dfi_core,
+crossing_overlap,crossing_core_dfi,cut_bursts`` and ``test=restart_apply,
+restart_status,restart_load`` the tests of resets that meet the crossing,
+and every other test runs alone. The tests are listed in the following
+table.
 
-==================== ======================================================================
-Run                  Content
-==================== ======================================================================
-``test=workload``    Sustained traffic in normal and efficiency mode, with the throughput
-                     and ingress figures and the activity for power
-``test=resets``      A dfi reset with exactly two and three entries in either FIFO, with
-                     LOST_COUNT read after it. Each reset alone in mid-traffic, in both
-                     modes, during a mode change and with one half of a pair packed, and
-                     a request in the first cycle after each reset ends
-``test=reset_min``   Each reset at its minimum length, alone and together, from a random
-                     state and in every DFI cycle of a FIFO round trip
-``test=mode``        Mode changes with commands held in every stage and waiting for
-                     sectors, and a command in the first ready cycle after each change
-``test=errors``      Tag mismatch, poison and refused commands
-``test=conflicts``   Write buffer, metadata and slot conflicts, sectors for held slots,
-                     and the latency bound
-``test=wrlat``       ``tphy_wrlat`` 1 and 4 in both modes, ``tphy_wrlat`` lowered behind a
-                     burst train, issue gaps of 0 to 63 and burst spacings of 3, 7 and 31.
-                     At ``tphy_wrlat`` 4, sustained traffic in each mode must keep each
-                     sub-channel at one burst every three DFI cycles, so both together
-                     carry two
-``test=registers``   Every register, field limits, writes during a mode change, and
-                     resets during an update or a status read
-``test=reset_gate``  Each reset asserted between edges with valid and ready high, and a
-                     cfg reset with ``reg_ack`` high
-``test=random``      Ten rounds of traffic at random pair, error and idle rates, each
-                     with a random configuration change or reset, or neither
-``test=test_mode``   Capture with ``test_occ_core`` on an idle core, which must take a
-                     metadata word and a sector at exactly two pulses, the second at the
-                     fifth core edge after ``scan_en`` falls, and none without the enable.
-                     Then a burst train stopped by test mode, advanced by exactly two
-                     capture cycles at the fourth and fifth ``dfi_clk`` edges after
-                     ``scan_en`` falls with ``test_occ_dfi`` set and none without, and
-                     resumed, and register accesses on ``shift_clk``
-``test=dfi_clock``   Mode changes with ``dfi_clk`` stopped, during which STATUS must show
-                     the old mode and ``cmd_ready`` stay low. Core resets in efficiency
-                     mode with ``dfi_clk`` stopped and restarted one cycle later in each
-                     of 48 steps, after which STATUS must never show the core running in
-                     normal mode. Core resets in traffic with ``dfi_clk`` at 8 ns from the
-                     reset to the restart
-==================== ======================================================================
+============================ ======================================================================
+Test                         Content
+============================ ======================================================================
+``test=workload``            Sustained traffic in normal and efficiency mode, with the throughput
+                             and ingress figures and the activity for power
+``test=resets``              A dfi reset with exactly two and three entries in either FIFO, with
+                             LOST_COUNT read after it. Each reset alone in mid-traffic, in both
+                             modes, during a mode change and with one half of a pair packed, and
+                             a request in the first cycle after each reset ends
+``test=reset_min``           Each reset at its minimum length, alone and together, from a random
+                             state and in every DFI cycle of a FIFO round trip
+``test=mode``                Mode changes with commands held in every stage and waiting for
+                             sectors, and a command in the first ready cycle after each change
+``test=errors``              Tag mismatch, poison and refused commands
+``test=conflicts``           Write buffer, metadata and slot conflicts, sectors for held slots,
+                             and the latency bound
+``test=wrlat``               ``tphy_wrlat`` 1 and 4 in both modes, ``tphy_wrlat`` lowered behind a
+                             burst train, issue gaps of 0 to 63 and burst spacings of 3, 7 and 31.
+                             At ``tphy_wrlat`` 4, sustained traffic in each mode must keep each
+                             sub-channel at one burst every three DFI cycles, so both together
+                             carry two
+``test=registers``           Every register, field limits, writes during a mode change, and
+                             resets during an update or a status read
+``test=reset_gate``          Each reset asserted between edges with valid and ready high, and a
+                             cfg reset with ``reg_ack`` high
+``test=random``              Ten rounds of traffic at random pair, error and idle rates, each
+                             with a random configuration change or reset, or neither
+``test=test_mode``           Capture with ``test_occ_core`` on an idle core, which must take a
+                             metadata word and a sector at exactly two pulses, the second at the
+                             fifth core edge after ``scan_en`` falls, and none without the enable.
+                             Then a burst train stopped by test mode, advanced by exactly two
+                             capture cycles at the fourth and fifth ``dfi_clk`` edges after
+                             ``scan_en`` falls with ``test_occ_dfi`` set and none without, and
+                             resumed, and register accesses on ``shift_clk``
+``test=dfi_clock``           Mode changes with ``dfi_clk`` stopped, during which STATUS must show
+                             the old mode and ``cmd_ready`` stay low. Core resets in efficiency
+                             mode with ``dfi_clk`` stopped and restarted one cycle later in each
+                             of 48 steps, after which STATUS must never show the core running in
+                             normal mode. Core resets in traffic with ``dfi_clk`` at 8 ns from the
+                             reset to the restart
+``test=crossing_dfi_core``   A core reset of 8 cycles falling 1.4 to 6.5 ns after a dfi reset
+                             of 8 cycles ends, in steps of 0.1 ns, with entries in both FIFOs.
+                             No half discarded or sent before may reach the DFI
+``test=crossing_overlap``    A core reset held 24 cycles from 0.9 ns before a dfi reset ends,
+                             and a second core reset at each 0.1 ns of the restart that follows
+``test=crossing_core_dfi``   A dfi reset 0 to 18 ns after a core reset of 8 to 12 cycles ends,
+                             with every accepted half sent. LOST_COUNT must read exactly 0
+``test=cut_bursts``          A dfi reset 0 to 2.9 ns after a command in sustained pairs, at
+                             ``tphy_wrlat`` 1 to 4. LOST_COUNT must count exactly the halves
+                             not issued and the bursts cut off
+``test=restart_apply``       A second core reset while the dfi side takes the restart's apply,
+                             with TIMING at spacing 16 and ``tphy_wrlat`` 1. Every later command
+                             must leave with those values
+``test=restart_status``      STATUS and the counters read throughout a core reset, which must
+                             show the last snapshot from before it
+``test=restart_load``        A TIMING write taken at each ``cfg_clk`` edge from the first to the
+                             eleventh after a core reset of 24 cycles asserts. A write taken
+                             in the reset must be part of the restart
+============================ ======================================================================
 
 The four status counters are taken to 0xFFFF by traffic alone in runs of
 their own, each about 73,000 to 135,000 core cycles long, too long for the
@@ -1960,7 +2032,7 @@ cycles. Every step starts at the same phase of the three clocks, and the
 acknowledge moves by at most one core cycle a step. The 48 steps cover 45
 core cycles, so a refresh meets every cycle after the acknowledge for any
 refresh period up to 9 ``cfg_clk`` cycles. That includes every period that
-the snapshot age of about 8 ``cfg_clk`` cycles in section 4 allows.
+the snapshot age of at most 9 ``cfg_clk`` cycles in section 4 allows.
 
 The project's Gray pointer check repeats every run of the testbench and of
 the three benches with assertions bound to both crossing FIFOs. Each step of
