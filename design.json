@@ -49,7 +49,7 @@
       "+test=random +seed=10",
       "+test=test_mode,dfi_clock +seed=11",
       "+test=crossing_dfi_core,crossing_overlap,crossing_core_dfi,cut_bursts +seed=14",
-      "+test=restart_apply,restart_status,restart_load +seed=17"
+      "+test=restart_apply,restart_status,restart_load,copy_core_stopped +seed=17"
     ],
     "defines": [],
     "timescale": "1ns/1ps"
