@@ -78,8 +78,14 @@ config = tomllib.load(open(f"{root}/signoff/lugger_wdp_depths.toml", "rb"))
 for extra in config["extra_bench"]:
     define = ",".join(extra.get("defines", [])) or "-"
     runs += [(define, plusargs) for plusargs in extra["plusargs"]]
+# A run can chain tests, separated by commas
+def tests_of(plusargs):
+    for word in plusargs.split():
+        if word.startswith("+test="):
+            return word[len("+test="):].split(",")
+    return []
 for define, plusargs in runs:
-    if not only or f"+test={only} " in plusargs + " ":
+    if not only or only in tests_of(plusargs):
         print(define, plusargs)
 LIST
 [ -s "$out/runs.txt" ] || error "no run matches '$only'"
