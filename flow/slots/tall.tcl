@@ -71,6 +71,9 @@ set dfi_tree_sizes {
   BUFx12f_ASAP7_75t_SL  BUFx16f_ASAP7_75t_SL
 }
 
-# The output registers are clocked from the tree two levels above their
-# leaves, one stage ahead of the rest of the domain.
-set dfi_output_lead       2
+# The output registers hang on leaf buffers of their own beside the
+# builder's leaves, level with the rest of the domain, and the SRAM clocks
+# tap one level above their nearest leaf, so that neither leads its domain
+# by more than the 80 ps skew allows.
+set dfi_output_lead       1
+set sram_clock_lead       2
