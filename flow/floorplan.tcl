@@ -122,15 +122,23 @@ foreach inst $dfi_registers {
 foreach inst [dict values $dfi_gates] {
   set dfi_area [expr {$dfi_area + [master_area [$inst getMaster]]}]
 }
-set strip_w [expr {$dfi_logic_factor * $dfi_area / ($core_h * $core_utilization)}]
-set strip_w [expr {$site_w * ceil(max($strip_w, $dfi_strip_min_width) / $site_w)}]
+if {$dfi_strip_width > 0.0} {
+  set strip_w [expr {$site_w * round($dfi_strip_width / $site_w)}]
+} else {
+  set strip_w [expr {$dfi_logic_factor * $dfi_area / ($core_h * $core_utilization)}]
+  set strip_w [expr {$site_w * ceil(max($strip_w, $dfi_strip_min_width) / $site_w)}]
+}
 set strip_x [expr {$core_x1 - $strip_w}]
 
 puts "dfi strip"
 puts [format "  registers            %10d" [llength $dfi_registers]]
 puts [format "  clock gates          %10d" [dict size $dfi_gates]]
 puts [format "  register area        %10.1f um2" $dfi_area]
-puts [format "  width                %10.2f um (at least %.1f)" $strip_w $dfi_strip_min_width]
+if {$dfi_strip_width > 0.0} {
+  puts [format "  width                %10.2f um (fixed by the slot)" $strip_w]
+} else {
+  puts [format "  width                %10.2f um (at least %.1f)" $strip_w $dfi_strip_min_width]
+}
 
 # The strip is a region for the dfi registers and their clock gates alone.
 # Other cells may also be placed there, so that the logic between the

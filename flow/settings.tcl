@@ -16,9 +16,11 @@ set tap_distance          25
 set macro_halo            2.0
 
 # The dfi strip holds every dfi register and the logic between them. Its
-# width follows from the register area, times this factor for the logic.
+# width follows from the register area, times this factor for the logic,
+# unless a slot fixes it (dfi_strip_width above 0, in um).
 set dfi_strip_min_width   16.0
 set dfi_logic_factor      2.2
+set dfi_strip_width       0.0
 
 # Outputs whose registers stand in the strip
 set strip_output_ports    {dfi0_* dfi1_*}

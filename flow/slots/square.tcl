@@ -22,6 +22,12 @@ set core_frozen           {152.388 152.28}
 set macro_arrangement     rows
 set macro_channel         24.0
 
+# The strip keeps the width of the released abstract's floorplan, 307 sites.
+# The south pins are centred between the corner and SC1's west macro, which
+# stands a fixed distance west of the strip, so a strip widened by more dfi
+# registers would move them.
+set dfi_strip_width       16.578
+
 # Macro plan: wrapper instance, kind, sub-channel, orientation. The first
 # macro of a pair by name stands west. R0 has the pins on the west side,
 # MY on the east side, and no macro is turned by 90 degrees.
