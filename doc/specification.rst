@@ -1176,13 +1176,17 @@ of 24,080 to 25,070 um2. With the same cells and macros as the tall slot,
 the floorplan holds 51.4% with scan flops and taps, and sign-off counts
 54.1% on the routed layout (run R46).
 
-The dfi strip is sized as in section 7.3, from the dfi register area times
+The dfi strip was sized as in section 7.3, from the dfi register area times
 2.2 for the logic between the registers, over the core height at 54%. On the
 shorter core this exceeds the 16 um minimum::
 
     strip  = 2.2 x 619.6 / (152.28 x 0.54) = 16.58 um
 
-The strip runs from x 137.97 to 154.55 um over the full height.
+The strip runs from x 137.97 to 154.55 um over the full height. Its width
+is fixed at those 307 sites (16.578 um), because SC1's west macro stands a
+fixed distance west of the strip and bounds the segment of the south pins,
+which are centred in it. The 625.9 um2 of dfi registers of release 3.1
+would give 311 sites and move every south pin of the abstract by 0.144 um.
 
 7.7.2 Macro rows
 ~~~~~~~~~~~~~~~~
@@ -1438,10 +1442,13 @@ placed.
 The SRAM clock pins are taken off the core clock net before the build,
 because the builder would otherwise give the macros a tree of their own,
 clocked well ahead of the registers. Each SRAM clock pin is then driven by an
-SLVT buffer of its own placed beside the pin and fed from the input of the
-tree buffer two levels above the nearest leaf buffer, so that it loads no
-leaf net and the macro is clocked about two buffer stages ahead of the
-registers around it. The
+SLVT buffer of its own placed beside the pin and fed from the input of a
+tree buffer above the nearest leaf buffer, so that it loads no leaf net. In
+the square slot that buffer stands two levels above the leaf, and the macro
+is clocked about two buffer stages ahead of the registers around it. In the
+tall slot it stands one level above, one stage ahead, because two stages
+put the macros more than the 80 ps skew target ahead of the last registers
+(82.8 ps at SS, run R64). The
 macro inputs have a hold time of 50 ps, and with the macros clocked at the
 registers' latency every data, address and enable pin needed a chain of
 hold buffers, 2,637 cells in run R18. The lead covers most of that hold
@@ -1672,12 +1679,15 @@ changes:
   the balance stays.
 - The output registers are taken off the builder's leaves in runs of 12
   consecutive registers of the column. Each run hangs on a ``BUFx6f`` leaf
-  buffer of its own beside it, fed from the tree two levels above the leaf
+  buffer of its own beside it, fed from the net that feeds the leaf buffer
   that clocked the run's middle register. Builder buffers left without a
   load are removed.
 
-The output registers are therefore clocked one stage ahead of the rest of
-the domain, which keeps the builder's depth. The lead is bounded by the
+The output registers are therefore clocked at the depth of the rest of the
+domain, on short leaf nets of their own. Fed one stage ahead, from two
+levels above the leaf, they took the ``dfi_clk`` tree's skew to 85.0 ps at
+SS (run R64), over the 80 ps target, and the DFI outputs keep their slack
+without that lead. The arrival at the output registers is bounded by the
 port window of 5% of the period about the mean arrival, 37.5 ps, which
 sign-off's clocks check holds. The following table gives the insertion at
 the output registers at SS at the first clock tree, for the steps of
@@ -1692,10 +1702,14 @@ R57   Gate on the port wire, one   179.0 ps   191.5 ps   203.3 ps
 R58   Own leaves, two levels up    149.4 ps   159.3 ps   172.2 ps
 R59   Reset line, smaller output   156.6 ps   162.4 ps   169.3 ps
       registers (figures of R60)
+R65   Own leaves at the leaf       175.6 ps   190.5 ps   211.1 ps
+      level, release 3.1
 ===== ============================ ========== ========== ==========
 
-In R59 every output register meets the target of 170 ps. The routed
-layout has 152.3 / 157.5 / 163.3 ps.
+In R59 every output register meets the target of 170 ps. On the own leaves
+at the leaf level of release 3.1 the first tree gives 175.6 / 190.5 /
+211.1 ps (run R65), over that target, and the DFI outputs keep +42.6 ps at
+sign-off at 10,667 MT/s against the +20 ps of the plan.
 
 9 Power grid
 ============

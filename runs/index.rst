@@ -75,12 +75,16 @@ R52 ``a98731e``  Controller checks   --                 --       --    --       
 R53 ``81d0aec``  Release 2.2         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r53_release_2_2.rst``
 R54 ``d2dec7d``  Testbench periods   --                 --       --    --       --   --                             ``r54_bench_periods.rst``
 R55 ``d2dec7d``  Release 2.3         +58.3 (SS, 833 ps) 0        +8.5  0        0    5,923 um2 placed, square       ``r55_release_2_3.rst``
-R56 ``c3c9a84``  First clock tree     -81.9 (SS, 750 ps) --       --    --       --   --                             ``r56_grade_10667.rst``
+R56 ``c3c9a84``  First clock tree    -81.9 (SS, 750 ps)  --       --    --       --   --                             ``r56_grade_10667.rst``
 R57 ``66d48b5``  Whole sign-off      +55.9 (SS, 750 ps) 0        +9.8  0        0    5,980 um2 placed               ``r56_grade_10667.rst``
 R58 ``66d48b5``  Timing sign-off     +84.2 (SS, 750 ps) 0        +10.6 0        --   --                             ``r56_grade_10667.rst``
 R59 ``66d48b5``  Whole sign-off      +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed               ``r56_grade_10667.rst``
 R60 ``72b4c83``  Release 3.0         +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed, tall         ``r60_release_3_0.rst``
 R61 ``371cbdb``  Release 3.0         +54.1 (SS, 750 ps) 0        +7.6  0        0    5,961 um2 placed, tall         ``r60_release_3_0.rst``
+R62 ``ef1d7ac``  Crossing bench      --                 --       --    --       --   --                             ``r62_reset_crossing.rst``
+R63 work tree    Flow, mended RTL    +56.8 (SS, 750 ps) --       +10.0 --       --   --                             ``r62_reset_crossing.rst``
+R64 ``80f2535``  Whole sign-off      +68.5 (SS, 833 ps) 0        +8.2  0        0    5,953 um2 placed, tall         ``r64_release_3_1.rst``
+R65 ``b1faa52``  Release 3.1         +30.9 (SS, 833 ps) 0        +5.6  0        0    5,950 um2 placed, tall         ``r64_release_3_1.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -163,3 +167,12 @@ locked files and ran ``make signoff`` with ``--record``; its tall layout
 equals R59's and its square layout R55's byte for byte, and its row gives
 the tall slot at 10,667 MT/s. R61 rebuilt the release commit ``371cbdb``
 the same way without ``--record``; both layouts equal R60's.
+R62 ran the testbench in Verilator on release 3.0's RTL and on the mended
+RTL, and the FIFO's unit bench on both FIFOs; it builds no layout. R63 ran
+the tall and square flows in a work tree on the first mended RTL, whose
+issue control was changed once more while the square run was under way,
+so that run's equivalence check failed; its figures are the flow's
+estimate. R64 built ``80f2535`` from a clean checkout with ``--record`` and
+was stopped after the square slot's first configuration, which failed the
+comparison of its abstract; the tall slot's own clock tree check had
+failed. R65 built ``b1faa52`` from a clean checkout with ``--record``.
