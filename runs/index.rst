@@ -85,6 +85,7 @@ R62 ``ef1d7ac``  Crossing bench      --                 --       --    --       
 R63 work tree    Flow, mended RTL    +56.8 (SS, 750 ps) --       +10.0 --       --   --                             ``r62_reset_crossing.rst``
 R64 ``80f2535``  Whole sign-off      +68.5 (SS, 833 ps) 0        +8.2  0        0    5,953 um2 placed, tall         ``r64_release_3_1.rst``
 R65 ``b1faa52``  Release 3.1         +30.9 (SS, 833 ps) 0        +5.6  0        0    5,950 um2 placed, tall         ``r64_release_3_1.rst``
+R66 ``b1faa52``  Release runs        +30.9 (SS, 833 ps) 0        +5.6  0        0    5,950 um2 placed, tall         ``r64_release_3_1.rst``
 === ============ =================== ================== ======== ===== ======== ==== ============================== ============================
 
 R1 and R2 ran on a working tree near the commit named, as their records
@@ -176,3 +177,6 @@ estimate. R64 built ``80f2535`` from a clean checkout with ``--record`` and
 was stopped after the square slot's first configuration, which failed the
 comparison of its abstract; the tall slot's own clock tree check had
 failed. R65 built ``b1faa52`` from a clean checkout with ``--record``.
+R66 ran ``signoff run --release`` for all five configurations on R65's
+build, from a checkout of ``53a83f5``, which adds only records and
+documents to ``b1faa52``.

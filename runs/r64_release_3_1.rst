@@ -3,9 +3,9 @@
    r64_release_3_1.rst        Layouts and sign-off of release 3.1
    ===========================================================================
 
-==========================================
-R64 and R65 Layouts of the mended crossing
-==========================================
+======================================================
+R64 to R66 Layouts and sign-off of the mended crossing
+======================================================
 
 Release 3.1 carries the mended crossing of run R62 (commit ``e7611fe``)
 into one new layout of each slot. The RTL change adds 14 dfi registers
@@ -156,3 +156,43 @@ after its pin in the tall slot (750 ps period) and 658.3 ps in the square
 Not run or not judged: the top-level testbench runs on the netlists only
 at each grade's own periods; the square slot's timed controller runs stay
 at 833.3 to 1,000 ps.
+
+R66 Release runs
+================
+
+R66 ran ``signoff run --release`` for each of the five configurations on
+R65's build of ``b1faa52``, with its databases, views and reports as R65
+left them, from a clean checkout of ``53a83f5`` beside the locked files.
+That commit changes only documents and records after ``b1faa52`` and
+holds R65's rows of ``runs/signoff.csv``. Each run times its nine mode
+and corner views at once, about 1.85 GB each, so two runs side by side
+filled 43 of the machine's 47 GB. With three and then four runs under way,
+the kernel's out-of-memory killer stopped the runs of ``lugger_wdp_1200``
+and ``lugger_wdp_square_1200`` (exit 137, after 26 and 7 minutes, with no
+verdict). Both were started again with at most two runs side by side. Each
+run took 29 to 38 minutes, and 19 minutes alone. All five passed::
+
+    SIGNOFF PASS lugger_wdp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_10667: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_square: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lugger_wdp_square_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The lines of the checks that compare the build with the committed and
+locked files read as follows in ``lugger_wdp`` (sign-off 1.6d), and the
+same in the other four but for the goals, of which three configurations
+judge five::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+
+Each run's ``rebuilt`` check found the abstract of the build equal to the
+released one, its ``lock`` check the five locked files unchanged, and its
+``record`` check every figure within its tolerance of the row that R65
+recorded (26 of 26 items in each configuration). No figure of the README's
+table changes with R66. The runs of ``lugger_wdp_10667`` and
+``lugger_wdp_square_1200`` repeat the two release runs that passed after
+R65 on the same build.
+
